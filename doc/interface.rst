@@ -422,10 +422,62 @@ wavefront scoreboard enforces these rules.
    is the predecessor's row plus one, or row 0 of the next picture when the
    predecessor's row is the last of its picture. At reset lane 0 starts row 0.
 
-A row is completed when the last write-back of its last CTU is done. A write
-counts as done in the cycle in which its bank performs it.
+The scoreboard counts a CTU as written back when its bank performs the CTU's
+last entry, and a row as completed when it counts the row's last CTU. A lane
+starts its next row only when every write-back request that it has issued has
+been granted and the scoreboard shows its row completed. A lane's write-back
+port holds each request until its bank grants it and sends the entries of a
+CTU in order, so no entry of CTU x + 1 is performed before the last entry of
+CTU x. The successor condition of rule 4 follows from the predecessor
+condition around the ring of lanes, and is stated as an assertion rather than
+built as logic.
 
-6.4 Bank arbitration
+Within a CTU a lane looks up each store column at most once, and writes the
+answer only into the column of the node that asked for it. A node on the top
+edge waits until the entry above it has arrived.
+
+6.4 Model check
+---------------
+
+The rules above were checked in Murphi before the RTL of the scoreboard and the
+crossbar was written (``make model``). One model sends lookups, write-backs,
+grants and scoreboard updates as messages with free delays, for three lanes,
+two banks and two pictures of 2x3 and 3x2 CTUs with two entries a CTU, and a
+configuration change at any time. A second model follows one lane cycle by
+cycle, with its two above stores, lookups issued ahead, the write-back step g,
+and the scoreboard permissions as inputs that the environment delays, on CTUs
+of 4x4 units with five coding trees. Both check ownership, data, order and
+deadlock, and the first also checks that every row is walked with its
+picture's configuration. They found the cases below, and the rules above hold
+their fixes.
+
+====  =========================================================  ======================================
+Case  Failing case                                                Fix
+====  =========================================================  ======================================
+M1    A write grant of the old row reaches a lane after it has   The row starts only when every grant
+      started its next row, and is counted for the new row       is back and the scoreboard shows the
+                                                                 row completed
+M2    A scoreboard update of the old row is counted for the new  As M1
+      row, and a lookup then reads an entry not yet written
+M3    The scoreboard counts a CTU at its first entry, and the    Count a CTU when its last entry is
+      row below reads entries too early                          performed
+M4    A lookup answer overwrites a CU that has just closed in    One lookup a column, answer written
+      the working store                                          into the asking node's column only
+M5    A top-edge node uses its above entry before the lookup     The node waits for its entry
+      answer has arrived
+====  =========================================================  ======================================
+
+The models leave out the left store, the MPM list, the binarizers, output
+back-pressure, resets and error recovery in mid-stream, pipelined ports with
+several requests in flight, round-robin fairness (any arbitration order is
+allowed, which covers it for safety), and cycle counts. The message model
+writes every entry of a CTU (g is checked in the pipeline model only) and was
+run with four lanes once. Dropping the completed-row clause of rule 1 changes
+nothing in the models, because a lookup is only made in a row that has a row
+above it in the same picture. Dropping it from rule 2 makes row 0 of a wider
+picture hang when the narrower row before it has no successor row.
+
+6.5 Bank arbitration
 --------------------
 
 Each bank serves one access a cycle. Each lane has a lookup port and a
@@ -459,9 +511,10 @@ A request addressed to this node is performed and leaves the node as a
 response in place of the request: a read request becomes a read response with
 the register's value in data, and a write request becomes a write
 acknowledge with its data unchanged. Every other frame passes unchanged. The
-node holds one frame. It accepts a frame only when its holding register is
-empty or is being emptied in the same cycle, and frames leave in the order in
-which they arrived.
+node holds one frame and accepts a frame only when its holding register is
+empty, so that ring_in_ready never depends on ring_out_ready in the same
+cycle. A node therefore passes at most one frame every two ring cycles.
+Frames leave in the order in which they arrived.
 
 7.2 Registers
 -------------
@@ -497,8 +550,11 @@ MinCb to 6, MaxMtt from 0 to 2 * (7 - log2 MinCb), log2 MaxBt from log2 MinQt
 to 7, and log2 MaxTt from log2 MinQt to 6. An accepted commit copies PIC_SIZE,
 PARTITION and TOOLS into the committed set and sets COMMIT[0]. A refused
 commit leaves the committed set as it was and sets COMMIT[1] until the next
-accepted commit. The read-only counters are copies of core counters, taken by
-the transfer of section 8 and so a few ring cycles old. CU_COUNT and
+accepted commit, and an accepted commit clears COMMIT[1]. Any write to COMMIT
+commits. PIC_SIZE, PARTITION and TOOLS read back the values written, not the
+committed set, and unused bits read 0. The read-only counters are copies of
+core counters taken by the transfer of section 8, so they can be up to two
+transfers old (about 150 ns at the nominal clocks). CU_COUNT and
 BANK_CONFLICTS wrap.
 
 8. Configuration transfer and copies
