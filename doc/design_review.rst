@@ -1,0 +1,126 @@
+.. ============================================================================
+.. design_review.rst  -  failing cases found in the plan
+.. ============================================================================
+
+===========================================
+Coding-tree binarizer (ctb): design review
+===========================================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each case below held for the
+plan as it was then written, and each has been fixed in the specification or
+answered with a reason. Sections refer to *Coding-tree binarizer (ctb): design
+plan* (plan) and *Coding-tree binarizer (ctb): interface specification*
+(interface). Tests are testbench runs (``test=NAME``), the message and lane
+pipeline models that ``make model`` runs, and checks of the flow.
+
+The cases are listed below.
+
+====  ==========================================  =========  ========================================  ======================
+Case  Failing case                                Severity   Fix or reason for none                    Test or run
+====  ==========================================  =========  ========================================  ======================
+R1    One above store had to hold the CTU being   serious    Two above stores used in turn. The        test=contexts,
+      walked, the next CTU's refill and the                  working store is filled by top-edge       make model (lane
+      last CTU's write-back. With CTU 5 QT-split             lookups and updated in place, then        pipeline)
+      the refill overwrote column 16 with CTU                becomes the write-back store (plan 4.1).
+      6's row before the walker reached it, so
+      the split contexts were wrong.
+R2    A CTU of one 128x128 CU moved 64 words      serious    Lookups only for top-edge nodes, issued   test=one_cu,
+      through its bank. A lane spent 32 cycles               ahead by the walker. The write-back       test=workload,
+      on it, four lanes gave 125 CUs in 1000                 step g makes a one-CU CTU cost one write  test=latency
+      cycles instead of 500, and a lone lane                 (interface 6.2), which removes the
+      saw about 28 cycles of latency.                        deviation of 16 cycles a CTU that the
+                                                             first fix had left (plan 5.3).
+R3    With a refill of x + 1 and a write-back of  serious    Write back x - 1 and look up x, which     test=banks,
+      x - 1, every stream fell on banks of one               puts four lanes two CTUs apart on eight   make model (messages)
+      parity. Lanes two apart met on x - 1, and              different banks (plan 4.3).
+      lanes three apart shared banks 2 and 5,
+      so every CTU took 64 cycles.
+R4    A 32x32 CU at the top-left of a CTU, with   serious    The MPM list never reads the stored mode  test=contexts
+      Planar to its left, mode 50 above across               across a CTU row (interface 5.4). The
+      the CTU row, and mode 18 chosen. H.266                 field stays in the entry because the
+      takes the above candidate as Planar there,             requirements list it.
+      so 18 is MPM index 2, but the list was
+      built as {50, 49, 51, 48, 52} and a
+      remainder was sent.
+R5    A 1920x1080 sequence ends on lane 0 while   serious    Each lane holds its own copy. The lane    test=config_change
+      a 3840x2160 one starts on lane 1. The one              that starts row 0 takes the pending
+      core copy of the configuration changed at              copy and every other lane its
+      one edge, so one lane walked with the                  predecessor's (interface 8).
+      wrong picture size and lost step.
+R6    Configure 7680x4320, run traffic, pulse     serious    After a core reset the committed set is   test=core_reset
+      rst_n for 20 cycles. The core's copy went              transferred again before lane 0 starts,
+      back to its defaults and was never sent                and cu_ready stays low until then
+      again, so the restarted picture was walked             (interface 8 and 9).
+      with default limits.
+R7    A record that contradicts the implicit      serious    A kind and a CTU-start flag in every      test=errors,
+      boundary split, or a TT_HOR split of a                 record. An error sets a sticky bit and a  test=boundaries
+      16x8 node, made the walker take a                      counter, the CTU is finished with legal
+      different number of records from those                 defaults, and records are discarded up
+      sent. The lane waited at the end of the                to the next CTU start (interface 3.3).
+      sequence, the lanes below it stopped on
+      rule 1, and every queue filled.
+R8    rst_n falls just after a clock edge. The    minor      cu_ready, bin_valid and ring_out_valid    test=core_reset,
+      registered cu_ready stays high until the               are gated by the reset synchronizer's     test=ring_reset
+      next edge, where a record counts as sent               output, which falls at once
+      while the input register is in reset.                  (interface 9).
+R9    The cell limit of 96,000 lets synthesis     serious    Not locked tighter, because synthesis     Cell count per unit
+      hold 144,000 cells against the planned      (as        settings alone move the count by half.    in the run table at
+      48,000.                                     raised)    The planned size is held by setting       every synthesis
+                                                             LANES from the first synthesis
+                                                             (plan 15) and by the cell count of each
+                                                             unit at every synthesis.
+R10   A tree of 450 ps insertion and 120 ps skew  serious    Not locked, because the sign-off's        Own clock script in
+      passed every locked limit.                             latency and skew figures leave out the    the clock-tree run
+                                                             macro clock pins. The project's own       record and in
+                                                             clock script measures every sink, the     make signoff
+                                                             12 macro pins included, at every corner
+                                                             in both revisions, and fails above
+                                                             350 ps or 80 ps (plan 11).
+R11   A 33.6 um queue centred on a 29.75 um band  minor      Q0 and Q3 flush with the core's edges,    CI floorplan check
+      crossed the core's edge by 1.9 um (4.9 um              and a west gap of zero or at least
+      at five lanes).                                        14 um for taps (plan 10.2).
+R12   Gating each store per column group gave     minor      Gates per lane and per store, about a     Own clock script in
+      about 68 gates, and an own trunk with that             dozen a lane, balanced by the tree        the clock-tree run
+      many unbalanced gated branches gave 84 ps              builder with its skew bound at 80 ps      record
+      of skew on this kit.                                   (plan 11).
+R13   The second revision's outline has aspect    note       Consequences of the requirements,         Second revision's run
+      1.31, about 53% utilization before                     accepted and recorded (plan 16).          record, pin comparison
+      buffers, and clock and reset pins off the                                                        script
+      new centre.
+S1    A lane wrote 32 columns a CTU through its   serious    Write back one entry every g columns, g   test=one_cu,
+      one write-back port. With CTUs of two CUs              being the narrowest CU width in the       test=workload,
+      (16 cycles of work) CTU 1 could drain only             store, and look up at the column rounded  test=banks
+      from cycle 48, and the lane settled at 32              down to the step (interface 6.2). A CTU
+      cycles a CTU, half the required rate. A                costs at most 16 writes, never more than
+      one-CU CTU took 32 cycles, not 16.                     its CUs' budget (plan 5.2).
+S2    An 8K picture has 34 CTU rows. Lane 3 is    serious    A lane starts its next row only after     test=config_change
+      late to start row 31, while lane 2                     its successor has started the row below
+      finishes row 30 and starts row 0 of the                its current row (interface 6.3, rule 4).
+      next picture at once with a new set. Lane
+      3 then copies lane 2's set, and rows 31 to
+      33 are walked with the next picture's
+      limits.
+S3    The width changes from 3840 to 7680         serious    A completed row counts as written back    test=config_change
+      samples (30 to 60 CTUs). Row 0 of the new              in every column (interface 6.3,
+      picture may write back CTU 30 only after               rule 2).
+      the old picture's last row has done so,
+      which never happens. Its write-back store
+      stays full, the lane stops and the rows
+      below wait for it.
+S4    MinQt and MaxMtt change in two registers    serious    A COMMIT register. A commit checks every  test=config_change,
+      for the next picture. A lane starts row 0              field and copies the configuration into   test=core_reset
+      between the two writes and takes a set                 the committed set, which alone crosses
+      that matches neither, so the picture                   to the core (interface 7.2 and 8).
+      cannot be decoded. The ring master cannot
+      see when row 0 starts, and the transfer
+      after a core reset can catch a
+      half-written set as well.
+S5    ring_rst_n is asserted alone while the      minor      A ring_in_ready output, low while the     test=ring_reset
+      previous node sends a frame for a later                ring reset is asserted and gated by the
+      node. With no ready, or a registered                   synchronizer's output. The sender holds
+      ready still high at the next edge, the                 its frame until it is accepted
+      frame counts as accepted and is lost in                (interface 9).
+      reset, so the later node never gets its
+      access.
+====  ==========================================  =========  ========================================  ======================

@@ -1,0 +1,141 @@
+.. ============================================================================
+.. integration.rst  -  chip integration notes for ctb
+.. ============================================================================
+
+================================================
+Coding-tree binarizer (ctb): integration notes
+================================================
+
+1. Design
+=========
+
+``ctb`` is the coding-tree syntax binarizer of the 8K VVC encoder, one
+instance per chip. It takes one stream of 64-bit CU records a lane from mode
+decision and sends up to four bins a cycle a lane, with their context indices,
+to the arithmetic coders. It is a flat ASAP7 block of about 48,000 cells and
+12 SRAM macros, clocked at 850 MHz, with its configuration on the register
+ring at 100 MHz. It is delivered in two revisions, the second with its east
+edge moved in to make room for the arithmetic-coder cluster. Its function and
+ports are specified in *Coding-tree binarizer (ctb): interface specification*,
+and its floorplan and budgets in *Coding-tree binarizer (ctb): design plan*.
+
+2. Hand-off views
+=================
+
+``make views`` builds the views of both revisions from the routed databases,
+into ``build/views/ctb/`` and ``build/views/ctb_east/``. The views are listed
+below.
+
+============  ==========================================  ==============
+View          Files                                       Status
+============  ==========================================  ==============
+Layout        ctb.gds                                     Not yet built
+Abstract      ctb.lef                                     Not yet built
+Timing model  ctb_SS.lib, ctb_TT.lib, ctb_FF.lib          Not yet built
+Netlist       ctb.v                                       Not yet built
+Parasitics    ctb.spef (the kit has one RC set)           Not yet built
+Constraints   ctb_func.sdc, ctb_shift.sdc                 Not yet built
+Pin order     bin_order.txt                               Not yet built
+============  ==========================================  ==============
+
+The netlist is the scan-inserted routed netlist. The macros inside the block
+have typical-only timing views, so the slow and fast timing models rest on
+them with a 10% derate and are estimates where paths pass through a macro.
+
+3. Pins and pin order
+=====================
+
+The pins are placed by interface as listed below.
+
+=================  ==============  =====  =============================================
+Interface          Edge            Layer  Order
+=================  ==============  =====  =============================================
+CU records         West            M4     Lane 0 northmost, each lane in its own band
+Bins               East            M4     flow/pins/bin_order.txt, at the heights of
+                                          the lane's west pins
+Ring, scan, test   North           M5     West of the east strip
+clk, rst_n         South, centre   M5     At the centre of the first revision's edge
+VDD, VSS           Top face        M9     Straps, fed at twelve bump sites
+=================  ==============  =====  =============================================
+
+The east pin order is written for the arithmetic-coder cluster and is kept
+in both revisions. Pin coordinates are not yet measured, since the floorplan
+has not been frozen.
+
+4. Clocks
+=========
+
+The core clock is ``clk`` at 850 MHz. Mode decision and the arithmetic coders
+run at the same insertion delay as the block, and the port budgets (530 ps
+outside on the CU records, 470 ps on the bins) count from the mean clock
+arrival at the block's port registers. The top balances its tree against the
+block's insertion delay, which is capped at 350 ps with skew at most 80 ps.
+The figures at each corner are listed below.
+
+======  =======================  ===================
+Corner  Insertion (ps)           Skew (ps)
+======  =======================  ===================
+SS      Not yet measured         Not yet measured
+TT      Not yet measured         Not yet measured
+FF      Not yet measured         Not yet measured
+======  =======================  ===================
+
+``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, with ring ports
+budgeted at 5 ns of its 10 ns period. In scan shift both clocks run at
+100 MHz.
+
+5. Resets and start-up
+======================
+
+Each clock domain has its own asynchronous active-low reset. The block is
+configured through the ring before the core reset is released, in this
+order:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low and start both clocks.
+2. Release ``ring_rst_n``.
+3. Write PIC_SIZE, PARTITION and TOOLS, then COMMIT, and read COMMIT back with
+   bit 0 set and bit 1 clear.
+4. Release ``rst_n``. The core takes the committed set, and ``cu_ready``
+   rises once the transfer has completed.
+5. Start every lane's record stream at row 0 of a picture, beginning with
+   lane 0.
+
+A set committed later takes effect from the next picture. A core reset alone
+keeps the ring registers and the committed set, and the record streams must
+restart at a picture start. A ring reset alone returns the ring registers to
+their reset values while the core carries on with the set it last took, so a
+set must be committed again before the next core reset.
+
+6. Power
+========
+
+The supplies are VDD and VSS, with pins on the M9 straps. The block expects
+the chip's bumps above it on a 40 um pattern, whose sites are given in the
+design plan, section 12. The grid of the block uses M1 to M9, with M8 and M9 for
+power alone. Static IR drop is limited to 2.5% per rail, shared as 1.5% inside
+the block and 1.0% for the top's grid from the bumps to the block's pins
+(6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and drop figures
+are listed below.
+
+=====================  ===================
+Item                   Figure
+=====================  ===================
+Line-buffer banks      8 x 1.5 mW
+Record queues          4 x 1.8 mW
+Block, workload        Not yet measured
+Block IR drop          Not yet measured
+=====================  ===================
+
+7. Second revision
+==================
+
+The second revision moves the east edge in by 6% of the width, from about
+166 um to 156 um, and gives the strip to the arithmetic-coder cluster. The
+north, south and west pins and the bump sites keep their coordinates, and
+the east pins keep their order and heights on the new edge. The clock and
+reset pins therefore stand about 5 um east of the new south edge's centre.
+The scan-inserted netlist is the same as in the first revision except for
+sizing, buffering and hold repair, and the clock tree is rebuilt within the
+same cap. Both revisions are delivered with the full set of views, and a
+script confirms that the pins of the three kept edges have identical
+coordinates. The pin comparison has not yet been run.

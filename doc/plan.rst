@@ -1,0 +1,501 @@
+.. ============================================================================
+.. plan.rst  -  design plan and floorplan of ctb
+.. ============================================================================
+
+=========================================
+Coding-tree binarizer (ctb): design plan
+=========================================
+
+1. Design
+=========
+
+``ctb`` is the coding-tree syntax binarizer of an 8K VVC encoder. It takes the
+coding decisions of mode decision as 64-bit CU records and sends the bins of
+the coding-tree and intra syntax, with their context indices, to the
+arithmetic coders. It is one flat block in ASAP7, clocked at 850 MHz (period
+1.176 ns), of about 48,000 placed cells and 12 SRAM macros.
+
+The work is divided into lanes. A lane owns one CTU row at a time, and rows
+are dealt to the lanes in wavefront order. Each lane has its own record
+queue, tree walker, context unit, MPM list builder, binarizers and bin packer,
+with its own record input and bin output. The only state that the lanes share
+is the above-row line buffer, eight SRAM banks behind a crossbar. Sequence
+limits, tool enables and status counters sit on a register ring in a 100 MHz
+clock domain of its own.
+
+The number of lanes is the parameter ``LANES`` (3 to 5). Figures are given
+for four lanes. Ports, records, bins, contexts, registers and resets are
+specified in *Coding-tree binarizer (ctb): interface specification*, called
+the interface specification below.
+
+2. Units
+========
+
+Every lane holds the units listed below, one module each. The walker and the
+context unit together form the one-cycle node loop.
+
+================  =============  ==========================================================
+Unit              Module         Contents
+================  =============  ==========================================================
+Record queue      ctb_queue      128x64 1R1W SRAM behind ctb_sram_128x64, input register,
+                                 read prefetch, bypass while empty
+Tree walker       ctb_walker     Node position, size and depths, split legality from the
+                                 limits and the picture boundary, implicit splits, record
+                                 checks, next-node choice, top-edge lookups issued ahead
+Context unit      ctb_context    Left store (32 rows), two above stores (32 columns each),
+                                 lookup and write-back requests, context indices
+MPM list builder  ctb_mpm        Five-entry MPM list from the left and above modes
+Split binarizer   ctb_split_bin  split_cu_flag, split_qt_flag, mtt_split_cu_vertical_flag,
+                                 mtt_split_cu_binary_flag
+Intra binarizer   ctb_intra_bin  MIP, MRL, ISP, MPM flag, index and remainder, chroma mode,
+                                 LFNST and MTS indices
+Bin packer        ctb_bin_pack   Up to four bins a cycle into the lane's output register
+================  =============  ==========================================================
+
+The shared part holds the units listed below.
+
+======================  ===============  ====================================================
+Unit                    Module           Contents
+======================  ===============  ====================================================
+Line buffer             ctb_line_buffer  Eight 256x32 SRAM banks behind ctb_sram_256x32
+Bank crossbar           ctb_bank_xbar    A lookup port and a write-back port for each lane
+                                         to eight banks, round-robin per bank, registered
+                                         both ways
+Wavefront scoreboard    ctb_wavefront    Each lane's row and written-back CTU count, lookup,
+                                         write-back and row-start permissions
+Ring node               ctb_ring_node    Frame decode and forward, configuration and status
+                                         registers, COMMIT, in the ring_clk domain
+Configuration transfer  ctb_cfg_sync     Four-phase handshake between the domains, data
+                                         held on both sides
+Clock gate              ctb_clock_gate   Clock gate with test enable
+Synchronizer            ctb_sync         Two-flop synchronizer
+Reset synchronizer      ctb_reset_sync   Reset synchronizer with test bypass
+======================  ===============  ====================================================
+
+3. Pipeline and latency
+=======================
+
+A lane walks one tree node a cycle. The node step is the one loop that cannot
+be pipelined, because the split context of a node depends on the CU closed
+just before it beside it. In one cycle the step writes the CU just closed into
+the left and above stores, compares the next node's size and depths with its
+neighbours for the split contexts, and chooses the next node. The walker and
+context unit are written and timed first, and every other function is
+pipelined around this loop.
+
+A record reaches the bin port as its first bin at most 10 cycles after it is
+accepted, without contention (interface specification, section 10). The cycles
+are allotted to stages as listed below.
+
+=====  ========================  ======================================
+Cycle  Stage                     Units
+=====  ========================  ======================================
+1      Input register            ctb_queue
+2      Queue bypass              ctb_queue
+3      Walker node step          ctb_walker, ctb_context
+4      Context unit              ctb_context
+5      MPM list and binarizers   ctb_mpm, ctb_split_bin, ctb_intra_bin
+6      Binarizers, second stage  ctb_intra_bin
+7      Bin packer                ctb_bin_pack
+8      Output register           ctb_bin_pack
+9, 10  Top-edge lookup margin    ctb_bank_xbar, ctb_line_buffer
+=====  ========================  ======================================
+
+4. Line buffer and wavefront order
+==================================
+
+4.1 Above stores
+----------------
+
+Each lane keeps two above stores of 32 columns in flops and uses them in turn.
+The working store starts a CTU empty. It is filled only for the nodes on the
+CTU's top edge, whose entries come from the line buffer, and every closed CU
+writes its entry into the columns that it covers. At the end of the CTU the
+store therefore holds the CTU's bottom row. It then becomes the write-back
+store and is written to the CTU's bank while the other store serves the next
+CTU.
+
+The walker derives node positions from the records and the limits alone, so
+it issues the top-edge lookups ahead of the context unit and their crossbar
+latency stays off the node loop. Cycles 9 and 10 of the latency cover a
+top-edge lookup that could not be issued ahead, as when the queue has run
+empty.
+
+4.2 Write-back step
+-------------------
+
+The write-back sends one entry every g columns, g being the width of the
+narrowest CU in the store, and a lookup reads the entry at its column rounded
+down to the step held in the entry of column 0. The entry format and the rule
+are given in section 6.2 (Stores, lookups and write-back) of the interface
+specification. CTU column x lives in bank x mod 8.
+
+4.3 Wavefront order
+-------------------
+
+The order between lanes is kept by the wavefront scoreboard with the rules of
+section 6.3 (Wavefront rules) of the interface specification, and the banks
+are shared by the arbitration of its section 6.4 (Bank arbitration).
+
+A lane writes back CTU x - 1 while it works on CTU x, so the lane below can
+look up CTU x - 1 once the lane above has reached CTU x + 1, and lanes settle
+two CTUs apart. At that spacing the four write-backs fall on banks x - 1,
+x - 3, x - 5 and x - 7 and the four lookups on banks x, x - 2, x - 4 and
+x - 6, eight different banks. Lanes that drift meet on a bank and are served
+in turn.
+
+The protocol between lanes, scoreboard and banks is checked by two models that
+``make model`` runs: one of the messages, in which a message that a state does
+not expect is an error, and one of a lane's pipeline, cycle by cycle, with its
+two above stores, lookups issued ahead and write-back.
+
+5. Throughput
+=============
+
+5.1 Rate
+--------
+
+A lane finishes any CU in at most 8 cycles, or 125 CUs in 1000 cycles. Four
+lanes give 500 CUs in 1000 cycles, one CU every 2 cycles, which is 425 million
+CUs a second at 850 MHz. The workload run prints ``FIGURE cus_per_kcycle N``
+and ``FIGURE lanes N``, and the sign-off goal requires at least 125 x LANES
+CUs in 1000 cycles.
+
+5.2 Line-buffer traffic
+-----------------------
+
+A lookup is issued for each node on a CTU's top edge, and every node costs a
+cycle of the walk anyway, so lookups never limit the lane.
+
+A CTU's write-back costs its bank one write every g columns inside the
+picture, at most 128 / w writes, w being the narrowest CU width in samples on
+the CTU's bottom row. The PARTITION ranges allow no CU narrower than 8 samples
+(log2 MinCb at least 3), so g is at least 2 columns and a CTU costs at most 16
+writes. A CTU needs more than 8 writes only when a CU of 8 samples reaches its
+bottom row, and then it holds at least two CUs, a budget of 16 cycles. A CTU of
+16 writes spans the full 128 samples and holds at least five CUs, a budget of
+40 cycles. No CTU therefore needs more write cycles than its CUs are allowed
+at 8 cycles each, and the write-back port keeps up with the lane's rate.
+
+The write-back of a CTU overlaps only the work on the next CTU. When that work
+is shorter than the write-back, the lane waits for the store. With B writes
+after a CTU of n CUs that took W cycles, the pair of CTUs exceeds 8 cycles a
+CU only when the next CTU is a single CU and B is more than 8, and then by at
+most B - 8 cycles less the earlier CTU's margin (8n - W). The loss is at most
+8 cycles for the pair and vanishes when the earlier CTU finished B - 8 cycles
+inside its budget. A one-CU CTU itself costs one write.
+
+5.3 Change from the architecture plan
+-------------------------------------
+
+*Coding-tree binarizer: architecture plan*, section 3, wrote back 32 columns
+for every CTU, which put a floor of 16 cycles under every CTU and listed a
+one-CU CTU at 16 cycles as a deviation. With the write-back step a one-CU CTU
+costs one write and runs at the lane's own rate, so the deviation no longer
+applies. The runs ``test=one_cu`` and ``test=workload`` measure both cases.
+
+6. Memories
+===========
+
+The block holds 8 + LANES macros, 12 at four lanes. Each sits behind a wrapper
+with a behavioural model written from the macro's LEF pins, since the kit's
+own models are unusable. The macros are listed below.
+
+================  ==================  =====  ============  ==========  ==========================  =====
+Use               Macro               Count  Size (um)     Area (um2)  Ports                       mW
+================  ==================  =====  ============  ==========  ==========================  =====
+Record queue      fakeregfile_128x64  LANES  8.36 x 33.60  280.9       1R1W, rclk and wclk on clk  1.8
+Line-buffer bank  fakeram7_256x32     8      8.36 x 42.00  351.1       1RW on clk                  1.5
+================  ==================  =====  ============  ==========  ==========================  =====
+
+Both macros have typical-only Liberty views. Every figure that rests on them
+(timing through them, their power, IR drop) is an estimate, and they take a
+10% derate at the slow and fast corners. They have no GDS and are black boxes
+in DRC and LVS. Their supply pins and signal pins are on M4, and signals may
+cross them on M5 to M7.
+
+7. Clocks, resets and modes
+===========================
+
+The block has two clocks, listed below. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps on both, in both modes.
+
+========  ========  ==========  ==========  =============================================
+Clock     Port      func        shift       Notes
+========  ========  ==========  ==========  =============================================
+clk       clk       1.176 ns    10 ns       Insertion at most 350 ps, skew at most 80 ps
+ring_clk  ring_clk  10 ns       10 ns       Asynchronous to clk
+========  ========  ==========  ==========  =============================================
+
+Each domain has its own active-low reset, listed below. Every other flop
+resets synchronously from its synchronizer's output, since ASAP7's scan flops
+have no asynchronous reset. What each reset clears is specified in section 9
+(Resets) of the interface specification.
+
+==========  ========  =============================================  ====================================
+Reset       Domain    Synchronizer                                   Outputs held while asserted
+==========  ========  =============================================  ====================================
+rst_n       clk       ctb_reset_sync, bypassed when test_mode is 1   cu_ready, bin_valid
+ring_rst_n  ring_clk  ctb_reset_sync, bypassed when test_mode is 1   ring_in_ready, ring_out_valid
+==========  ========  =============================================  ====================================
+
+The block has two modes, listed below.
+
+=====  =========  =======  ===========================================
+Mode   test_mode  scan_en  Use
+=====  =========  =======  ===========================================
+func   0          0        Operation
+shift  1          1        Scan shift, every clock at 100 MHz
+=====  =========  =======  ===========================================
+
+The crossings between the domains are the request and acknowledge of the
+configuration handshake, which pass through ``ctb_sync``, the data that the
+handshake holds steady, and the reset releases.
+
+8. Configuration hand-over
+==========================
+
+The ring master writes PIC_SIZE, PARTITION and TOOLS and then COMMIT. The
+commit checks every field and copies the three registers into the committed
+set (interface specification, section 7.2), so writes that are not committed
+never reach the core and a picture cannot start with half a set. The
+committed set crosses to the core by a four-phase handshake that repeats
+without pause, with the status counters travelling the other way (section 8
+of the interface specification).
+
+The core keeps the set as its pending copy. The lane that starts row 0 of a
+picture takes the pending copy, and every other lane takes its predecessor's
+copy when it starts a row. Rule 4 of the wavefront rules holds a lane back
+from its next row until its successor has started the row below, so a late
+lane never copies the next picture's set. A change takes effect from the next
+picture on every lane.
+
+After a core reset lane 0 waits for the first complete transfer, so a set must
+be committed before ``rst_n`` is released. A ring reset alone leaves the core
+with the set it last took.
+
+9. Ports
+========
+
+Every port is registered at the block's edge. The ports are grouped by
+interface and edge as listed below, with pin counts at four lanes.
+
+=================  =============================================  ======  ==============  =====
+Interface          Ports                                          Pins    Edge            Layer
+=================  =============================================  ======  ==============  =====
+CU records         cu_valid, cu_ready, cu_data                    264     West            M4
+Bins               bin_valid, bin_ready, bin_count, bin_value,    196     East            M4
+                   bin_bypass, bin_ctx
+Register ring      ring_clk, ring_rst_n, ring_in_*, ring_out_*    102     North           M5
+Scan and test      scan_en, test_mode, scan_in, scan_out          36      North           M5
+Clock and reset    clk, rst_n                                     2       South, centre   M5
+Supplies           VDD, VSS                                       Straps  Top face        M9
+=================  =============================================  ======  ==============  =====
+
+A lane has 66 west pins and 49 east pins, placed within the lane's band with
+lane 0 in the north. The east pins follow the pin order file
+``flow/pins/bin_order.txt``, lane by lane, in the same band as the lane's west
+pins. The west edge offers about 620 M4 tracks to each band of 66 pins, and
+the north edge about 3,250 M5 tracks west of the strip to 138 pins, so the
+pin counts do not constrain the outline.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is a rectangle of aspect 1.4, wider than tall, sized for 50%
+utilization (cells and macros over the core) at the first placement and then
+frozen. The area is derived as listed below.
+
+=================  ======================  ==========
+Item               Derivation              Area (um2)
+=================  ======================  ==========
+Record queues      4 x 8.36 x 33.60        1,123.6
+Line-buffer banks  8 x 8.36 x 42.00        2,809.0
+Cells (estimate)   48,000 x 0.124          5,952
+Total                                      9,885
+Core at 50%        9,885 / 0.50            19,770
+=================  ======================  ==========
+
+The core is therefore about 166 x 119 um (width the square root of
+19,770 x 1.4), rounded to whole sites and rows. The cell area is an estimate
+at 0.124 um2 a cell, about 8.5 sites of 0.054 x 0.27 um. It is replaced by the
+first synthesis figure, after which the outline is derived again by the same
+steps and frozen. Data flows west to east, one lane to a horizontal band of
+119 / 4 = 29.75 um, lane 0 in the north.
+
+::
+
+                    north: ring, scan and test pins               strip
+     +--------------------------------------------------------+---------+
+     | Q0    B0 B1                            B2 B3           |         |
+     |    Q1                                                  |         |
+   W | Q2    walker > context > MPM > binarizers > packer     |         | E
+     |    Q3                                                  |         |
+     |       B4 B5            [clk]           B6 B7           |         |
+     +--------------------------------------------------------+---------+
+                     south: clk and rst_n at the centre
+
+10.2 Macro placement
+--------------------
+
+The macros are placed by these rules:
+
+1. The queues sit near the west edge in two staggered columns, mirrored (MY)
+   so that their pins face east. Q0 is flush with the core's north edge and
+   Q3 with its south edge, and the inner queues are centred on their bands.
+   A queue of 33.6 um is taller than a band, and a centred outer queue would
+   cross the core's edge.
+2. The gap between the west edge and a queue is zero or at least 14 um,
+   because rows narrower than 14 um beside a macro get no taps. The input
+   registers sit in the gap.
+3. The banks sit along the north and south edges, four to an edge, spread
+   across the width in facing pairs (MY beside R0) that share one pin channel.
+4. The middle of the south edge stays clear of macros for the clock and reset
+   entry and the clock trunk.
+5. Every macro has orientation R0 or MY, so that its M4 pins stay on track.
+
+10.3 East strip
+---------------
+
+The eastmost 6% of the width (about 10 um) is the strip that the second
+revision gives up. It holds no macro, no north or south pin and no feed site
+in the first revision. Cells may be placed in it.
+
+10.4 Cells and layers
+---------------------
+
+LVT is the base flavour, and SLVT is allowed on at most 32% of the cells.
+Signals are routed on M1 to M7. M8 and M9 carry power alone.
+
+11. Clock tree
+==============
+
+The core clock enters at the south centre and climbs a trunk through the
+middle of the core, between the south bank pairs, with branches west and east
+into the lane bands. Insertion is at most 350 ps and skew at most 80 ps at
+every corner, over every sink including the 12 macro clock pins.
+
+The macro clock pins are joined to the register tree after it is built,
+because the tree builder otherwise gives them a tree of their own. Clock gates
+(``ctb_clock_gate``, test enable on ``scan_en``) switch each lane as a whole
+when idle and each store as a whole (left store, each above store, queue
+interface), about a dozen a lane. Synthesis may infer more for registers with
+a shared enable. The tree builder balances the gated and free branches below
+the trunk with its skew bound set to 80 ps.
+
+The sign-off's latency and skew figures leave out the macro clock pins, so the
+project's own clock script measures insertion and skew over every sink at
+every corner, in both revisions, and fails above 350 ps or 80 ps.
+
+The ring clock has a small tree of its own, bounded only by the ring port
+budgets.
+
+12. Power grid and IR drop
+==========================
+
+The grid has M1 and M2 rails along the rows, straps on M5 to M7 where they
+leave room for signals, and M8 and M9 for power alone. Each macro's M4 supply
+pins are joined by M5 straps across it.
+
+The supply pins are on the M9 straps. The IR analysis feeds the grid only at
+the sites of the chip's bump array above the block, not along every strap,
+because the top feeds the block there. The sites lie on a 40 um square pattern
+starting 20 um in from the core's south-west corner (x at 20, 60, 100 and
+140 um, y at 20, 60 and 100 um), with VDD and VSS alternating along each row
+and column, six sites to each net. Each site feeds its net's M9 strap nearest
+to it. Every site lies west of the strip, so both revisions are fed alike.
+
+The limit of 2.5% per rail covers the drop from the bumps to any cell, and the
+block and the top share it because their drops add. The block's grid gets
+1.5%, from its M9 pins to every cell and macro pin, and the top's grid 1.0%.
+The shares come to the figures listed below at each corner's supply.
+
+======  ==========  ===============  ===============  ===============
+Corner  Supply (V)  2.5% rail (mV)   Block 1.5% (mV)  Top 1.0% (mV)
+======  ==========  ===============  ===============  ===============
+SS      0.63        15.8             9.5              6.3
+TT      0.70        17.5             10.5             7.0
+FF      0.77        19.3             11.6             7.7
+======  ==========  ===============  ===============  ===============
+
+The analysis takes 1.5 mW for each 256x32 bank and 1.8 mW for each 128x64
+queue, 19.2 mW in all at four lanes, and the cells' power from the workload
+run's activity.
+
+13. Port timing budgets
+=======================
+
+Port budgets count from the mean clock arrival at the registers, because mode
+decision and the arithmetic coders run at the same insertion delay. The time
+left inside the block after the outside delay and the 35 ps setup uncertainty
+is listed below.
+
+=================  ========  ===========  ============  ===========
+Interface          Clock     Period (ps)  Outside (ps)  Inside (ps)
+=================  ========  ===========  ============  ===========
+CU records         clk       1,176        530           611
+Bins               clk       1,176        470           671
+Register ring      ring_clk  10,000       5,000         4,965
+Every port, shift  both      10,000       5,000         4,965
+=================  ========  ===========  ============  ===========
+
+The inside figure covers the port register's setup time or clock-to-output
+delay, the wire between register and pin, and the register's own offset from
+the mean arrival. Hold is checked with no outside delay and the 8 ps hold
+uncertainty, so an input register clocked later than the mean arrival needs
+delay on its input path.
+
+14. Scan
+========
+
+All flops are scan flops except the reset synchronizers. The chains are
+stitched by location after the first global placement, into 16 core chains on
+clk (``scan_in[15:0]``, ``scan_out[15:0]``) and one ring chain on ring_clk
+(bit 16), so that no chain crosses a clock domain. The core chains are balanced to within one flop. No chain ends on a
+synchronizer's first stage. In shift mode ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens every clock gate, and ``scan_en`` gets a
+buffer tree of its own.
+
+15. Sizing
+==========
+
+The estimate is about 10,000 cells a lane and 8,000 shared, 48,000 at four
+lanes. The first synthesis counts the cells of one lane and of the shared
+part, and ``LANES`` is then set between 3 and 5 to the value whose total comes
+nearest 48,000 cells. The macro count becomes 8 + LANES, the throughput
+125 x LANES CUs in 1000 cycles, and the outline is derived again as in
+section 10.1 before it is frozen. At five lanes the bands shrink to 23.8 um,
+so the outer queues must stay flush with the core's edges.
+
+16. Second revision
+===================
+
+The second revision gives the east strip to the arithmetic-coder cluster. The
+east edge moves in by 6% of the width, and the design is otherwise held as
+listed below.
+
+=========================  ===========================  ======================================
+Item                       First revision               Second revision
+=========================  ===========================  ======================================
+Core (um)                  166 x 119                    156 x 119
+Aspect                     1.40                         1.31
+Utilization, by area       50%                          53% before buffers, about 55% after
+North, south, west pins    Placed by the floorplan      Same coordinates
+East pins                  Order file, lane heights     Same order and heights, on the new edge
+clk and rst_n              South centre                 5 um (3%) east of the new centre
+Netlist                    Synthesized, scan-inserted   Frozen except sizing, buffering and
+                                                        hold repair
+Cells and macros           Placed                       May move
+Clock tree                 Built                        Rebuilt, 350 ps and 80 ps as before
+Sign-off configuration     signoff/ctb.toml             signoff/ctb_east.toml, with [frozen]
+=========================  ===========================  ======================================
+
+The aspect of 1.31 and the clock and reset pins off the new centre follow from
+the requirement to keep the south pins, and they are accepted as such. The
+utilization of about 55% allows about 330 um2 of tree and repair buffers
+(estimate). Every target of this plan holds in both revisions, and a script
+confirms that the pins of the north, south and west edges have identical
+coordinates in both.
