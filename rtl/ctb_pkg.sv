@@ -120,7 +120,7 @@ package ctb_pkg;
     logic        allow_bt_ver;
     logic        allow_tt_hor;
     logic        allow_tt_ver;
-    logic        inside;
+    logic        in_picture;
     logic [2:0]  split;          // SPLIT_NONE for a CU
     modes_t      modes;          // valid for a CU
     logic        mip_enable;
