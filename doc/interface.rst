@@ -545,7 +545,8 @@ Address  Name            Mode  Fields                        Reset value
 =======  ==============  ====  ============================  ===============
 
 A commit is accepted only when every field lies in its range: width and height
-from 8 to 8192 and multiples of 8, log2 MinCb from 3 to 6, log2 MinQt from log2
+from 8 to 8192 and multiples of 8 and of MinCb (of MinQt when MaxMtt is 0, so
+that every boundary node has a legal split), log2 MinCb from 3 to 6, log2 MinQt from log2
 MinCb to 6, MaxMtt from 0 to 2 * (7 - log2 MinCb), log2 MaxBt from log2 MinQt
 to 7, and log2 MaxTt from log2 MinQt to 6. An accepted commit copies PIC_SIZE,
 PARTITION and TOOLS into the committed set and sets COMMIT[0]. A refused

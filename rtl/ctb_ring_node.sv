@@ -151,12 +151,20 @@ module ctb_ring_node
   logic partition_legal;
   logic commit_legal;
 
-  function automatic logic picture_size_legal(input logic [13:0] size);
-    return size >= 14'd8 && size <= 14'd8192 && size[2:0] == 3'd0;
+  // A size must be a multiple of MinCb, and of MinQt when no MTT split is
+  // allowed, or a boundary node can be left with no legal split.
+  logic [2:0] log2_size_unit;
+
+  assign log2_size_unit = (staged.max_mtt == 4'd0) ? staged.log2_min_qt : staged.log2_min_cb;
+
+  function automatic logic picture_size_legal(input logic [13:0] size, input logic [2:0] log2_unit);
+    logic [13:0] unit_mask;
+    unit_mask = (14'd1 << log2_unit) - 14'd1;
+    return size >= 14'd8 && size <= 14'd8192 && size[2:0] == 3'd0 && (size & unit_mask) == 14'd0;
   endfunction
 
-  assign size_legal = picture_size_legal(staged.width) &&
-                      picture_size_legal(staged.height);
+  assign size_legal = picture_size_legal(staged.width, log2_size_unit) &&
+                      picture_size_legal(staged.height, log2_size_unit);
 
   assign partition_legal = staged.log2_min_cb >= 3'd3 &&
                            staged.log2_min_cb <= 3'd6 &&
