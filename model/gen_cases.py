@@ -1,0 +1,974 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  -  test cases of the testbench runs
+# =============================================================================
+
+import argparse
+import math
+import random
+import sys
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+import ctb_model as m
+
+LANES = 4
+RECORD_SPAN = 1 << 15
+BIN_SPAN = 1 << 17
+ALL_LANES = 0xFF
+NO_HOLD = 0xFFFFFFFF
+TRANSFER_WAIT = 40
+FULL = 0xFFFFFFFF
+
+# -----------------------------------------------------------------------------
+# Script operations, as the testbench decodes them
+# -----------------------------------------------------------------------------
+OPS = {
+    "END":                0x00,
+    "WATCHDOG":           0x01,
+    "WAIT_CYCLES":        0x02,
+    "WAIT_RING":          0x03,
+    "CORE_RESET":         0x04,
+    "RING_RESET":         0x05,
+    "LANE_RECORDS":       0x06,
+    "LANE_BINS":          0x07,
+    "SEGMENT":            0x08,
+    "HOLD":               0x09,
+    "WAIT_BINS":          0x0A,
+    "WAIT_DONE":          0x0B,
+    "RING_WRITE":         0x0C,
+    "RING_READ":          0x0D,
+    "RING_FRAME":         0x0E,
+    "RING_SYNC":          0x0F,
+    "FIGURE_READ":        0x10,
+    "BIN_READY":          0x11,
+    "CU_GAPS":            0x12,
+    "LATENCY":            0x13,
+    "THROUGHPUT":         0x14,
+    "RING_READY":         0x15,
+    "CHECK_IDLE":         0x16,
+    "WAIT_CU_PENDING":    0x17,
+    "WAIT_BIN_PENDING":   0x18,
+    "WAIT_RING_PENDING":  0x19,
+}
+
+# Figure names, as the testbench prints them
+FIGURES = {
+    "lanes":                    0,
+    "bank_conflicts":           1,
+    "cus_per_kcycle":           2,
+    "one_cu_cus_per_kcycle":    3,
+    "banks_cus_per_kcycle":     4,
+    "workload_bank_conflicts":  5,
+}
+
+
+# -----------------------------------------------------------------------------
+# Picture content
+# -----------------------------------------------------------------------------
+class Content:
+    """Smooth random fields of detail and dominant direction over a picture.
+
+    Detail is 0 in flat areas (one CU a CTU) and near 1 in texture (8x8 CUs).
+    The blob count follows the picture area, so flat areas stay common.
+    """
+
+    def __init__(self, rng, config, low=0.0, high=1.0, density=1.0):
+        self.low = low
+        self.high = high
+        self.blobs = []
+        count = max(2, round(density * config.width * config.height / 350000))
+        for _ in range(count):
+            x = rng.uniform(0, config.width)
+            y = rng.uniform(0, config.height)
+            radius = rng.uniform(100, 400)
+            amplitude = rng.uniform(0.3, 1.0)
+            direction = rng.randint(2, 66)
+            self.blobs.append((x, y, radius, amplitude, direction))
+
+    def detail(self, x, y):
+        total = 0.0
+        for bx, by, radius, amplitude, _ in self.blobs:
+            distance = ((x - bx) ** 2 + (y - by) ** 2) / (2 * radius * radius)
+            if distance < 12:
+                total += amplitude * math.exp(-distance)
+        return self.low + (self.high - self.low) * (1 - math.exp(-total))
+
+    def direction(self, x, y):
+        best = max(self.blobs, key=lambda b: b[3] / (1 + ((x - b[0]) ** 2 + (y - b[1]) ** 2) / b[2] ** 2))
+        return best[4]
+
+
+@dataclass
+class Style:
+    size_noise: float = 0.8
+    fixed_size: int = 0
+    qt_weight: float = 3.0
+    bt_weight: float = 2.0
+    tt_weight: float = 1.0
+    boundary_default: float = 0.8
+    mip: float = 0.15
+    mrl: float = 0.12
+    isp: float = 0.1
+    lfnst: float = 0.25
+    mts: float = 0.3
+    planar: float = 0.3
+    in_list: float = 0.35
+    dm: float = 0.6
+    garbage: bool = False
+
+
+class Chooser:
+    """Picks a legal record for every node the model walks, from the content."""
+
+    def __init__(self, rng, style, contents, scripted=None):
+        self.rng = rng
+        self.style = style
+        self.contents = contents
+        self.scripted = scripted or {}
+        self.last_cu = None
+        self.closed_above = 0
+
+    def __call__(self, view):
+        node = view.node
+        above = (node.x0, node.y0 - 1)
+        if self.last_cu and self.covers(self.last_cu, above):
+            self.closed_above += 1
+        decision = None
+        plan = self.scripted.get((view.picture, view.ctu_x, view.ctu_y))
+        if plan:
+            decision = plan.pop(0)
+        if decision is None:
+            decision = self.decide(view)
+        start = int(view.ctu_first)
+        filler = self.rng.getrandbits(64) if self.style.garbage else 0
+        if isinstance(decision, m.Modes):
+            self.last_cu = node
+            return m.cu_record(decision, start, filler)
+        return m.split_record(decision, start, filler)
+
+    @staticmethod
+    def covers(node, point):
+        x, y = point
+        return node.x0 <= x < node.x0 + node.width and node.y0 <= y < node.y0 + node.height
+
+    def decide(self, view):
+        node = view.node
+        allowed = [split for split in m.SPLITS if view.allowed[split]]
+        if not view.inside:
+            if not allowed:
+                raise m.UnsupportedConfig(f"no split at {node}")
+            return self.boundary_split(view, allowed)
+        if allowed and self.wants_split(view):
+            return self.pick_split(view, allowed)
+        return self.pick_modes(view)
+
+    def wants_split(self, view):
+        node = view.node
+        size = (node.width.bit_length() + node.height.bit_length()) / 2 - 1
+        if self.style.fixed_size:
+            return size > self.style.fixed_size.bit_length() - 1
+        content = self.contents[view.picture]
+        detail = content.detail(node.x0 + node.width / 2, node.y0 + node.height / 2)
+        target = 7 - 4.5 * detail + self.rng.gauss(0, self.style.size_noise)
+        chance = 1 / (1 + math.exp(-2.5 * (size - target)))
+        return self.rng.random() < chance
+
+    def boundary_split(self, view, allowed):
+        node = view.node
+        if self.rng.random() < self.style.boundary_default:
+            if m.QT in allowed:
+                return m.QT
+            preferred = m.BT_HOR if not m.inside_bottom(node, view.config) else m.BT_VER
+            if preferred in allowed:
+                return preferred
+        return self.rng.choice(allowed)
+
+    def pick_split(self, view, allowed):
+        node = view.node
+        style = self.style
+        weights = []
+        for split in allowed:
+            if split == m.QT:
+                weight = style.qt_weight
+            elif split in m.BINARY:
+                weight = style.bt_weight
+            else:
+                weight = style.tt_weight
+            if split in m.VERTICAL and node.width > node.height:
+                weight *= 1.5
+            if split in (m.BT_HOR, m.TT_HOR) and node.height > node.width:
+                weight *= 1.5
+            weights.append(weight)
+        return self.rng.choices(allowed, weights)[0]
+
+    def pick_modes(self, view):
+        rng = self.rng
+        style = self.style
+        node = view.node
+        config = view.config
+        w, h = node.width, node.height
+        fields = {"chroma_mode": 4 if rng.random() < style.dm else rng.randint(0, 3)}
+        if style.garbage:
+            fields["mip_transposed"] = rng.getrandbits(1)
+            fields["mip_mode"] = rng.getrandbits(4)
+            fields["isp_split"] = rng.getrandbits(1)
+        if m.mip_coded(config, w, h) and rng.random() < style.mip:
+            fields.update(mip=1, mip_transposed=rng.getrandbits(1),
+                          mip_mode=rng.randint(0, m.mip_mode_cmax(w, h)))
+            if style.garbage:
+                fields["luma_mode"] = rng.randint(0, 66)
+            if m.lfnst_coded(config, 1, 0, w, h) and rng.random() < style.lfnst:
+                fields["lfnst_idx"] = rng.randint(1, 2)
+            return m.Modes(**fields)
+        candidates = view.mpm()
+        ref_idx = 0
+        if m.ref_idx_coded(config, 0, node.y0) and rng.random() < style.mrl:
+            ref_idx = rng.randint(1, 2)
+        fields["ref_idx"] = ref_idx
+        if m.isp_coded(config, 0, ref_idx, w, h) and rng.random() < style.isp:
+            fields.update(isp=1, isp_split=rng.getrandbits(1))
+        fields["luma_mode"] = self.pick_luma(view, candidates, ref_idx)
+        isp = fields.get("isp", 0)
+        if m.lfnst_coded(config, 0, isp, w, h) and rng.random() < style.lfnst:
+            fields["lfnst_idx"] = rng.randint(1, 2)
+        lfnst = fields.get("lfnst_idx", 0)
+        if m.mts_coded(config, 0, isp, lfnst, w, h) and rng.random() < style.mts:
+            fields["mts_idx"] = rng.randint(1, 4)
+        return m.Modes(**fields)
+
+    def pick_luma(self, view, candidates, ref_idx):
+        rng = self.rng
+        style = self.style
+        skew = [0.45, 0.22, 0.15, 0.1, 0.08]
+        if ref_idx:
+            return rng.choices(candidates, skew)[0]
+        draw = rng.random()
+        if draw < style.planar:
+            return m.PLANAR
+        if draw < style.planar + style.in_list:
+            return rng.choices(candidates, skew)[0]
+        node = view.node
+        direction = self.contents[view.picture].direction(node.x0, node.y0)
+        for _ in range(8):
+            mode = min(66, max(1, int(rng.gauss(direction, 6))))
+            if mode not in candidates:
+                return mode
+        return m.PLANAR
+
+
+class LoggingSource(m.ChoosingSource):
+    """Choosing source that keeps the node view of every record it gives."""
+
+    def __init__(self, chooser):
+        super().__init__(chooser)
+        self.views = []
+        self.pending_view = None
+
+    def peek(self, view):
+        if self.pending is None:
+            self.pending_view = view
+        return super().peek(view)
+
+    def take(self):
+        self.views.append(self.pending_view)
+        super().take()
+
+
+# -----------------------------------------------------------------------------
+# Segments: pictures from one core reset, as lane streams and expected bins
+# -----------------------------------------------------------------------------
+@dataclass
+class Ctu:
+    row_index: int
+    ctu_x: int
+    last_in_row: bool
+    records: list
+    views: list
+
+
+class Unschedulable(Exception):
+    """Holds that would stop a row the script waits for."""
+
+
+class Segment:
+    def __init__(self, configs, streams):
+        self.configs = configs
+        self.streams = streams
+        self.results, self.rows = m.run_streams(configs, streams, LANES)
+
+    def first_row(self, picture):
+        return sum(config.ctu_rows for config in self.configs[:picture])
+
+    def cu_total(self):
+        return sum(result.cu_count for result in self.results)
+
+
+def generate_ctus(configs, chooser):
+    """Walk the pictures with the chooser; return the CTUs of every lane."""
+    sources = [LoggingSource(chooser) for _ in range(LANES)]
+    results, rows = m.Block(LANES).run(configs, sources)
+    for result in results:
+        if result.error_count:
+            raise AssertionError(f"generated stream has errors: {result.errors[:3]}")
+    lanes = [[] for _ in range(LANES)]
+    for span in rows:
+        source = sources[span.lane]
+        for index, (first, end) in enumerate(span.ctu_records):
+            last = index == len(span.ctu_records) - 1
+            lanes[span.lane].append(Ctu(span.row_index, index, last, source.records[first:end],
+                                        source.views[first:end]))
+    return lanes
+
+
+def flatten(lane_ctus):
+    return [[record for ctu in ctus for record in ctu.records] for ctus in lane_ctus]
+
+
+def make_segment(configs, chooser):
+    return Segment(configs, flatten(generate_ctus(configs, chooser)))
+
+
+# -----------------------------------------------------------------------------
+# Case files
+# -----------------------------------------------------------------------------
+class Case:
+    def __init__(self, name, seed, argv):
+        self.name = name
+        self.header = (f"// generated by model/gen_cases.py for run {name}, "
+                       f"seed {seed}, arguments: {' '.join(argv) or '(none)'}")
+        self.records = [[] for _ in range(LANES)]
+        self.bins = [[] for _ in range(LANES)]
+        self.script = []
+        self.holds = [dict() for _ in range(LANES)]
+
+    def op(self, name, a=0, b=0, c=0, note=""):
+        self.script.append((OPS[name], a, b, c, note or name.lower().replace("_", " ")))
+
+    # Lane data
+    def place(self, segment):
+        """Append a segment to every lane; return the lane offsets."""
+        offsets = []
+        for lane in range(LANES):
+            record_base = len(self.records[lane])
+            bin_base = len(self.bins[lane])
+            result = segment.results[lane]
+            for position, record in enumerate(segment.streams[lane]):
+                flag = int(result.record_bins.get(position, False))
+                self.records[lane].append((flag, record))
+            self.bins[lane] += [b.word() for b in result.bins]
+            if len(self.records[lane]) > RECORD_SPAN or len(self.bins[lane]) > BIN_SPAN:
+                raise AssertionError(f"{self.name}: lane {lane} exceeds the testbench arrays")
+            offsets.append((record_base, bin_base))
+        return offsets
+
+    def start(self, segment, note, release_reset=False):
+        offsets = self.place(segment)
+        for lane, (record_base, bin_base) in enumerate(offsets):
+            self.op("LANE_RECORDS", lane, record_base, record_base + len(segment.streams[lane]),
+                    f"lane {lane}: {len(segment.streams[lane])} records")
+            self.op("LANE_BINS", lane, bin_base, bin_base + len(segment.results[lane].bins),
+                    f"lane {lane}: {len(segment.results[lane].bins)} bins")
+        self.op("SEGMENT", int(release_reset), note=note)
+        return offsets
+
+    # Holds
+    def hold(self, lane, index, tag):
+        self.holds[lane][tag] = index
+        self.op("HOLD", lane, min(self.holds[lane].values()), note=f"hold lane {lane} for {tag}")
+
+    def release(self, lane, tag):
+        del self.holds[lane][tag]
+        limit = min(self.holds[lane].values()) if self.holds[lane] else NO_HOLD
+        self.op("HOLD", lane, limit, note=f"release lane {lane} from {tag}")
+
+    # Ring
+    def write(self, address, data, note=""):
+        self.op("RING_WRITE", address, data, note=note or f"write 0x{address:02x}")
+
+    def read(self, address, expected, mask=FULL, note=""):
+        self.op("RING_READ", address, expected, mask, note or f"read 0x{address:02x}")
+
+    def configure(self, config):
+        if not config.accepted():
+            raise AssertionError(f"{self.name}: a commit of {config} would be refused")
+        self.write(m.REG_PIC_SIZE, config.pic_size_register(),
+                   f"PIC_SIZE {config.width}x{config.height}")
+        self.write(m.REG_PARTITION, config.partition_register(),
+                   f"PARTITION MinCb {config.min_cb} MinQt {config.min_qt} MaxMtt "
+                   f"{config.max_mtt} MaxBt {config.max_bt} MaxTt {config.max_tt}")
+        self.write(m.REG_TOOLS, config.tools_register(), "TOOLS")
+        self.write(m.REG_COMMIT, 1, "COMMIT")
+        self.read(m.REG_COMMIT, 1, 3, "COMMIT accepted")
+
+    def counters(self, segment, note="counters of the segment"):
+        self.op("WAIT_RING", b=TRANSFER_WAIT, note="counters cross to the ring")
+        errors = 0
+        for lane, result in enumerate(segment.results):
+            self.read(m.REG_CU_COUNT + lane, result.cu_count, note=f"CU_COUNT_{lane}")
+            self.read(m.REG_ERROR_COUNT + lane, result.error_count, note=f"ERROR_COUNT_{lane}")
+            errors |= result.error_flag << lane
+        self.read(m.REG_ERROR, errors, note="ERROR")
+        self.op("RING_SYNC", c=2000, note=note)
+
+    # Writing
+    def write_files(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        lines = [self.header]
+        for lane in range(LANES):
+            lines.append(f"// lane {lane}")
+            lines.append(f"@{lane * RECORD_SPAN:x}")
+            lines += [f"{flag:01x}{record:016x}" for flag, record in self.records[lane]]
+        (folder / "records.hex").write_text("\n".join(lines) + "\n")
+        lines = [self.header]
+        for lane in range(LANES):
+            lines.append(f"// lane {lane}")
+            lines.append(f"@{lane * BIN_SPAN:x}")
+            lines += [f"{word:04x}" for word in self.bins[lane]]
+        (folder / "bins.hex").write_text("\n".join(lines) + "\n")
+        lines = [self.header]
+        for op, a, b, c, note in self.script + [(OPS["END"], 0, 0, 0, "end")]:
+            lines.append(f"{op:02x}{a:06x}{b:08x}{c:016x}  // {note}")
+        (folder / "script.hex").write_text("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Script building blocks
+# -----------------------------------------------------------------------------
+def preamble(case, config, watchdog):
+    case.op("WATCHDOG", c=watchdog, note=f"watchdog at {watchdog} cycles")
+    case.op("CORE_RESET", 1, note="assert rst_n")
+    case.op("RING_RESET", 1, note="assert ring_rst_n")
+    case.op("WAIT_CYCLES", b=20)
+    case.op("RING_RESET", 0, note="release ring_rst_n")
+    case.op("WAIT_RING", b=4)
+    case.read(m.REG_ID, m.id_register(LANES), note="ID")
+    case.configure(config)
+    case.op("RING_SYNC", c=2000, note="configured before the core reset ends")
+
+
+def change_pictures(case, segment, offsets, late_lane=()):
+    """Hold each picture that changes the configuration until its commit has crossed.
+
+    The lane of row 0 of picture p cannot start it before it has completed the
+    row LANES rows earlier, so holding the last record of that row keeps the
+    pending copy stable until the commit has crossed to the core.
+    """
+    plans = []
+    for picture in range(1, len(segment.configs)):
+        if segment.configs[picture] == segment.configs[picture - 1]:
+            continue
+        first = segment.first_row(picture)
+        if first < LANES:
+            raise AssertionError("a changed picture must start LANES rows after the segment")
+        blocked = segment.rows[first - LANES]
+        lane = blocked.lane
+        case.hold(lane, offsets[lane][0] + blocked.record_end - 1, f"picture {picture}")
+        plans.append((picture, lane))
+    for picture in late_lane:
+        last = segment.rows[segment.first_row(picture) - 1]
+        case.hold(last.lane, offsets[last.lane][0] + last.record_start,
+                  f"late start of picture {picture - 1} last row")
+    return plans
+
+
+def wait_started(case, segment, offsets, picture, note=""):
+    """Wait for the first bin of row 0 of a picture, which no hold may block."""
+    first = segment.rows[segment.first_row(picture)]
+    result = segment.results[first.lane]
+    giving = [p for p in range(first.record_start, first.record_end) if result.record_bins.get(p)]
+    needed = offsets[first.lane][0] + giving[0]
+    if any(limit <= needed for limit in case.holds[first.lane].values()):
+        raise Unschedulable(f"a hold on lane {first.lane} blocks row 0 of picture {picture}")
+    case.op("WAIT_BINS", first.lane, offsets[first.lane][1] + first.bin_start + 1, 200000,
+            note or f"picture {picture} row 0 has started")
+
+
+def commit_pictures(case, segment, offsets, plans, late_lane=()):
+    for picture, lane in plans:
+        wait_started(case, segment, offsets, picture - 1)
+        case.configure(segment.configs[picture])
+        case.op("RING_SYNC", c=2000)
+        case.op("WAIT_RING", b=TRANSFER_WAIT, note="commit crosses to the pending copy")
+        case.release(lane, f"picture {picture}")
+        if picture in late_lane:
+            wait_started(case, segment, offsets, picture,
+                         f"picture {picture} row 0 walks before the last row of {picture - 1}")
+            case.op("WAIT_CYCLES", b=400, note="later rows of the new picture start")
+            last = segment.rows[segment.first_row(picture) - 1]
+            case.release(last.lane, f"late start of picture {picture - 1} last row")
+
+
+def finish(case, segment, timeout=400000):
+    case.op("WAIT_DONE", c=timeout, note="every bin of the segment")
+    case.op("CHECK_IDLE", b=200, note="no further bins")
+    case.counters(segment)
+
+
+def plain_run(case, segment, config, watchdog, figure=None):
+    preamble(case, config, watchdog)
+    offsets = case.start(segment, "segment")
+    if figure is not None:
+        case.op("THROUGHPUT", FIGURES[figure], segment.cu_total(), note=f"measure {figure}")
+    case.op("CORE_RESET", 0, note="release rst_n")
+    return offsets
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+def bin_ready(percent=100, stall_chance=0, stall_length=0):
+    return percent | (stall_chance << 8) | (stall_length << 24)
+
+
+def cu_gaps(percent, longest, spacing=0):
+    return percent | (longest << 8) | (spacing << 24)
+
+
+def run_workload(rng, case, rows):
+    config = m.Config(width=7680, height=rows * 128)
+    contents = [Content(rng, config, density=0.6)]
+    segment = make_segment([config], Chooser(rng, Style(), contents))
+    plain_run(case, segment, config, 2_000_000, "cus_per_kcycle")
+    finish(case, segment)
+    case.op("FIGURE_READ", m.REG_ID, FIGURES["lanes"], note="lanes from ID")
+    case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES["workload_bank_conflicts"])
+    case.op("RING_SYNC", c=2000)
+    return segment
+
+
+def uniform_run(rng, case, cu_size, figure):
+    config = m.Config(width=7680, height=512)
+    contents = [Content(rng, config)]
+    segment = make_segment([config], Chooser(rng, Style(fixed_size=cu_size), contents))
+    plain_run(case, segment, config, 400_000, figure)
+    finish(case, segment)
+    return segment
+
+
+def run_one_cu(rng, case):
+    return uniform_run(rng, case, 128, "one_cu_cus_per_kcycle")
+
+
+def run_banks(rng, case):
+    segment = uniform_run(rng, case, 64, "banks_cus_per_kcycle")
+    case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES["bank_conflicts"])
+    case.op("RING_SYNC", c=2000)
+    return segment
+
+
+def run_latency(rng, case):
+    config = m.Config(width=256, height=128)
+    contents = [Content(rng, config, 0.2, 1.0)]
+    segment = make_segment([config], Chooser(rng, Style(), contents))
+    preamble(case, config, 400_000)
+    case.op("CU_GAPS", 0, 0, cu_gaps(0, 0, 24), "lane 0: 24 cycles between records")
+    case.op("LATENCY", 1, 10, note="first bin within 10 cycles of acceptance")
+    case.start(segment, "one CTU row on lane 0")
+    case.op("CORE_RESET", 0, note="release rst_n")
+    finish(case, segment)
+    return segment
+
+
+def run_stalls(rng, case):
+    config = m.Config(width=1280, height=1016, log2_min_qt=4, log2_max_bt=6, log2_max_tt=5)
+    contents = [Content(rng, config)]
+    segment = make_segment([config], Chooser(rng, Style(garbage=True), contents))
+    preamble(case, config, 2_000_000)
+    case.op("BIN_READY", 0, 0, bin_ready(40), "lane 0: ready 40% of cycles")
+    case.op("BIN_READY", 1, 0, bin_ready(75, 30, 64), "lane 1: random and short stalls")
+    case.op("BIN_READY", 2, 0, bin_ready(90, 20, 300), "lane 2: long stalls")
+    case.op("BIN_READY", 3, 0, bin_ready(95, 4, 1500), "lane 3: very long stalls")
+    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(30, 24), "valid gaps on every lane")
+    case.op("RING_READY", 0, 0, 50, "ring_out_ready half the time")
+    case.start(segment, "one picture under stalls")
+    case.op("CORE_RESET", 0, note="release rst_n")
+    finish(case, segment, 1_500_000)
+    return segment
+
+
+def run_core_reset(rng, case):
+    config = m.Config(width=1280, height=1024, log2_min_qt=4, log2_max_bt=6, log2_max_tt=5,
+                      max_mtt=2, isp=False)
+    segments = []
+    for _ in range(3):
+        contents = [Content(rng, config, 0.3, 1.0)]
+        segments.append(make_segment([config], Chooser(rng, Style(), contents)))
+    preamble(case, config, 1_500_000)
+    offsets = case.start(segments[0], "first picture")
+    case.op("CORE_RESET", 0, note="release rst_n")
+    case.op("WAIT_BINS", 2, offsets[2][1] + 40, 200000, "lane 2 under way")
+    case.op("BIN_READY", 2, 1, note="lane 2 bin_ready held low")
+    case.op("WAIT_BIN_PENDING", 2, c=100000, note="a bin beat waits on lane 2")
+    case.op("WAIT_CU_PENDING", 2, c=400000, note="a record waits on lane 2")
+    case.op("CORE_RESET", 1, note="assert rst_n with both transfers pending")
+    case.read(m.REG_PIC_SIZE, config.pic_size_register(), note="ring works during the core reset")
+    case.op("RING_SYNC", c=2000)
+    case.op("WAIT_CYCLES", b=20)
+    case.op("BIN_READY", 2, 0, bin_ready(), "lane 2 ready again")
+    offsets = case.start(segments[1], "restart at a picture start, record in the first cycle",
+                         release_reset=True)
+    case.op("WAIT_BINS", 0, offsets[0][1] + 200, 200000, "second picture under way")
+    case.op("CORE_RESET", 1, 300, note="assert rst_n mid-cycle")
+    case.op("WAIT_CYCLES", b=3)
+    case.start(segments[2], "restart after a short pulse", release_reset=True)
+    finish(case, segments[2])
+    case.read(m.REG_PIC_SIZE, config.pic_size_register(), note="PIC_SIZE kept")
+    case.read(m.REG_COMMIT, 1, 3, "COMMIT kept")
+    case.op("RING_SYNC", c=2000)
+    return segments[-1]
+
+
+def run_ring_reset(rng, case):
+    first = m.Config(width=768, height=640, log2_min_qt=4, log2_max_bt=6, log2_max_tt=6,
+                     max_mtt=2, mts=False)
+    second = replace(first, height=600)
+    third = m.Config(width=512, height=384, log2_min_qt=3, max_mtt=4, log2_max_bt=4,
+                     log2_max_tt=4, mip=False)
+    configs = [first, second, third]
+    contents = [Content(rng, config) for config in configs]
+    segment = make_segment(configs, Chooser(rng, Style(), contents))
+    preamble(case, first, 1_500_000)
+    offsets = case.start(segment, "three pictures")
+    plans = change_pictures(case, segment, offsets)
+    case.op("CORE_RESET", 0, note="release rst_n")
+
+    # Frames for other nodes pass unchanged, responses keep their order
+    case.op("RING_FRAME", c=m.ring_frame(m.RING_READ, 5, 0x01, 0), note="read for node 5")
+    case.read(m.REG_PARTITION, first.partition_register(), note="PARTITION")
+    case.op("RING_FRAME", c=m.ring_frame(m.RING_WRITE, 0, 0x02, 0x1234), note="write for node 0")
+    case.op("RING_FRAME", c=m.ring_frame(m.RING_READ_RESPONSE, m.RING_NODE, 0x03, 0xCAFE),
+            note="response addressed to this node")
+    case.read(m.REG_TOOLS, first.tools_register(), note="TOOLS")
+    case.op("RING_SYNC", c=2000)
+
+    # Ring reset with one frame held and one offered
+    case.op("WAIT_BINS", 1, offsets[1][1] + 100, 200000, "core traffic under way")
+    case.op("RING_READY", 1, note="ring_out_ready held low")
+    case.read(m.REG_PIC_SIZE, first.pic_size_register(), note="frame held in the node")
+    case.read(m.REG_PARTITION, m.RESET_CONFIG.partition_register(),
+              note="frame offered across the reset, read after it")
+    case.op("WAIT_RING_PENDING", c=2000, note="second frame waits")
+    case.op("RING_RESET", 1, 3300, note="assert ring_rst_n mid-cycle")
+    case.op("WAIT_RING", b=6)
+    case.op("RING_RESET", 0, note="release ring_rst_n, frame offered in the first cycle")
+    case.op("RING_READY", 0, 0, 70, "ring_out_ready random")
+    case.op("RING_SYNC", c=2000, note="offered frame answered, held frame dropped")
+    case.read(m.REG_PIC_SIZE, m.RESET_CONFIG.pic_size_register(), note="PIC_SIZE at reset value")
+    case.read(m.REG_TOOLS, m.RESET_CONFIG.tools_register(), note="TOOLS at reset value")
+    case.read(m.REG_COMMIT, 0, note="COMMIT cleared")
+    case.write(m.REG_ID, 0x12345678, "write to a read-only register")
+    case.read(m.REG_ID, m.id_register(LANES), note="ID unchanged")
+    case.read(0x05, 0, note="unlisted address")
+    case.write(0x31, 0xFFFFFFFF, "write to an unlisted address")
+    case.read(0x31, 0, note="unlisted address")
+    case.op("RING_SYNC", c=2000)
+
+    # The second picture keeps the core's copy, the third takes a new commit
+    commit_pictures(case, segment, offsets, plans)
+    finish(case, segment)
+    return segment
+
+
+def run_config_change(rng, case):
+    picture_a = m.Config(width=512, height=720)
+    picture_b = m.Config(width=640, height=400, log2_min_qt=4, max_mtt=2, log2_max_bt=6,
+                         log2_max_tt=4, mip=False, isp=False)
+    picture_d = m.Config(width=384, height=528, log2_min_cb=4, log2_min_qt=4, max_mtt=4,
+                         log2_max_bt=7, log2_max_tt=6, mrl=False, lfnst=False)
+    configs = [picture_a, picture_b, picture_b, picture_d, picture_d]
+    contents = [Content(rng, config, 0.2, 1.0) for config in configs]
+    segment = make_segment(configs, Chooser(rng, Style(), contents))
+    preamble(case, picture_a, 1_500_000)
+    offsets = case.start(segment, "five pictures, three configurations")
+    plans = change_pictures(case, segment, offsets, late_lane=(1,))
+    case.op("CORE_RESET", 0, note="release rst_n")
+
+    # B during A, with the last row of A starting late
+    first_plan, second_plan = plans
+    commit_pictures(case, segment, offsets, [first_plan], late_lane=(1,))
+
+    # PIC_SIZE written during B and committed with PARTITION during C: C keeps
+    # B's set whole and D takes the new pair whole
+    wait_started(case, segment, offsets, 1)
+    case.write(m.REG_PIC_SIZE, picture_d.pic_size_register(), "PIC_SIZE of D, not committed")
+    case.op("RING_SYNC", c=2000)
+    wait_started(case, segment, offsets, 2, "picture 2 row 0 has started with the set of picture 1")
+    case.write(m.REG_PARTITION, picture_d.partition_register(), "PARTITION of D")
+    case.write(m.REG_TOOLS, picture_d.tools_register(), "TOOLS of D")
+    case.write(m.REG_COMMIT, 1, "one COMMIT for the pair")
+    case.read(m.REG_COMMIT, 1, 3, "COMMIT accepted")
+    case.op("RING_SYNC", c=2000)
+    case.op("WAIT_RING", b=TRANSFER_WAIT, note="commit crosses to the pending copy")
+    case.release(second_plan[1], f"picture {second_plan[0]}")
+
+    # A refused commit leaves picture 4 on D's set
+    wait_started(case, segment, offsets, 3)
+    refused = replace(picture_d, width=256, height=256, log2_min_cb=5, log2_min_qt=4)
+    case.write(m.REG_PIC_SIZE, refused.pic_size_register(), "PIC_SIZE in range")
+    case.write(m.REG_PARTITION, refused.partition_register(), "PARTITION with MinQt below MinCb")
+    case.write(m.REG_COMMIT, 1, "COMMIT to be refused")
+    case.read(m.REG_COMMIT, 2, 2, "COMMIT refused")
+    case.op("RING_SYNC", c=2000)
+    finish(case, segment)
+    case.configure(picture_d)
+    case.op("RING_SYNC", c=2000, note="refused flag cleared by the next accepted commit")
+    return segment
+
+
+def run_boundaries(rng, case):
+    configs = [
+        m.Config(width=1000, height=712),
+        m.Config(width=1928, height=200, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6, max_mtt=2),
+        m.Config(width=8, height=8),
+        m.Config(width=136, height=392, log2_min_qt=5, log2_max_bt=5, max_mtt=1),
+        m.Config(width=8192, height=8, log2_min_qt=4, log2_max_bt=6),
+        m.Config(width=8, height=8192),
+        m.Config(width=1000, height=712, log2_min_cb=3, log2_min_qt=6, log2_max_bt=7,
+                 log2_max_tt=6, max_mtt=3),
+    ]
+    contents = [Content(rng, config, 0.0, 0.9) for config in configs]
+    segment = make_segment(configs, Chooser(rng, Style(boundary_default=0.5), contents))
+    preamble(case, configs[0], 2_000_000)
+    offsets = case.start(segment, "pictures at and beyond the boundaries")
+    plans = change_pictures(case, segment, offsets)
+    case.op("CORE_RESET", 0, note="release rst_n")
+    commit_pictures(case, segment, offsets, plans)
+    finish(case, segment, 1_000_000)
+    return segment
+
+
+# Error injections on one lane
+def inject(kind, ctu, rng):
+    records = list(ctu.records)
+    views = ctu.views
+    splits = [i for i, r in enumerate(records) if m.record_kind(r) == m.KIND_SPLIT]
+    cus = [i for i, r in enumerate(records) if m.record_kind(r) == m.KIND_CU]
+    if kind == "reserved kind":
+        index = rng.randrange(1, len(records))
+        records[index] = (2 << 62) | (records[index] & ((1 << 62) - 1))
+    elif kind == "reserved kind first":
+        records[0] = (3 << 62) | (records[0] & ((1 << 62) - 1))
+    elif kind == "first record without ctu_start":
+        records[0] = m.with_ctu_start(records[0], 0)
+    elif kind == "truncated":
+        records = records[:rng.randrange(1, len(records))]
+    elif kind == "illegal split mode":
+        index = rng.choice(splits)
+        records[index] = m.split_record(rng.choice([0, 6, 7]), m.record_ctu_start(records[index]))
+    elif kind == "split not allowed":
+        index = rng.choice([i for i in splits if not all(views[i].allowed.values())])
+        refused = [s for s in m.SPLITS if not views[index].allowed[s]]
+        records[index] = m.split_record(rng.choice(refused), m.record_ctu_start(records[index]))
+    elif kind == "CU record at a boundary node":
+        index = rng.choice([i for i in splits if not views[i].inside])
+        records[index] = m.cu_record(m.DEFAULT_MODES, m.record_ctu_start(records[index]))
+    elif kind in OUT_OF_RANGE:
+        index = rng.choice([i for i in cus if OUT_OF_RANGE[kind][0](views[i], records[i])])
+        modes = replace(m.record_modes(records[index]), **OUT_OF_RANGE[kind][1](views[index], rng))
+        records[index] = m.cu_record(modes, m.record_ctu_start(records[index]))
+    elif kind == "ref_idx with a mode outside the MPM list":
+        # left and above inside the CTU, so that no earlier error moves the list
+        index = rng.choice([i for i in cus if views[i].node.y0 % m.CTU_SIZE
+                            and views[i].node.x0 % m.CTU_SIZE
+                            and not m.record_modes(records[i]).mip])
+        candidates = views[index].mpm()
+        outside = [mode for mode in range(2, 67) if mode not in candidates] + [m.PLANAR]
+        modes = replace(m.record_modes(records[index]), ref_idx=rng.randint(1, 2), isp=0,
+                        luma_mode=rng.choice(outside))
+        records[index] = m.cu_record(modes, m.record_ctu_start(records[index]))
+    else:
+        raise ValueError(kind)
+    return records
+
+
+def plain_cu(view, record):
+    return not m.record_modes(record).mip
+
+
+def large_cu(view, record):
+    return view.node.width > 64 or view.node.height > 64
+
+
+def mip_possible(view, record):
+    return m.mip_coded(view.config, view.node.width, view.node.height)
+
+
+def top_row_cu(view, record):
+    return view.node.y0 % m.CTU_SIZE == 0 and not m.record_modes(record).mip
+
+
+def small_cu(view, record):
+    return view.node.width <= 32 and view.node.height <= 32 and not m.record_modes(record).mip
+
+
+OUT_OF_RANGE = {
+    "luma_mode out of range": (plain_cu, lambda v, r: {"luma_mode": r.randint(67, 127)}),
+    "chroma_mode out of range": (lambda v, r: True, lambda v, r: {"chroma_mode": r.randint(5, 7)}),
+    "ref_idx out of range": (plain_cu, lambda v, r: {"ref_idx": 3}),
+    "lfnst_idx out of range": (plain_cu, lambda v, r: {"lfnst_idx": 3}),
+    "mts_idx out of range": (plain_cu, lambda v, r: {"mts_idx": r.randint(5, 7)}),
+    "mip_mode out of range": (
+        mip_possible,
+        lambda v, r: {"mip": 1, "ref_idx": 0, "isp": 0, "mts_idx": 0, "lfnst_idx": 0,
+                      "mip_mode": r.randint(m.mip_mode_cmax(v.node.width, v.node.height) + 1, 15)}),
+    "mip not coded": (large_cu, lambda v, r: {"mip": 1, "ref_idx": 0, "isp": 0, "mts_idx": 0}),
+    "ref_idx not coded": (top_row_cu, lambda v, r: {"ref_idx": 1, "isp": 0}),
+    "isp not coded": (large_cu, lambda v, r: {"mip": 0, "isp": 1, "ref_idx": 0}),
+    "mts_idx not coded": (small_cu, lambda v, r: {"isp": 0, "lfnst_idx": 1, "mts_idx": 2}),
+}
+
+
+def run_errors(rng, case):
+    config = m.Config(width=1512, height=2048)
+    contents = [Content(rng, config, 0.0, 0.45)]
+    # flat CTUs on lane 1 give the 128x128 CUs that some injections need
+    flat = {(0, x, y): [m.Modes(luma_mode=rng.randint(0, 66))] for x in (1, 3, 5) for y in (1, 5, 9)}
+    chooser = Chooser(rng, Style(), contents, flat)
+    lanes = generate_ctus([config], chooser)
+    target = lanes[1]
+    kinds = ["truncated at a row end", "CU record at a boundary node", "mip not coded",
+             "isp not coded"]
+    kinds += [kind for kind in OUT_OF_RANGE if kind not in kinds]
+    kinds += ["reserved kind", "reserved kind first", "first record without ctu_start",
+              "truncated", "illegal split mode", "split not allowed",
+              "ref_idx with a mode outside the MPM list"]
+
+    # No two errors in neighbouring CTUs, so that a clean CTU shows each
+    # recovery, and none in the lane's last CTU, which no record start follows
+    plan = {}
+
+    def free(index):
+        return (index < len(target) - 1 and index not in plan
+                and index - 1 not in plan and index + 1 not in plan)
+
+    for kind in kinds:
+        for index in sorted(range(len(target)), key=lambda i: (i % 2 == 0, i)):
+            if not free(index):
+                continue
+            if kind == "truncated at a row end":
+                if not target[index].last_in_row or len(target[index].records) < 2:
+                    continue
+                records = target[index].records[:-1]
+                kind = "truncated"
+            else:
+                try:
+                    records = inject(kind, target[index], rng)
+                except (IndexError, ValueError):
+                    continue
+            plan[index] = (kind, records)
+            break
+        else:
+            raise AssertionError(f"no CTU for {kind}")
+    for index, (kind, records) in plan.items():
+        target[index].records = records
+    segment = Segment([config], flatten(lanes))
+    reasons = {reason for *_, reason in segment.results[1].errors}
+    wanted = {kind for kind, _ in plan.values()}
+    wanted = {"ctu_start inside a CTU" if k == "truncated" else k for k in wanted}
+    wanted = {"reserved kind" if k == "reserved kind first" else k for k in wanted}
+    if not wanted <= reasons:
+        raise AssertionError(f"errors not seen: {wanted - reasons}")
+    if any(segment.results[lane].error_count for lane in (0, 2, 3)):
+        raise AssertionError("errors on a clean lane")
+    plain_run(case, segment, config, 1_500_000)
+    finish(case, segment)
+    case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
+    case.read(m.REG_ERROR, 0b0010, note="ERROR still sticky on lane 1")
+    case.op("RING_SYNC", c=2000)
+    return segment
+
+
+def run_contexts(rng, case):
+    config = m.Config(width=1024, height=512, log2_min_qt=4, log2_max_bt=6, log2_max_tt=6,
+                      max_mtt=3)
+    contents = [Content(rng, config, 0.4, 1.0)]
+    style = Style(qt_weight=1.0, bt_weight=4.0, tt_weight=2.0, mip=0.4, size_noise=0.5)
+    scripted = {
+        (0, 0, 1): [m.Modes(luma_mode=m.PLANAR)],
+        (0, 1, 0): [m.Modes(luma_mode=50)],
+        (0, 1, 1): [m.QT, m.QT, m.Modes(luma_mode=18)],
+    }
+    chooser = Chooser(rng, style, contents, scripted)
+    segment = make_segment([config], chooser)
+    plain_run(case, segment, config, 1_000_000)
+    finish(case, segment)
+    return segment, chooser.closed_above
+
+
+def random_config(rng, width, height):
+    for _ in range(1000):
+        min_cb = rng.choice([3, 3, 3, 4])
+        unit = 1 << min_cb
+        config = m.Config(
+            width=max(unit, width // unit * unit), height=max(unit, height // unit * unit),
+            log2_min_cb=min_cb,
+            log2_min_qt=rng.randint(min_cb, 6),
+            max_mtt=rng.randint(0, min(4, 2 * (7 - min_cb))))
+        config = replace(config, log2_max_bt=rng.randint(config.log2_min_qt, 7),
+                         log2_max_tt=rng.randint(config.log2_min_qt, 6))
+        if config.accepted():
+            return config
+    raise AssertionError("no random configuration")
+
+
+def run_random(rng, case):
+    while True:
+        configs = [m.Config(width=896, height=640)]
+        for _ in range(4):
+            configs.append(random_config(rng, rng.randint(1, 1000), rng.randint(1, 500)))
+        contents = [Content(rng, config, 0.0, 1.0) for config in configs]
+        style = Style(garbage=True, mip=0.25, mrl=0.2, isp=0.2, lfnst=0.35, mts=0.35)
+        attempt = Case(case.name, 0, [])
+        attempt.header = case.header
+        try:
+            segment = make_segment(configs, Chooser(rng, style, contents))
+            preamble(attempt, configs[0], 2_000_000)
+            attempt.op("BIN_READY", ALL_LANES, 0, bin_ready(80, 10, 40), "random ready")
+            attempt.op("CU_GAPS", ALL_LANES, 0, cu_gaps(15, 8), "random valid gaps")
+            offsets = attempt.start(segment, "random limits")
+            plans = change_pictures(attempt, segment, offsets)
+            attempt.op("CORE_RESET", 0, note="release rst_n")
+            commit_pictures(attempt, segment, offsets, plans)
+        except (m.UnsupportedConfig, Unschedulable):
+            continue
+        finish(attempt, segment, 1_500_000)
+        case.__dict__.update(attempt.__dict__)
+        return segment
+
+
+RUNS = ["workload", "one_cu", "banks", "latency", "stalls", "core_reset", "ring_reset",
+        "config_change", "boundaries", "errors", "contexts", "random"]
+
+
+def build(name, seed, argv, workload_rows):
+    rng = random.Random(f"{seed}:{name}")
+    case = Case(name, seed, argv)
+    if name == "workload":
+        segment = run_workload(rng, case, workload_rows)
+    elif name == "contexts":
+        segment, closed = run_contexts(rng, case)
+        print(f"  contexts: {closed} nodes read the CU just closed above them")
+    else:
+        segment = globals()[f"run_{name}"](rng, case)
+    return case, segment
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--workload-rows", type=int, default=8)
+    parser.add_argument("runs", nargs="*", default=RUNS)
+    args = parser.parse_args(argv)
+    for name in args.runs:
+        case, segment = build(name, args.seed, argv, args.workload_rows)
+        case.write_files(Path(args.out) / name)
+        bins = sum(len(result.bins) for result in segment.results)
+        records = sum(len(stream) for stream in segment.streams)
+        print(f"{name:14s} {records:6d} records {segment.cu_total():6d} CUs {bins:7d} bins"
+              f" {len(case.script):4d} commands")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
