@@ -1,0 +1,86 @@
+# ==============================================================================
+# bench.mk  -  testbench runs in Verilator and the Poppy simulator
+# ==============================================================================
+# Included by the top Makefile, or run alone: make -f tools/bench.mk bench
+
+VERILATOR    ?= verilator
+POPPY        ?= poppy
+PYTHON       ?= python3
+BENCH_DIR    ?= build/bench
+BENCH_JOBS   ?= 4
+BENCH_PERIOD ?= 1.176
+BENCH_RUNS   ?= workload one_cu banks latency stalls core_reset ring_reset \
+                config_change boundaries errors contexts random
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The design's files come from design.json once it exists; until then the
+# package first, then every other RTL file. The macro and cell models follow.
+BENCH_DESIGN := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(BENCH_DESIGN)),)
+BENCH_DESIGN := rtl/ctb_pkg.sv $(filter-out rtl/ctb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+BENCH_MODELS := $(sort $(wildcard models/*.sv models/*.v))
+BENCH_FILES  := $(BENCH_DESIGN) $(filter-out $(BENCH_DESIGN),$(BENCH_MODELS)) tb/ctb_tb.sv
+BENCH_BIN    := $(BENCH_DIR)/verilator/ctb_tb
+
+.PHONY: bench bench-build bench-poppy bench-cases model-test reset-xcheck
+
+# ------------------------------------------------------------------------------
+# Cases and model
+# ------------------------------------------------------------------------------
+bench-cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	cd model && $(PYTHON) -m pytest -q test_model.py
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ctb_tb \
+	    --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/verilator -o ctb_tb $(BENCH_FILES) \
+	    > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -30 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+# Every run goes on after a failure, so that one report lists them all.
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$run.log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	    printf '%-14s %-4s %6.2f s  %s\n' $$run $$verdict $$seconds \
+	        "$$(grep -h '^FIGURE' $(BENCH_DIR)/logs/$$run.log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	done; \
+	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Poppy, four-state
+# ------------------------------------------------------------------------------
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(POPPY) sim --top ctb_tb --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy/cache \
+	        $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1 \
+	        && verdict=pass || { verdict=FAIL; failed=1; }; \
+	    printf '%-14s %s\n' $$run $$verdict; \
+	done; \
+	exit $$failed
+
+# Reset state of every control output, from all-X
+reset-xcheck:
+	@mkdir -p $(BENCH_DIR)/xcheck
+	$(POPPY) sim --top reset_xcheck --threads 1 --build-threads $(BENCH_JOBS) \
+	    $(BENCH_DESIGN) $(filter-out $(BENCH_DESIGN),$(BENCH_MODELS)) scripts/reset_xcheck.sv \
+	    > $(BENCH_DIR)/xcheck/run.log 2>&1 || (tail -20 $(BENCH_DIR)/xcheck/run.log; exit 1)
+	@tail -1 $(BENCH_DIR)/xcheck/run.log
