@@ -386,7 +386,10 @@ Bits       Field        Meaning
 Each lane holds a left store of 32 rows and two above stores of 32 columns in
 flops, used in turn. The working store starts a CTU empty. The lane looks up
 the entry above the first column of every node on the CTU's top edge, except
-in row 0 of a picture, and writes the answer into that column. Each closed CU
+in row 0 of a picture, and writes the answer into that column. The lookups
+are issued early, so that an uncontended lane never waits for them: column 0
+of the next CTU as soon as the row above allows it, and the first column of
+every other top-edge node when its parent is split. Each closed CU
 writes its entry into every column and row that it covers. At the end of the
 CTU the working store holds, for every column, the CU that covers the CTU's
 bottom row, or the picture's last row in the picture's last CTU row. It then
@@ -588,7 +591,8 @@ A core reset alone (rst_n low) clears the lanes, queues, crossbar, wavefront
 scoreboard, the core's pending copy and counters, and discards every record
 and bin in the block. The ring registers and the committed set are kept. While
 the reset is asserted and until the first transfer after it has completed,
-cu_ready is low. bin_valid is low while the reset is asserted. After the
+cu_ready is low. bin_valid is low while the reset is asserted. The reset
+clears bin_count and every bin slot, which then read 0 until the first beat. After the
 reset the lanes start again at lane 0 with row 0 of a picture, so the sender
 restarts its streams at a picture start.
 
@@ -612,7 +616,8 @@ columns (section 6.2), which the lane's other above store hides.
 
 The first bin of a record reaches the bin port at most 10 cycles after the
 cycle in which the record is accepted, when bin_ready is high, the lane's
-queue is empty and no lookup waits for a bank or for the row above. Records
+queue is empty, the lane holds no bins of earlier records, and no lookup
+waits for a bank or for the row above. Records
 that give no bins are not counted. The stages are allotted as follows.
 
 =====  ==========================================
