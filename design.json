@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=one_cu",

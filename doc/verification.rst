@@ -25,7 +25,8 @@ File                           Contents
 ``model/gen_cases.py``         Generator of every run's stimulus and expected bins
 ``tests/cases/NAME/``          Generated files of run ``NAME``
 ``tb/ctb_tb.sv``               Testbench, top module ``ctb_tb``
-``scripts/reset_xcheck.sv``    Four-state check of the control outputs at reset
+``scripts/reset_xcheck.sv``    Four-state check of the control outputs and bin slots
+                               at reset
 =============================  ====================================================
 
 The simulator commands are in ``tools/bench.mk``.
@@ -38,23 +39,28 @@ the configuration of each picture and the record stream of each lane, walks
 the rows in wavefront order, and returns for every lane the bins in order, the
 count of CUs and errors, and the span of every row in records and bins. It
 keeps a map of coded CUs at 4x4 granularity, so neighbours are read as the
-specification defines them and not through the line buffer's layout. It has no
-notion of time. Throughput, latency, bank arbitration and the ring's timing
-are judged by the testbench alone.
+specification defines them and not through the line buffer's layout. It also
+holds the range rule of a commit (section 7.2), which names every rule that a
+set breaks. It has no notion of time. Throughput, latency, bank arbitration and
+the ring's timing are judged by the testbench alone.
 
 The unit tests type in figures from the specification and from H.266. They
 cover the TR, TB and FL binarizations, the MPM list in each of its cases, the
 allowed splits at the picture boundary and at the size limits, the split and
-MIP context indices, the case of R4 (MPM index 2 for mode 18), and the
-recovery after truncated and illegal CTUs.
+MIP context indices, the case of R4 (MPM index 2 for mode 18), the bins of
+64x128 and 128x64 CUs under MaxBt 128, the commit rule with its size unit and
+MaxMtt limit, and the recovery after truncated and illegal CTUs, after an MPM
+list error and a walker error in one CTU, after a faulty ctu_start record in
+mid-CTU, and across the bottom edge.
 
 1.2 Generated cases
 -------------------
 
 The generator walks each picture with the model and picks a legal record at
 every node from a smooth random field of detail and direction, so flat areas
-give 128x128 CUs and textured areas give 8x8 CUs. Error runs then alter the
-generated records, and the model is run again on the altered streams to give
+give 128x128 CUs and textured areas give 8x8 CUs. Some runs script the splits
+of chosen CTUs and leave their modes to the generator. Error runs then alter
+the generated records, and the model is run again on the altered streams to give
 the expected bins. Each run has three files, and the first line of each names
 the generator, the run, the seed and the arguments.
 
@@ -96,16 +102,17 @@ Port                   Driven by the testbench
 ``bin_ready``          High, random, with random long stalls, or held low
 ``ring_in_*``          Frames from a queue, each held until accepted
 ``ring_out_ready``     High, random or held low
-``scan_*``, test mode  0
+``test_mode``          0, and 1 in one phase of core_reset and of ring_reset
+``scan_*``             0
 =====================  =========================================================
 
 Every run configures PIC_SIZE, PARTITION and TOOLS and commits them before the
 core reset is released (section 8). A picture whose configuration differs from
-the one before is held back as follows. The lane of its row 0 is stopped before
-the last record of the row it walked ``LANES`` rows earlier, so it cannot
-start the picture. The commit is written once row 0 of the previous picture has
-sent a bin, and the lane is released 40 ring cycles after the commit has been
-acknowledged.
+the one before, or that must keep its set across a refused commit, is held back
+as follows. The lane of its row 0 is stopped before the last record of the row
+it walked ``LANES`` rows earlier, so it cannot start the picture. The commit is
+written once row 0 of the previous picture has sent a bin, and the lane is
+released 40 ring cycles after the commit has been acknowledged.
 
 2.2 Checks
 ----------
@@ -124,6 +131,9 @@ Bin handshake                               A beat offered and not taken stays v
 Records                                     Every record of the segment is accepted
 Core reset                                  cu_ready and bin_valid low at every edge with rst_n low,
                                             and cu_ready low for 10 ns after rst_n rises
+Bin port after a core reset                 bin_count and every bin slot of a lane 0 at every edge
+                                            from the second edge with rst_n low to the lane's first
+                                            beat
 Ring reset                                  ring_in_ready and ring_out_valid low at every ring edge
                                             with ring_rst_n low
 Ring frames                                 Frames leave in the order they were accepted. Requests
@@ -133,8 +143,16 @@ Ring frames                                 Frames leave in the order they were 
 Ring handshake                              As for bins, on ring_out
 Registers                                   ID, configuration, COMMIT, ERROR, ERROR_COUNT and
                                             CU_COUNT read back as the model gives them
+BANK_CONFLICTS                              At most (2 * LANES - 1) * 8 = 56 for every core cycle
+                                            since rst_n last rose, and never below the previous read
+                                            since then unless the 32-bit count could have wrapped
+Throughput                                  At least 125 * LANES = 500 CUs per 1000 cycles, in runs
+                                            that measure it
 Latency                                     First bin of each record within the limit of section 10
                                             of the specification, in runs that ask for it
+Test mode                                   A frame offered across a ring reset is accepted in fewer
+                                            ring cycles after ring_rst_n rises with test_mode at 1
+                                            than at 0
 Watchdog                                    A limit on core cycles for the run, and a limit on
                                             every wait
 ==========================================  ========================================================
@@ -142,6 +160,14 @@ Watchdog                                    A limit on core cycles for the run, 
 A check is armed once its reset has been seen low at two edges, so no output
 is judged before a reset has acted. A run ends by printing ``BENCH PASS`` or
 ``BENCH FAIL``, and a failing run then raises ``$error``.
+
+The throughput limit follows from section 10: a lane finishes a CU in at most
+8 cycles. BANK_CONFLICTS is bounded by the 8 banks, each of which grants one of
+at most 2 * LANES requests a cycle. Its copy on the ring may be two transfers
+old, which only lowers the value read, so the bound holds for the copy. The
+counter is cleared by the core reset, so no run reads it within two transfers
+of one. The test-mode check assumes only that a synchronizer delays the release
+by at least one cycle, so bypassing it cannot make the first acceptance later.
 
 2.3 Figures
 -----------
@@ -157,9 +183,14 @@ Figure                         Run               Measure
 ``workload_bank_conflicts``    workload          BANK_CONFLICTS at the end of the run
 ``one_cu_cus_per_kcycle``      one_cu            As ``cus_per_kcycle``, CTUs of one CU
 ``banks_cus_per_kcycle``       banks             As ``cus_per_kcycle``, CTUs of four CUs
-``bank_conflicts``             banks             BANK_CONFLICTS at the end of the run
+``bank_conflicts``             banks             BANK_CONFLICTS after the first segment
+``row_end_bank_conflicts``     banks             BANK_CONFLICTS after the segment of M1, M2, M5
+``dense_row_bank_conflicts``   banks             BANK_CONFLICTS after the segment of M3
 ``latency_max_cycles``         latency           Largest latency seen
 =============================  ================  ==============================================
+
+Every read of BANK_CONFLICTS is also printed with the cycles since the core
+reset, and the latency run prints the largest latency of each lane.
 
 2.4 Reading a failure
 ---------------------
@@ -174,7 +205,9 @@ that sent a given bin.
 
 There are twelve runs, chosen by ``+test=NAME`` and optionally ``+seed=N``,
 which changes only the random gaps and stalls. Cases R1 to R13 and S1 to S5 are
-those of *Coding-tree binarizer (ctb): design review*.
+those of *Coding-tree binarizer (ctb): design review*, and M1 to M5 those of
+section 6.4 of the interface specification. A run of several segments applies a
+core reset between them and commits the next segment's set during it.
 
 3.1 Normal operation
 --------------------
@@ -184,17 +217,27 @@ The runs below check throughput and the normal flow of records and bins.
 ===============  ================================================  =====================================  ======
 Run              Traffic                                           Checks beyond section 2.2              Cases
 ===============  ================================================  =====================================  ======
-workload         One picture of 7680x1024, eight rows, a mix of    Sustained rate and lane count. It is   R2,
-                 CU sizes from one-CU CTUs to 8x8 CUs and intra    the longest run and gives the          S1
-                 modes spread as in real content, bin_ready high   activity for power.
-one_cu           7680x512, every CTU one 128x128 CU                Rate of one-CU CTUs                    R2, S1
-banks            7680x512 on four lanes, every CTU four 64x64      Bank conflicts and rate where the      R3, S1
-                 CUs                                               banks are busiest
-latency          256x128, one row on lane 0, records 24 cycles     Latency of every record that sends     R2
-                 apart                                             bins
-contexts         1024x512 with MTT-heavy trees, MIP in 40% of the  Split and MIP contexts that read the   R1, R4
-                 CUs that may use it, and the CTUs of case R4      CU closed just above, MPM index 2
-                 with exactly its modes
+workload         One picture of 7680x1536, twelve rows, a mix of   Sustained rate of at least 500 and     R2,
+                 CU sizes from one-CU CTUs to 8x8 CUs and intra    lane count. BANK_CONFLICTS read at a   S1
+                 modes spread as in real content, bin_ready high   quarter, half and three quarters of
+                                                                   the run. It is the longest run and
+                                                                   gives the activity for power.
+one_cu           7680x2048, sixteen rows, every CTU one 128x128    Rate of at least 500 over 960 CUs,     R2, S1
+                 CU                                                row changes included
+banks            7680x512 on four lanes, every CTU four 64x64      Rate of at least 500 and bank          R3,
+                 CUs. Then two segments of fast one-CU CTUs        conflicts in the first segment. Bins   S1,
+                 mixed with dense CTUs, whose bottom edge is       of the top-edge nodes that read the    M1,
+                 split to 8-wide CUs so that they write back 16    entries written back under bank        M2,
+                 entries (table in section 3.4)                    conflicts                              M3, M5
+latency          384x512, one row a lane, records 16 cycles        Latency of every record that sends     R2
+                 apart. Each row is released 300 cycles after the  bins, at most 10 cycles, on row 0
+                 row above has sent its last bin, so rows 1 to 3   without lookups and on rows 1 to 3
+                 look up entries that no bank or row holds back    whose top-edge nodes look up
+contexts         1024x512 with MTT-heavy trees, MIP in 40% of the  Split and MIP contexts that read the   R1,
+                 CUs that may use it, and the CTUs of case R4      CU closed just above, MPM index 2.     R4,
+                 with exactly its modes. Then 1024x768 with        Intra bins of 64x128 and 128x64 CUs,   M4
+                 MaxBt 128 and every tool, 18 CTUs of 64x128       which code no MIP, ISP or LFNST flag
+                 and 128x64 CUs, and seven TT_VER cases of M4
 random           Five pictures with random limits and all tools,   Bins across pictures under random      none
                  random fields in the ignored record bits,         limits, ignored fields ignored
                  random ready and gaps
@@ -212,17 +255,59 @@ boundaries       Seven pictures: sizes that are not multiples of   Implicit spli
                  128, six rows on four lanes, 8x8, 8192x8,         a wider picture after a narrower one   S3
                  8x8192, and MinQt 64 so that boundaries split     without a hang
                  by BT
-errors           1512x2048 with 19 faulty CTUs on lane 1: each     ERROR, ERROR_COUNT and CU_COUNT, the   R7
-                 reserved kind, a missing and an early             recovery at the next CTU start, clean
-                 ctu_start, truncation inside and at the end of    lanes unaffected, ERROR not writable
-                 a row, illegal and refused splits, a CU record
-                 at a boundary node, each out-of-range field,
-                 elements that are not coded, and ref_idx with
-                 a mode outside the MPM list
+errors           1512x2560. Lane 0 is clean. Lane 1 has 19         ERROR, exact ERROR_COUNT and           R7
+                 faulty CTUs: each reserved kind, a missing and    CU_COUNT, the recovery at the next
+                 an early ctu_start, truncation inside and at the  CTU start, the clean lane unaffected,
+                 end of a row, illegal and refused splits, a CU    ERROR not writable
+                 record at a boundary node, each out-of-range
+                 field, elements that are not coded, and ref_idx
+                 with a mode outside the MPM list. Lane 2 has the
+                 recovery cases of table 3.2.1, lane 3 the sweep
+                 of section 3.2.2. Then two pictures of 1000x1000
+                 with MinQt 64 and eleven faulty CTUs across the
+                 right and bottom edges, one of them the first
+                 picture's last CTU.
 stalls           1280x1016, ready 40% to 95% with stalls of up to  Handshakes under back-pressure         none
                  1500 cycles, 30% valid gaps on every lane,
                  ring_out_ready at 50%
 ===============  ================================================  =====================================  ======
+
+3.2.1 Recovery cases
+~~~~~~~~~~~~~~~~~~~~
+
+The errors run places the cases below on lane 2 and in the edge pictures, each
+followed by a clean CTU. The generator runs the model on the altered streams
+and checks that every faulty CTU has exactly the errors listed, and that no
+other CTU has any.
+
+==============================================================  ======
+Case                                                            Errors
+==============================================================  ======
+Illegal split mode at the first node of a CTU                   1
+Out-of-range field in a one-CU CTU                              1
+Out-of-range field on the last node of a CTU                    1
+A second faulty record among the discarded records              1
+MPM list error, then a walker error later in the same CTU       2
+A truncated CTU whose next ctu_start record is itself faulty    1 + 1
+The next CTU's start arriving while the defaults are walked     1
+Faulty last CTU of a row, five stray records, discard across    1
+the row change
+Error ahead of the edge nodes, whose splits are then inferred   1
+CU record at an edge node below the root                        1
+Reserved kind at the root of an edge CTU                        1
+==============================================================  ======
+
+3.2.2 Errors in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An MRL record whose mode is Planar or outside its MPM list is found late, by the
+MPM list check of section 3.3, while the walker finds a fault in a later record
+early. Lane 3 of the errors run places such a record and then a walker fault 0
+to 6 records later, three times for each distance, with the fault a reserved
+kind, an illegal split or chroma_mode above 4, and an illegal split or
+lfnst_idx 3. At distance 0 the MRL record is itself faulty and counts once. No
+MRL record lies between the two, so neither error moves another. Whichever
+distance makes the two errors meet in one cycle, ERROR_COUNT_3 must count both.
 
 3.3 Configuration and resets
 ----------------------------
@@ -232,25 +317,88 @@ The runs below check the configuration copies and each reset alone.
 ===============  ================================================  =====================================  ======
 Run              Traffic                                           Checks beyond section 2.2              Cases
 ===============  ================================================  =====================================  ======
-config_change    Five pictures and three sets, with lanes on two   Each picture walked with one whole     R5,
+config_change    29 pictures and six sets, with lanes on two       Each picture walked with one whole     R5,
                  pictures at once. The last row of the first       set. A late lane keeps the old set.    S2,
                  picture gets its first record only after row 0    An uncommitted write has no effect.    S3,
-                 of the next has sent bins. PIC_SIZE is written    A refused commit sets COMMIT[1] and    S4
-                 during one picture and committed with PARTITION   changes nothing.
-                 during the next. A commit with MinQt below
-                 MinCb is refused.
-core_reset       Three segments of 1280x1024 under one set.        Ports low in reset, the set kept,      R6,
-                 rst_n rises with a record offered at the first    counters cleared, no stale bins        R8,
-                 edge after it. It falls just after an edge while                                         S4
-                 a beat and a record wait on lane 2, and later
-                 300 ps into a cycle.
+                 of the next has sent bins. PIC_SIZE is written    Every refused commit sets COMMIT[1]    S4
+                 during one picture and committed with PARTITION   and the next picture keeps the old
+                 during the next. Before each of 22 pictures a     set. The next accepted commit clears
+                 commit that breaks one range rule is refused      COMMIT[1].
+                 (table 3.3.1). The last two pictures take sets
+                 at the edges of the rule.
+core_reset       Four segments of 1280x1024 under one set.         Ports low in reset, bin port 0 until   R6,
+                 rst_n rises with a record offered at the first    the first beat, the set kept,          R8,
+                 edge after it. It falls just after an edge while  counters cleared, no stale bins.       S4
+                 a beat and a record wait on lane 2, and later     Traffic restarts in test mode.
+                 300 ps into a cycle. The fourth segment runs
+                 with test_mode at 1.
 ring_reset       Three pictures. ring_rst_n falls 3.3 ns into a    Ports low in reset, the held frame     R8,
                  ring cycle while one frame is held in the node    dropped and the offered one answered   S5
                  and the next is offered, and the offered frame    with reset values, core traffic
                  stays valid through the reset. Frames for other   unaffected, the core's copy kept for
                  nodes and a response addressed to this node are   the next picture, writes to read-only
-                 mixed with requests.                              and unlisted addresses
+                 mixed with requests. At the end ring_rst_n is     and unlisted addresses, the first
+                 pulsed once with test_mode at 0 and once at 1,    acceptance earlier in test mode
+                 a frame offered throughout.
 ===============  ================================================  =====================================  ======
+
+3.3.1 Refused commits
+~~~~~~~~~~~~~~~~~~~~~
+
+The series of config_change starts from a base set of 256x256, log2 MinCb 4,
+log2 MinQt 4, MaxMtt 4, log2 MaxBt 7 and log2 MaxTt 6. Each refused set below
+changes the base as listed and also clears TOOLS[0], so a set committed by
+mistake would change the next picture's bins. Each commit is followed by a read
+of COMMIT, 40 ring cycles for a transfer, and the release of the next picture.
+
+===========================================  ===============================================
+Rule broken                                  Refused set
+===========================================  ===============================================
+Width from 8 to 8192                         Width 0, width 8208
+Width a multiple of 8                        Width 388
+Width a multiple of MinCb                    Width 392
+Width a multiple of MinQt when MaxMtt is 0   Width 272, log2 MinQt 5, MaxMtt 0
+Height, as for the width                     Heights 0, 8208, 532, 536, and 272 with log2
+                                             MinQt 5 and MaxMtt 0
+log2 MinCb from 3 to 6                       log2 MinCb 2, log2 MinCb 7
+log2 MinQt from log2 MinCb to 6              log2 MinQt 3, log2 MinQt 7
+MaxMtt up to 2 * (7 - log2 MinCb)            MaxMtt 7, MaxMtt 9 at log2 MinCb 3, MaxMtt 3
+                                             at log2 MinCb 6, MaxMtt 15
+log2 MaxBt from log2 MinQt to 7              log2 MaxBt 4 with log2 MinQt 5
+log2 MaxTt from log2 MinQt to 6              log2 MaxTt 4 with log2 MinQt 5, log2 MaxTt 7
+===========================================  ===============================================
+
+Before the series a set with log2 MinQt below log2 MinCb is refused during a
+picture of another set. After it, 400x272 with log2 MinQt 5 and MaxMtt 6 (the
+limit at log2 MinCb 4, sizes that are multiples of MinCb only) and 416x288 with
+MaxMtt 0 (multiples of MinQt) are accepted and walked.
+
+3.4 Model-check cases
+---------------------
+
+Each case of section 6.4 of the interface specification has a directed case,
+listed below. The bench sees only the ports, so it cannot show that a given
+interleaving took place. It shows that banks were busy (the figures of
+section 2.3) and checks the bins that depend on the entries involved: the split
+and MIP contexts of top-edge nodes and of nodes below the TT parts.
+
+====  ==========  =================================================================
+Case  Run         Directed case
+====  ==========  =================================================================
+M1    banks       3072x1536: the last CTU of every row and a third of the others
+                  are dense, the rest one CU. Lanes end their rows with 16
+                  write-backs queued at banks busy with the fast rows, while the
+                  next row can start.
+M2    banks       As M1. The rows below then look up the entries of the row ends.
+M3    banks       3072x1024: 70% of the CTUs of the even rows are dense, the odd
+                  rows are one CU a CTU and follow one CTU behind.
+M4    contexts    Seven CTUs whose top-left or top-right 64x64 node, or top-left
+                  32x32 node, is split TT_VER into CUs, below a CTU of one CU,
+                  four 64x64 CUs or two 64x128 CUs, whose step g is wider than the
+                  parts. The middle CU closes before the third part looks up.
+M5    banks       As M1. Top-edge nodes arrive at once while their lookups wait
+                  at busy banks, and the CU above differs from CTU to CTU.
+====  ==========  =================================================================
 
 4. Reset check
 ==============
@@ -260,16 +408,27 @@ is unknown in every flop and memory. Both resets fall from unknown before the
 first clock edge. Valid and ready inputs are driven and every data input stays
 unknown. From the third edge of each clock with its reset low, and for 600 ns
 after both resets are released, cu_ready, bin_valid, bin_count, ring_in_ready
-and ring_out_valid must be known at every edge. The check fails when a reset
-is never seen to act.
+and ring_out_valid must be known at every edge, and bin_count and every bin
+slot must be 0, since no record is offered. The check fails when a reset is
+never seen to act.
 
 5. Limits
 =========
 
 The environment leaves the following unchecked.
 
-* BANK_CONFLICTS is printed, not compared, because its value depends on timing
-  that the specification leaves free.
+* BANK_CONFLICTS is bounded from above and checked for order, but its value
+  depends on timing that the specification leaves free, so it has no lower
+  bound and no expected value.
+* A write-back step g that is too small costs only bank cycles. It shows when
+  the rate falls below 500 CUs per 1000 cycles, as for one-CU CTUs written back
+  in 32 entries, and passes otherwise.
+* The model-check cases drive the orderings of section 6.4 as far as the ports
+  allow, but whether a given interleaving took place cannot be seen from them.
+* In test mode the release of the core reset cannot be timed from the ports,
+  because cu_ready then waits for a configuration transfer whose ring-clock
+  timing hides a release a few core cycles earlier. Only the ring side of the
+  bypass is judged. Scan shift is held at 0.
 * ERROR_COUNT saturation and the wrap of CU_COUNT and BANK_CONFLICTS take more
   traffic than a run can hold.
 * ``RING_NODE`` and ``LANES`` are checked at their default values only.
@@ -277,4 +436,3 @@ The environment leaves the following unchecked.
   core clocks choose, so each phase of the handshake is not forced.
 * The specification does not say whether luma_mode is range-checked in a MIP
   CU, where it is ignored. The cases never put a value above 66 there.
-* Scan shift and test mode are held at 0.

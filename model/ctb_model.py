@@ -154,15 +154,27 @@ class Config:
                    mip=bool(tools & 1), mrl=bool(tools & 2), isp=bool(tools & 4),
                    lfnst=bool(tools & 8), mts=bool(tools & 16))
 
+    def refusals(self):
+        """Range rules of a commit that the set breaks, empty when it is accepted."""
+        unit = 1 << self.log2_min_qt if self.max_mtt == 0 else 1 << self.log2_min_cb
+        checks = {
+            "width from 8 to 8192": 8 <= self.width <= 8192,
+            "height from 8 to 8192": 8 <= self.height <= 8192,
+            "width a multiple of 8": self.width % 8 == 0,
+            "height a multiple of 8": self.height % 8 == 0,
+            "width a multiple of the size unit": self.width % unit == 0,
+            "height a multiple of the size unit": self.height % unit == 0,
+            "log2 MinCb from 3 to 6": 3 <= self.log2_min_cb <= 6,
+            "log2 MinQt from log2 MinCb to 6": self.log2_min_cb <= self.log2_min_qt <= 6,
+            "MaxMtt up to 2 * (7 - log2 MinCb)": 0 <= self.max_mtt <= 2 * (7 - self.log2_min_cb),
+            "log2 MaxBt from log2 MinQt to 7": self.log2_min_qt <= self.log2_max_bt <= 7,
+            "log2 MaxTt from log2 MinQt to 6": self.log2_min_qt <= self.log2_max_tt <= 6,
+        }
+        return [rule for rule, holds in checks.items() if not holds]
+
     def accepted(self):
         """Range rule that a commit applies to the whole set."""
-        return (8 <= self.width <= 8192 and self.width % 8 == 0
-                and 8 <= self.height <= 8192 and self.height % 8 == 0
-                and 3 <= self.log2_min_cb <= 6
-                and self.log2_min_cb <= self.log2_min_qt <= 6
-                and 0 <= self.max_mtt <= 2 * (7 - self.log2_min_cb)
-                and self.log2_min_qt <= self.log2_max_bt <= 7
-                and self.log2_min_qt <= self.log2_max_tt <= 6)
+        return not self.refusals()
 
 
 RESET_CONFIG = Config()

@@ -7,6 +7,7 @@ import argparse
 import math
 import random
 import sys
+from collections import Counter
 from dataclasses import dataclass, replace
 from pathlib import Path
 
@@ -18,7 +19,9 @@ BIN_SPAN = 1 << 17
 ALL_LANES = 0xFF
 NO_HOLD = 0xFFFFFFFF
 TRANSFER_WAIT = 40
+REFUSE_WAIT = 24
 FULL = 0xFFFFFFFF
+MIN_RATE = 125 * LANES
 
 # -----------------------------------------------------------------------------
 # Script operations, as the testbench decodes them
@@ -50,16 +53,20 @@ OPS = {
     "WAIT_CU_PENDING":    0x17,
     "WAIT_BIN_PENDING":   0x18,
     "WAIT_RING_PENDING":  0x19,
+    "TEST_MODE":          0x1A,
+    "CHECK_WAKE":         0x1B,
 }
 
 # Figure names, as the testbench prints them
 FIGURES = {
-    "lanes":                    0,
-    "bank_conflicts":           1,
-    "cus_per_kcycle":           2,
-    "one_cu_cus_per_kcycle":    3,
-    "banks_cus_per_kcycle":     4,
-    "workload_bank_conflicts":  5,
+    "lanes":                     0,
+    "bank_conflicts":            1,
+    "cus_per_kcycle":            2,
+    "one_cu_cus_per_kcycle":     3,
+    "banks_cus_per_kcycle":      4,
+    "workload_bank_conflicts":   5,
+    "row_end_bank_conflicts":    6,
+    "dense_row_bank_conflicts":  7,
 }
 
 
@@ -140,6 +147,8 @@ class Chooser:
             decision = plan.pop(0)
         if decision is None:
             decision = self.decide(view)
+        elif decision == "cu":
+            decision = self.pick_modes(view)
         start = int(view.ctu_first)
         filler = self.rng.getrandbits(64) if self.style.garbage else 0
         if isinstance(decision, m.Modes):
@@ -285,6 +294,8 @@ class Ctu:
     last_in_row: bool
     records: list
     views: list
+    picture: int = 0
+    row: int = 0
 
 
 class Unschedulable(Exception):
@@ -317,7 +328,7 @@ def generate_ctus(configs, chooser):
         for index, (first, end) in enumerate(span.ctu_records):
             last = index == len(span.ctu_records) - 1
             lanes[span.lane].append(Ctu(span.row_index, index, last, source.records[first:end],
-                                        source.views[first:end]))
+                                        source.views[first:end], span.picture, span.row))
     return lanes
 
 
@@ -341,6 +352,7 @@ class Case:
         self.bins = [[] for _ in range(LANES)]
         self.script = []
         self.holds = [dict() for _ in range(LANES)]
+        self.cus = 0
 
     def op(self, name, a=0, b=0, c=0, note=""):
         self.script.append((OPS[name], a, b, c, note or name.lower().replace("_", " ")))
@@ -349,6 +361,7 @@ class Case:
     def place(self, segment):
         """Append a segment to every lane; return the lane offsets."""
         offsets = []
+        self.cus += segment.cu_total()
         for lane in range(LANES):
             record_base = len(self.records[lane])
             bin_base = len(self.bins[lane])
@@ -362,13 +375,16 @@ class Case:
             offsets.append((record_base, bin_base))
         return offsets
 
-    def start(self, segment, note, release_reset=False):
+    def start(self, segment, note, release_reset=False, holds=()):
+        """Announce a segment; holds (lane, record, tag) apply before its first offer."""
         offsets = self.place(segment)
         for lane, (record_base, bin_base) in enumerate(offsets):
             self.op("LANE_RECORDS", lane, record_base, record_base + len(segment.streams[lane]),
                     f"lane {lane}: {len(segment.streams[lane])} records")
             self.op("LANE_BINS", lane, bin_base, bin_base + len(segment.results[lane].bins),
                     f"lane {lane}: {len(segment.results[lane].bins)} bins")
+        for lane, record, tag in holds:
+            self.hold(lane, offsets[lane][0] + record, tag)
         self.op("SEGMENT", int(release_reset), note=note)
         return offsets
 
@@ -409,6 +425,7 @@ class Case:
             self.read(m.REG_ERROR_COUNT + lane, result.error_count, note=f"ERROR_COUNT_{lane}")
             errors |= result.error_flag << lane
         self.read(m.REG_ERROR, errors, note="ERROR")
+        self.read(m.REG_BANK_CONFLICTS, 0, 0, "BANK_CONFLICTS within its bound")
         self.op("RING_SYNC", c=2000, note=note)
 
     # Writing
@@ -447,16 +464,17 @@ def preamble(case, config, watchdog):
     case.op("RING_SYNC", c=2000, note="configured before the core reset ends")
 
 
-def change_pictures(case, segment, offsets, late_lane=()):
+def change_pictures(case, segment, offsets, late_lane=(), extra=()):
     """Hold each picture that changes the configuration until its commit has crossed.
 
     The lane of row 0 of picture p cannot start it before it has completed the
     row LANES rows earlier, so holding the last record of that row keeps the
-    pending copy stable until the commit has crossed to the core.
+    pending copy stable until the commit has crossed to the core. Pictures in
+    extra are held as well, for a commit that must leave them unchanged.
     """
     plans = []
     for picture in range(1, len(segment.configs)):
-        if segment.configs[picture] == segment.configs[picture - 1]:
+        if segment.configs[picture] == segment.configs[picture - 1] and picture not in extra:
             continue
         first = segment.first_row(picture)
         if first < LANES:
@@ -509,9 +527,32 @@ def plain_run(case, segment, config, watchdog, figure=None):
     preamble(case, config, watchdog)
     offsets = case.start(segment, "segment")
     if figure is not None:
-        case.op("THROUGHPUT", FIGURES[figure], segment.cu_total(), note=f"measure {figure}")
+        case.op("THROUGHPUT", FIGURES[figure], segment.cu_total(), MIN_RATE,
+                f"measure {figure}, at least {MIN_RATE}")
     case.op("CORE_RESET", 0, note="release rst_n")
     return offsets
+
+
+def restart(case, config, segment, note):
+    """Core reset between segments, with the next set committed during it."""
+    case.op("CORE_RESET", 1, note="assert rst_n")
+    case.op("WAIT_CYCLES", b=20)
+    case.configure(config)
+    case.op("RING_SYNC", c=2000, note="configured before the core reset ends")
+    return case.start(segment, note, release_reset=True)
+
+
+def refuse(case, config, rule):
+    """A commit that breaks one range rule, then COMMIT read back as refused."""
+    if rule not in config.refusals():
+        raise AssertionError(f"{case.name}: {config} does not break '{rule}'")
+    case.write(m.REG_PIC_SIZE, config.pic_size_register(), f"PIC_SIZE {config.width}x{config.height}")
+    case.write(m.REG_PARTITION, config.partition_register(), "PARTITION")
+    case.write(m.REG_TOOLS, config.tools_register(), "TOOLS")
+    case.write(m.REG_COMMIT, 1, f"COMMIT refused: {rule}")
+    case.read(m.REG_COMMIT, 2, 2, "COMMIT refused")
+    case.op("RING_SYNC", c=2000)
+    case.op("WAIT_RING", b=REFUSE_WAIT, note="a wrongly committed set would cross here")
 
 
 # -----------------------------------------------------------------------------
@@ -529,7 +570,12 @@ def run_workload(rng, case, rows):
     config = m.Config(width=7680, height=rows * 128)
     contents = [Content(rng, config, density=0.6)]
     segment = make_segment([config], Chooser(rng, Style(), contents))
-    plain_run(case, segment, config, 2_000_000, "cus_per_kcycle")
+    offsets = plain_run(case, segment, config, 2_000_000, "cus_per_kcycle")
+    lane_bins = len(segment.results[0].bins)
+    for quarter in (1, 2, 3):
+        case.op("WAIT_BINS", 0, offsets[0][1] + lane_bins * quarter // 4, 400000,
+                f"lane 0 at {quarter}/4 of its bins")
+        case.read(m.REG_BANK_CONFLICTS, 0, 0, "BANK_CONFLICTS while the lanes run")
     finish(case, segment)
     case.op("FIGURE_READ", m.REG_ID, FIGURES["lanes"], note="lanes from ID")
     case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES["workload_bank_conflicts"])
@@ -537,35 +583,80 @@ def run_workload(rng, case, rows):
     return segment
 
 
-def uniform_run(rng, case, cu_size, figure):
-    config = m.Config(width=7680, height=512)
+def uniform_run(rng, case, cu_size, figure, height, watchdog=400_000):
+    config = m.Config(width=7680, height=height)
     contents = [Content(rng, config)]
     segment = make_segment([config], Chooser(rng, Style(fixed_size=cu_size), contents))
-    plain_run(case, segment, config, 400_000, figure)
+    plain_run(case, segment, config, watchdog, figure)
     finish(case, segment)
     return segment
 
 
 def run_one_cu(rng, case):
-    return uniform_run(rng, case, 128, "one_cu_cus_per_kcycle")
+    return uniform_run(rng, case, 128, "one_cu_cus_per_kcycle", 2048)
+
+
+class EdgeChooser(Chooser):
+    """One CU a CTU, except in the CTUs listed as dense, whose nodes on the
+    bottom edge are split down to 8 wide so that they write back 16 entries."""
+
+    def __init__(self, rng, style, contents, dense):
+        super().__init__(rng, style, contents)
+        self.dense = dense
+
+    def wants_split(self, view):
+        node = view.node
+        if (view.ctu_x, view.ctu_y) not in self.dense:
+            return False
+        bottom = min((view.ctu_y + 1) * m.CTU_SIZE, view.config.height)
+        return node.y0 + node.height == bottom and node.width > 8
 
 
 def run_banks(rng, case):
-    segment = uniform_run(rng, case, 64, "banks_cus_per_kcycle")
+    segment = uniform_run(rng, case, 64, "banks_cus_per_kcycle", 512, 2_000_000)
     case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES["bank_conflicts"])
     case.op("RING_SYNC", c=2000)
+
+    # Fast one-CU CTUs keep the banks busy around CTUs with long write-backs.
+    # M1, M2 and M5: the last CTU of every row and a third of the others are
+    # dense, so lanes end their rows with write-backs queued at busy banks
+    # while top-edge lookups of the next rows wait. M3: sparse rows follow
+    # one CTU behind rows that are mostly dense.
+    config = m.Config(width=3072, height=1536, log2_max_bt=6, log2_max_tt=6)
+    dense = {(x, y) for y in range(config.ctu_rows) for x in range(config.ctu_columns)
+             if x == config.ctu_columns - 1 or rng.random() < 0.3}
+    pictures = [(config, dense, "row_end", "row ends with long write-backs at busy banks")]
+    config = m.Config(width=3072, height=1024, log2_max_bt=6, log2_max_tt=6)
+    dense = {(x, y) for y in range(0, config.ctu_rows, 2) for x in range(config.ctu_columns)
+             if rng.random() < 0.7}
+    pictures.append((config, dense, "dense_row", "sparse rows one CTU behind dense rows"))
+    for config, dense, name, note in pictures:
+        contents = [Content(rng, config, 0.0, 0.9)]
+        segment = make_segment([config], EdgeChooser(rng, Style(mip=0.3), contents, dense))
+        restart(case, config, segment, note)
+        finish(case, segment)
+        case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES[f"{name}_bank_conflicts"])
+        case.op("RING_SYNC", c=2000)
     return segment
 
 
 def run_latency(rng, case):
-    config = m.Config(width=256, height=128)
-    contents = [Content(rng, config, 0.2, 1.0)]
+    """Row 0 without lookups, then rows whose row above completed long before."""
+    config = m.Config(width=384, height=512)
+    contents = [Content(rng, config, 0.1, 0.7)]
     segment = make_segment([config], Chooser(rng, Style(), contents))
     preamble(case, config, 400_000)
-    case.op("CU_GAPS", 0, 0, cu_gaps(0, 0, 24), "lane 0: 24 cycles between records")
+    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(0, 0, 16), "16 cycles between records")
     case.op("LATENCY", 1, 10, note="first bin within 10 cycles of acceptance")
-    case.start(segment, "one CTU row on lane 0")
+    rows = segment.rows
+    holds = [(span.lane, span.record_start, f"row {span.row}") for span in rows[1:]]
+    offsets = case.start(segment, "four rows, one after another", holds=holds)
     case.op("CORE_RESET", 0, note="release rst_n")
+    for above, span in zip(rows, rows[1:]):
+        case.op("WAIT_BINS", above.lane, offsets[above.lane][1] + above.bin_end, 200000,
+                f"row {above.row} completed")
+        case.op("WAIT_CYCLES", b=300, note="and long written back")
+        case.release(span.lane, f"row {span.row}")
     finish(case, segment)
     return segment
 
@@ -591,8 +682,8 @@ def run_core_reset(rng, case):
     config = m.Config(width=1280, height=1024, log2_min_qt=4, log2_max_bt=6, log2_max_tt=5,
                       max_mtt=2, isp=False)
     segments = []
-    for _ in range(3):
-        contents = [Content(rng, config, 0.3, 1.0)]
+    for detail in (1.0, 1.0, 1.0, 0.4):
+        contents = [Content(rng, config, 0.3 * detail, detail)]
         segments.append(make_segment([config], Chooser(rng, Style(), contents)))
     preamble(case, config, 1_500_000)
     offsets = case.start(segments[0], "first picture")
@@ -613,6 +704,14 @@ def run_core_reset(rng, case):
     case.op("WAIT_CYCLES", b=3)
     case.start(segments[2], "restart after a short pulse", release_reset=True)
     finish(case, segments[2])
+
+    # The same restart with the reset synchronizers bypassed
+    case.op("TEST_MODE", 1, note="test_mode high")
+    case.op("CORE_RESET", 1, note="assert rst_n in test mode")
+    case.op("WAIT_CYCLES", b=20)
+    case.start(segments[3], "restart in test mode", release_reset=True)
+    finish(case, segments[3])
+    case.op("TEST_MODE", 0, note="test_mode low")
     case.read(m.REG_PIC_SIZE, config.pic_size_register(), note="PIC_SIZE kept")
     case.read(m.REG_COMMIT, 1, 3, "COMMIT kept")
     case.op("RING_SYNC", c=2000)
@@ -667,7 +766,48 @@ def run_ring_reset(rng, case):
     # The second picture keeps the core's copy, the third takes a new commit
     commit_pictures(case, segment, offsets, plans)
     finish(case, segment)
+
+    # Release with a frame offered throughout, in each mode. The synchronizer
+    # that test_mode bypasses can only delay the first acceptance.
+    case.op("RING_READY", 0, 0, 100, "ring_out_ready high")
+    for mode, name in ((0, "functional"), (1, "test")):
+        case.op("TEST_MODE", mode, note=f"{name} mode")
+        case.op("RING_RESET", 1, note=f"assert ring_rst_n in {name} mode")
+        case.read(m.REG_ID, m.id_register(LANES), note="frame offered through the reset")
+        case.op("WAIT_RING", b=6)
+        case.op("RING_RESET", 0, note=f"release ring_rst_n in {name} mode")
+        case.op("RING_SYNC", c=2000)
+    case.op("TEST_MODE", 0, note="test_mode low")
+    case.op("CHECK_WAKE", note="test mode accepts the first frame earlier")
+    case.read(m.REG_COMMIT, 0, note="COMMIT cleared")
+    case.op("RING_SYNC", c=2000)
     return segment
+
+
+# Refused commits against the base set of the series, each breaking the named rule
+REFUSED = [
+    ("width from 8 to 8192", dict(width=0)),
+    ("width from 8 to 8192", dict(width=8208)),
+    ("width a multiple of 8", dict(width=388)),
+    ("width a multiple of the size unit", dict(width=392)),
+    ("height from 8 to 8192", dict(height=0)),
+    ("height from 8 to 8192", dict(height=8208)),
+    ("height a multiple of 8", dict(height=532)),
+    ("height a multiple of the size unit", dict(height=536)),
+    ("width a multiple of the size unit", dict(width=272, log2_min_qt=5, max_mtt=0)),
+    ("height a multiple of the size unit", dict(height=272, log2_min_qt=5, max_mtt=0)),
+    ("log2 MinCb from 3 to 6", dict(log2_min_cb=2)),
+    ("log2 MinCb from 3 to 6", dict(log2_min_cb=7)),
+    ("log2 MinQt from log2 MinCb to 6", dict(log2_min_qt=3)),
+    ("log2 MinQt from log2 MinCb to 6", dict(log2_min_qt=7)),
+    ("MaxMtt up to 2 * (7 - log2 MinCb)", dict(max_mtt=7)),
+    ("MaxMtt up to 2 * (7 - log2 MinCb)", dict(log2_min_cb=3, log2_min_qt=3, max_mtt=9)),
+    ("MaxMtt up to 2 * (7 - log2 MinCb)", dict(log2_min_cb=6, log2_min_qt=6, max_mtt=3)),
+    ("MaxMtt up to 2 * (7 - log2 MinCb)", dict(max_mtt=15)),
+    ("log2 MaxBt from log2 MinQt to 7", dict(log2_min_qt=5, log2_max_bt=4)),
+    ("log2 MaxTt from log2 MinQt to 6", dict(log2_min_qt=5, log2_max_tt=4)),
+    ("log2 MaxTt from log2 MinQt to 6", dict(log2_max_tt=7)),
+]
 
 
 def run_config_change(rng, case):
@@ -676,17 +816,26 @@ def run_config_change(rng, case):
                          log2_max_tt=4, mip=False, isp=False)
     picture_d = m.Config(width=384, height=528, log2_min_cb=4, log2_min_qt=4, max_mtt=4,
                          log2_max_bt=7, log2_max_tt=6, mrl=False, lfnst=False)
-    configs = [picture_a, picture_b, picture_b, picture_d, picture_d]
+    base = m.Config(width=256, height=256, log2_min_cb=4, log2_min_qt=4, max_mtt=4,
+                    log2_max_bt=7, log2_max_tt=6)
+    # accepted at the edges of the rule: MaxMtt at its limit with sizes that
+    # are multiples of MinCb only, and MaxMtt 0 with multiples of MinQt
+    at_limit = m.Config(width=400, height=272, log2_min_cb=4, log2_min_qt=5, max_mtt=6,
+                        log2_max_bt=7, log2_max_tt=6)
+    no_mtt = m.Config(width=416, height=288, log2_min_cb=4, log2_min_qt=5, max_mtt=0,
+                      log2_max_bt=5, log2_max_tt=5)
+    series = list(range(6, 6 + len(REFUSED)))
+    configs = ([picture_a, picture_b, picture_b, picture_d, picture_d, base]
+               + [base] * len(REFUSED) + [at_limit, no_mtt])
     contents = [Content(rng, config, 0.2, 1.0) for config in configs]
     segment = make_segment(configs, Chooser(rng, Style(), contents))
-    preamble(case, picture_a, 1_500_000)
-    offsets = case.start(segment, "five pictures, three configurations")
-    plans = change_pictures(case, segment, offsets, late_lane=(1,))
+    preamble(case, picture_a, 3_000_000)
+    offsets = case.start(segment, f"{len(configs)} pictures, six configurations")
+    plans = dict(change_pictures(case, segment, offsets, late_lane=(1,), extra=[4] + series))
     case.op("CORE_RESET", 0, note="release rst_n")
 
     # B during A, with the last row of A starting late
-    first_plan, second_plan = plans
-    commit_pictures(case, segment, offsets, [first_plan], late_lane=(1,))
+    commit_pictures(case, segment, offsets, [(1, plans[1])], late_lane=(1,))
 
     # PIC_SIZE written during B and committed with PARTITION during C: C keeps
     # B's set whole and D takes the new pair whole
@@ -700,19 +849,26 @@ def run_config_change(rng, case):
     case.read(m.REG_COMMIT, 1, 3, "COMMIT accepted")
     case.op("RING_SYNC", c=2000)
     case.op("WAIT_RING", b=TRANSFER_WAIT, note="commit crosses to the pending copy")
-    case.release(second_plan[1], f"picture {second_plan[0]}")
+    case.release(plans[3], "picture 3")
 
     # A refused commit leaves picture 4 on D's set
     wait_started(case, segment, offsets, 3)
-    refused = replace(picture_d, width=256, height=256, log2_min_cb=5, log2_min_qt=4)
-    case.write(m.REG_PIC_SIZE, refused.pic_size_register(), "PIC_SIZE in range")
-    case.write(m.REG_PARTITION, refused.partition_register(), "PARTITION with MinQt below MinCb")
-    case.write(m.REG_COMMIT, 1, "COMMIT to be refused")
-    case.read(m.REG_COMMIT, 2, 2, "COMMIT refused")
-    case.op("RING_SYNC", c=2000)
+    refuse(case, replace(picture_d, width=256, height=256, log2_min_cb=5, log2_min_qt=4),
+           "log2 MinQt from log2 MinCb to 6")
+    case.release(plans[4], "picture 4")
+
+    # One refused commit before each picture of the series, every one with
+    # MIP switched off, so a set taken by mistake changes the bins
+    commit_pictures(case, segment, offsets, [(5, plans[5])])
+    for picture, (rule, changes) in zip(series, REFUSED):
+        wait_started(case, segment, offsets, picture - 1)
+        refuse(case, replace(base, mip=False, **changes), rule)
+        case.release(plans[picture], f"picture {picture}")
+
+    # Accepted sets at the edges of the rule, the first clearing COMMIT[1]
+    edges = [(picture, plans[picture]) for picture in (series[-1] + 1, series[-1] + 2)]
+    commit_pictures(case, segment, offsets, edges)
     finish(case, segment)
-    case.configure(picture_d)
-    case.op("RING_SYNC", c=2000, note="refused flag cleared by the next accepted commit")
     return segment
 
 
@@ -819,11 +975,260 @@ OUT_OF_RANGE = {
 }
 
 
+def walker_fault(record, variant, rng):
+    """A fault that the walker finds at the record's own node."""
+    start = m.record_ctu_start(record)
+    if variant % 3 == 0:
+        return (rng.choice([2, 3]) << 62) | (record & ((1 << 62) - 1)), "reserved kind"
+    if m.record_kind(record) == m.KIND_SPLIT:
+        return m.split_record(rng.choice([0, 6, 7]), start), "illegal split mode"
+    modes = m.record_modes(record)
+    if variant % 3 == 1:
+        return (m.cu_record(replace(modes, chroma_mode=rng.randint(5, 7)), start),
+                "chroma_mode out of range")
+    return m.cu_record(replace(modes, lfnst_idx=3), start), "lfnst_idx out of range"
+
+
+def outside_mpm(record, view, rng):
+    """MRL record whose mode is Planar or outside the MPM list."""
+    candidates = view.mpm()
+    outside = [mode for mode in range(2, 67) if mode not in candidates] + [m.PLANAR]
+    modes = replace(m.record_modes(record), ref_idx=rng.randint(1, 2), isp=0, isp_split=0,
+                    luma_mode=rng.choice(outside))
+    return m.cu_record(modes, m.record_ctu_start(record))
+
+
+def mrl_cus(ctu):
+    return [i for i, record in enumerate(ctu.records)
+            if m.record_kind(record) == m.KIND_CU and not m.record_modes(record).mip
+            and ctu.views[i].node.y0 % m.CTU_SIZE and ctu.views[i].config.mrl]
+
+
+def keeps_lists(ctu, first, last):
+    """No MRL record between two positions, whose MPM check a changed mode could move."""
+    return not any(m.record_kind(r) == m.KIND_CU and m.record_modes(r).ref_idx
+                   for r in ctu.records[first + 1:last])
+
+
+def stray_records(rng, count):
+    return [rng.getrandbits(64) & ~(1 << 61) for _ in range(count)]
+
+
+class FaultPlan:
+    """Faulty CTUs of one lane, each followed by a clean CTU that shows the recovery."""
+
+    def __init__(self, ctus, rng):
+        self.ctus = ctus
+        self.rng = rng
+        self.changes = {}
+        self.expected = {}
+        self.names = {}
+
+    def free(self, index, span=1):
+        return (index + span < len(self.ctus)
+                and all(i not in self.changes for i in range(index, index + span + 1))
+                and index - 1 not in self.expected)
+
+    def place(self, name, make, indices=None, span=1):
+        """Put a case at the first free CTU for which make() gives records."""
+        order = list(indices) if indices is not None else self.rng.sample(range(len(self.ctus)),
+                                                                          len(self.ctus))
+        for index in order:
+            if not self.free(index, span):
+                continue
+            made = make(index)
+            if made is None:
+                continue
+            for offset, (records, errors) in enumerate(made):
+                self.changes[index + offset] = records
+                self.expected[index + offset] = errors
+                self.names[index + offset] = name
+            self.settle(index + span)
+            return index
+        raise AssertionError(f"no CTU for {name}")
+
+    def settle(self, index):
+        """Clear ref_idx on the left edge of the clean CTU that follows a case.
+
+        Its left neighbours may now be defaults, which can move an MRL mode
+        out of its MPM list and add an error that the case does not name.
+        """
+        if index >= len(self.ctus):
+            return
+        ctu = self.ctus[index]
+        records = list(ctu.records)
+        for i, record in enumerate(records):
+            if (m.record_kind(record) == m.KIND_CU and m.record_modes(record).ref_idx
+                    and ctu.views[i].node.x0 % m.CTU_SIZE == 0):
+                modes = replace(m.record_modes(record), ref_idx=0)
+                records[i] = m.cu_record(modes, m.record_ctu_start(record))
+        self.changes[index] = records
+
+    def apply(self):
+        for index, records in self.changes.items():
+            self.ctus[index].records = records
+
+    def check(self, result):
+        found = Counter((picture, x, y) for picture, x, y, _ in result.errors)
+        for index, ctu in enumerate(self.ctus):
+            where = (ctu.picture, ctu.ctu_x, ctu.row)
+            if found[where] != self.expected.get(index, 0):
+                reasons = [reason for *place, reason in result.errors if tuple(place) == where]
+                raise AssertionError(f"CTU {index} at {where} ({self.names.get(index, 'clean')}) "
+                                     f"has errors {reasons}, not {self.expected.get(index, 0)}")
+
+
+def recovery_cases(plan):
+    rng = plan.rng
+    ctus = plan.ctus
+
+    def illegal_root(index):
+        records = list(ctus[index].records)
+        if m.record_kind(records[0]) != m.KIND_SPLIT:
+            return None
+        records[0] = m.split_record(rng.choice([0, 6, 7]), 1)
+        return [(records, 1)]
+
+    def one_cu(index):
+        records = ctus[index].records
+        if len(records) != 1:
+            return None
+        return [([walker_fault(records[0], 1, rng)[0]], 1)]
+
+    def last_node(index):
+        records = list(ctus[index].records)
+        if len(records) < 2 or m.record_kind(records[-1]) != m.KIND_CU:
+            return None
+        records[-1] = walker_fault(records[-1], 2, rng)[0]
+        return [(records, 1)]
+
+    def second_discarded(index):
+        records = list(ctus[index].records)
+        if len(records) < 6:
+            return None
+        records[1] = walker_fault(records[1], 1, rng)[0]
+        later = rng.randrange(2, len(records))
+        records[later] = walker_fault(records[later], 0, rng)[0]
+        return [(records, 1)]
+
+    def mpm_then_walker(index):
+        ctu = ctus[index]
+        records = list(ctu.records)
+        first = [i for i in mrl_cus(ctu) if i + 8 < len(records)
+                 and keeps_lists(ctu, i, len(records) - 1)]
+        if not first:
+            return None
+        i = first[0]
+        records[i] = outside_mpm(records[i], ctu.views[i], rng)
+        records[-1] = walker_fault(records[-1], 1, rng)[0]
+        return [(records, 2)]
+
+    def faulty_start(index):
+        records = ctus[index].records
+        if len(records) < 3:
+            return None
+        following = list(ctus[index + 1].records)
+        following[0] = walker_fault(following[0], 0, rng)[0]
+        return [(records[:rng.randrange(1, len(records))], 1), (following, 1)]
+
+    def start_during_defaults(index):
+        records = ctus[index].records
+        if len(records) < 20:
+            return None
+        return [([records[0], walker_fault(records[1], 1, rng)[0]], 1)]
+
+    def row_end(index):
+        ctu = ctus[index]
+        if not ctu.last_in_row or len(ctu.records) < 8:
+            return None
+        records = list(ctu.records)
+        records[1] = walker_fault(records[1], 2, rng)[0]
+        return [(records + stray_records(rng, 5), 1)]
+
+    plan.place("illegal split at the first node", illegal_root)
+    plan.place("out-of-range field in a one-CU CTU", one_cu)
+    plan.place("out-of-range field on the last node", last_node)
+    plan.place("second faulty record among the discarded", second_discarded)
+    plan.place("MPM-list error, then a walker error in the same CTU", mpm_then_walker)
+    plan.place("faulty ctu_start record in mid-CTU", faulty_start, span=2)
+    plan.place("next CTU start while the defaults are walked", start_during_defaults)
+    plan.place("faulty row end, stray records discarded across the row change", row_end)
+
+
+def same_cycle_sweep(plan):
+    """MPM-list error, then a walker fault 0 to 6 records later, three times each."""
+    rng = plan.rng
+    ctus = plan.ctus
+    for distance in range(7):
+        for variant in range(3):
+            def make(index, distance=distance, variant=variant):
+                ctu = ctus[index]
+                records = list(ctu.records)
+                starts = [i for i in mrl_cus(ctu) if i + distance < len(records)
+                          and keeps_lists(ctu, i, i + distance)]
+                if not starts:
+                    return None
+                i = rng.choice(starts)
+                records[i] = outside_mpm(records[i], ctu.views[i], rng)
+                records[i + distance] = walker_fault(records[i + distance], variant, rng)[0]
+                return [(records, 1 if distance == 0 else 2)]
+            plan.place(f"MPM-list error, walker fault {distance} records later", make)
+
+
+def boundary_cases(plans, config):
+    """Errors in CTUs across the right and bottom edges, whose remaining nodes
+    take inferred splits while the lane recovers."""
+
+    def edge_nodes(ctu):
+        return [i for i, view in enumerate(ctu.views) if not view.inside and view.node.width < 128]
+
+    def before_edge(plan, index):
+        ctu = plan.ctus[index]
+        edges = edge_nodes(ctu)
+        inside = [i for i, r in enumerate(ctu.records)
+                  if m.record_kind(r) == m.KIND_CU and edges and i < edges[0]]
+        if not inside:
+            return None
+        records = list(ctu.records)
+        records[inside[0]] = walker_fault(records[inside[0]], 1, plan.rng)[0]
+        return [(records, 1)]
+
+    def cu_at_edge(plan, index):
+        ctu = plan.ctus[index]
+        edges = edge_nodes(ctu)
+        if not edges:
+            return None
+        records = list(ctu.records)
+        records[edges[0]] = m.cu_record(m.DEFAULT_MODES, 0)
+        return [(records, 1)]
+
+    def root(plan, index):
+        records = list(plan.ctus[index].records)
+        records[0] = walker_fault(records[0], 0, plan.rng)[0]
+        return [(records, 1)]
+
+    makers = [("error ahead of the edge nodes", before_edge),
+              ("CU record at an edge node below the root", cu_at_edge),
+              ("reserved kind at the root of an edge CTU", root)]
+    last_column = config.ctu_columns - 1
+    last_row = config.ctu_rows - 1
+    spots = [(0, row, last_column) for row in range(last_row)]
+    spots += [(0, last_row, 2), (0, last_row, last_column), (1, 1, last_column), (1, last_row, 4)]
+    for number, spot in enumerate(spots):
+        name, make = makers[number % len(makers)]
+        for plan in plans:
+            found = [i for i, ctu in enumerate(plan.ctus) if (ctu.picture, ctu.row, ctu.ctu_x) == spot]
+            if found:
+                plan.place(f"{name}, picture {spot[0]} CTU ({spot[2]}, {spot[1]})",
+                           lambda index, plan=plan, make=make: make(plan, index), found)
+
+
 def run_errors(rng, case):
-    config = m.Config(width=1512, height=2048)
+    config = m.Config(width=1512, height=2560)
     contents = [Content(rng, config, 0.0, 0.45)]
-    # flat CTUs on lane 1 give the 128x128 CUs that some injections need
+    # flat CTUs on lanes 1 and 2 give the 128x128 CUs that some injections need
     flat = {(0, x, y): [m.Modes(luma_mode=rng.randint(0, 66))] for x in (1, 3, 5) for y in (1, 5, 9)}
+    flat.update({(0, x, y): ["cu"] for x in (2, 6) for y in (2, 10)})
     chooser = Chooser(rng, Style(), contents, flat)
     lanes = generate_ctus([config], chooser)
     target = lanes[1]
@@ -862,6 +1267,12 @@ def run_errors(rng, case):
             raise AssertionError(f"no CTU for {kind}")
     for index, (kind, records) in plan.items():
         target[index].records = records
+    sweep = FaultPlan(lanes[3], rng)
+    same_cycle_sweep(sweep)
+    recovery = FaultPlan(lanes[2], rng)
+    recovery_cases(recovery)
+    sweep.apply()
+    recovery.apply()
     segment = Segment([config], flatten(lanes))
     reasons = {reason for *_, reason in segment.results[1].errors}
     wanted = {kind for kind, _ in plan.values()}
@@ -869,13 +1280,29 @@ def run_errors(rng, case):
     wanted = {"reserved kind" if k == "reserved kind first" else k for k in wanted}
     if not wanted <= reasons:
         raise AssertionError(f"errors not seen: {wanted - reasons}")
-    if any(segment.results[lane].error_count for lane in (0, 2, 3)):
-        raise AssertionError("errors on a clean lane")
-    plain_run(case, segment, config, 1_500_000)
+    if segment.results[0].error_count:
+        raise AssertionError("errors on the clean lane")
+    sweep.check(segment.results[3])
+    recovery.check(segment.results[2])
+    plain_run(case, segment, config, 3_000_000)
     finish(case, segment)
     case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
-    case.read(m.REG_ERROR, 0b0010, note="ERROR still sticky on lane 1")
+    case.read(m.REG_ERROR, 0b1110, note="ERROR still sticky on lanes 1 to 3")
     case.op("RING_SYNC", c=2000)
+
+    # Errors across the picture edges, the last in the picture's last CTU
+    edge = m.Config(width=1000, height=1000, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6, max_mtt=2)
+    contents = [Content(rng, edge, 0.0, 0.7) for _ in range(2)]
+    lanes = generate_ctus([edge, edge], Chooser(rng, Style(boundary_default=0.5), contents))
+    plans = [FaultPlan(ctus, rng) for ctus in lanes]
+    boundary_cases(plans, edge)
+    for lane_plan in plans:
+        lane_plan.apply()
+    segment = Segment([edge, edge], flatten(lanes))
+    for lane, lane_plan in enumerate(plans):
+        lane_plan.check(segment.results[lane])
+    restart(case, edge, segment, "two pictures with errors across the edges")
+    finish(case, segment)
     return segment
 
 
@@ -891,22 +1318,48 @@ def run_contexts(rng, case):
     }
     chooser = Chooser(rng, style, contents, scripted)
     segment = make_segment([config], chooser)
-    plain_run(case, segment, config, 1_000_000)
+    plain_run(case, segment, config, 1_500_000)
     finish(case, segment)
-    return segment, chooser.closed_above
+    closed = chooser.closed_above
+
+    # MaxBt 128 with every tool: 64x128 and 128x64 CUs, whose MIP, ISP and
+    # LFNST flags are not coded. M4: TT_VER parts on the top edge under a row
+    # above whose write-back step is wider than the parts.
+    wide = m.Config(width=1024, height=768, log2_min_qt=4, log2_max_bt=7, log2_max_tt=6,
+                    max_mtt=3)
+    tall = [[m.BT_VER, "cu", "cu"], [m.BT_HOR, "cu", "cu"], [m.BT_VER, "cu", m.BT_HOR, "cu", "cu"],
+            [m.BT_HOR, m.BT_VER, "cu", "cu", "cu"], [m.BT_VER, m.BT_HOR, "cu", "cu", "cu"],
+            [m.BT_HOR, "cu", m.BT_VER, "cu", "cu"]]
+    above = [["cu"], [m.QT, "cu", "cu", "cu", "cu"], [m.BT_VER, "cu", "cu"]]
+    parts = [[m.QT, m.TT_VER, "cu", "cu", "cu"], [m.QT, m.QT, m.TT_VER, "cu", "cu", "cu"],
+             [m.QT, "cu", m.TT_VER, "cu", "cu", "cu"]]
+    scripted = {}
+    for number, (x, y) in enumerate([(1, 1), (4, 1), (7, 2), (2, 3), (5, 4), (0, 5), (6, 5)]):
+        scripted[(0, x, y - 1)] = list(above[number % len(above)])
+        scripted[(0, x, y)] = list(parts[number % len(parts)])
+    free = [(x, y) for y in range(wide.ctu_rows) for x in range(wide.ctu_columns)
+            if (0, x, y) not in scripted]
+    for number, (x, y) in enumerate(rng.sample(free, 18)):
+        scripted[(0, x, y)] = list(tall[number % len(tall)])
+    contents = [Content(rng, wide, 0.2, 1.0)]
+    style = Style(qt_weight=1.0, bt_weight=4.0, tt_weight=2.0, mip=0.4, isp=0.3, mrl=0.3,
+                  lfnst=0.4, size_noise=0.5)
+    segment = make_segment([wide], Chooser(rng, style, contents, scripted))
+    restart(case, wide, segment, "MaxBt 128, every tool, TT_VER parts under wide CUs")
+    finish(case, segment)
+    return segment, closed
 
 
 def random_config(rng, width, height):
     for _ in range(1000):
         min_cb = rng.choice([3, 3, 3, 4])
-        unit = 1 << min_cb
+        min_qt = rng.randint(min_cb, 6)
+        max_mtt = rng.randint(0, min(4, 2 * (7 - min_cb)))
+        unit = 1 << (min_qt if max_mtt == 0 else min_cb)
         config = m.Config(
             width=max(unit, width // unit * unit), height=max(unit, height // unit * unit),
-            log2_min_cb=min_cb,
-            log2_min_qt=rng.randint(min_cb, 6),
-            max_mtt=rng.randint(0, min(4, 2 * (7 - min_cb))))
-        config = replace(config, log2_max_bt=rng.randint(config.log2_min_qt, 7),
-                         log2_max_tt=rng.randint(config.log2_min_qt, 6))
+            log2_min_cb=min_cb, log2_min_qt=min_qt, max_mtt=max_mtt,
+            log2_max_bt=rng.randint(min_qt, 7), log2_max_tt=rng.randint(min_qt, 6))
         if config.accepted():
             return config
     raise AssertionError("no random configuration")
@@ -958,15 +1411,15 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--workload-rows", type=int, default=8)
+    parser.add_argument("--workload-rows", type=int, default=12)
     parser.add_argument("runs", nargs="*", default=RUNS)
     args = parser.parse_args(argv)
     for name in args.runs:
-        case, segment = build(name, args.seed, argv, args.workload_rows)
+        case, _ = build(name, args.seed, argv, args.workload_rows)
         case.write_files(Path(args.out) / name)
-        bins = sum(len(result.bins) for result in segment.results)
-        records = sum(len(stream) for stream in segment.streams)
-        print(f"{name:14s} {records:6d} records {segment.cu_total():6d} CUs {bins:7d} bins"
+        bins = sum(len(lane) for lane in case.bins)
+        records = sum(len(lane) for lane in case.records)
+        print(f"{name:14s} {records:6d} records {case.cus:6d} CUs {bins:7d} bins"
               f" {len(case.script):4d} commands")
 
 

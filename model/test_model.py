@@ -2,6 +2,8 @@
 # test_model.py  -  hand-worked cases of the reference model
 # =============================================================================
 
+from dataclasses import replace
+
 import pytest
 
 import ctb_model as m
@@ -356,6 +358,39 @@ def test_ref_idx_coded_as_zero_bins():
                           ctx(0, 35), ctx(0, 36)]
 
 
+def test_mpm_and_walker_errors_in_one_ctu():
+    # the third CU takes ref_idx 1 with Planar, the fourth has chroma_mode 5:
+    # two errors, the fourth CU a default
+    config = m.Config(width=128, height=128)
+    stream = [split(m.QT, 1), cu(), cu(), cu(ref_idx=1, luma_mode=0), cu(chroma_mode=5)]
+    results, _ = m.run_streams([config], [stream, [], [], []])
+    assert (results[0].error_count, results[0].cu_count) == (2, 4)
+
+
+def test_faulty_ctu_start_in_mid_ctu():
+    # a reserved-kind record with ctu_start 1 at the second 64x64 node ends
+    # CTU 0 with three defaults, then fails as the first record of CTU 1
+    config = m.Config(width=256, height=128)
+    faulty = (3 << 62) | (1 << 61)
+    results, _ = m.run_streams([config], [[split(m.QT, 1), cu(), faulty, cu()], [], [], []])
+    lane = results[0]
+    assert [reason for *_, reason in lane.errors] == ["ctu_start inside a CTU", "reserved kind"]
+    assert lane.cu_count == 5
+
+
+def test_recovery_infers_edge_splits():
+    # an error at the first CU: the two 64x64 nodes across the bottom edge
+    # still take BT_HOR, so the bins equal those of a stream of defaults
+    config = m.Config(width=128, height=96, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6)
+    faulty = [split(m.QT, 1), cu(chroma_mode=5), cu(luma_mode=50), split(m.BT_HOR)]
+    results, _ = m.run_streams([config], [faulty, [], [], []])
+    defaults = [split(m.QT, 1), cu(), cu(), split(m.BT_HOR), cu(), split(m.BT_HOR), cu()]
+    clean, _ = m.run_streams([config], [defaults, [], [], []])
+    assert (results[0].error_count, results[0].cu_count) == (1, 4)
+    assert clean[0].error_count == 0
+    assert bins_of(results[0]) == bins_of(clean[0])
+
+
 def test_chroma_fixed_length():
     # chroma_mode 1 is "1" then "01"; mode 50 is MPM index 1, "10"
     config = m.Config(width=128, height=128)
@@ -386,3 +421,61 @@ def test_commit_ranges():
     assert m.Config(log2_min_cb=3, max_mtt=8).accepted()
     assert m.Config().partition_register() == 0x00055333
     assert m.Config().pic_size_register() == 0x10E01E00
+
+
+def test_commit_size_unit():
+    # 392 = 8 * 49 is a multiple of 8 but not of MinCb 16
+    config = m.Config(width=392, height=256, log2_min_cb=4, log2_min_qt=4)
+    assert config.refusals() == ["width a multiple of the size unit"]
+    # with MaxMtt 0 the unit is MinQt: 272 = 16 * 17 is refused at MinQt 32
+    # and accepted once MTT splits can reach the edge
+    config = m.Config(width=272, height=256, log2_min_cb=4, log2_min_qt=5, max_mtt=0)
+    assert config.refusals() == ["width a multiple of the size unit"]
+    assert replace(config, max_mtt=1).accepted()
+    assert replace(config, width=288).accepted()
+
+
+@pytest.mark.parametrize("log2_min_cb, limit", [(3, 8), (4, 6), (5, 4), (6, 2)])
+def test_commit_max_mtt_limit(log2_min_cb, limit):
+    config = m.Config(width=256, height=256, log2_min_cb=log2_min_cb, log2_min_qt=log2_min_cb,
+                      log2_max_bt=7, log2_max_tt=6, max_mtt=limit)
+    assert config.accepted()
+    assert replace(config, max_mtt=limit + 1).refusals() == ["MaxMtt up to 2 * (7 - log2 MinCb)"]
+
+
+# -----------------------------------------------------------------------------
+# MaxBt 128: 64x128 and 128x64 CUs (sections 4.2 and 5.3)
+# -----------------------------------------------------------------------------
+TALL = m.Config(width=128, height=128, log2_min_qt=4, log2_max_bt=7, log2_max_tt=6)
+
+
+def test_64x128_cus_code_no_mip_isp_or_lfnst():
+    results, _ = m.run_streams([TALL], [[split(m.BT_VER, 1), cu(), cu()], [], [], []])
+    # root: QT, BT_HOR and BT_VER allowed, ctxSetIdx (4 - 1) / 2 = 1; split_qt_flag
+    # 0; vertical 1 with one split each way and no neighbours; no binary flag
+    # because TT_VER is refused above 64
+    root = [ctx(1, 3), ctx(0, 9), ctx(1, 15)]
+    # 64x128: BT_HOR alone is allowed (condition 7 refuses BT_VER), so ctxInc 0.
+    # h = 128 leaves out intra_mip_flag, the isp flag and lfnst_idx, and w = 64
+    # leaves out mts_idx.
+    planar = [ctx(0, 0), ctx(1, 32), ctx(0, 34), ctx(0, 35)]
+    assert bins_of(results[0]) == root + planar + planar
+
+
+def test_128x64_cus_with_mrl_below():
+    stream = [split(m.BT_HOR, 1), cu(luma_mode=50), cu(ref_idx=1, luma_mode=50)]
+    results, _ = m.run_streams([TALL], [stream, [], [], []])
+    root = [ctx(1, 3), ctx(0, 9), ctx(0, 15)]
+    # top 128x64: only BT_VER allowed; mode 50 is index 1 of {1, 50, 18, 46, 54}
+    top = [ctx(0, 0), ctx(1, 32), ctx(1, 34), byp(1), byp(0), ctx(0, 35)]
+    # bottom 128x64 at y0 = 64: candB is 50 from the top CU, so the list is
+    # {50, 49, 51, 48, 52}; ref_idx 1 is "10", the mpm flags are inferred and
+    # mpm_idx 0 is "0"
+    bottom = [ctx(0, 0), ctx(1, 28), ctx(0, 29), byp(0), ctx(0, 35)]
+    assert bins_of(results[0]) == root + top + bottom
+    assert results[0].error_count == 0
+
+
+def test_mip_on_64x128_is_an_error():
+    results, _ = m.run_streams([TALL], [[split(m.BT_VER, 1), cu(mip=1), cu()], [], [], []])
+    assert (results[0].error_count, results[0].cu_count) == (1, 2)

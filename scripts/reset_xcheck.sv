@@ -88,6 +88,14 @@ module reset_xcheck;
       if (unknowns <= 10)
         $display("%0t: cu_ready %b bin_valid %b bin_count %b", $realtime, cu_ready, bin_valid, bin_count);
     end
+
+    // No record is offered, so the bin port keeps the 0 that the reset left
+    if (core_armed && {bin_count, bin_value, bin_bypass, bin_ctx} !== '0) begin
+      unknowns++;
+      if (unknowns <= 10)
+        $display("%0t: bin slots not 0: value %b bypass %b ctx %h", $realtime, bin_value, bin_bypass,
+                 bin_ctx);
+    end
   end
 
   always @(posedge ring_clk) begin
@@ -129,7 +137,7 @@ module reset_xcheck;
       $error("the resets were never seen to act");
       $display("XCHECK FAIL");
     end else if (unknowns > 0) begin
-      $error("%0d samples with an unknown control output", unknowns);
+      $error("%0d samples with an unknown control output or a bin slot not 0", unknowns);
       $display("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
