@@ -9,6 +9,8 @@ PYTHON       ?= python3
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 4
 BENCH_PERIOD ?= 1.176
+# Plusargs for every run, such as +verilator+rand+reset+2 for a random start
+BENCH_ARGS   ?=
 BENCH_RUNS   ?= workload one_cu banks latency stalls core_reset ring_reset \
                 config_change boundaries errors contexts random
 
@@ -53,7 +55,7 @@ bench: $(BENCH_BIN)
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	    $(BENCH_BIN) +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$run.log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
