@@ -23,8 +23,9 @@ H.266 (Versatile Video Coding), sections 7.3.11, 9.3.3 and 9.3.4.2, as
 restricted below. Where this document and the standard differ, this document
 describes the block.
 
-The number of lanes is the parameter ``LANES`` (3 to 5). The figures below
-are for the built value of 4.
+The number of lanes is the parameter ``LANES`` (3 to 5). It is built as 3,
+the value whose cell count lies nearest the planned 48,000 cells (four lanes
+synthesized to about 60,000). The figures below are for three lanes.
 
 2. Ports
 ========
@@ -529,7 +530,7 @@ Configuration registers take effect only through COMMIT.
 =======  ==============  ====  ============================  ===============
 Address  Name            Mode  Fields                        Reset value
 =======  ==============  ====  ============================  ===============
-0x00     ID              RO    0x43544200 + LANES            0x43544204
+0x00     ID              RO    0x43544200 + LANES            0x43544203
 0x01     PIC_SIZE        RW    [13:0] width, [29:16] height  7680 x 4320
 0x02     PARTITION       RW    [2:0] log2 MinCb,             0x00055333
                                [6:4] log2 MinQt,

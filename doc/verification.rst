@@ -13,7 +13,7 @@ The block is verified at its ports by one self-checking testbench,
 ``tb/ctb_tb.sv``, against a reference model. Both are written from
 *Coding-tree binarizer (ctb): interface specification* alone, without the RTL.
 The testbench instantiates ``ctb`` once as ``dut`` with its default parameters
-(``LANES`` = 4, ``RING_NODE`` = 1) and drives every port.
+(``LANES`` = 3, ``RING_NODE`` = 1) and drives every port.
 
 The parts of the environment are listed below.
 
@@ -78,6 +78,13 @@ File             Line format
 ``python3 model/gen_cases.py`` rewrites every run from seed 1. A run is
 rewritten alone by naming it, and ``--seed`` draws another set.
 
+The lane count is one constant in each of ``model/ctb_model.py`` (``LANES``,
+which the generator takes) and ``tb/ctb_tb.sv``. Picture heights that must
+give every lane the same number of rows are derived from it, and the lanes
+named by the runs are lanes 0 to 2. Every script starts with the lane count
+that it was generated for, and the testbench compares it and the count in the
+ID register with its own before any traffic.
+
 2. Testbench
 ============
 
@@ -141,12 +148,15 @@ Ring frames                                 Frames leave in the order they were 
                                             data, every other frame unchanged. A frame held in the
                                             node when ring_rst_n falls is dropped.
 Ring handshake                              As for bins, on ring_out
+Lane count                                  ID reads 0x43544200 + LANES with the testbench's LANES,
+                                            and the cases were generated for the same count. The
+                                            run stops at once otherwise.
 Registers                                   ID, configuration, COMMIT, ERROR, ERROR_COUNT and
                                             CU_COUNT read back as the model gives them
-BANK_CONFLICTS                              At most (2 * LANES - 1) * 8 = 56 for every core cycle
+BANK_CONFLICTS                              At most (2 * LANES - 1) * 8 = 40 for every core cycle
                                             since rst_n last rose, and never below the previous read
                                             since then unless the 32-bit count could have wrapped
-Throughput                                  At least 125 * LANES = 500 CUs per 1000 cycles, in runs
+Throughput                                  At least 125 * LANES = 375 CUs per 1000 cycles, in runs
                                             that measure it
 Latency                                     First bin of each record within the limit of section 10
                                             of the specification, in runs that ask for it
@@ -217,22 +227,23 @@ The runs below check throughput and the normal flow of records and bins.
 ===============  ================================================  =====================================  ======
 Run              Traffic                                           Checks beyond section 2.2              Cases
 ===============  ================================================  =====================================  ======
-workload         One picture of 7680x1536, twelve rows, a mix of   Sustained rate of at least 500 and     R2,
-                 CU sizes from one-CU CTUs to 8x8 CUs and intra    lane count. BANK_CONFLICTS read at a   S1
-                 modes spread as in real content, bin_ready high   quarter, half and three quarters of
-                                                                   the run. It is the longest run and
+workload         One picture of 7680x1536, twelve rows, four a     Sustained rate of at least 375 and     R2,
+                 lane, a mix of CU sizes from one-CU CTUs to 8x8   lane count. BANK_CONFLICTS read at a   S1
+                 CUs and intra modes spread as in real content,    quarter, half and three quarters of
+                 bin_ready high                                    the run. It is the longest run and
                                                                    gives the activity for power.
-one_cu           7680x2048, sixteen rows, every CTU one 128x128    Rate of at least 500 over 960 CUs,     R2, S1
-                 CU                                                row changes included
-banks            7680x512 on four lanes, every CTU four 64x64      Rate of at least 500 and bank          R3,
-                 CUs. Then two segments of fast one-CU CTUs        conflicts in the first segment. Bins   S1,
-                 mixed with dense CTUs, whose bottom edge is       of the top-edge nodes that read the    M1,
-                 split to 8-wide CUs so that they write back 16    entries written back under bank        M2,
-                 entries (table in section 3.4)                    conflicts                              M3, M5
-latency          384x512, one row a lane, records 16 cycles        Latency of every record that sends     R2
-                 apart. Each row is released 300 cycles after the  bins, at most 10 cycles, on row 0
-                 row above has sent its last bin, so rows 1 to 3   without lookups and on rows 1 to 3
-                 look up entries that no bank or row holds back    whose top-edge nodes look up
+one_cu           7680x1920, fifteen rows, five a lane, every CTU   Rate of at least 375 over 900 CUs,     R2, S1
+                 one 128x128 CU                                    row changes included
+banks            7680x768 on all three lanes, two rows a lane,     Rate of at least 375 and bank          R3,
+                 every CTU four 64x64 CUs. Then two segments of    conflicts in the first segment. Bins   S1,
+                 fast one-CU CTUs mixed with dense CTUs, whose     of the top-edge nodes that read the    M1,
+                 bottom edge is split to 8-wide CUs so that they   entries written back under bank        M2,
+                 write back 16 entries (table in section 3.4)      conflicts                              M3, M5
+latency          384x512, four rows, the fourth on lane 0 again,   Latency of every record that sends     R2
+                 records 16 cycles apart. Each row is released     bins, at most 10 cycles, on row 0
+                 300 cycles after the row above has sent its last  without lookups and on rows 1 to 3
+                 bin, so rows 1 to 3 look up entries that no bank  whose top-edge nodes look up
+                 or row holds back
 contexts         1024x512 with MTT-heavy trees, MIP in 40% of the  Split and MIP contexts that read the   R1,
                  CUs that may use it, and the CTUs of case R4      CU closed just above, MPM index 2.     R4,
                  with exactly its modes. Then 1024x768 with        Intra bins of 64x128 and 128x64 CUs,   M4
@@ -252,24 +263,29 @@ The runs below check the boundary, error and flow-control cases.
 Run              Traffic                                           Checks beyond section 2.2              Cases
 ===============  ================================================  =====================================  ======
 boundaries       Seven pictures: sizes that are not multiples of   Implicit splits and depthOffset,       R7,
-                 128, six rows on four lanes, 8x8, 8192x8,         a wider picture after a narrower one   S3
-                 8x8192, and MinQt 64 so that boundaries split     without a hang
+                 128, pictures of 1, 2, 4 and 64 rows, which are   a wider picture after a narrower one   S3
+                 not multiples of the three lanes, 8x8, 8192x8,    without a hang
+                 8x8192, and MinQt 64 so that boundaries split
                  by BT
-errors           1512x2560. Lane 0 is clean. Lane 1 has 19         ERROR, exact ERROR_COUNT and           R7
-                 faulty CTUs: each reserved kind, a missing and    CU_COUNT, the recovery at the next
-                 an early ctu_start, truncation inside and at the  CTU start, the clean lane unaffected,
-                 end of a row, illegal and refused splits, a CU    ERROR not writable
-                 record at a boundary node, each out-of-range
-                 field, elements that are not coded, and ref_idx
-                 with a mode outside the MPM list. Lane 2 has the
-                 recovery cases of table 3.2.1, lane 3 the sweep
-                 of section 3.2.2. Then two pictures of 1000x1000
+errors           1512x3072, eight rows a lane. Lane 0 is clean.    ERROR, exact ERROR_COUNT and           R7
+                 Lane 1 has 19 faulty CTUs: each reserved kind, a  CU_COUNT, the recovery at the next
+                 missing and an early ctu_start, truncation        CTU start, the clean lane unaffected,
+                 inside and at the end of a row, illegal and       ERROR not writable
+                 refused splits, a CU record at a boundary node,
+                 each out-of-range field, elements that are not
+                 coded, and ref_idx with a mode outside the MPM
+                 list. Lane 2 has the
+                 recovery cases of table 3.2.1 and the sweep of
+                 section 3.2.2. Then two pictures of 1000x1000
                  with MinQt 64 and eleven faulty CTUs across the
                  right and bottom edges, one of them the first
                  picture's last CTU.
-stalls           1280x1016, ready 40% to 95% with stalls of up to  Handshakes under back-pressure         none
-                 1500 cycles, 30% valid gaps on every lane,
-                 ring_out_ready at 50%
+stalls           1280x1016. bin_ready is high 40% of the time on   Handshakes under back-pressure         none
+                 lane 0, random with stalls of 64 cycles on
+                 lane 1, and random with stalls of 300 cycles on
+                 lane 2, then of 1500 cycles once half of lane
+                 2's bins have passed. 30% valid gaps on every
+                 lane, ring_out_ready at 50%
 ===============  ================================================  =====================================  ======
 
 3.2.1 Recovery cases
@@ -302,12 +318,12 @@ Reserved kind at the root of an edge CTU                        1
 
 An MRL record whose mode is Planar or outside its MPM list is found late, by the
 MPM list check of section 3.3, while the walker finds a fault in a later record
-early. Lane 3 of the errors run places such a record and then a walker fault 0
+early. Lane 2 of the errors run places such a record and then a walker fault 0
 to 6 records later, three times for each distance, with the fault a reserved
 kind, an illegal split or chroma_mode above 4, and an illegal split or
 lfnst_idx 3. At distance 0 the MRL record is itself faulty and counts once. No
 MRL record lies between the two, so neither error moves another. Whichever
-distance makes the two errors meet in one cycle, ERROR_COUNT_3 must count both.
+distance makes the two errors meet in one cycle, ERROR_COUNT_2 must count both.
 
 3.3 Configuration and resets
 ----------------------------
@@ -421,7 +437,7 @@ The environment leaves the following unchecked.
   depends on timing that the specification leaves free, so it has no lower
   bound and no expected value.
 * A write-back step g that is too small costs only bank cycles. It shows when
-  the rate falls below 500 CUs per 1000 cycles, as for one-CU CTUs written back
+  the rate falls below 375 CUs per 1000 cycles, as for one-CU CTUs written back
   in 32 entries, and passes otherwise.
 * The model-check cases drive the orderings of section 6.4 as far as the ports
   allow, but whether a given interleaving took place cannot be seen from them.

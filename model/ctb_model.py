@@ -7,6 +7,7 @@ from dataclasses import dataclass, field, replace
 CTU_SIZE = 128
 MAX_TB_SIZE = 64
 RING_NODE = 1
+LANES = 3
 
 # -----------------------------------------------------------------------------
 # Records
@@ -865,7 +866,7 @@ class CtuWalk:
 class Block:
     """The block at the ports: records in, bins out, one lane per CTU row in turn."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=LANES):
         self.lanes_count = lanes
 
     def run(self, pictures, sources, strict=True):
@@ -875,6 +876,8 @@ class Block:
         sources: one record source per lane.
         Returns the lane results and the span of every row.
         """
+        if len(sources) != self.lanes_count:
+            raise ValueError(f"{len(sources)} record streams for {self.lanes_count} lanes")
         lanes = [Lane(index, source) for index, source in enumerate(sources)]
         rows = []
         row_index = 0
@@ -919,6 +922,6 @@ class Block:
                 lane.source.take()
 
 
-def run_streams(pictures, streams, lanes=4):
+def run_streams(pictures, streams, lanes=LANES):
     """Bins of each lane for per-lane record streams."""
     return Block(lanes).run(pictures, [StreamSource(stream) for stream in streams])

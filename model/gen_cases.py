@@ -13,7 +13,7 @@ from pathlib import Path
 
 import ctb_model as m
 
-LANES = 4
+LANES = m.LANES
 RECORD_SPAN = 1 << 15
 BIN_SPAN = 1 << 17
 ALL_LANES = 0xFF
@@ -55,6 +55,7 @@ OPS = {
     "WAIT_RING_PENDING":  0x19,
     "TEST_MODE":          0x1A,
     "CHECK_WAKE":         0x1B,
+    "CHECK_LANES":        0x1C,
 }
 
 # Figure names, as the testbench prints them
@@ -459,7 +460,7 @@ def preamble(case, config, watchdog):
     case.op("WAIT_CYCLES", b=20)
     case.op("RING_RESET", 0, note="release ring_rst_n")
     case.op("WAIT_RING", b=4)
-    case.read(m.REG_ID, m.id_register(LANES), note="ID")
+    case.op("CHECK_LANES", LANES, note=f"ID reads {LANES} lanes, as the testbench and the cases")
     case.configure(config)
     case.op("RING_SYNC", c=2000, note="configured before the core reset ends")
 
@@ -593,7 +594,7 @@ def uniform_run(rng, case, cu_size, figure, height, watchdog=400_000):
 
 
 def run_one_cu(rng, case):
-    return uniform_run(rng, case, 128, "one_cu_cus_per_kcycle", 2048)
+    return uniform_run(rng, case, 128, "one_cu_cus_per_kcycle", 5 * LANES * m.CTU_SIZE)
 
 
 class EdgeChooser(Chooser):
@@ -613,7 +614,7 @@ class EdgeChooser(Chooser):
 
 
 def run_banks(rng, case):
-    segment = uniform_run(rng, case, 64, "banks_cus_per_kcycle", 512, 2_000_000)
+    segment = uniform_run(rng, case, 64, "banks_cus_per_kcycle", 2 * LANES * m.CTU_SIZE, 2_000_000)
     case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES["bank_conflicts"])
     case.op("RING_SYNC", c=2000)
 
@@ -642,7 +643,7 @@ def run_banks(rng, case):
 
 def run_latency(rng, case):
     """Row 0 without lookups, then rows whose row above completed long before."""
-    config = m.Config(width=384, height=512)
+    config = m.Config(width=384, height=(LANES + 1) * m.CTU_SIZE)
     contents = [Content(rng, config, 0.1, 0.7)]
     segment = make_segment([config], Chooser(rng, Style(), contents))
     preamble(case, config, 400_000)
@@ -650,7 +651,7 @@ def run_latency(rng, case):
     case.op("LATENCY", 1, 10, note="first bin within 10 cycles of acceptance")
     rows = segment.rows
     holds = [(span.lane, span.record_start, f"row {span.row}") for span in rows[1:]]
-    offsets = case.start(segment, "four rows, one after another", holds=holds)
+    offsets = case.start(segment, f"{len(rows)} rows, one after another", holds=holds)
     case.op("CORE_RESET", 0, note="release rst_n")
     for above, span in zip(rows, rows[1:]):
         case.op("WAIT_BINS", above.lane, offsets[above.lane][1] + above.bin_end, 200000,
@@ -666,14 +667,20 @@ def run_stalls(rng, case):
     contents = [Content(rng, config)]
     segment = make_segment([config], Chooser(rng, Style(garbage=True), contents))
     preamble(case, config, 2_000_000)
-    case.op("BIN_READY", 0, 0, bin_ready(40), "lane 0: ready 40% of cycles")
-    case.op("BIN_READY", 1, 0, bin_ready(75, 30, 64), "lane 1: random and short stalls")
-    case.op("BIN_READY", 2, 0, bin_ready(90, 20, 300), "lane 2: long stalls")
-    case.op("BIN_READY", 3, 0, bin_ready(95, 4, 1500), "lane 3: very long stalls")
+    profiles = [(bin_ready(40), "ready 40% of cycles"),
+                (bin_ready(75, 30, 64), "random and short stalls"),
+                (bin_ready(90, 20, 300), "long stalls")]
+    for lane in range(LANES):
+        ready, note = profiles[min(lane, len(profiles) - 1)]
+        case.op("BIN_READY", lane, 0, ready, f"lane {lane}: {note}")
     case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(30, 24), "valid gaps on every lane")
     case.op("RING_READY", 0, 0, 50, "ring_out_ready half the time")
-    case.start(segment, "one picture under stalls")
+    offsets = case.start(segment, "one picture under stalls")
     case.op("CORE_RESET", 0, note="release rst_n")
+    last = LANES - 1
+    case.op("WAIT_BINS", last, offsets[last][1] + len(segment.results[last].bins) // 2, 1_000_000,
+            f"lane {last} halfway")
+    case.op("BIN_READY", last, 0, bin_ready(95, 8, 1500), f"lane {last}: very long stalls")
     finish(case, segment, 1_500_000)
     return segment
 
@@ -1224,11 +1231,14 @@ def boundary_cases(plans, config):
 
 
 def run_errors(rng, case):
-    config = m.Config(width=1512, height=2560)
+    rows = 8 * LANES
+    config = m.Config(width=1512, height=rows * m.CTU_SIZE)
     contents = [Content(rng, config, 0.0, 0.45)]
     # flat CTUs on lanes 1 and 2 give the 128x128 CUs that some injections need
-    flat = {(0, x, y): [m.Modes(luma_mode=rng.randint(0, 66))] for x in (1, 3, 5) for y in (1, 5, 9)}
-    flat.update({(0, x, y): ["cu"] for x in (2, 6) for y in (2, 10)})
+    lane_rows = [list(range(lane, rows, LANES)) for lane in range(LANES)]
+    flat = {(0, x, y): [m.Modes(luma_mode=rng.randint(0, 66))]
+            for x in (1, 3, 5) for y in lane_rows[1][:3]}
+    flat.update({(0, x, y): ["cu"] for x in (2, 6) for y in lane_rows[2][0:3:2]})
     chooser = Chooser(rng, Style(), contents, flat)
     lanes = generate_ctus([config], chooser)
     target = lanes[1]
@@ -1267,12 +1277,14 @@ def run_errors(rng, case):
             raise AssertionError(f"no CTU for {kind}")
     for index, (kind, records) in plan.items():
         target[index].records = records
-    sweep = FaultPlan(lanes[3], rng)
-    same_cycle_sweep(sweep)
-    recovery = FaultPlan(lanes[2], rng)
-    recovery_cases(recovery)
-    sweep.apply()
-    recovery.apply()
+    # Recovery cases on lane 2, the same-cycle sweep on the last lane
+    plans = {}
+    for lane in (2, LANES - 1):
+        plans.setdefault(lane, FaultPlan(lanes[lane], rng))
+    recovery_cases(plans[2])
+    same_cycle_sweep(plans[LANES - 1])
+    for lane_plan in plans.values():
+        lane_plan.apply()
     segment = Segment([config], flatten(lanes))
     reasons = {reason for *_, reason in segment.results[1].errors}
     wanted = {kind for kind, _ in plan.values()}
@@ -1282,12 +1294,12 @@ def run_errors(rng, case):
         raise AssertionError(f"errors not seen: {wanted - reasons}")
     if segment.results[0].error_count:
         raise AssertionError("errors on the clean lane")
-    sweep.check(segment.results[3])
-    recovery.check(segment.results[2])
+    for lane, lane_plan in plans.items():
+        lane_plan.check(segment.results[lane])
     plain_run(case, segment, config, 3_000_000)
     finish(case, segment)
     case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
-    case.read(m.REG_ERROR, 0b1110, note="ERROR still sticky on lanes 1 to 3")
+    case.read(m.REG_ERROR, (1 << LANES) - 2, note=f"ERROR still sticky on lanes 1 to {LANES - 1}")
     case.op("RING_SYNC", c=2000)
 
     # Errors across the picture edges, the last in the picture's last CTU
@@ -1411,7 +1423,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--workload-rows", type=int, default=12)
+    parser.add_argument("--workload-rows", type=int, default=4 * LANES)
     parser.add_argument("runs", nargs="*", default=RUNS)
     args = parser.parse_args(argv)
     for name in args.runs:

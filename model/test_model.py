@@ -23,6 +23,11 @@ def byp(value):
     return (value, 0, 1)
 
 
+def on_lanes(*streams):
+    """Record streams of the first lanes, the others empty."""
+    return list(streams) + [[] for _ in range(m.LANES - len(streams))]
+
+
 # -----------------------------------------------------------------------------
 # Binarizations
 # -----------------------------------------------------------------------------
@@ -179,7 +184,7 @@ def test_single_cu_ctu():
     # 128x128 CU, Planar, DM: only QT allowed so split_cu_flag uses ctxInc 0.
     # No MIP, ISP or LFNST above 64, no MTS above 32.
     config = m.Config(width=128, height=128)
-    results, _ = m.run_streams([config], [[cu(1)], [], [], []])
+    results, _ = m.run_streams([config], on_lanes([cu(1)]))
     assert bins_of(results[0]) == [ctx(0, 0), ctx(1, 32), ctx(0, 34), ctx(0, 35)]
 
 
@@ -191,7 +196,7 @@ def test_r4_mpm_across_ctu_row():
     lane0 = [cu(1, luma_mode=0), cu(1, luma_mode=50)]
     lane1 = [cu(1, luma_mode=0), split(m.QT, 1), split(m.QT), cu(luma_mode=18)]
     lane1 += [cu()] * 3 + [cu()] * 3
-    results, _ = m.run_streams([config], [lane0, lane1, [], []])
+    results, _ = m.run_streams([config], on_lanes(lane0, lane1))
     got = bins_of(results[1])
     first_ctu = 4
     assert got[first_ctu:first_ctu + 2] == [ctx(1, 0), ctx(1, 0)]
@@ -211,7 +216,7 @@ def test_split_contexts_with_closed_neighbour():
     config = m.Config(width=128, height=128, log2_max_bt=5, log2_max_tt=5)
     stream = [split(m.QT, 1), split(m.QT), split(m.BT_HOR), cu(), cu()]
     stream += [cu()] * 3 + [cu()] * 3
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     got = bins_of(results[0])
     # 128 and 64 nodes: split_cu_flag only
     assert got[0:2] == [ctx(1, 0), ctx(1, 0)]
@@ -307,7 +312,7 @@ def test_mip_cu_bins():
     stream = [split(m.QT, 1), split(m.QT), split(m.QT), split(m.BT_HOR),
               cu(mip=1, mip_transposed=1, mip_mode=4), cu()]
     stream += [cu()] * 3 + [cu()] * 3 + [cu()] * 3
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     got = bins_of(results[0])
     # 128 and 64: split_cu_flag; 32: split_cu_flag and split_qt_flag;
     # 16x16: split_cu_flag (ctxInc 3), split_qt_flag 0 (ctxInc 3), vertical 0
@@ -319,12 +324,42 @@ def test_mip_cu_bins():
 
 
 # -----------------------------------------------------------------------------
+# Rows and lanes (sections 3.2 and 6.3)
+# -----------------------------------------------------------------------------
+@pytest.mark.parametrize("lanes, dealt", [
+    (3, [0, 1, 2, 0, 1, 2]),
+    (4, [0, 1, 2, 3, 0, 1]),
+])
+def test_rows_dealt_round_robin(lanes, dealt):
+    # 128x384 then 128x256 and 128x128: the count runs on across pictures,
+    # so row 0 of the second picture goes to the lane after the first's last
+    pictures = [m.Config(width=128, height=384), m.Config(width=128, height=256),
+                m.Config(width=128, height=128)]
+    streams = [[cu(1)] * dealt.count(lane) for lane in range(lanes)]
+    results, rows = m.Block(lanes).run(pictures, [m.StreamSource(s) for s in streams])
+    assert [span.lane for span in rows] == dealt
+    assert [(span.picture, span.row) for span in rows] == [(0, 0), (0, 1), (0, 2), (1, 0), (1, 1),
+                                                            (2, 0)]
+    assert [result.cu_count for result in results] == [dealt.count(lane) for lane in range(lanes)]
+
+
+def test_lane_count_in_id():
+    assert m.id_register(3) == 0x43544203
+    assert m.id_register(m.LANES) - 0x43544200 == m.LANES
+
+
+def test_streams_match_lanes():
+    with pytest.raises(ValueError):
+        m.Block(3).run([m.Config(width=128, height=128)], [m.StreamSource([cu(1)])] * 4)
+
+
+# -----------------------------------------------------------------------------
 # Errors and recovery (section 3.3)
 # -----------------------------------------------------------------------------
 def test_truncated_ctu_recovers_at_next_start():
     config = m.Config(width=256, height=128)
     stream = [split(m.QT, 1), cu(), cu(), cu(1, luma_mode=0)]
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     lane = results[0]
     assert lane.error_count == 1
     # the fourth 64x64 CU is a default, then the next CTU is one CU
@@ -334,7 +369,7 @@ def test_truncated_ctu_recovers_at_next_start():
 def test_illegal_split_discards_to_next_ctu():
     config = m.Config(width=256, height=128)
     stream = [split(m.QT, 1), split(m.TT_HOR), cu(), cu(), cu(), cu(1)]
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     assert results[0].error_count == 1
     assert results[0].cu_count == 5
 
@@ -343,7 +378,7 @@ def test_ref_idx_outside_mpm_is_coded_as_zero():
     # ref_idx 1 with Planar at y0 = 64: one error, no discard
     config = m.Config(width=128, height=128)
     stream = [split(m.QT, 1), cu(), cu(), cu(ref_idx=1, luma_mode=0), cu()]
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     assert (results[0].error_count, results[0].cu_count) == (1, 4)
 
 
@@ -352,7 +387,7 @@ def test_ref_idx_coded_as_zero_bins():
     # mpm flag, as for a record with ref_idx 0
     config = m.Config(width=128, height=128)
     stream = [split(m.QT, 1), cu(), cu(), cu(ref_idx=1, luma_mode=0), cu()]
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     got = bins_of(results[0])
     assert got[15:23] == [ctx(0, 0), ctx(0, 24), ctx(0, 28), ctx(0, 30), ctx(1, 32), ctx(0, 34),
                           ctx(0, 35), ctx(0, 36)]
@@ -363,7 +398,7 @@ def test_mpm_and_walker_errors_in_one_ctu():
     # two errors, the fourth CU a default
     config = m.Config(width=128, height=128)
     stream = [split(m.QT, 1), cu(), cu(), cu(ref_idx=1, luma_mode=0), cu(chroma_mode=5)]
-    results, _ = m.run_streams([config], [stream, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(stream))
     assert (results[0].error_count, results[0].cu_count) == (2, 4)
 
 
@@ -372,7 +407,7 @@ def test_faulty_ctu_start_in_mid_ctu():
     # CTU 0 with three defaults, then fails as the first record of CTU 1
     config = m.Config(width=256, height=128)
     faulty = (3 << 62) | (1 << 61)
-    results, _ = m.run_streams([config], [[split(m.QT, 1), cu(), faulty, cu()], [], [], []])
+    results, _ = m.run_streams([config], on_lanes([split(m.QT, 1), cu(), faulty, cu()]))
     lane = results[0]
     assert [reason for *_, reason in lane.errors] == ["ctu_start inside a CTU", "reserved kind"]
     assert lane.cu_count == 5
@@ -383,9 +418,9 @@ def test_recovery_infers_edge_splits():
     # still take BT_HOR, so the bins equal those of a stream of defaults
     config = m.Config(width=128, height=96, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6)
     faulty = [split(m.QT, 1), cu(chroma_mode=5), cu(luma_mode=50), split(m.BT_HOR)]
-    results, _ = m.run_streams([config], [faulty, [], [], []])
+    results, _ = m.run_streams([config], on_lanes(faulty))
     defaults = [split(m.QT, 1), cu(), cu(), split(m.BT_HOR), cu(), split(m.BT_HOR), cu()]
-    clean, _ = m.run_streams([config], [defaults, [], [], []])
+    clean, _ = m.run_streams([config], on_lanes(defaults))
     assert (results[0].error_count, results[0].cu_count) == (1, 4)
     assert clean[0].error_count == 0
     assert bins_of(results[0]) == bins_of(clean[0])
@@ -394,7 +429,7 @@ def test_recovery_infers_edge_splits():
 def test_chroma_fixed_length():
     # chroma_mode 1 is "1" then "01"; mode 50 is MPM index 1, "10"
     config = m.Config(width=128, height=128)
-    results, _ = m.run_streams([config], [[cu(1, luma_mode=50, chroma_mode=1)], [], [], []])
+    results, _ = m.run_streams([config], on_lanes([cu(1, luma_mode=50, chroma_mode=1)]))
     assert bins_of(results[0]) == [ctx(0, 0), ctx(1, 32), ctx(1, 34), byp(1), byp(0),
                                    ctx(1, 35), byp(0), byp(1)]
 
@@ -403,7 +438,7 @@ def test_default_split_at_bottom_edge():
     # 128x96 with MinQt 64: a CU record at the 64x64 node across the bottom
     # edge is an error, and the node takes BT_HOR, which sends no bins
     config = m.Config(width=128, height=96, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6)
-    results, _ = m.run_streams([config], [[split(m.QT, 1), cu(), cu(), cu()], [], [], []])
+    results, _ = m.run_streams([config], on_lanes([split(m.QT, 1), cu(), cu(), cu()]))
     lane = results[0]
     assert (lane.error_count, lane.cu_count) == (1, 4)
     top = [ctx(0, 3), ctx(0, 24), ctx(0, 30), ctx(1, 32), ctx(0, 34), ctx(0, 35), ctx(0, 36)]
@@ -450,7 +485,7 @@ TALL = m.Config(width=128, height=128, log2_min_qt=4, log2_max_bt=7, log2_max_tt
 
 
 def test_64x128_cus_code_no_mip_isp_or_lfnst():
-    results, _ = m.run_streams([TALL], [[split(m.BT_VER, 1), cu(), cu()], [], [], []])
+    results, _ = m.run_streams([TALL], on_lanes([split(m.BT_VER, 1), cu(), cu()]))
     # root: QT, BT_HOR and BT_VER allowed, ctxSetIdx (4 - 1) / 2 = 1; split_qt_flag
     # 0; vertical 1 with one split each way and no neighbours; no binary flag
     # because TT_VER is refused above 64
@@ -464,7 +499,7 @@ def test_64x128_cus_code_no_mip_isp_or_lfnst():
 
 def test_128x64_cus_with_mrl_below():
     stream = [split(m.BT_HOR, 1), cu(luma_mode=50), cu(ref_idx=1, luma_mode=50)]
-    results, _ = m.run_streams([TALL], [stream, [], [], []])
+    results, _ = m.run_streams([TALL], on_lanes(stream))
     root = [ctx(1, 3), ctx(0, 9), ctx(0, 15)]
     # top 128x64: only BT_VER allowed; mode 50 is index 1 of {1, 50, 18, 46, 54}
     top = [ctx(0, 0), ctx(1, 32), ctx(1, 34), byp(1), byp(0), ctx(0, 35)]
@@ -477,5 +512,5 @@ def test_128x64_cus_with_mrl_below():
 
 
 def test_mip_on_64x128_is_an_error():
-    results, _ = m.run_streams([TALL], [[split(m.BT_VER, 1), cu(mip=1), cu()], [], [], []])
+    results, _ = m.run_streams([TALL], on_lanes([split(m.BT_VER, 1), cu(mip=1), cu()]))
     assert (results[0].error_count, results[0].cu_count) == (1, 2)

@@ -5,7 +5,7 @@
 module ctb
   import ctb_pkg::*;
 #(
-  parameter int         LANES     = 4,
+  parameter int         LANES     = 3,
   parameter logic [5:0] RING_NODE = 6'd1
 ) (
   // Core clock and reset

@@ -6,7 +6,7 @@
 
 module reset_xcheck;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   logic                clk;
   logic                rst_n;
