@@ -18,6 +18,9 @@ module ctb_context
   input  logic        request_valid,
   output logic        request_ready,
   input  lookup_t     request,
+  input  logic        prefetch_valid,
+  output logic        prefetch_ready,
+  input  logic [5:0]  prefetch_ctu_x,
 
   // Wavefront scoreboard
   input  logic [6:0]  above_count,
@@ -81,7 +84,14 @@ module ctb_context
     logic [6:0] luma_mode;
   } left_t;
 
-  localparam int ANSWER_DEPTH = 4;
+  // Answers return in grant order. A tag names where each one goes: a column
+  // of the working store, or the prefetch register of a CTU parity.
+  typedef struct packed {
+    logic       prefetch;
+    logic [4:0] column;           // the CTU parity in bit 0 for a prefetch
+  } tag_t;
+
+  localparam int TAG_DEPTH = 4;
 
   // ---------------------------------------------------------------------------
   // Node geometry
@@ -108,108 +118,172 @@ module ctb_context
   end
 
   // ---------------------------------------------------------------------------
+  // Answers
+  // ---------------------------------------------------------------------------
+  entry_t     answer_entry;
+  shape_t     answer_shape;
+  tag_t       tag_queue [TAG_DEPTH];
+  tag_t       tag_head;
+  logic [1:0] tag_read;
+  logic [1:0] tag_write;
+  logic [2:0] tag_count;
+  logic       answer_column;
+  logic       answer_prefetch;
+
+  assign answer_entry    = entry_t'(answer_data[22:0]);
+  assign answer_shape    = '{qt_depth:   answer_entry.qt_depth,
+                             log2_width: answer_entry.log2_width,
+                             mip:        answer_entry.mip};
+  assign tag_head        = tag_queue[tag_read];
+  assign answer_column   = answer_valid && !tag_head.prefetch;
+  assign answer_prefetch = answer_valid && tag_head.prefetch;
+
+  // ---------------------------------------------------------------------------
   // Node handshake
   // ---------------------------------------------------------------------------
-  logic       fire;
-  logic       stage_free;
-  logic       answer_present;
-  logic       working;
-  logic [1:0] store_busy;
+  // A top-edge node waits for its column, or for its CTU's prefetch register
+  // at the root. An answer that arrives in the node's own cycle is used at once.
+  logic               fire;
+  logic               stage_free;
+  logic               working;
+  logic [1:0]         store_busy;
+  logic               parity;
+  logic               root_lookup;
+  logic               column_bypass;
+  logic               prefetch_bypass;
+  logic               above_arrived;
+  logic [COLUMNS-1:0] column_ready;
+  logic [1:0]         prefetch_arrived;
+  shape_t             prefetch_shape [2];
+  logic [2:0]         prefetch_step  [2];
+  shape_t             root_shape;
+  logic [2:0]         root_step;
+
+  assign parity          = node.ctu_x[0];
+  assign root_lookup     = node.ctu_first && node.lookup;
+  assign column_bypass   = node.lookup && answer_column && tag_head.column == column_first;
+  assign prefetch_bypass = answer_prefetch && tag_head.column[0] == parity;
+  assign above_arrived   = node.ctu_first ? prefetch_arrived[parity] || prefetch_bypass
+                                          : column_ready[column_first] || column_bypass;
+  assign root_shape      = prefetch_bypass ? answer_shape : prefetch_shape[parity];
+  assign root_step       = prefetch_bypass ? answer_entry.step : prefetch_step[parity];
 
   assign stage_free = advance || !context_valid;
   assign node_ready = stage_free
-                   && !(node.lookup && !answer_present)
+                   && !(node.lookup && !above_arrived)
                    && !(node.ctu_first && store_busy[working]);
   assign fire       = node_valid && node_ready;
 
   // ---------------------------------------------------------------------------
-  // Answer FIFO
+  // Working CTU
   // ---------------------------------------------------------------------------
-  entry_t     answer_entry;
-  shape_t     answer_shape;
-  shape_t     answer_queue [ANSWER_DEPTH];
-  logic [1:0] answer_read;
-  logic [1:0] answer_write;
-  logic [2:0] answer_count;
-  logic       answer_take;
-  logic       answer_push;
-  shape_t     answer_head;
-
-  assign answer_entry   = entry_t'(answer_data[22:0]);
-  assign answer_shape   = '{qt_depth:   answer_entry.qt_depth,
-                            log2_width: answer_entry.log2_width,
-                            mip:        answer_entry.mip};
-  assign answer_present = answer_count != 3'd0 || answer_valid;
-  assign answer_head    = answer_count == 3'd0 ? answer_shape : answer_queue[answer_read];
-  assign answer_take    = fire && node.lookup;
-
-  // An answer that arrives while the FIFO is empty and its node is waiting
-  // goes straight to the node step.
-  assign answer_push    = answer_valid && !(answer_count == 3'd0 && answer_take);
+  // Lookups other than column 0 go out only for the CTU that the node step is
+  // on, so that every answer lands in the working store.
+  logic       working_active;
+  logic [5:0] working_ctu;
+  logic [2:0] working_step;
 
   always_ff @(posedge clk) begin
-    if (answer_push) begin
-      answer_queue[answer_write] <= answer_shape;
+    if (!rst_n) begin
+      working_active <= 1'b0;
+    end else if (fire && node.ctu_last) begin
+      working_active <= 1'b0;
+    end else if (fire && node.ctu_first) begin
+      working_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && node.ctu_first) begin
+      working_ctu  <= node.ctu_x;
+      working_step <= root_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_read  <= '0;
-      answer_write <= '0;
-      answer_count <= '0;
+      column_ready <= '0;
     end else begin
-      if (answer_push) begin
-        answer_write <= answer_write + 2'd1;
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (answer_column && tag_head.column == 5'(column)) begin
+          column_ready[column] <= 1'b1;
+        end else if (fire && node.ctu_first) begin
+          column_ready[column] <= column == 0;
+        end
       end
-      if (answer_take && answer_count != 3'd0) begin
-        answer_read <= answer_read + 2'd1;
-      end
-      answer_count <= answer_count + 3'(answer_push) - 3'(answer_take && answer_count != 3'd0);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Lookup requests
   // ---------------------------------------------------------------------------
+  // The working CTU's columns go first. A prefetch waits for the row above and
+  // for its parity's register, which the CTU's root empties.
+  logic       column_send;
+  logic       prefetch_send;
   logic       grant;
-  logic [2:0] reserved;        // answers granted and not yet taken by a node
-  logic [2:0] outstanding;     // answers granted and not yet arrived
-  logic       step_wait;
-  logic [2:0] lookup_step;
+  tag_t       grant_tag;
+  logic [1:0] prefetch_reserved;
 
-  // Other columns wait while a column-0 answer is out, because they are read
-  // at the step that this answer carries. Column-0 lookups go on meanwhile.
-  assign lookup_valid  = request_valid
-                      && {1'b0, request.ctu_x} < above_count
-                      && reserved != 3'(ANSWER_DEPTH)
-                      && (request.column == 5'd0 || !step_wait);
-  assign lookup_ctu_x  = request.ctu_x;
-  assign lookup_column = request.column & ~((5'd1 << lookup_step) - 5'd1);
-  assign grant         = lookup_valid && lookup_ready;
-  assign request_ready = grant;
+  assign column_send   = request_valid && working_active && request.ctu_x == working_ctu
+                      && tag_count != 3'(TAG_DEPTH);
+  assign prefetch_send = prefetch_valid && {1'b0, prefetch_ctu_x} < above_count
+                      && !prefetch_reserved[prefetch_ctu_x[0]] && tag_count != 3'(TAG_DEPTH);
+
+  assign lookup_valid   = column_send || prefetch_send;
+  assign lookup_ctu_x   = column_send ? request.ctu_x : prefetch_ctu_x;
+  assign lookup_column  = column_send ? request.column & ~((5'd1 << working_step) - 5'd1) : 5'd0;
+  assign grant          = lookup_valid && lookup_ready;
+  assign request_ready  = grant && column_send;
+  assign prefetch_ready = grant && !column_send;
+  assign grant_tag      = column_send ? '{prefetch: 1'b0, column: request.column}
+                                      : '{prefetch: 1'b1, column: {4'd0, prefetch_ctu_x[0]}};
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      tag_queue[tag_write] <= grant_tag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved    <= '0;
-      outstanding <= '0;
-      step_wait   <= 1'b0;
+      tag_read  <= '0;
+      tag_write <= '0;
+      tag_count <= '0;
     end else begin
-      reserved    <= reserved + 3'(grant) - 3'(answer_take);
-      outstanding <= outstanding + 3'(grant) - 3'(answer_valid);
-      if (grant && request.column == 5'd0) begin
-        step_wait <= 1'b1;
-      end else if (answer_valid && outstanding == 3'd1) begin
-        step_wait <= 1'b0;
+      tag_read  <= tag_read + 2'(answer_valid);
+      tag_write <= tag_write + 2'(grant);
+      tag_count <= tag_count + 3'(grant) - 3'(answer_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_reserved <= '0;
+      prefetch_arrived  <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (fire && root_lookup && parity == 1'(index)) begin
+          prefetch_reserved[index] <= 1'b0;
+          prefetch_arrived[index]  <= 1'b0;
+        end else begin
+          if (prefetch_ready && prefetch_ctu_x[0] == 1'(index)) begin
+            prefetch_reserved[index] <= 1'b1;
+          end
+          if (answer_prefetch && tag_head.column[0] == 1'(index)) begin
+            prefetch_arrived[index] <= 1'b1;
+          end
+        end
       end
     end
   end
 
-  // The last answer to arrive before step_wait falls is a column-0 answer of
-  // the CTU whose lookups follow.
   always_ff @(posedge clk) begin
-    if (step_wait && answer_valid) begin
-      lookup_step <= answer_entry.step;
+    for (int index = 0; index < 2; index++) begin
+      if (answer_prefetch && tag_head.column[0] == 1'(index)) begin
+        prefetch_shape[index] <= answer_shape;
+        prefetch_step[index]  <= answer_entry.step;
+      end
     end
   end
 
@@ -224,6 +298,7 @@ module ctb_context
   detail_t                          cu_detail;
   shape_t                           shape_write;
   logic    [6:0]                    cu_mode;
+  logic                             node_store;
   logic                             left_clock;
 
   // A MIP CU is stored as Planar, which is what both neighbour rules want.
@@ -238,7 +313,8 @@ module ctb_context
   assign cu_detail   = '{mtt_depth:   node.mtt_depth > 4'd7 ? 3'd7 : node.mtt_depth[2:0],
                          log2_height: node.log2_height,
                          luma_mode:   cu_mode};
-  assign shape_write = node_cu ? cu_shape : answer_head;
+  assign shape_write = node_cu ? cu_shape : root_shape;
+  assign node_store  = fire && (node_cu || root_lookup);
 
   ctb_clock_gate u_left_gate (
     .clk         (clk),
@@ -255,8 +331,9 @@ module ctb_context
     end
   end
 
-  // The working store takes the CU over every column it covers, or a lookup
-  // answer at the node's first column.
+  // The working store takes a CU over every column it covers, the root's
+  // prefetched entry at column 0, and each answer at its own column only. A CU
+  // that closes in its answer's cycle wins.
   for (genvar store = 0; store < 2; store++) begin : gen_above
     shape_t  [COLUMNS-1:0] shape;
     detail_t [COLUMNS-1:0] detail;
@@ -264,17 +341,19 @@ module ctb_context
 
     ctb_clock_gate u_above_gate (
       .clk         (clk),
-      .enable      (fire && working == 1'(store) && (node_cu || node.lookup)),
+      .enable      (working == 1'(store) && (node_store || answer_column)),
       .test_enable (scan_en),
       .clk_gated   (above_clock)
     );
 
     always_ff @(posedge above_clock) begin
       for (int column = 0; column < COLUMNS; column++) begin
-        if (node_cu ? column_cover[column] : 5'(column) == column_first) begin
+        if (node_store && (node_cu ? column_cover[column] : column == 0)) begin
           shape[column] <= shape_write;
+        end else if (answer_column && tag_head.column == 5'(column)) begin
+          shape[column] <= answer_shape;
         end
-        if (node_cu && column_cover[column]) begin
+        if (node_store && node_cu && column_cover[column]) begin
           detail[column] <= cu_detail;
         end
       end
@@ -297,7 +376,8 @@ module ctb_context
   assign left_available  = node.x0 != 13'd0;
   assign above_available = node.y0 != 13'd0;
   assign left_near       = left_store[row_first];
-  assign above_near      = node.lookup ? answer_head : above_shape[working][column_first];
+  assign above_near      = node.ctu_first ? root_shape
+                         : column_bypass ? answer_shape : above_shape[working][column_first];
   assign left_mode       = left_store[row_bottom].luma_mode;
   assign above_mode      = above_detail[working][column_right].luma_mode;
 
@@ -532,10 +612,18 @@ module ctb_context
   // Assertions
   // ---------------------------------------------------------------------------
   answer_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    answer_valid |-> outstanding != 3'd0);
+    answer_valid |-> tag_count != 3'd0);
 
-  answer_room : assert property (@(posedge clk) disable iff (!rst_n)
-    answer_push |-> answer_count != 3'(ANSWER_DEPTH));
+  // One lookup and one answer a column
+  column_once : assert property (@(posedge clk) disable iff (!rst_n)
+    answer_column |-> !column_ready[tag_head.column]);
+
+  prefetch_once : assert property (@(posedge clk) disable iff (!rst_n)
+    answer_prefetch |-> !prefetch_arrived[tag_head.column[0]]);
+
+  // Rule 1 holds for a column because it held for the CTU's column 0
+  column_permitted : assert property (@(posedge clk) disable iff (!rst_n)
+    column_send |-> {1'b0, request.ctu_x} < above_count);
 
   lookup_granted : assert property (@(posedge clk) disable iff (!rst_n)
     lookup_ready |-> lookup_valid);

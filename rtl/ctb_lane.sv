@@ -74,30 +74,36 @@ module ctb_lane
   // ---------------------------------------------------------------------------
   // Tree walker
   // ---------------------------------------------------------------------------
-  logic    node_valid;
-  logic    node_ready;
-  node_t   node;
-  logic    request_valid;
-  logic    request_ready;
-  lookup_t request;
-  logic    walker_error;
+  logic       node_valid;
+  logic       node_ready;
+  node_t      node;
+  logic       request_valid;
+  logic       request_ready;
+  lookup_t    request;
+  logic       prefetch_valid;
+  logic       prefetch_ready;
+  logic [5:0] prefetch_ctu_x;
+  logic       walker_error;
 
   ctb_walker u_walker (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .record_valid (record_valid),
-    .record_ready (record_ready),
-    .record_data  (record_data),
-    .row_request  (row_request),
-    .row_grant    (row_grant),
-    .row_info     (row_info),
-    .node_valid   (node_valid),
-    .node_ready   (node_ready),
-    .node         (node),
-    .lookup_valid (request_valid),
-    .lookup_ready (request_ready),
-    .lookup       (request),
-    .error        (walker_error)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .record_valid   (record_valid),
+    .record_ready   (record_ready),
+    .record_data    (record_data),
+    .row_request    (row_request),
+    .row_grant      (row_grant),
+    .row_info       (row_info),
+    .node_valid     (node_valid),
+    .node_ready     (node_ready),
+    .node           (node),
+    .lookup_valid   (request_valid),
+    .lookup_ready   (request_ready),
+    .lookup         (request),
+    .prefetch_valid (prefetch_valid),
+    .prefetch_ready (prefetch_ready),
+    .prefetch_ctu_x (prefetch_ctu_x),
+    .error          (walker_error)
   );
 
   // ---------------------------------------------------------------------------
@@ -131,6 +137,9 @@ module ctb_lane
     .request_valid              (request_valid),
     .request_ready              (request_ready),
     .request                    (request),
+    .prefetch_valid             (prefetch_valid),
+    .prefetch_ready             (prefetch_ready),
+    .prefetch_ctu_x             (prefetch_ctu_x),
     .above_count                (above_count),
     .ctu_written                (ctu_written),
     .row_completed              (row_completed),

@@ -133,7 +133,7 @@ package ctb_pkg;
     logic        ctu_first;      // first node of the CTU
     logic        ctu_last;       // last node of the CTU
     logic        row_last;       // last node of the row
-    logic        lookup;         // takes the next lookup answer
+    logic        lookup;         // above entry comes from the line buffer
   } node_t;
 
   // Lookup request, walker to context unit

@@ -19,6 +19,9 @@ module ctb_walker
   output logic        lookup_valid,
   input  logic        lookup_ready,
   output lookup_t     lookup,
+  output logic        prefetch_valid,
+  input  logic        prefetch_ready,
+  output logic [5:0]  prefetch_ctu_x,
   output logic        error
 );
 
@@ -29,6 +32,10 @@ module ctb_walker
   // node is smaller than 8x8, so a CTU is at most eight splits deep and the
   // stack of pending siblings needs eight frames.
   localparam int STACK_DEPTH = 8;
+
+  // A split on the top edge gives at most two lookups (TT_VER), and the walk
+  // stalls on the top edge only when fewer than two slots are free.
+  localparam int LOOKUP_DEPTH = 4;
 
   typedef struct packed {
     logic [4:0] x;                // 4-sample column within the CTU
@@ -247,14 +254,16 @@ module ctb_walker
   logic [3:0]  depth;             // frames on the stack
   logic        fallback;          // finishing the CTU with default records
   logic        discarding;        // dropping records up to the next ctu_start
-  logic [4:0]  top_column;        // column of the last top-edge node of the CTU
 
   logic [1:0]  node_count;
   node_t       node_head;
   node_t       node_tail;
-  logic [1:0]  lookup_count;
-  lookup_t     lookup_head;
-  lookup_t     lookup_tail;
+  lookup_t     lookup_queue [LOOKUP_DEPTH];
+  logic [1:0]  lookup_read;
+  logic [1:0]  lookup_write;
+  logic [2:0]  lookup_count;
+  logic        prefetch_pending;
+  logic [5:0]  prefetch_x;
 
   // ===========================================================================
   // Row and CTU sizes
@@ -400,7 +409,8 @@ module ctb_walker
   // Node step
   // ===========================================================================
   logic       walking;
-  logic       wants_lookup;
+  logic       top_edge;
+  logic [1:0] staged_count;
   logic       node_room;
   logic       lookup_room;
   logic       drop;
@@ -417,15 +427,13 @@ module ctb_walker
   logic       pop;
   visit_t     upcoming;
   node_t      node_new;
-  lookup_t    lookup_new;
 
   assign walking      = phase == WALK;
-  assign wants_lookup = current.block.y == 5'd0 && row != 6'd0
-                     && (current.block.first || current.block.x != top_column);
+  assign top_edge     = current.block.y == 5'd0 && row != 6'd0;
   assign node_room    = node_count != 2'd2;
-  assign lookup_room  = lookup_count != 2'd2;
+  assign lookup_room  = lookup_count + {1'b0, staged_count} <= 3'(LOOKUP_DEPTH - 2);
   assign drop         = record_valid && discarding && !start;
-  assign fire         = walking && node_room && (lookup_room || !wants_lookup)
+  assign fire         = walking && node_room && (lookup_room || !top_edge)
                      && (fallback || (record_valid && !drop));
 
   // A ctu_start record in the middle of a CTU is in error but belongs to the
@@ -492,11 +500,8 @@ module ctb_walker
     node_new.ctu_first    = current.block.first;
     node_new.ctu_last     = ctu_end;
     node_new.row_last     = ctu_end && ctu_final;
-    node_new.lookup       = wants_lookup;
+    node_new.lookup       = top_edge;
   end
-
-  assign lookup_new.ctu_x  = ctu_x;
-  assign lookup_new.column = current.block.x;
 
   // ===========================================================================
   // Row sequencing
@@ -509,7 +514,8 @@ module ctb_walker
         REQUEST: if (row_grant) phase <= SETUP;
         SETUP:   phase <= WALK;
         WALK:    if (fire && ctu_end && ctu_final) phase <= DRAIN;
-        default: if (node_count == 2'd0 && lookup_count == 2'd0) phase <= REQUEST;
+        default: if (node_count == 2'd0 && lookup_count == 3'd0 && staged_count == 2'd0
+                     && !prefetch_pending) phase <= REQUEST;
       endcase
     end
   end
@@ -539,12 +545,6 @@ module ctb_walker
       ctu_final <= root_x == last_ctu;
     end else if (fire) begin
       current   <= upcoming;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fire && current.block.y == 5'd0) begin
-      top_column <= current.block.x;
     end
   end
 
@@ -614,72 +614,155 @@ module ctb_walker
   end
 
   // ===========================================================================
-  // Output slots
+  // Node slots
   // ===========================================================================
-  // Two slots on each port keep node_ready and lookup_ready out of the node
-  // step, which only looks at whether a slot is free.
-  function automatic logic [2:0] slot_loads(input logic [1:0] count, input logic push_in,
-                                            input logic pop_out);
-    logic head_from_tail;
-    logic head_from_input;
-    logic tail_from_input;
+  // Two slots keep node_ready out of the node step, which only looks at
+  // whether a slot is free.
+  logic node_push;
+  logic node_pop;
+  logic head_from_tail;
+  logic head_from_new;
+  logic tail_from_new;
 
-    head_from_tail  = pop_out && count == 2'd2;
-    head_from_input = push_in && (count == 2'd0 || (count == 2'd1 && pop_out));
-    tail_from_input = push_in && count == 2'd1 && !pop_out;
-    return {head_from_tail, head_from_input, tail_from_input};
-  endfunction
-
-  logic       node_push;
-  logic       node_pop;
-  logic       lookup_push;
-  logic       lookup_pop;
-  logic [2:0] node_loads;
-  logic [2:0] lookup_loads;
-
-  assign node_push    = fire;
-  assign node_pop     = node_valid && node_ready;
-  assign lookup_push  = fire && wants_lookup;
-  assign lookup_pop   = lookup_valid && lookup_ready;
-  assign node_loads   = slot_loads(node_count, node_push, node_pop);
-  assign lookup_loads = slot_loads(lookup_count, lookup_push, lookup_pop);
+  assign node_push      = fire;
+  assign node_pop       = node_valid && node_ready;
+  assign head_from_tail = node_pop && node_count == 2'd2;
+  assign head_from_new  = node_push && (node_count == 2'd0 || (node_count == 2'd1 && node_pop));
+  assign tail_from_new  = node_push && node_count == 2'd1 && !node_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      node_count   <= 2'd0;
-      lookup_count <= 2'd0;
+      node_count <= 2'd0;
     end else begin
-      node_count   <= node_count + {1'b0, node_push} - {1'b0, node_pop};
-      lookup_count <= lookup_count + {1'b0, lookup_push} - {1'b0, lookup_pop};
+      node_count <= node_count + {1'b0, node_push} - {1'b0, node_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (node_loads[2]) begin
+    if (head_from_tail) begin
       node_head <= node_tail;
-    end else if (node_loads[1]) begin
+    end else if (head_from_new) begin
       node_head <= node_new;
     end
-    if (node_loads[0]) begin
+    if (tail_from_new) begin
       node_tail <= node_new;
     end
   end
 
+  assign node_valid = node_count != 2'd0;
+  assign node       = node_head;
+
+  // ===========================================================================
+  // Lookup FIFO
+  // ===========================================================================
+  // A split on the top edge looks up every child that starts a new column:
+  // the top-right child of QT, the right child of BT_VER, and the middle and
+  // right children of TT_VER. The split is staged for a cycle, so that none of
+  // this loads the node step.
+  logic       staged;
+  logic [2:0] staged_split;
+  logic [4:0] staged_x;
+  logic [2:0] staged_log2_width;
+  logic       staged_right_half;
+  logic [5:0] staged_ctu_x;
+  logic [4:0] half_column;
+  logic [4:0] quarter_column;
+  logic       first_lookup;
+  logic       second_lookup;
+  lookup_t    lookup_first;
+  lookup_t    lookup_second;
+  logic       lookup_pop;
+
   always_ff @(posedge clk) begin
-    if (lookup_loads[2]) begin
-      lookup_head <= lookup_tail;
-    end else if (lookup_loads[1]) begin
-      lookup_head <= lookup_new;
-    end
-    if (lookup_loads[0]) begin
-      lookup_tail <= lookup_new;
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= fire && top_edge;
     end
   end
 
-  assign node_valid   = node_count != 2'd0;
-  assign node         = node_head;
-  assign lookup_valid = lookup_count != 2'd0;
-  assign lookup       = lookup_head;
+  always_ff @(posedge clk) begin
+    if (walking && top_edge) begin
+      staged_split      <= split;
+      staged_x          <= current.block.x;
+      staged_log2_width <= current.block.log2_width;
+      staged_right_half <= right_half;
+      staged_ctu_x      <= ctu_x;
+    end
+  end
+
+  assign half_column    = staged_x + (5'd1 << (staged_log2_width - 3'd3));
+  assign quarter_column = staged_x + (5'd1 << (staged_log2_width - 3'd4));
+
+  // TT_VER is only allowed inside the picture
+  assign first_lookup  = staged && (staged_split == SPLIT_TT_VER
+                      || ((staged_split == SPLIT_QT || staged_split == SPLIT_BT_VER) && staged_right_half));
+  assign second_lookup = staged && staged_split == SPLIT_TT_VER;
+  assign staged_count  = {second_lookup, first_lookup && !second_lookup};
+
+  assign lookup_first.ctu_x   = staged_ctu_x;
+  assign lookup_first.column  = staged_split == SPLIT_TT_VER ? quarter_column : half_column;
+  assign lookup_second.ctu_x  = staged_ctu_x;
+  assign lookup_second.column = half_column + (5'd1 << (staged_log2_width - 3'd4));
+
+  assign lookup_pop = lookup_valid && lookup_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_read  <= '0;
+      lookup_write <= '0;
+      lookup_count <= '0;
+    end else begin
+      lookup_read  <= lookup_read + 2'(lookup_pop);
+      lookup_write <= lookup_write + staged_count;
+      lookup_count <= lookup_count + {1'b0, staged_count} - 3'(lookup_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_lookup) begin
+      lookup_queue[lookup_write] <= lookup_first;
+    end
+    if (second_lookup) begin
+      lookup_queue[lookup_write + 2'd1] <= lookup_second;
+    end
+  end
+
+  assign lookup_valid = lookup_count != 3'd0;
+  assign lookup       = lookup_queue[lookup_read];
+
+  // ===========================================================================
+  // Column-0 prefetch
+  // ===========================================================================
+  // Column 0 of CTU 0 is asked for at the row grant, and column 0 of CTU x + 1
+  // once the walk has reached CTU x. The context unit holds each request until
+  // the row above allows it.
+  logic prefetch_take;
+
+  assign prefetch_valid = prefetch_pending
+                       && (prefetch_x == 6'd0
+                           || ((phase == WALK || phase == DRAIN)
+                               && {1'b0, prefetch_x} <= {1'b0, ctu_x} + 7'd1));
+  assign prefetch_ctu_x = prefetch_x;
+  assign prefetch_take  = prefetch_valid && prefetch_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_pending <= 1'b0;
+    end else if (phase == REQUEST && row_grant) begin
+      prefetch_pending <= row_info.row != 6'd0;
+    end else if (prefetch_take && prefetch_x == last_ctu) begin
+      prefetch_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == REQUEST && row_grant) begin
+      prefetch_x <= 6'd0;
+    end else if (prefetch_take) begin
+      prefetch_x <= prefetch_x + 6'd1;
+    end
+  end
 
   // ===========================================================================
   // Assertions
@@ -689,5 +772,8 @@ module ctb_walker
 
   node_bound : assert property (@(posedge clk) disable iff (!rst_n)
     !(node_push && node_count == 2'd2));
+
+  lookup_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_count + {1'b0, staged_count} <= 3'(LOOKUP_DEPTH) + 3'(lookup_pop));
 
 endmodule
