@@ -48,7 +48,8 @@ The unit tests type in figures from the specification and from H.266. They
 cover the TR, TB and FL binarizations, the MPM list in each of its cases, the
 allowed splits at the picture boundary and at the size limits, the split and
 MIP context indices, the case of R4 (MPM index 2 for mode 18), the bins of
-64x128 and 128x64 CUs under MaxBt 128, the commit rule with its size unit and
+64x128 and 128x64 CUs under MaxBt 128 and the error of a MIP, ISP or LFNST
+element on them, the commit rule with its size unit and
 MaxMtt limit, and the recovery after truncated and illegal CTUs, after an MPM
 list error and a walker error in one CTU, after a faulty ctu_start record in
 mid-CTU, and across the bottom edge.
@@ -80,10 +81,15 @@ rewritten alone by naming it, and ``--seed`` draws another set.
 
 The lane count is one constant in each of ``model/ctb_model.py`` (``LANES``,
 which the generator takes) and ``tb/ctb_tb.sv``. Picture heights that must
-give every lane the same number of rows are derived from it, and the lanes
-named by the runs are lanes 0 to 2. Every script starts with the lane count
-that it was generated for, and the testbench compares it and the count in the
-ID register with its own before any traffic.
+give every lane the same number of rows are derived from it. Every script
+starts with the lane count that it was generated for, and the testbench
+compares it and the count in the ID register with its own before any traffic.
+
+Every directed case is walked by every lane, because a fault may sit in one
+lane's instance alone. Cases that need a row above stand on rows 1 to
+``LANES``, cases on one lane's rows are repeated with the lanes' parts turned
+round, and the generator stops when a lane misses an error case. It also stops
+when a scripted CTU is never walked.
 
 2. Testbench
 ============
@@ -101,9 +107,9 @@ Port                   Driven by the testbench
 =====================  =========================================================
 ``clk``                Period from ``+period_ns``, 1.176 ns by default
 ``ring_clk``           10 ns, starting 3.3 ns after ``clk`` so the phases drift
-``rst_n``              Low from time 0, changed just after a clock edge or at a
-                       given offset into the cycle
-``ring_rst_n``         Low from time 0, changed as ``rst_n`` against ``ring_clk``
+``rst_n``              High at time 0 and low 1 ps later, then changed just
+                       after a clock edge or at a given offset into the cycle
+``ring_rst_n``         As ``rst_n``, against ``ring_clk``
 ``cu_*``               One stream a lane, with random gaps, a fixed spacing or
                        holds at a record, as the run asks
 ``bin_ready``          High, random, with random long stalls, or held low
@@ -156,8 +162,8 @@ Registers                                   ID, configuration, COMMIT, ERROR, ER
 BANK_CONFLICTS                              At most (2 * LANES - 1) * 8 = 40 for every core cycle
                                             since rst_n last rose, and never below the previous read
                                             since then unless the 32-bit count could have wrapped
-Throughput                                  At least 125 * LANES = 375 CUs per 1000 cycles, in runs
-                                            that measure it
+Throughput                                  At least 125 * LANES = 375 CUs per 1000 cycles over the
+                                            block, and 125 on each lane, in runs that measure it
 Latency                                     First bin of each record within the limit of section 10
                                             of the specification, in runs that ask for it
 Test mode                                   A frame offered across a ring reset is accepted in fewer
@@ -167,13 +173,23 @@ Watchdog                                    A limit on core cycles for the run, 
                                             every wait
 ==========================================  ========================================================
 
-A check is armed once its reset has been seen low at two edges, so no output
-is judged before a reset has acted. A run ends by printing ``BENCH PASS`` or
-``BENCH FAIL``, and a failing run then raises ``$error``.
+A check is armed once its reset has been seen low at two edges, so no output is
+judged before a reset has acted. Both resets fall 1 ps after time 0, since a
+reset that is low from time 0 gives the asynchronous synchronizers no edge to
+act on, and a random start state would then reach the outputs. A run ends by
+printing ``BENCH PASS`` or ``BENCH FAIL``, and a failing run then raises
+``$error``.
 
 The throughput limit follows from section 10: a lane finishes a CU in at most
-8 cycles. BANK_CONFLICTS is bounded by the 8 banks, each of which grants one of
-at most 2 * LANES requests a cycle. Its copy on the ring may be two transfers
+8 cycles. A lane's rate is measured between 10% and 90% of its own CUs. The
+wavefront chains the lanes, so in these runs, whose lanes carry alike rows, a
+lane held back holds back the others and the lane figures agree with the
+block's within a few CUs. A lane whose rows are much sparser than the rest
+could fall below 125 without a fault, so the generator refuses a measured
+segment in which a lane holds less than 80% of an even share of the CUs.
+
+BANK_CONFLICTS is bounded by the 8 banks, each of which grants one of at most
+2 * LANES requests a cycle. Its copy on the ring may be two transfers
 old, which only lowers the value read, so the bound holds for the copy. The
 counter is cleared by the core reset, so no run reads it within two transfers
 of one. The test-mode check assumes only that a synchronizer delays the release
@@ -189,10 +205,14 @@ Figure                         Run               Measure
 =============================  ================  ==============================================
 ``cus_per_kcycle``             workload          CUs finished on all lanes in 1000 cycles,
                                                  between 10% and 90% of the run's CUs
+``laneL_cus_per_kcycle``       workload          As ``cus_per_kcycle`` for lane L alone,
+                                                 between 10% and 90% of its CUs
 ``lanes``                      workload          Lane count read from ID
 ``workload_bank_conflicts``    workload          BANK_CONFLICTS at the end of the run
-``one_cu_cus_per_kcycle``      one_cu            As ``cus_per_kcycle``, CTUs of one CU
-``banks_cus_per_kcycle``       banks             As ``cus_per_kcycle``, CTUs of four CUs
+``one_cu_cus_per_kcycle``      one_cu            As ``cus_per_kcycle``, CTUs of one CU, and
+                                                 ``one_cu_laneL_cus_per_kcycle`` for each lane
+``banks_cus_per_kcycle``       banks             As ``cus_per_kcycle``, CTUs of four CUs, and
+                                                 ``banks_laneL_cus_per_kcycle`` for each lane
 ``bank_conflicts``             banks             BANK_CONFLICTS after the first segment
 ``row_end_bank_conflicts``     banks             BANK_CONFLICTS after the segment of M1, M2, M5
 ``dense_row_bank_conflicts``   banks             BANK_CONFLICTS after the segment of M3
@@ -238,7 +258,9 @@ banks            7680x768 on all three lanes, two rows a lane,     Rate of at le
                  every CTU four 64x64 CUs. Then two segments of    conflicts in the first segment. Bins   S1,
                  fast one-CU CTUs mixed with dense CTUs, whose     of the top-edge nodes that read the    M1,
                  bottom edge is split to 8-wide CUs so that they   entries written back under bank        M2,
-                 write back 16 entries (table in section 3.4)      conflicts                              M3, M5
+                 write back 16 entries, and with CTUs whose top    conflicts                              M3, M5
+                 edge is split so that their right children look
+                 up entries (table in section 3.4)
 latency          384x512, four rows, the fourth on lane 0 again,   Latency of every record that sends     R2
                  records 16 cycles apart. Each row is released     bins, at most 10 cycles, on row 0
                  300 cycles after the row above has sent its last  without lookups and on rows 1 to 3
@@ -246,9 +268,11 @@ latency          384x512, four rows, the fourth on lane 0 again,   Latency of ev
                  or row holds back
 contexts         1024x512 with MTT-heavy trees, MIP in 40% of the  Split and MIP contexts that read the   R1,
                  CUs that may use it, and the CTUs of case R4      CU closed just above, MPM index 2.     R4,
-                 with exactly its modes. Then 1024x768 with        Intra bins of 64x128 and 128x64 CUs,   M4
-                 MaxBt 128 and every tool, 18 CTUs of 64x128       which code no MIP, ISP or LFNST flag
-                 and 128x64 CUs, and seven TT_VER cases of M4
+                 with exactly its modes on rows 1 to 3. Then       Intra bins of 64x128 and 128x64 CUs,   M4
+                 2048x768 with MaxBt 128 and every tool: the six   which code no MIP, ISP or LFNST flag
+                 CTUs of 64x128 and 128x64 CUs on each of rows 3
+                 to 5, and the eight TT_VER cases of M4 on each
+                 of rows 1 to 3
 random           Five pictures with random limits and all tools,   Bins across pictures under random      none
                  random fields in the ignored record bits,         limits, ignored fields ignored
                  random ready and gaps
@@ -267,19 +291,23 @@ boundaries       Seven pictures: sizes that are not multiples of   Implicit spli
                  not multiples of the three lanes, 8x8, 8192x8,    without a hang
                  8x8192, and MinQt 64 so that boundaries split
                  by BT
-errors           1512x3072, eight rows a lane. Lane 0 is clean.    ERROR, exact ERROR_COUNT and           R7
-                 Lane 1 has 19 faulty CTUs: each reserved kind, a  CU_COUNT, the recovery at the next
-                 missing and an early ctu_start, truncation        CTU start, the clean lane unaffected,
-                 inside and at the end of a row, illegal and       ERROR not writable
+errors           Three segments of 1512x3072 with MaxBt 128,       ERROR, exact ERROR_COUNT and           R7
+                 eight rows a lane. In each one lane is clean,     CU_COUNT, the recovery at the next
+                 the next has 25 faulty CTUs, and the last has     CTU start, the clean lane unaffected,
+                 the recovery cases of table 3.2.1 and the sweep   ERROR not writable
+                 of section 3.2.2. The parts turn round from
+                 segment to segment, so every lane takes each.
+                 The faulty CTUs hold each reserved kind, a
+                 missing and an early ctu_start, truncation
+                 inside and at the end of a row, illegal and
                  refused splits, a CU record at a boundary node,
                  each out-of-range field, elements that are not
-                 coded, and ref_idx with a mode outside the MPM
-                 list. Lane 2 has the
-                 recovery cases of table 3.2.1 and the sweep of
-                 section 3.2.2. Then two pictures of 1000x1000
-                 with MinQt 64 and eleven faulty CTUs across the
-                 right and bottom edges, one of them the first
-                 picture's last CTU.
+                 coded (MIP, ISP and LFNST also on 64x128 and
+                 128x64 CUs), and ref_idx with a mode outside the
+                 MPM list. Then two pictures of 1000x1000 with
+                 MinQt 64 and 14 faulty CTUs across the right and
+                 bottom edges, one of them the first picture's
+                 last CTU.
 stalls           1280x1016. bin_ready is high 40% of the time on   Handshakes under back-pressure         none
                  lane 0, random with stalls of 64 cycles on
                  lane 1, and random with stalls of 300 cycles on
@@ -291,10 +319,10 @@ stalls           1280x1016. bin_ready is high 40% of the time on   Handshakes un
 3.2.1 Recovery cases
 ~~~~~~~~~~~~~~~~~~~~
 
-The errors run places the cases below on lane 2 and in the edge pictures, each
-followed by a clean CTU. The generator runs the model on the altered streams
-and checks that every faulty CTU has exactly the errors listed, and that no
-other CTU has any.
+The errors run places the cases below on every lane, the last three in the edge
+pictures, each followed by a clean CTU. The generator runs the model on the
+altered streams and checks that every faulty CTU has exactly the errors listed,
+and that no other CTU has any.
 
 ==============================================================  ======
 Case                                                            Errors
@@ -318,12 +346,12 @@ Reserved kind at the root of an edge CTU                        1
 
 An MRL record whose mode is Planar or outside its MPM list is found late, by the
 MPM list check of section 3.3, while the walker finds a fault in a later record
-early. Lane 2 of the errors run places such a record and then a walker fault 0
-to 6 records later, three times for each distance, with the fault a reserved
-kind, an illegal split or chroma_mode above 4, and an illegal split or
-lfnst_idx 3. At distance 0 the MRL record is itself faulty and counts once. No
-MRL record lies between the two, so neither error moves another. Whichever
-distance makes the two errors meet in one cycle, ERROR_COUNT_2 must count both.
+early. Every lane in turn places such a record and then a walker fault 0 to 6
+records later, three times for each distance, with the fault a reserved kind,
+an illegal split or chroma_mode above 4, and an illegal split or lfnst_idx 3.
+At distance 0 the MRL record is itself faulty and counts once. No MRL record
+lies between the two, so neither error moves another. Whichever distance makes
+the two errors meet in one cycle, the lane's ERROR_COUNT must count both.
 
 3.3 Configuration and resets
 ----------------------------
@@ -393,40 +421,48 @@ MaxMtt 0 (multiples of MinQt) are accepted and walked.
 ---------------------
 
 Each case of section 6.4 of the interface specification has a directed case,
-listed below. The bench sees only the ports, so it cannot show that a given
-interleaving took place. It shows that banks were busy (the figures of
-section 2.3) and checks the bins that depend on the entries involved: the split
-and MIP contexts of top-edge nodes and of nodes below the TT parts.
+listed below, and every lane walks it. The bench sees only the ports, so it
+cannot show that a given interleaving took place. It shows that banks were busy
+(the figures of section 2.3) and checks the bins that depend on the entries
+involved: the split and MIP contexts of top-edge nodes and of nodes below the
+TT parts.
 
 ====  ==========  =================================================================
 Case  Run         Directed case
 ====  ==========  =================================================================
 M1    banks       3072x1536: the last CTU of every row and a third of the others
-                  are dense, the rest one CU. Lanes end their rows with 16
+                  are dense, the rest one CU, and half of the CTUs below row 0
+                  split their top edge. Lanes end their rows with 16
                   write-backs queued at banks busy with the fast rows, while the
                   next row can start.
 M2    banks       As M1. The rows below then look up the entries of the row ends.
-M3    banks       3072x1024: 70% of the CTUs of the even rows are dense, the odd
-                  rows are one CU a CTU and follow one CTU behind.
-M4    contexts    Seven CTUs whose top-left or top-right 64x64 node, or top-left
-                  32x32 node, is split TT_VER into CUs, below a CTU of one CU,
-                  four 64x64 CUs or two 64x128 CUs, whose step g is wider than the
-                  parts. The middle CU closes before the third part looks up.
-M5    banks       As M1. Top-edge nodes arrive at once while their lookups wait
-                  at busy banks, and the CU above differs from CTU to CTU.
+M3    banks       3072x1024: 70% of the CTUs of the even rows are dense. The odd
+                  rows split only their top edge, follow one CTU behind, and
+                  look up entries beyond column 0, which are written last.
+M4    contexts    Eight CTUs on each of rows 1 to 3 whose top-left or top-right
+                  64x64 node, a 32x32 node or the top half of a 64x128 node is
+                  split TT_VER, some with parts split again, below a CTU of one
+                  CU, four 64x64 CUs, two 64x128 CUs or two 128x64 CUs, whose
+                  step g is wider than the parts. The middle CU closes before the
+                  third part looks up.
+M5    banks       As M1. Each top-edge node of those CTUs is split QT, BT_VER or
+                  TT_VER with a chance of 80%, down to 8 wide, so right children
+                  look up entries of their own while the banks are busy. The CU
+                  above differs from CTU to CTU and, under dense CTUs, from
+                  column to column.
 ====  ==========  =================================================================
 
 4. Reset check
 ==============
 
 ``scripts/reset_xcheck.sv`` runs in the four-state simulator from a state that
-is unknown in every flop and memory. Both resets fall from unknown before the
-first clock edge. Valid and ready inputs are driven and every data input stays
-unknown. From the third edge of each clock with its reset low, and for 600 ns
-after both resets are released, cu_ready, bin_valid, bin_count, ring_in_ready
-and ring_out_valid must be known at every edge, and bin_count and every bin
-slot must be 0, since no record is offered. The check fails when a reset is
-never seen to act.
+is unknown in every flop and memory. Both resets are high at time 0 and fall
+1 ps later, before the first clock edge. Valid and ready inputs are driven
+and every data input stays unknown. From the third edge of each clock with its
+reset low, and for 600 ns after both resets are released, cu_ready, bin_valid,
+bin_count, ring_in_ready and ring_out_valid must be known at every edge, and
+bin_count and every bin slot must be 0, since no record is offered. The check
+fails when a reset is never seen to act.
 
 5. Limits
 =========
@@ -437,8 +473,15 @@ The environment leaves the following unchecked.
   depends on timing that the specification leaves free, so it has no lower
   bound and no expected value.
 * A write-back step g that is too small costs only bank cycles. It shows when
-  the rate falls below 375 CUs per 1000 cycles, as for one-CU CTUs written back
-  in 32 entries, and passes otherwise.
+  the rate falls below 125 CUs per 1000 cycles on a lane, as for one-CU CTUs
+  written back in 32 entries, and passes otherwise. Because the lanes are
+  chained, a slow lane slows every lane alike, so the lane floor fails in the
+  same cases as the block floor. The workload runs at 807 against 375, so a
+  step that doubles the writes of some CTUs goes unseen.
+* The CU width is at least 8 (MinCb is at least 8), so top-edge nodes start
+  only at even store columns and no step g of one column is ever correct.
+  Logic that serves only odd columns or a step of one column cannot be
+  reached from the ports.
 * The model-check cases drive the orderings of section 6.4 as far as the ports
   allow, but whether a given interleaving took place cannot be seen from them.
 * In test mode the release of the core reset cannot be timed from the ports,

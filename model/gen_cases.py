@@ -21,7 +21,8 @@ NO_HOLD = 0xFFFFFFFF
 TRANSFER_WAIT = 40
 REFUSE_WAIT = 24
 FULL = 0xFFFFFFFF
-MIN_RATE = 125 * LANES
+LANE_MIN_RATE = 125
+MIN_RATE = LANE_MIN_RATE * LANES
 
 # -----------------------------------------------------------------------------
 # Script operations, as the testbench decodes them
@@ -323,6 +324,9 @@ def generate_ctus(configs, chooser):
     for result in results:
         if result.error_count:
             raise AssertionError(f"generated stream has errors: {result.errors[:3]}")
+    unused = [place for place, plan in chooser.scripted.items() if plan]
+    if unused:
+        raise AssertionError(f"scripted decisions not taken in the CTUs {unused}")
     lanes = [[] for _ in range(LANES)]
     for span in rows:
         source = sources[span.lane]
@@ -528,8 +532,12 @@ def plain_run(case, segment, config, watchdog, figure=None):
     preamble(case, config, watchdog)
     offsets = case.start(segment, "segment")
     if figure is not None:
-        case.op("THROUGHPUT", FIGURES[figure], segment.cu_total(), MIN_RATE,
-                f"measure {figure}, at least {MIN_RATE}")
+        # The lane floor holds only where no lane waits long on denser rows
+        share = [result.cu_count * LANES / segment.cu_total() for result in segment.results]
+        if min(share) < 0.8:
+            raise AssertionError(f"{case.name}: lane shares of the CUs {share} are too uneven")
+        case.op("THROUGHPUT", FIGURES[figure], segment.cu_total(), MIN_RATE | (LANE_MIN_RATE << 32),
+                f"measure {figure}, at least {MIN_RATE} and {LANE_MIN_RATE} a lane")
     case.op("CORE_RESET", 0, note="release rst_n")
     return offsets
 
@@ -599,18 +607,36 @@ def run_one_cu(rng, case):
 
 class EdgeChooser(Chooser):
     """One CU a CTU, except in the CTUs listed as dense, whose nodes on the
-    bottom edge are split down to 8 wide so that they write back 16 entries."""
+    bottom edge are split down to 8 wide so that they write back 16 entries,
+    and in the CTUs listed as open, whose nodes on the top edge are mostly
+    split QT, BT_VER or TT_VER so that their right children look up entries."""
 
-    def __init__(self, rng, style, contents, dense):
+    def __init__(self, rng, style, contents, dense, open_top=()):
         super().__init__(rng, style, contents)
         self.dense = dense
+        self.open_top = open_top
+
+    def edges(self, view):
+        node = view.node
+        place = (view.ctu_x, view.ctu_y)
+        bottom = min((view.ctu_y + 1) * m.CTU_SIZE, view.config.height)
+        on_bottom = place in self.dense and node.y0 + node.height == bottom
+        on_top = place in self.open_top and node.y0 == view.ctu_y * m.CTU_SIZE
+        return on_bottom, on_top
 
     def wants_split(self, view):
-        node = view.node
-        if (view.ctu_x, view.ctu_y) not in self.dense:
+        on_bottom, on_top = self.edges(view)
+        if view.node.width <= 8:
             return False
-        bottom = min((view.ctu_y + 1) * m.CTU_SIZE, view.config.height)
-        return node.y0 + node.height == bottom and node.width > 8
+        return on_bottom or (on_top and self.rng.random() < 0.8)
+
+    def pick_split(self, view, allowed):
+        on_bottom, on_top = self.edges(view)
+        across = [split for split in (m.QT, m.BT_VER, m.TT_VER) if split in allowed]
+        if on_top and not on_bottom and across:
+            weights = [{m.QT: 2, m.BT_VER: 2, m.TT_VER: 1}[split] for split in across]
+            return self.rng.choices(across, weights)[0]
+        return super().pick_split(view, allowed)
 
 
 def run_banks(rng, case):
@@ -620,20 +646,23 @@ def run_banks(rng, case):
 
     # Fast one-CU CTUs keep the banks busy around CTUs with long write-backs.
     # M1, M2 and M5: the last CTU of every row and a third of the others are
-    # dense, so lanes end their rows with write-backs queued at busy banks
-    # while top-edge lookups of the next rows wait. M3: sparse rows follow
-    # one CTU behind rows that are mostly dense.
+    # dense, so lanes end their rows with write-backs queued at busy banks,
+    # and half of the CTUs below the first row split their top edge, so that
+    # their lookups wait at those banks. M3: rows that split their top edge
+    # follow one CTU behind rows that are mostly dense.
     config = m.Config(width=3072, height=1536, log2_max_bt=6, log2_max_tt=6)
-    dense = {(x, y) for y in range(config.ctu_rows) for x in range(config.ctu_columns)
-             if x == config.ctu_columns - 1 or rng.random() < 0.3}
-    pictures = [(config, dense, "row_end", "row ends with long write-backs at busy banks")]
+    places = [(x, y) for y in range(config.ctu_rows) for x in range(config.ctu_columns)]
+    dense = {(x, y) for x, y in places if x == config.ctu_columns - 1 or rng.random() < 0.3}
+    open_top = {(x, y) for x, y in places if y > 0 and rng.random() < 0.5}
+    pictures = [(config, dense, open_top, "row_end", "row ends with long write-backs at busy banks")]
     config = m.Config(width=3072, height=1024, log2_max_bt=6, log2_max_tt=6)
-    dense = {(x, y) for y in range(0, config.ctu_rows, 2) for x in range(config.ctu_columns)
-             if rng.random() < 0.7}
-    pictures.append((config, dense, "dense_row", "sparse rows one CTU behind dense rows"))
-    for config, dense, name, note in pictures:
+    places = [(x, y) for y in range(config.ctu_rows) for x in range(config.ctu_columns)]
+    dense = {(x, y) for x, y in places if y % 2 == 0 and rng.random() < 0.7}
+    open_top = {(x, y) for x, y in places if y % 2 == 1}
+    pictures.append((config, dense, open_top, "dense_row", "open rows one CTU behind dense rows"))
+    for config, dense, open_top, name, note in pictures:
         contents = [Content(rng, config, 0.0, 0.9)]
-        segment = make_segment([config], EdgeChooser(rng, Style(mip=0.3), contents, dense))
+        segment = make_segment([config], EdgeChooser(rng, Style(mip=0.3), contents, dense, open_top))
         restart(case, config, segment, note)
         finish(case, segment)
         case.op("FIGURE_READ", m.REG_BANK_CONFLICTS, FIGURES[f"{name}_bank_conflicts"])
@@ -965,6 +994,26 @@ def small_cu(view, record):
     return view.node.width <= 32 and view.node.height <= 32 and not m.record_modes(record).mip
 
 
+def tall_cu(view, record):
+    return view.node.width <= 64 < view.node.height
+
+
+def wide_cu(view, record):
+    return view.node.height <= 64 < view.node.width
+
+
+def not_coded(tall, wide):
+    """Element-not-coded kinds on CUs that only the height or only the width rules out."""
+    kinds = {}
+    for name, fits in ((tall, tall_cu), (wide, wide_cu)):
+        kinds[f"mip not coded at {name}"] = (
+            fits, lambda v, r: {"mip": 1, "ref_idx": 0, "isp": 0, "lfnst_idx": 0, "mts_idx": 0})
+        kinds[f"isp not coded at {name}"] = (fits, lambda v, r: {"mip": 0, "isp": 1, "ref_idx": 0})
+        kinds[f"lfnst_idx not coded at {name}"] = (
+            fits, lambda v, r: {"mip": 0, "isp": 0, "lfnst_idx": 1, "mts_idx": 0})
+    return kinds
+
+
 OUT_OF_RANGE = {
     "luma_mode out of range": (plain_cu, lambda v, r: {"luma_mode": r.randint(67, 127)}),
     "chroma_mode out of range": (lambda v, r: True, lambda v, r: {"chroma_mode": r.randint(5, 7)}),
@@ -979,6 +1028,7 @@ OUT_OF_RANGE = {
     "ref_idx not coded": (top_row_cu, lambda v, r: {"ref_idx": 1, "isp": 0}),
     "isp not coded": (large_cu, lambda v, r: {"mip": 0, "isp": 1, "ref_idx": 0}),
     "mts_idx not coded": (small_cu, lambda v, r: {"isp": 0, "lfnst_idx": 1, "mts_idx": 2}),
+    **not_coded("64x128", "128x64"),
 }
 
 
@@ -1021,6 +1071,10 @@ def stray_records(rng, count):
     return [rng.getrandbits(64) & ~(1 << 61) for _ in range(count)]
 
 
+class PlacementError(Exception):
+    """No CTU of the lane can take a case."""
+
+
 class FaultPlan:
     """Faulty CTUs of one lane, each followed by a clean CTU that shows the recovery."""
 
@@ -1052,7 +1106,7 @@ class FaultPlan:
                 self.names[index + offset] = name
             self.settle(index + span)
             return index
-        raise AssertionError(f"no CTU for {name}")
+        raise PlacementError(f"no CTU for {name}")
 
     def settle(self, index):
         """Clear ref_idx on the left edge of the clean CTU that follows a case.
@@ -1217,31 +1271,42 @@ def boundary_cases(plans, config):
     makers = [("error ahead of the edge nodes", before_edge),
               ("CU record at an edge node below the root", cu_at_edge),
               ("reserved kind at the root of an edge CTU", root)]
+    # The cases take turns on each lane, so every lane walks each of them
     last_column = config.ctu_columns - 1
     last_row = config.ctu_rows - 1
     spots = [(0, row, last_column) for row in range(last_row)]
-    spots += [(0, last_row, 2), (0, last_row, last_column), (1, 1, last_column), (1, last_row, 4)]
-    for number, spot in enumerate(spots):
-        name, make = makers[number % len(makers)]
+    spots += [(1, row, last_column) for row in range(1, last_row) if row + LANES < config.ctu_rows]
+    spots += [(0, last_row, 2), (0, last_row, last_column), (1, last_row, 4)]
+    turns = Counter()
+    for spot in spots:
+        lane = (spot[0] * config.ctu_rows + spot[1]) % LANES
+        name, make = makers[turns[lane] % len(makers)]
+        turns[lane] += 1
         for plan in plans:
             found = [i for i, ctu in enumerate(plan.ctus) if (ctu.picture, ctu.row, ctu.ctu_x) == spot]
             if found:
-                plan.place(f"{name}, picture {spot[0]} CTU ({spot[2]}, {spot[1]})",
-                           lambda index, plan=plan, make=make: make(plan, index), found)
+                plan.place(name, lambda index, plan=plan, make=make: make(plan, index), found)
 
 
-def run_errors(rng, case):
-    rows = 8 * LANES
-    config = m.Config(width=1512, height=rows * m.CTU_SIZE)
+def error_segment(rng, config, clean, walked):
+    """One picture with the kinds of error on the lane after the clean lane,
+    and the recovery cases and the same-cycle sweep on every other lane.
+    walked collects the cases that each lane walks."""
+    rows = config.ctu_rows
+    kinds_lane = (clean + 1) % LANES
+    recovery_lanes = [lane for lane in range(LANES) if lane not in (clean, kinds_lane)]
     contents = [Content(rng, config, 0.0, 0.45)]
-    # flat CTUs on lanes 1 and 2 give the 128x128 CUs that some injections need
+
+    # Flat CTUs give the 128x128 CUs and one-record CTUs that some cases need
     lane_rows = [list(range(lane, rows, LANES)) for lane in range(LANES)]
     flat = {(0, x, y): [m.Modes(luma_mode=rng.randint(0, 66))]
-            for x in (1, 3, 5) for y in lane_rows[1][:3]}
-    flat.update({(0, x, y): ["cu"] for x in (2, 6) for y in lane_rows[2][0:3:2]})
-    chooser = Chooser(rng, Style(), contents, flat)
-    lanes = generate_ctus([config], chooser)
-    target = lanes[1]
+            for x in (1, 3, 5) for y in lane_rows[kinds_lane][:3]}
+    flat.update({(0, x, y): [split, "cu", "cu"] for x, split in ((8, m.BT_VER), (10, m.BT_HOR))
+                 for y in lane_rows[kinds_lane][:3]})
+    for lane in recovery_lanes:
+        flat.update({(0, x, y): ["cu"] for x in (2, 6) for y in lane_rows[lane][0:3:2]})
+    lanes = generate_ctus([config], Chooser(rng, Style(), contents, flat))
+    target = lanes[kinds_lane]
     kinds = ["truncated at a row end", "CU record at a boundary node", "mip not coded",
              "isp not coded"]
     kinds += [kind for kind in OUT_OF_RANGE if kind not in kinds]
@@ -1274,33 +1339,56 @@ def run_errors(rng, case):
             plan[index] = (kind, records)
             break
         else:
-            raise AssertionError(f"no CTU for {kind}")
+            raise PlacementError(f"no CTU for {kind}")
     for index, (kind, records) in plan.items():
         target[index].records = records
-    # Recovery cases on lane 2, the same-cycle sweep on the last lane
-    plans = {}
-    for lane in (2, LANES - 1):
-        plans.setdefault(lane, FaultPlan(lanes[lane], rng))
-    recovery_cases(plans[2])
-    same_cycle_sweep(plans[LANES - 1])
+
+    plans = {lane: FaultPlan(lanes[lane], rng) for lane in recovery_lanes}
     for lane_plan in plans.values():
+        recovery_cases(lane_plan)
+        same_cycle_sweep(lane_plan)
         lane_plan.apply()
     segment = Segment([config], flatten(lanes))
-    reasons = {reason for *_, reason in segment.results[1].errors}
+    reasons = {reason for *_, reason in segment.results[kinds_lane].errors}
     wanted = {kind for kind, _ in plan.values()}
     wanted = {"ctu_start inside a CTU" if k == "truncated" else k for k in wanted}
     wanted = {"reserved kind" if k == "reserved kind first" else k for k in wanted}
+    wanted = {k.removesuffix(" at 64x128").removesuffix(" at 128x64") for k in wanted}
     if not wanted <= reasons:
         raise AssertionError(f"errors not seen: {wanted - reasons}")
-    if segment.results[0].error_count:
+    if segment.results[clean].error_count:
         raise AssertionError("errors on the clean lane")
     for lane, lane_plan in plans.items():
         lane_plan.check(segment.results[lane])
-    plain_run(case, segment, config, 3_000_000)
-    finish(case, segment)
-    case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
-    case.read(m.REG_ERROR, (1 << LANES) - 2, note=f"ERROR still sticky on lanes 1 to {LANES - 1}")
-    case.op("RING_SYNC", c=2000)
+        walked[lane] |= set(lane_plan.names.values())
+    walked[kinds_lane] |= {kind for kind, _ in plan.values()}
+    return segment
+
+
+def run_errors(rng, case):
+    # Each lane takes each part in turn: clean, every kind of error, and the
+    # recovery cases with the same-cycle sweep
+    config = m.Config(width=1512, height=8 * LANES * m.CTU_SIZE, log2_max_bt=7)
+    walked = [set() for _ in range(LANES)]
+    for clean in range(LANES):
+        for _ in range(20):
+            try:
+                segment = error_segment(rng, config, clean, walked)
+                break
+            except PlacementError:
+                continue
+        else:
+            raise AssertionError(f"no picture holds every error case with lane {clean} clean")
+        note = f"lane {clean} clean, kinds of error on lane {(clean + 1) % LANES}"
+        if clean == 0:
+            plain_run(case, segment, config, 3_000_000)
+        else:
+            restart(case, config, segment, note)
+        finish(case, segment)
+        flags = sum(result.error_flag << lane for lane, result in enumerate(segment.results))
+        case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
+        case.read(m.REG_ERROR, flags, note=f"ERROR still sticky on every lane but lane {clean}")
+        case.op("RING_SYNC", c=2000)
 
     # Errors across the picture edges, the last in the picture's last CTU
     edge = m.Config(width=1000, height=1000, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6, max_mtt=2)
@@ -1313,46 +1401,71 @@ def run_errors(rng, case):
     segment = Segment([edge, edge], flatten(lanes))
     for lane, lane_plan in enumerate(plans):
         lane_plan.check(segment.results[lane])
+        walked[lane] |= set(lane_plan.names.values())
+    every = set().union(*walked)
+    for lane in range(LANES):
+        if walked[lane] != every:
+            raise AssertionError(f"lane {lane} misses the error cases {sorted(every - walked[lane])}")
     restart(case, edge, segment, "two pictures with errors across the edges")
     finish(case, segment)
     return segment
 
 
+# M4: CTUs split TT_VER on the top edge, each under a row above whose
+# write-back step is wider than the parts, as (above, parts) pairs
+M4_ABOVE = [["cu"], [m.QT, "cu", "cu", "cu", "cu"], [m.BT_VER, "cu", "cu"], [m.BT_HOR, "cu", "cu"]]
+M4_PARTS = [
+    [m.QT, m.TT_VER, "cu", "cu", "cu"],
+    [m.QT, m.QT, m.TT_VER, "cu", "cu", "cu"],
+    [m.QT, "cu", m.TT_VER, "cu", "cu", "cu"],
+    [m.QT, m.TT_VER, "cu", m.BT_HOR, "cu", "cu", "cu"],
+    [m.QT, "cu", m.TT_VER, m.BT_HOR, "cu", "cu", "cu", m.BT_HOR, "cu", "cu"],
+    [m.BT_VER, m.BT_HOR, m.TT_VER, "cu", "cu", "cu"],
+    [m.QT, m.QT, "cu", m.TT_VER, "cu", "cu", "cu"],
+    [m.QT, m.BT_VER, m.TT_VER, "cu", "cu", "cu", "cu"],
+]
+
+# 64x128 and 128x64 CUs under MaxBt 128
+TALL = [[m.BT_VER, "cu", "cu"], [m.BT_HOR, "cu", "cu"], [m.BT_VER, "cu", m.BT_HOR, "cu", "cu"],
+        [m.BT_HOR, m.BT_VER, "cu", "cu", "cu"], [m.BT_VER, m.BT_HOR, "cu", "cu", "cu"],
+        [m.BT_HOR, "cu", m.BT_VER, "cu", "cu"]]
+
+
 def run_contexts(rng, case):
-    config = m.Config(width=1024, height=512, log2_min_qt=4, log2_max_bt=6, log2_max_tt=6,
-                      max_mtt=3)
+    # R4 on rows 1 to LANES, so that every lane walks it: a 32x32 CU of mode
+    # 18 at the top-left of a CTU, Planar on its left, mode 50 above it in
+    # the CTU row above
+    config = m.Config(width=1024, height=(LANES + 1) * m.CTU_SIZE, log2_min_qt=4,
+                      log2_max_bt=6, log2_max_tt=6, max_mtt=3)
     contents = [Content(rng, config, 0.4, 1.0)]
     style = Style(qt_weight=1.0, bt_weight=4.0, tt_weight=2.0, mip=0.4, size_noise=0.5)
-    scripted = {
-        (0, 0, 1): [m.Modes(luma_mode=m.PLANAR)],
-        (0, 1, 0): [m.Modes(luma_mode=50)],
-        (0, 1, 1): [m.QT, m.QT, m.Modes(luma_mode=18)],
-    }
+    scripted = {}
+    for y in range(1, LANES + 1):
+        x = 2 * y - 1
+        scripted[(0, x - 1, y)] = [m.Modes(luma_mode=m.PLANAR)]
+        scripted[(0, x, y - 1)] = [m.Modes(luma_mode=50)]
+        scripted[(0, x, y)] = [m.QT, m.QT, m.Modes(luma_mode=18)]
     chooser = Chooser(rng, style, contents, scripted)
     segment = make_segment([config], chooser)
     plain_run(case, segment, config, 1_500_000)
     finish(case, segment)
     closed = chooser.closed_above
 
-    # MaxBt 128 with every tool: 64x128 and 128x64 CUs, whose MIP, ISP and
-    # LFNST flags are not coded. M4: TT_VER parts on the top edge under a row
-    # above whose write-back step is wider than the parts.
-    wide = m.Config(width=1024, height=768, log2_min_qt=4, log2_max_bt=7, log2_max_tt=6,
-                    max_mtt=3)
-    tall = [[m.BT_VER, "cu", "cu"], [m.BT_HOR, "cu", "cu"], [m.BT_VER, "cu", m.BT_HOR, "cu", "cu"],
-            [m.BT_HOR, m.BT_VER, "cu", "cu", "cu"], [m.BT_VER, m.BT_HOR, "cu", "cu", "cu"],
-            [m.BT_HOR, "cu", m.BT_VER, "cu", "cu"]]
-    above = [["cu"], [m.QT, "cu", "cu", "cu", "cu"], [m.BT_VER, "cu", "cu"]]
-    parts = [[m.QT, m.TT_VER, "cu", "cu", "cu"], [m.QT, m.QT, m.TT_VER, "cu", "cu", "cu"],
-             [m.QT, "cu", m.TT_VER, "cu", "cu", "cu"]]
+    # MaxBt 128 with every tool. Each M4 pair stands on rows 1 to LANES and
+    # each tall CTU on rows LANES to 2 * LANES - 1, so every lane walks every
+    # case. A row's M4 CTUs take the columns of one parity and the row above
+    # the other, so that no CTU is both a case and the row above of one.
+    wide = m.Config(width=2 * len(M4_PARTS) * m.CTU_SIZE, height=2 * LANES * m.CTU_SIZE,
+                    log2_min_qt=4, log2_max_bt=7, log2_max_tt=6, max_mtt=3)
     scripted = {}
-    for number, (x, y) in enumerate([(1, 1), (4, 1), (7, 2), (2, 3), (5, 4), (0, 5), (6, 5)]):
-        scripted[(0, x, y - 1)] = list(above[number % len(above)])
-        scripted[(0, x, y)] = list(parts[number % len(parts)])
-    free = [(x, y) for y in range(wide.ctu_rows) for x in range(wide.ctu_columns)
-            if (0, x, y) not in scripted]
-    for number, (x, y) in enumerate(rng.sample(free, 18)):
-        scripted[(0, x, y)] = list(tall[number % len(tall)])
+    for y in range(1, LANES + 1):
+        for number, parts in enumerate(M4_PARTS):
+            x = 2 * number + y % 2
+            scripted[(0, x, y - 1)] = list(M4_ABOVE[number % len(M4_ABOVE)])
+            scripted[(0, x, y)] = list(parts)
+    for y in range(LANES, 2 * LANES):
+        for number, tall in enumerate(TALL):
+            scripted[(0, 2 * number + (y + 1) % 2, y)] = list(tall)
     contents = [Content(rng, wide, 0.2, 1.0)]
     style = Style(qt_weight=1.0, bt_weight=4.0, tt_weight=2.0, mip=0.4, isp=0.3, mrl=0.3,
                   lfnst=0.4, size_noise=0.5)

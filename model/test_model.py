@@ -514,3 +514,16 @@ def test_128x64_cus_with_mrl_below():
 def test_mip_on_64x128_is_an_error():
     results, _ = m.run_streams([TALL], on_lanes([split(m.BT_VER, 1), cu(mip=1), cu()]))
     assert (results[0].error_count, results[0].cu_count) == (1, 2)
+
+
+@pytest.mark.parametrize("split_mode", [m.BT_VER, m.BT_HOR])
+@pytest.mark.parametrize("fields, reason", [
+    (dict(mip=1), "mip not coded"),
+    (dict(isp=1), "isp not coded"),
+    (dict(lfnst_idx=1), "lfnst_idx not coded"),
+])
+def test_elements_not_coded_on_64_by_128(split_mode, fields, reason):
+    # 64x128 fails only the height rule and 128x64 only the width rule
+    results, _ = m.run_streams([TALL], on_lanes([split(split_mode, 1), cu(**fields), cu()]))
+    assert results[0].error_count == 1
+    assert results[0].errors[0][3] == reason

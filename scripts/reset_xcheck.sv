@@ -113,12 +113,13 @@ module reset_xcheck;
   // Resets from unknown, then idle traffic with unknown data
   // ---------------------------------------------------------------------------
   // Valid and ready inputs are driven, data stays unknown, so that only the
-  // design's own state can leave a control output unknown. The resets fall
-  // from unknown before the first clock edge.
+  // design's own state can leave a control output unknown. The resets start
+  // high and fall 1 ps later, a falling edge that the asynchronous reset
+  // synchronizers act on before the first clock edge.
   initial begin
-    rst_n = 1'bx;
-    ring_rst_n = 1'bx;
-    #0.1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     cu_valid = '0;
