@@ -6,13 +6,16 @@
 Coding-tree binarizer (ctb): design review
 ===========================================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. Each case below held for the
-plan as it was then written, and each has been fixed in the specification or
-answered with a reason. Sections refer to *Coding-tree binarizer (ctb): design
-plan* (plan) and *Coding-tree binarizer (ctb): interface specification*
-(interface). Tests are testbench runs (``test=NAME``), the message and lane
-pipeline models that ``make model`` runs, and checks of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and
+who had only the requirements and the plan. Cases R1 to R13 and S1 to S5 were
+found by working cases through the plan, and cases M1 to M5 when the wavefront
+rules were model-checked, before the RTL of the scoreboard and the crossbar was
+written (interface 6.4). Each case held for the plan or the rules as then
+written, and each has been fixed in the specification or answered with a
+reason. Sections refer to *Coding-tree binarizer (ctb): design plan* (plan) and
+*Coding-tree binarizer (ctb): interface specification* (interface). Tests are
+testbench runs (``test=NAME``), the message and lane pipeline models that
+``make model`` runs, and checks of the flow.
 
 The cases are listed below.
 
@@ -32,8 +35,8 @@ R2    A CTU of one 128x128 CU moved 64 words      serious    Lookups only for to
       saw about 28 cycles of latency.                        deviation of 16 cycles a CTU that the
                                                              first fix had left (plan 5.3).
 R3    With a refill of x + 1 and a write-back of  serious    Write back x - 1 and look up x, which     test=banks,
-      x - 1, every stream fell on banks of one               puts four lanes two CTUs apart on eight   make model (messages)
-      parity. Lanes two apart met on x - 1, and              different banks (plan 4.3).
+      x - 1, every stream fell on banks of one               puts lanes two CTUs apart on different    make model (messages)
+      parity. Lanes two apart met on x - 1, and              banks (plan 4.3).
       lanes three apart shared banks 2 and 5,
       so every CTU took 64 cycles.
 R4    A 32x32 CU at the top-left of a CTU, with   serious    The MPM list never reads the stored mode  test=contexts
@@ -64,22 +67,22 @@ R8    rst_n falls just after a clock edge. The    minor      cu_ready, bin_valid
       registered cu_ready stays high until the               are gated by the reset synchronizer's     test=ring_reset
       next edge, where a record counts as sent               output, which falls at once
       while the input register is in reset.                  (interface 9).
-R9    The cell limit of 96,000 lets synthesis     serious    Not locked tighter, because synthesis     Cell count per unit
-      hold 144,000 cells against the planned      (as        settings alone move the count by half.    in the run table at
-      48,000.                                     raised)    The planned size is held by setting       every synthesis
-                                                             LANES from the first synthesis
-                                                             (plan 15) and by the cell count of each
-                                                             unit at every synthesis.
+R9    The cell limit of 96,000 lets synthesis     serious    Not locked tighter, because synthesis     Synthesized cell
+      hold 144,000 cells against the planned      (as        settings alone move the count by half.    count of every full
+      48,000.                                     raised)    The planned size is held by the lane      sign-off run
+                                                             count, set from the first synthesis
+                                                             (plan 15), which keeps the block at
+                                                             48,179 cells.
 R10   A tree of 450 ps insertion and 120 ps skew  serious    Not locked, because the sign-off's        Own clock script in
       passed every locked limit.                             latency and skew figures leave out the    the clock-tree run
-                                                             macro clock pins. The project's own       record and in
-                                                             clock script measures every sink, the     make signoff
-                                                             12 macro pins included, at every corner
-                                                             in both revisions, and fails above
-                                                             350 ps or 80 ps (plan 11).
-R11   A 33.6 um queue centred on a 29.75 um band  minor      Q0 and Q3 flush with the core's edges,    CI floorplan check
-      crossed the core's edge by 1.9 um (4.9 um              and a west gap of zero or at least
-      at five lanes).                                        14 um for taps (plan 10.2).
+                                                             macro clock pins. The project's own       record
+                                                             clock script measures every sink, the
+                                                             14 macro clock pins included, at every
+                                                             corner in both revisions, and fails
+                                                             above 350 ps or 80 ps (plan 11).
+R11   A 33.6 um queue centred on a 29.75 um band  minor      The first and last queues flush with the  CI floorplan check
+      crossed the core's edge by 1.9 um (4.9 um              core's edges, and a west gap of zero or
+      at five lanes).                                        at least 14 um for taps (plan 10.2).
 R12   Gating each store per column group gave     minor      Gates per lane and per store, about a     Own clock script in
       about 68 gates, and an own trunk with that             dozen a lane, balanced by the tree        the clock-tree run
       many unbalanced gated branches gave 84 ps              builder with its skew bound at 80 ps      record
@@ -123,4 +126,20 @@ S5    ring_rst_n is asserted alone while the      minor      A ring_in_ready out
       frame counts as accepted and is lost in                (interface 9).
       reset, so the later node never gets its
       access.
+M1    A write grant of the old row reached a      serious    A lane starts its next row only when      test=banks,
+      lane after it had started its next row,                every write-back grant is back and the    make model (messages)
+      and was counted for the new row.                       scoreboard shows its row completed
+                                                             (interface 6.3).
+M2    A scoreboard update of the old row was      serious    As M1.                                    test=banks,
+      counted for the new row, and a lookup then                                                       make model (messages)
+      read an entry not yet written.
+M3    The scoreboard counted a CTU at its first   serious    A CTU counts as written back when its     test=banks,
+      entry, and the row below read entries that             bank performs its last entry              make model (messages)
+      were still to be written.                              (interface 6.3).
+M4    A lookup answer overwrote the entry of a    serious    One lookup a column, its answer written   test=contexts,
+      CU that had just closed in the working                 into the asking node's column only        make model (lane
+      store.                                                 (interface 6.3, plan 4.1).                pipeline)
+M5    A top-edge node used its above entry        serious    The node waits for its column's valid     test=banks,
+      before the lookup answer had arrived.                  bit (interface 6.3, plan 4.1).            make model (lane
+                                                                                                       pipeline)
 ====  ==========================================  =========  ========================================  ======================

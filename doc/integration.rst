@@ -12,31 +12,33 @@ Coding-tree binarizer (ctb): integration notes
 ``ctb`` is the coding-tree syntax binarizer of the 8K VVC encoder, one
 instance per chip. It takes one stream of 64-bit CU records a lane from mode
 decision and sends up to four bins a cycle a lane, with their context indices,
-to the arithmetic coders. It is a flat ASAP7 block of about 48,000 cells and
-12 SRAM macros, clocked at 850 MHz, with its configuration on the register
-ring at 100 MHz. It is delivered in two revisions, the second with its east
-edge moved in to make room for the arithmetic-coder cluster. Its function and
-ports are specified in *Coding-tree binarizer (ctb): interface specification*,
-and its floorplan and budgets in *Coding-tree binarizer (ctb): design plan*.
+to the arithmetic coders. It is built with three lanes as a flat ASAP7 block
+of about 48,000 cells and 11 SRAM macros, clocked at 850 MHz, with its
+configuration on the register ring at 100 MHz. It is delivered in two
+revisions, the second with its east edge moved in to make room for the
+arithmetic-coder cluster. Its function and ports are specified in
+*Coding-tree binarizer (ctb): interface specification*, and its floorplan and
+budgets in *Coding-tree binarizer (ctb): design plan*.
 
 2. Hand-off views
 =================
 
-``make views`` builds the views of both revisions from the routed databases,
-into ``build/views/ctb/`` and ``build/views/ctb_east/``. The views are listed
-below.
+The layout of the first revision is built by ``make`` into
+``build/flow/results/asap7/ctb/base/6_final.gds``. The other views are written
+from the routed database of each revision into ``build/views/ctb/`` and
+``build/views/ctb_east/``. The views are listed below.
 
-============  ==========================================  ==============
+============  ==========================================  ====================================
 View          Files                                       Status
-============  ==========================================  ==============
-Layout        ctb.gds                                     Not yet built
+============  ==========================================  ====================================
+Layout        ctb.gds                                     First revision built, not signed off
 Abstract      ctb.lef                                     Not yet built
 Timing model  ctb_SS.lib, ctb_TT.lib, ctb_FF.lib          Not yet built
 Netlist       ctb.v                                       Not yet built
 Parasitics    ctb.spef (the kit has one RC set)           Not yet built
-Constraints   ctb_func.sdc, ctb_shift.sdc                 Not yet built
-Pin order     bin_order.txt                               Not yet built
-============  ==========================================  ==============
+Constraints   ctb_func.sdc, ctb_shift.sdc                 Sources in ``constraints/``
+Pin order     bin_order.txt                               Source in ``flow/pins/``
+============  ==========================================  ====================================
 
 The netlist is the scan-inserted routed netlist. The macros inside the block
 have typical-only timing views, so the slow and fast timing models rest on
@@ -58,9 +60,22 @@ clk, rst_n         South, centre   M5     At the centre of the first revision's 
 VDD, VSS           Top face        M9     Straps, fed at twelve bump sites
 =================  ==============  =====  =============================================
 
-The east pin order is written for the arithmetic-coder cluster and is kept
-in both revisions. Pin coordinates are not yet measured, since the floorplan
-has not been frozen.
+The east pin order is written for the arithmetic-coder cluster and is kept in
+both revisions. The die of the first revision is frozen at
+185.76 x 133.92 um, so the pin slots are fixed as listed below (die
+coordinates).
+
+=================  ============================================================
+Pins               Slots
+=================  ============================================================
+West and east      66 slots a lane (49 used on the east), 0.48 um apart, downward
+                   from y = 130.332 um (lane 0), 87.132 um (lane 1) and
+                   43.932 um (lane 2)
+North              138 slots, 0.384 um apart, from x = 66.588 to 119.196 um
+South              clk at x = 92.700 um, rst_n at x = 93.084 um
+=================  ============================================================
+
+The coordinates of the routed layout have not yet been extracted or compared.
 
 4. Clocks
 =========
@@ -100,42 +115,51 @@ order:
 5. Start every lane's record stream at row 0 of a picture, beginning with
    lane 0.
 
-A set committed later takes effect from the next picture. A core reset alone
-keeps the ring registers and the committed set, and the record streams must
-restart at a picture start. A ring reset alone returns the ring registers to
-their reset values while the core carries on with the set it last took, so a
-set must be committed again before the next core reset.
+A commit that breaks a range rule of the interface specification, section 7.2,
+is refused and sets COMMIT bit 1. Picture sizes must be multiples of MinCb, and
+of MinQt when MaxMtt is 0. A set committed later takes effect from the next
+picture. A core reset alone keeps the ring registers and the committed set,
+and the record streams must restart at a picture start. A ring reset alone
+returns the ring registers to their reset values while the core carries on
+with the set it last took, so a set must be committed again before the next
+core reset.
 
 6. Power
 ========
 
 The supplies are VDD and VSS, with pins on the M9 straps. The block expects
 the chip's bumps above it on a 40 um pattern, whose sites are given in the
-design plan, section 12. The grid of the block uses M1 to M9, with M8 and M9 for
-power alone. Static IR drop is limited to 2.5% per rail, shared as 1.5% inside
-the block and 1.0% for the top's grid from the bumps to the block's pins
-(6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and drop figures
-are listed below.
+design plan, section 12. The grid of the block uses M1 to M9, with M8 and M9
+for power alone. Static IR drop is limited to 2.5% per rail, shared as 1.5%
+inside the block and 1.0% for the top's grid from the bumps to the block's
+pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and drop figures
+are listed below. The block figures come from the full sign-off run of the
+first routed layout and are estimates, since the macros have typical-only
+views.
 
-=====================  ===================
-Item                   Figure
-=====================  ===================
-Line-buffer banks      8 x 1.5 mW
-Record queues          4 x 1.8 mW
-Block, workload        Not yet measured
-Block IR drop          Not yet measured
-=====================  ===================
+=========================  ==================================================
+Item                       Figure
+=========================  ==================================================
+Line-buffer banks          8 x 1.5 mW, as the requirements set
+Record queues              3 x 1.8 mW, as the requirements set
+Block, workload, TT        60.8 mW, of which 50.9 mW in the macros
+Block IR drop, TT          4.4% on VDD, 4.7% on VSS, over the limit
+=========================  ==================================================
+
+The grid and its feed points are being reworked, so the drop figures will
+change.
 
 7. Second revision
 ==================
 
-The second revision moves the east edge in by 6% of the width, from about
-166 um to 156 um, and gives the strip to the arithmetic-coder cluster. The
-north, south and west pins and the bump sites keep their coordinates, and
-the east pins keep their order and heights on the new edge. The clock and
-reset pins therefore stand about 5 um east of the new south edge's centre.
-The scan-inserted netlist is the same as in the first revision except for
-sizing, buffering and hold repair, and the clock tree is rebuilt within the
-same cap. Both revisions are delivered with the full set of views, and a
-script confirms that the pins of the three kept edges have identical
-coordinates. The pin comparison has not yet been run.
+The second revision moves the east edge in by 6% of the die's width, from
+185.76 um to about 174.6 um, and gives the strip to the arithmetic-coder
+cluster. The north, south and west pins and the bump sites keep their
+coordinates, and the east pins keep their order and heights on the new edge.
+The clock and reset pins therefore stand about 5.6 um east of the new south
+edge's centre. The scan-inserted netlist is the same as in the first revision
+except for sizing, buffering and hold repair, and the clock tree is rebuilt
+within the same cap. Both revisions are delivered with the full set of views,
+and a script confirms that the pins of the three kept edges have identical
+coordinates. The second revision has not yet been built, and the pin
+comparison has not yet been run.

@@ -13,7 +13,7 @@ Coding-tree binarizer (ctb): design plan
 coding decisions of mode decision as 64-bit CU records and sends the bins of
 the coding-tree and intra syntax, with their context indices, to the
 arithmetic coders. It is one flat block in ASAP7, clocked at 850 MHz (period
-1.176 ns), of about 48,000 placed cells and 12 SRAM macros.
+1.176 ns), of about 48,000 cells and 11 SRAM macros.
 
 The work is divided into lanes. A lane owns one CTU row at a time, and rows
 are dealt to the lanes in wavefront order. Each lane has its own record
@@ -23,10 +23,10 @@ is the above-row line buffer, eight SRAM banks behind a crossbar. Sequence
 limits, tool enables and status counters sit on a register ring in a 100 MHz
 clock domain of its own.
 
-The number of lanes is the parameter ``LANES`` (3 to 5). Figures are given
-for four lanes. Ports, records, bins, contexts, registers and resets are
-specified in *Coding-tree binarizer (ctb): interface specification*, called
-the interface specification below.
+The number of lanes is the parameter ``LANES`` (3 to 5). It is built as 3
+(section 15), and figures are given for three lanes. Ports, records, bins,
+contexts, registers and resets are specified in *Coding-tree binarizer (ctb):
+interface specification*, called the interface specification below.
 
 2. Units
 ========
@@ -41,9 +41,12 @@ Record queue      ctb_queue      128x64 1R1W SRAM behind ctb_sram_128x64, input 
                                  read prefetch, bypass while empty
 Tree walker       ctb_walker     Node position, size and depths, split legality from the
                                  limits and the picture boundary, implicit splits, record
-                                 checks, next-node choice, top-edge lookups issued ahead
-Context unit      ctb_context    Left store (32 rows), two above stores (32 columns each),
-                                 lookup and write-back requests, context indices
+                                 checks, next-node choice, top-edge lookups when the
+                                 parent splits, column-0 prefetch of the next CTU
+Context unit      ctb_context    Left store (32 rows), two above stores (32 columns each)
+                                 with a valid bit a column, a column-0 prefetch register
+                                 for each CTU parity, lookup and write-back requests,
+                                 context indices
 MPM list builder  ctb_mpm        Five-entry MPM list from the left and above modes
 Split binarizer   ctb_split_bin  split_cu_flag, split_qt_flag, mtt_split_cu_vertical_flag,
                                  mtt_split_cu_binary_flag
@@ -98,8 +101,15 @@ Cycle  Stage                     Units
 6      Binarizers, second stage  ctb_intra_bin
 7      Bin packer                ctb_bin_pack
 8      Output register           ctb_bin_pack
-9, 10  Top-edge lookup margin    ctb_bank_xbar, ctb_line_buffer
+9, 10  Margin
 =====  ========================  ======================================
+
+In an idle lane the first bin of every record leaves 7 cycles after the record
+is accepted, top-edge records included, because their lookups are issued before
+the node step needs them (section 4.1). The margin is left for a lookup that
+waits for a bank or for the row above. The latency run measured at most 7
+cycles on lanes 1 and 2 and 8 on lane 0, whose first record after the core
+reset is the slowest (``test=latency``, three lanes).
 
 4. Line buffer and wavefront order
 ==================================
@@ -109,17 +119,24 @@ Cycle  Stage                     Units
 
 Each lane keeps two above stores of 32 columns in flops and uses them in turn.
 The working store starts a CTU empty. It is filled only for the nodes on the
-CTU's top edge, whose entries come from the line buffer, and every closed CU
-writes its entry into the columns that it covers. At the end of the CTU the
-store therefore holds the CTU's bottom row. It then becomes the write-back
-store and is written to the CTU's bank while the other store serves the next
-CTU.
+CTU's top edge outside row 0 of a picture, whose entries come from the line
+buffer, and every closed CU writes its entry into the columns that it covers.
+At the end of the CTU the store therefore holds the CTU's bottom row. It then
+becomes the write-back store and is written to the CTU's bank while the other
+store serves the next CTU.
 
 The walker derives node positions from the records and the limits alone, so
-it issues the top-edge lookups ahead of the context unit and their crossbar
-latency stays off the node loop. Cycles 9 and 10 of the latency cover a
-top-edge lookup that could not be issued ahead, as when the queue has run
-empty.
+it issues each lookup before the node that needs it. Column 0 of the next CTU
+is prefetched as soon as the row above allows it, into a register for each
+CTU parity, and the CTU's first node takes it from there. When a node on the
+top edge is split, the first column of each child that starts in a new column
+is looked up at once (the top-right child of QT, the right child of BT_VER,
+the middle and right children of TT_VER). These lookups are sent only for the
+CTU being walked, at the column rounded down to the step of its column-0
+entry. Each answer is written into its own store column and sets that
+column's valid bit, and a top-edge node waits for the bit. A column is looked
+up at most once a CTU. These rules hold the fixes of cases M4 and M5 in
+section 6.4 (Model check) of the interface specification.
 
 4.2 Write-back step
 -------------------
@@ -135,19 +152,22 @@ specification. CTU column x lives in bank x mod 8.
 
 The order between lanes is kept by the wavefront scoreboard with the rules of
 section 6.3 (Wavefront rules) of the interface specification, and the banks
-are shared by the arbitration of its section 6.4 (Bank arbitration).
+are shared by the arbitration of its section 6.5 (Bank arbitration).
 
-A lane writes back CTU x - 1 while it works on CTU x, so the lane below can
-look up CTU x - 1 once the lane above has reached CTU x + 1, and lanes settle
-two CTUs apart. At that spacing the four write-backs fall on banks x - 1,
-x - 3, x - 5 and x - 7 and the four lookups on banks x, x - 2, x - 4 and
-x - 6, eight different banks. Lanes that drift meet on a bank and are served
-in turn.
+A lane writes back CTU x - 1 while it works on CTU x, and it prefetches
+column 0 of CTU x + 1 once the lane above has written back CTU x + 1, which
+that lane does while it works on CTU x + 2. Lanes therefore settle two CTUs
+apart. At that spacing the three write-backs fall on banks x - 1, x - 3 and
+x - 5 and the column lookups on banks x, x - 2 and x - 4, six different banks,
+and a prefetch reads the bank that the lane above has just finished writing.
+Lanes that drift meet on a bank and are served in turn.
 
 The protocol between lanes, scoreboard and banks is checked by two models that
 ``make model`` runs: one of the messages, in which a message that a state does
 not expect is an error, and one of a lane's pipeline, cycle by cycle, with its
-two above stores, lookups issued ahead and write-back.
+two above stores, lookups issued ahead and write-back. The cases that they
+found (M1 to M5) and their fixes are given in section 6.4 (Model check) of the
+interface specification.
 
 5. Throughput
 =============
@@ -155,17 +175,21 @@ two above stores, lookups issued ahead and write-back.
 5.1 Rate
 --------
 
-A lane finishes any CU in at most 8 cycles, or 125 CUs in 1000 cycles. Four
-lanes give 500 CUs in 1000 cycles, one CU every 2 cycles, which is 425 million
-CUs a second at 850 MHz. The workload run prints ``FIGURE cus_per_kcycle N``
-and ``FIGURE lanes N``, and the sign-off goal requires at least 125 x LANES
-CUs in 1000 cycles.
+A lane finishes any CU in at most 8 cycles, or 125 CUs in 1000 cycles. Three
+lanes must therefore give 375 CUs in 1000 cycles, about 319 million CUs a
+second at 850 MHz. This is the rate of the requirements, one CU every 2 cycles
+at four lanes, scaled to the built lane count. The workload run prints
+``FIGURE cus_per_kcycle N`` and ``FIGURE lanes N``, and the sign-off goal
+requires at least 125 x LANES CUs in 1000 cycles. The workload run measured
+807 (``test=workload``, three lanes).
 
 5.2 Line-buffer traffic
 -----------------------
 
-A lookup is issued for each node on a CTU's top edge, and every node costs a
-cycle of the walk anyway, so lookups never limit the lane.
+A CTU costs its lane one prefetch of column 0 and one lookup for each further
+column in which a top-edge node starts. Each of those nodes costs a cycle of
+the walk anyway, and the lookups are issued ahead of it, so lookups never
+limit the lane.
 
 A CTU's write-back costs its bank one write every g columns inside the
 picture, at most 128 / w writes, w being the narrowest CU width in samples on
@@ -192,12 +216,13 @@ inside its budget. A one-CU CTU itself costs one write.
 for every CTU, which put a floor of 16 cycles under every CTU and listed a
 one-CU CTU at 16 cycles as a deviation. With the write-back step a one-CU CTU
 costs one write and runs at the lane's own rate, so the deviation no longer
-applies. The runs ``test=one_cu`` and ``test=workload`` measure both cases.
+applies. The runs ``test=one_cu`` and ``test=workload`` measure both cases,
+and the one-CU run gave 969 CUs in 1000 cycles at three lanes.
 
 6. Memories
 ===========
 
-The block holds 8 + LANES macros, 12 at four lanes. Each sits behind a wrapper
+The block holds 8 + LANES macros, 11 at three lanes. Each sits behind a wrapper
 with a behavioural model written from the macro's LEF pins, since the kit's
 own models are unusable. The macros are listed below.
 
@@ -258,10 +283,12 @@ handshake holds steady, and the reset releases.
 The ring master writes PIC_SIZE, PARTITION and TOOLS and then COMMIT. The
 commit checks every field and copies the three registers into the committed
 set (interface specification, section 7.2), so writes that are not committed
-never reach the core and a picture cannot start with half a set. The
-committed set crosses to the core by a four-phase handshake that repeats
-without pause, with the status counters travelling the other way (section 8
-of the interface specification).
+never reach the core and a picture cannot start with half a set. The picture
+width and height must be multiples of MinCb, and of MinQt when MaxMtt is 0,
+because a boundary node would otherwise have no legal split. The committed set
+crosses to the core by a four-phase handshake that repeats without pause, with
+the status counters travelling the other way (section 8 of the interface
+specification).
 
 The core keeps the set as its pending copy. The lane that starts row 0 of a
 picture takes the pending copy, and every other lane takes its predecessor's
@@ -274,17 +301,22 @@ After a core reset lane 0 waits for the first complete transfer, so a set must
 be committed before ``rst_n`` is released. A ring reset alone leaves the core
 with the set it last took.
 
+The ring node holds one frame and accepts the next only when its holding
+register is empty, so that ``ring_in_ready`` never depends on
+``ring_out_ready`` in the same cycle. A node therefore passes at most one frame
+every two ring cycles (interface specification, section 7.1).
+
 9. Ports
 ========
 
 Every port is registered at the block's edge. The ports are grouped by
-interface and edge as listed below, with pin counts at four lanes.
+interface and edge as listed below, with pin counts at three lanes.
 
 =================  =============================================  ======  ==============  =====
 Interface          Ports                                          Pins    Edge            Layer
 =================  =============================================  ======  ==============  =====
-CU records         cu_valid, cu_ready, cu_data                    264     West            M4
-Bins               bin_valid, bin_ready, bin_count, bin_value,    196     East            M4
+CU records         cu_valid, cu_ready, cu_data                    198     West            M4
+Bins               bin_valid, bin_ready, bin_count, bin_value,    147     East            M4
                    bin_bypass, bin_ctx
 Register ring      ring_clk, ring_rst_n, ring_in_*, ring_out_*    102     North           M5
 Scan and test      scan_en, test_mode, scan_in, scan_out          36      North           M5
@@ -295,9 +327,11 @@ Supplies           VDD, VSS                                       Straps  Top fa
 A lane has 66 west pins and 49 east pins, placed within the lane's band with
 lane 0 in the north. The east pins follow the pin order file
 ``flow/pins/bin_order.txt``, lane by lane, in the same band as the lane's west
-pins. The west edge offers about 620 M4 tracks to each band of 66 pins, and
-the north edge about 3,250 M5 tracks west of the strip to 138 pins, so the
-pin counts do not constrain the outline.
+pins. The west edge offers 900 M4 tracks to each band of 66 pins, which are
+placed 0.48 um apart from the top of the band. The north edge offers about
+3,600 M5 tracks west of the strip to 138 pins, which are placed 0.384 um apart
+and centred on the edge. The pin counts therefore do not constrain the
+outline.
 
 10. Floorplan
 =============
@@ -306,36 +340,38 @@ pin counts do not constrain the outline.
 ------------
 
 The outline is a rectangle of aspect 1.4, wider than tall, sized for 50%
-utilization (cells and macros over the core) at the first placement and then
-frozen. The area is derived as listed below.
+utilization (cells, taps and macros over the core) at the first placement and
+then frozen. The first estimate, 48,000 cells at 0.124 um2 and 12 macros, gave
+a core of about 166 x 119 um. The outline was then derived again from the
+first three-lane netlist of 50,059 cells, as listed below.
 
-=================  ======================  ==========
-Item               Derivation              Area (um2)
-=================  ======================  ==========
-Record queues      4 x 8.36 x 33.60        1,123.6
-Line-buffer banks  8 x 8.36 x 42.00        2,809.0
-Cells (estimate)   48,000 x 0.124          5,952
-Total                                      9,885
-Core at 50%        9,885 / 0.50            19,770
-=================  ======================  ==========
+=================  ========================  ==========
+Item               Derivation                Area (um2)
+=================  ========================  ==========
+Record queues      3 x 8.36 x 33.60          842.7
+Line-buffer banks  8 x 8.36 x 42.00          2,809.0
+Cells and taps     As placed                 8,159
+Total                                        11,811
+Core at 50%        11,811 / 0.50             23,622
+=================  ========================  ==========
 
-The core is therefore about 166 x 119 um (width the square root of
-19,770 x 1.4), rounded to whole sites and rows. The cell area is an estimate
-at 0.124 um2 a cell, about 8.5 sites of 0.054 x 0.27 um. It is replaced by the
-first synthesis figure, after which the outline is derived again by the same
-steps and frozen. Data flows west to east, one lane to a horizontal band of
-119 / 4 = 29.75 um, lane 0 in the north.
+At aspect 1.4 and rounded to whole sites and rows, the core is
+181.44 x 129.60 um (23,515 um2), which the netlist fills to 50.3% of the rows'
+area. A margin of 2.16 um on every side gives a die of 185.76 x 133.92 um
+(24,877 um2). The core size is frozen in the layout flow's settings
+(``flow/config.mk``). Data flows west to east, one lane to a horizontal band
+of 129.60 / 3 = 43.2 um, lane 0 in the north.
 
 ::
 
-                    north: ring, scan and test pins               strip
-     +--------------------------------------------------------+---------+
-     | Q0    B0 B1                            B2 B3           |         |
-     |    Q1                                                  |         |
-   W | Q2    walker > context > MPM > binarizers > packer     |         | E
-     |    Q3                                                  |         |
-     |       B4 B5            [clk]           B6 B7           |         |
-     +--------------------------------------------------------+---------+
+                    north: ring, scan and test pins                strip
+     +---------------------------------------------------------+---------+
+     | Q0        B0 B1                        B2 B3             |         |
+     |                                                          |         |
+   W |    Q1    walker > context > MPM > binarizers > packer    |         | E
+     |                                                          |         |
+     | Q2                B4 B5   [clk]   B6 B7                  |         |
+     +---------------------------------------------------------+---------+
                      south: clk and rst_n at the centre
 
 10.2 Macro placement
@@ -345,24 +381,26 @@ The macros are placed by these rules:
 
 1. The queues sit near the west edge in two staggered columns, mirrored (MY)
    so that their pins face east. Q0 is flush with the core's north edge and
-   Q3 with its south edge, and the inner queues are centred on their bands.
-   A queue of 33.6 um is taller than a band, and a centred outer queue would
-   cross the core's edge.
+   the last queue with its south edge, and the inner queues are centred on
+   their bands. A queue of 33.6 um fits a band of 43.2 um, but at five lanes
+   a band is 25.9 um and a centred outer queue would cross the core's edge.
 2. The gap between the west edge and a queue is zero or at least 14 um,
    because rows narrower than 14 um beside a macro get no taps. The input
-   registers sit in the gap.
-3. The banks sit along the north and south edges, four to an edge, spread
-   across the width in facing pairs (MY beside R0) that share one pin channel.
-4. The middle of the south edge stays clear of macros for the clock and reset
-   entry and the clock trunk.
+   registers sit in the gap, which is 16.2 um.
+3. The banks sit along the north and south edges, four to an edge, in facing
+   pairs (MY beside R0) that share one pin channel. The north pairs are
+   spread across the width, and the south pairs stand on either side of the
+   middle.
+4. The middle 16.2 um of the south edge stays clear of macros for the clock
+   and reset entry and the clock trunk.
 5. Every macro has orientation R0 or MY, so that its M4 pins stay on track.
 
 10.3 East strip
 ---------------
 
-The eastmost 6% of the width (about 10 um) is the strip that the second
-revision gives up. It holds no macro, no north or south pin and no feed site
-in the first revision. Cells may be placed in it.
+The eastmost 6% of the die's width (11.15 um, east of x = 174.61 um) is the
+strip that the second revision gives up. It holds no macro, no north or south
+pin and no feed site in the first revision. Cells may be placed in it.
 
 10.4 Cells and layers
 ---------------------
@@ -376,7 +414,8 @@ Signals are routed on M1 to M7. M8 and M9 carry power alone.
 The core clock enters at the south centre and climbs a trunk through the
 middle of the core, between the south bank pairs, with branches west and east
 into the lane bands. Insertion is at most 350 ps and skew at most 80 ps at
-every corner, over every sink including the 12 macro clock pins.
+every corner, over every sink including the 14 macro clock pins (two on each
+queue, one on each bank).
 
 The macro clock pins are joined to the register tree after it is built,
 because the tree builder otherwise gives them a tree of their own. Clock gates
@@ -421,9 +460,17 @@ TT      0.70        17.5             10.5             7.0
 FF      0.77        19.3             11.6             7.7
 ======  ==========  ===============  ===============  ===============
 
-The analysis takes 1.5 mW for each 256x32 bank and 1.8 mW for each 128x64
-queue, 19.2 mW in all at four lanes, and the cells' power from the workload
-run's activity.
+The requirements set 1.5 mW for each 256x32 bank and 1.8 mW for each 128x64
+queue, 17.4 mW in all at three lanes, and the cells' power comes from the
+workload run's activity. The full sign-off run of the first routed layout gave
+60.8 mW for the block at TT, of which 50.9 mW is the macros' power. The figure
+is an estimate, because the macros have typical-only views and the activity
+comes from a simulation without cell delays.
+
+The same run found a static drop of 4.4% on VDD (31.1 mV) and 4.7% on VSS
+(32.6 mV) at TT, worst at the record queues of lanes 1 and 2 near the west
+edge. Both exceed the rail limit as well as the block's share, and the grid
+and its feed points are being reworked.
 
 13. Port timing budgets
 =======================
@@ -453,39 +500,52 @@ delay on its input path.
 
 All flops are scan flops except the reset synchronizers. The chains are
 stitched by location after the first global placement, into 16 core chains on
-clk (``scan_in[15:0]``, ``scan_out[15:0]``) and one ring chain on ring_clk
-(bit 16), so that no chain crosses a clock domain. The core chains are balanced to within one flop. No chain ends on a
-synchronizer's first stage. In shift mode ``test_mode`` bypasses the reset
-synchronizers and ``scan_en`` opens every clock gate, and ``scan_en`` gets a
-buffer tree of its own.
+clk (``scan_in[15:0]``, ``scan_out[15:0]``) and one ring chain on ring_clk (bit
+16), so that no chain crosses a clock domain. The core chains are balanced to
+within one flop. No chain ends on a synchronizer's first stage. In shift mode
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate, and ``scan_en`` gets a buffer tree of its own.
 
 15. Sizing
 ==========
 
-The estimate is about 10,000 cells a lane and 8,000 shared, 48,000 at four
-lanes. The first synthesis counts the cells of one lane and of the shared
-part, and ``LANES`` is then set between 3 and 5 to the value whose total comes
-nearest 48,000 cells. The macro count becomes 8 + LANES, the throughput
-125 x LANES CUs in 1000 cycles, and the outline is derived again as in
-section 10.1 before it is frozen. At five lanes the bands shrink to 23.8 um,
-so the outer queues must stay flush with the core's edges.
+The requirements estimate about 10,000 cells a lane and 8,000 shared, 48,000
+at four lanes, and accept 3 to 5 lanes after the first synthesis, with the
+throughput scaled to match. The first synthesis of the whole RTL at four lanes
+gave about 60,000 cells, about 13,400 a lane and 6,700 shared. The lane is
+larger than estimated mainly because its left and above stores alone hold
+about 1,700 flops. Three lanes come to about 46,900 cells and five to about
+73,700, so ``LANES`` is set to 3, the count nearest 48,000. The block then
+holds 11 macros and must carry 375 CUs in 1000 cycles (section 5.1), and the
+outline is derived from the three-lane netlist (section 10.1). At five lanes
+the bands would shrink to 25.9 um, so the outer queues stay flush with the
+core's edges.
+
+The full sign-off run of the first routed layout counted 48,179 synthesized
+cells and 8,286 um2 of placed standard cells, and measured a setup slack of
++80 ps at SS, an estimate on paths through the macros. That run did not pass
+sign-off. Hold at TT and FF, the static IR drop (section 12), clock slew at
+TT, a reset crossing check and the mutant score are still open.
 
 16. Second revision
 ===================
 
 The second revision gives the east strip to the arithmetic-coder cluster. The
-east edge moves in by 6% of the width, and the design is otherwise held as
-listed below.
+east edge moves in by 6% of the die's width (11.15 um), and the design is
+otherwise held as listed below.
 
 =========================  ===========================  ======================================
 Item                       First revision               Second revision
 =========================  ===========================  ======================================
-Core (um)                  166 x 119                    156 x 119
-Aspect                     1.40                         1.31
-Utilization, by area       50%                          53% before buffers, about 55% after
+Die (um)                   185.76 x 133.92              About 174.6 x 133.92
+Core (um)                  181.44 x 129.60              About 170.3 x 129.60
+Aspect of the core         1.40                         About 1.31
+Utilization, by area       50% (section 10.1)           About 53.5% before buffers, about 55%
+                                                        after
 North, south, west pins    Placed by the floorplan      Same coordinates
 East pins                  Order file, lane heights     Same order and heights, on the new edge
-clk and rst_n              South centre                 5 um (3%) east of the new centre
+clk and rst_n              South centre (x = 92.70 and  Same coordinates, 5.6 um (3% of the
+                           93.08 um)                    first width) east of the new centre
 Netlist                    Synthesized, scan-inserted   Frozen except sizing, buffering and
                                                         hold repair
 Cells and macros           Placed                       May move
@@ -495,7 +555,8 @@ Sign-off configuration     signoff/ctb.toml             signoff/ctb_east.toml, w
 
 The aspect of 1.31 and the clock and reset pins off the new centre follow from
 the requirement to keep the south pins, and they are accepted as such. The
-utilization of about 55% allows about 330 um2 of tree and repair buffers
-(estimate). Every target of this plan holds in both revisions, and a script
-confirms that the pins of the north, south and west edges have identical
-coordinates in both.
+utilization of about 55% allows about 330 um2 of tree and repair buffers over
+the first placement (estimate). The cells and macros of the first routed layout
+(11,937 um2) would fill 54.1% of the new core. Every target of this plan holds
+in both revisions, and a script confirms that the pins of the north, south and
+west edges have identical coordinates in both.
