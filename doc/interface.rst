@@ -632,5 +632,5 @@ Cycle  Stage
 6      Binarizers, second stage
 7      Bin packer
 8      Output register
-9, 10  Margin for a top-edge lookup
+9, 10  Margin
 =====  ==========================================
