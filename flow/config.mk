@@ -38,6 +38,14 @@ export GDS_ALLOW_EMPTY     = fake.*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# Core outline, frozen at three lanes. The first three-lane netlist (50,059
+# cells) placed 11,811 um2 of cells, taps and macros, and 181.44 x 129.60 um
+# is the core of aspect 1.40, on whole sites and rows, that brings it nearest
+# to 50% of the rows' area (50.3%). The netlist of 48,190 cells now fills
+# 49.6%. The top Makefile hands the size to flow/floorplan.py, which places
+# the macros and pins inside it.
+export CTB_CORE_SIZE       = 181.44 129.60
+
 include $(CTB_FLOORPLAN).mk
 
 export POST_FLOORPLAN_TCL  = $(CTB_FLOW_DIR)/scripts/floorplan_post.tcl
@@ -45,9 +53,6 @@ export MACRO_PLACEMENT_TCL = $(CTB_FLOW_DIR)/scripts/macros.tcl
 export PDN_TCL             = $(CTB_FLOW_DIR)/scripts/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M7
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -61,9 +66,26 @@ export TNS_END_PERCENT        = 100
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# Timing repair after the tree runs in the POST hook, once the SDC has been
+# read again against the built tree. The tree builder's own options (skew
+# bound, cells) are set with the layout tool in tools/.
 export PRE_CTS_TCL            = $(CTB_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CTB_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAM inputs need about 50 ps of hold at every corner, and sign-off reads
+# fast-corner hold a few ps worse than the flow.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Signals stay on M1 to M7. M8 and M9 carry the grid alone.
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M7
+export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
 # Final report

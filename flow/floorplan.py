@@ -198,11 +198,17 @@ def tcl_list(values):
                           for value in values) + "}"
 
 
+def write_if_changed(path, text):
+    """An unchanged file keeps its time, so that make restarts no flow stage."""
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 def write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots, north_slots):
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     box = " ".join(f"{value:.3f}" for value in die)
     core_box = " ".join(f"{value:.3f}" for value in core)
-    args.make.write_text(f"export DIE_AREA  = {box}\nexport CORE_AREA = {core_box}\n")
+    write_if_changed(args.make, f"export DIE_AREA  = {box}\nexport CORE_AREA = {core_box}\n")
 
     lines = [
         "# Floorplan data of ctb, written by flow/floorplan.py",
@@ -222,7 +228,7 @@ def write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots
         lines.append(f"set ::floorplan(queue,{lane})      {{{x:.3f} {y:.3f} {orient}}}")
     for bank, (x, y, orient) in enumerate(banks):
         lines.append(f"set ::floorplan(bank,{bank})       {{{x:.3f} {y:.3f} {orient}}}")
-    args.tcl.write_text("\n".join(lines) + "\n")
+    write_if_changed(args.tcl, "\n".join(lines) + "\n")
 
     print(f"placed area {area:.1f} um2, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
           f"utilization {100 * utilization:.1f}%, {lanes} lanes")

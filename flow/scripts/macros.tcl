@@ -6,10 +6,21 @@
 # moves them.
 source $::env(CTB_FLOORPLAN_DATA)
 
+# The signal pins are 24 nm squares on M4 at the macro's west side (east once
+# mirrored), 48 nm from the ends of the M4 supply rails. A via dropped onto a
+# pin from M5 overlaps a rail end, so M5 is blocked over the pin column and
+# the router reaches the pins on M4 from the side.
 proc place_in_slot {inst slot} {
     lassign $slot x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus LOCKED
+
+    set block [ord::get_db_block]
+    set box   [$inst getBBox]
+    set strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+    set west  [expr {$orientation eq "MY" ? [$box xMax] - $strip : [$box xMin]}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        $west [$box yMin] [expr {$west + $strip}] [$box yMax]
 }
 
 # Flattened names keep the netlist's escaped brackets, as in gen_lane\[0\].

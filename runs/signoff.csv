@@ -1,0 +1,34 @@
+name,figure,value
+ctb,bench_bank_conflicts,3
+ctb,bench_banks_cus_per_kcycle,909
+ctb,bench_banks_lane0_cus_per_kcycle,307
+ctb,bench_banks_lane1_cus_per_kcycle,301
+ctb,bench_banks_lane2_cus_per_kcycle,302
+ctb,bench_cus_per_kcycle,807
+ctb,bench_dense_row_bank_conflicts,34
+ctb,bench_lane0_cus_per_kcycle,269
+ctb,bench_lane1_cus_per_kcycle,270
+ctb,bench_lane2_cus_per_kcycle,269
+ctb,bench_lanes,3
+ctb,bench_latency_max_cycles,8
+ctb,bench_one_cu_cus_per_kcycle,969
+ctb,bench_one_cu_lane0_cus_per_kcycle,322
+ctb,bench_one_cu_lane1_cus_per_kcycle,323
+ctb,bench_one_cu_lane2_cus_per_kcycle,322
+ctb,bench_row_end_bank_conflicts,54
+ctb,bench_workload_bank_conflicts,159
+ctb,cell_area_um2,8269.59
+ctb,core_area_um2,23514.6
+ctb,die_area_um2,24877
+ctb,excepted_endpoints,3588
+ctb,exceptions,12
+ctb,hold_slack_ns,0.012217
+ctb,line_buffer_macro_area_um2,2808.96
+ctb,max_delays_ns,11.176
+ctb,period_ns,1.176
+ctb,power_mw,61.2857
+ctb,setup_slack_ns,0.106
+ctb,synth_cells,47830
+ctb,throughput_margin_cus_per_kcycle,432
+ctb,timed_endpoints,45408
+ctb,wire_length_um,330678
