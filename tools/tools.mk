@@ -29,9 +29,25 @@ $(SYNTH_DIR)/ctb.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files
 # ------------------------------------------------------------------------------
 # The flow reads the netlist and SDC as its own synthesis results, so that it
 # never runs a synthesis step of its own.
+#
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# The bound of 60 ps holds the gated and free branches together with room for
+# routing under the 80 ps limit. Its own slew estimate at the registers came
+# out at half the routed slew, with leaf clusters of up to 64 sinks, so it aims
+# at 35 ps with at most 20 sinks a leaf to meet 60 ps at TT after routing.
+CTS_ARGS  = -max_skew 60 -max_slew 35 -sink_clustering_size 20 \
+            -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+
+# The options are kept in a file that changes only with them, and the clock
+# tree stage is built again when it does.
+$(FLOW_WORK)/cts_args.txt: FORCE
+	@mkdir -p $(FLOW_WORK)
+	@echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+            CTS_ARGS='$(CTS_ARGS)' \
             CTB_ROOT=$(CURDIR) CTB_NETLIST=$(CURDIR)/$(SYNTH_DIR)/ctb.v \
             CTB_FLOORPLAN=$(CURDIR)/$(FLOORPLAN_DATA) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -43,6 +59,20 @@ flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_DA
 flow_run = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) CTB_STAGE=$(2) \
            CTB_REPORT_SDC=$(CURDIR)/constraints/ctb_func.sdc
 
+# $(call clock_check,STAGE,PARASITICS) measures the core clock of a saved stage
+# at SS, TT and FF, with wires estimated from the placement or extracted, and
+# fails if a corner exceeds CLOCK_LIMITS.
+clock_corner = CTB_CLOCK_DB=$(FLOW_RESULTS)/$(1).odb CTB_CLOCK_PARASITICS=$(2) CTB_CLOCK_CORNER=$(3) \
+               CTB_CLOCK_LIBS='$(call corner_libs,$(3))' CTB_CLOCK_SDC=constraints/ctb_func.sdc \
+               CTB_CLOCK_WORK=$(CHECK_DIR) CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
+               CTB_MAX_INSERTION=$(word 1,$(CLOCK_LIMITS)) CTB_MAX_SKEW=$(word 2,$(CLOCK_LIMITS)) \
+               $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl \
+               > $(CHECK_DIR)/clock_$(1)_$(3).log 2>&1
+clock_check  = @mkdir -p $(CHECK_DIR); status=0; \
+               $(foreach corner,SS TT FF,$(call clock_corner,$(1),$(2),$(corner)) || status=1; \
+               grep -E "^(clock|  |FAIL)" $(CHECK_DIR)/clock_$(1)_$(corner).log || tail -5 $(CHECK_DIR)/clock_$(1)_$(corner).log;) \
+               exit $$status
+
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/scripts/write_def.tcl
 	CTB_DEF_FROM=$< CTB_DEF_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1 \
 	    || (tail -20 $@.log; exit 1)
@@ -53,11 +83,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/scripts/write_def.tcl
 # The checker refuses links and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level below.
 EQ_DIR  := $(shell mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && pwd -P)/equiv
-EQ_LIBS  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-             OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
-             $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
-           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
-           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+EQ_LIBS  = $(call corner_libs,SS)
 
 $(EQ_DIR)/in/net.v: $(FLOW_RESULTS)/$(CI_STAGE).odb flow/scripts/write_netlist.tcl
 	@mkdir -p $(EQ_DIR)/in
