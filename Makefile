@@ -178,8 +178,8 @@ ci-early: ci-place
 	    > $(SIGNOFF_DIR)/early.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/early.log; exit $$status
 
 # Scan chains of the placed netlist, flushed in simulation
-ci-scan: ci-equiv
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-check SCAN_NETLIST=$(EQ_DIR)/in/net.v \
+ci-scan: check-design flow-$(CI_STAGE) $(BUILD)/scan/placed.v
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-check SCAN_NETLIST=$(BUILD)/scan/placed.v \
 	    SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt SCAN_DIR=$(BUILD)/scan/ci
 
 # Every check of a landing, one line each and a closing count

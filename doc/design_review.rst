@@ -71,22 +71,24 @@ R9    The cell limit of 96,000 lets synthesis     serious    Not locked tighter,
       hold 144,000 cells against the planned      (as        settings alone move the count by half.    count of every full
       48,000.                                     raised)    The planned size is held by the lane      sign-off run
                                                              count, set from the first synthesis
-                                                             (plan 15), which keeps the block at
-                                                             48,179 cells.
-R10   A tree of 450 ps insertion and 120 ps skew  serious    Not locked, because the sign-off's        Own clock script in
-      passed every locked limit.                             latency and skew figures leave out the    the clock-tree run
-                                                             macro clock pins. The project's own       record
+                                                             (plan 15). Run r05 has 47,830 cells.
+R10   A tree of 450 ps insertion and 120 ps skew  serious    Not locked, because the sign-off's        Own clock script,
+      passed every locked limit.                             latency and skew figures leave out the    run r05
+                                                             macro clock pins. The project's own
                                                              clock script measures every sink, the
                                                              14 macro clock pins included, at every
                                                              corner in both revisions, and fails
-                                                             above 350 ps or 80 ps (plan 11).
-R11   A 33.6 um queue centred on a 29.75 um band  minor      The first and last queues flush with the  CI floorplan check
+                                                             above 350 ps or 80 ps (plan 11). Run
+                                                             r05: 271 ps and 39 ps at SS.
+R11   A 33.6 um queue centred on a 29.75 um band  minor      The first and last queues flush with the  Placement check in CI
       crossed the core's edge by 1.9 um (4.9 um              core's edges, and a west gap of zero or
-      at five lanes).                                        at least 14 um for taps (plan 10.2).
-R12   Gating each store per column group gave     minor      Gates per lane and per store, about a     Own clock script in
-      about 68 gates, and an own trunk with that             dozen a lane, balanced by the tree        the clock-tree run
-      many unbalanced gated branches gave 84 ps              builder with its skew bound at 80 ps      record
-      of skew on this kit.                                   (plan 11).
+      at five lanes).                                        at least 14 um for taps (plan 10.2). The
+                                                             placement check fails a macro outside
+                                                             the core.
+R12   Gating each store per column group gave     minor      Gates per lane and per store, about a     Own clock script,
+      about 68 gates, and an own trunk with that             dozen a lane, balanced by the tree        run r05
+      many unbalanced gated branches gave 84 ps              builder with its skew bound at 60 ps
+      of skew on this kit.                                   (plan 11). Run r05: skew 39 ps at SS.
 R13   The second revision's outline has aspect    note       Consequences of the requirements,         Second revision's run
       1.31, about 53% utilization before                     accepted and recorded (plan 16).          record, pin comparison
       buffers, and clock and reset pins off the                                                        script

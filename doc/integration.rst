@@ -23,26 +23,27 @@ budgets in *Coding-tree binarizer (ctb): design plan*.
 2. Hand-off views
 =================
 
-The layout of the first revision is built by ``make`` into
-``build/flow/results/asap7/ctb/base/6_final.gds``. The other views are written
-from the routed database of each revision into ``build/views/ctb/`` and
-``build/views/ctb_east/``. The views are listed below.
+The first revision is built by ``make final``, which writes its views into
+``build/flow/results/asap7/ctb/base/``. The views are listed below.
 
 ============  ==========================================  ====================================
 View          Files                                       Status
 ============  ==========================================  ====================================
-Layout        ctb.gds                                     First revision built, not signed off
-Abstract      ctb.lef                                     Not yet built
-Timing model  ctb_SS.lib, ctb_TT.lib, ctb_FF.lib          Not yet built
-Netlist       ctb.v                                       Not yet built
-Parasitics    ctb.spef (the kit has one RC set)           Not yet built
-Constraints   ctb_func.sdc, ctb_shift.sdc                 Sources in ``constraints/``
+Layout        6_final.gds                                 Built, signed off in run r05
+Placement     6_final.def                                 Built
+Netlist       6_final.v                                   Built
+Parasitics    6_final.spef (the kit has one RC set)       Built
+Constraints   6_final.sdc                                 Built, from ``constraints/``
+Abstract      LEF of the block                            Not yet built
+Timing model  Liberty of the block, per corner            Not yet built
 Pin order     bin_order.txt                               Source in ``flow/pins/``
 ============  ==========================================  ====================================
 
-The netlist is the scan-inserted routed netlist. The macros inside the block
-have typical-only timing views, so the slow and fast timing models rest on
-them with a 10% derate and are estimates where paths pass through a macro.
+The netlist is the scan-inserted routed netlist. The sources of the
+constraints are ``constraints/ctb_func.sdc`` and ``constraints/ctb_shift.sdc``.
+The macros inside the block have typical-only timing views, so timing models
+at the slow and fast corners will rest on them with a 10% derate and will be
+estimates where paths pass through a macro.
 
 3. Pins and pin order
 =====================
@@ -75,7 +76,9 @@ North              138 slots, 0.384 um apart, from x = 66.588 to 119.196 um
 South              clk at x = 92.700 um, rst_n at x = 93.084 um
 =================  ============================================================
 
-The coordinates of the routed layout have not yet been extracted or compared.
+The layout check writes the pin coordinates of the routed layout to
+``build/checks/pins.tsv``, and those of run r05 match the slots above. The
+comparison with the second revision has not yet been run.
 
 4. Clocks
 =========
@@ -84,16 +87,18 @@ The core clock is ``clk`` at 850 MHz. Mode decision and the arithmetic coders
 run at the same insertion delay as the block, and the port budgets (530 ps
 outside on the CU records, 470 ps on the bins) count from the mean clock
 arrival at the block's port registers. The top balances its tree against the
-block's insertion delay, which is capped at 350 ps with skew at most 80 ps.
-The figures at each corner are listed below.
+block's insertion delay of 271 ps at SS, which is capped at 350 ps with skew
+at most 80 ps. The figures measured over every sink, SRAM clock pins included,
+are listed below (run r05). The latest sinks are SRAM clock pins, and the
+registers arrive from 232.0 to 247.8 ps at SS.
 
-======  =======================  ===================
-Corner  Insertion (ps)           Skew (ps)
-======  =======================  ===================
-SS      Not yet measured         Not yet measured
-TT      Not yet measured         Not yet measured
-FF      Not yet measured         Not yet measured
-======  =======================  ===================
+======  ==============  =========
+Corner  Insertion (ps)  Skew (ps)
+======  ==============  =========
+SS      271.4           39.4
+TT      199.0           30.1
+FF      158.3           27.3
+======  ==============  =========
 
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, with ring ports
 budgeted at 5 ns of its 10 ns period. In scan shift both clocks run at
@@ -129,37 +134,38 @@ core reset.
 
 The supplies are VDD and VSS, with pins on the M9 straps. The block expects
 the chip's bumps above it on a 40 um pattern, whose sites are given in the
-design plan, section 12. The grid of the block uses M1 to M9, with M8 and M9
-for power alone. Static IR drop is limited to 2.5% per rail, shared as 1.5%
-inside the block and 1.0% for the top's grid from the bumps to the block's
-pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and drop figures
-are listed below. The block figures come from the full sign-off run of the
-first routed layout and are estimates, since the macros have typical-only
-views.
+design plan, section 12.2, and each site feeds the block where its net's M9
+and M8 straps cross under the bump pad. The grid of the block uses M1 to M9,
+with M8 and M9 for power alone. Static IR drop is limited to 2.5% per rail,
+shared as 1.5% inside the block and 1.0% for the top's grid from the bumps to
+the block's pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and
+drop figures are listed below. The block figures come from run r05 and are
+estimates, since the macros have typical-only views.
 
 =========================  ==================================================
 Item                       Figure
 =========================  ==================================================
 Line-buffer banks          8 x 1.5 mW, as the requirements set
 Record queues              3 x 1.8 mW, as the requirements set
-Block, workload, TT        60.8 mW, of which 50.9 mW in the macros
-Block IR drop, TT          4.4% on VDD, 4.7% on VSS, over the limit
+Block, workload, TT        61.3 mW, of which 50.9 mW in the macros
+Block IR drop, TT          1.12% on VDD, 1.38% on VSS
 =========================  ==================================================
 
-The grid and its feed points are being reworked, so the drop figures will
-change.
+The sign-off adds the macro powers of the requirements to the macros' own
+power from their views, so the macro figure above exceeds the 17.4 mW that
+the requirements set.
 
 7. Second revision
 ==================
 
-The second revision moves the east edge in by 6% of the die's width, from
-185.76 um to about 174.6 um, and gives the strip to the arithmetic-coder
-cluster. The north, south and west pins and the bump sites keep their
-coordinates, and the east pins keep their order and heights on the new edge.
-The clock and reset pins therefore stand about 5.6 um east of the new south
-edge's centre. The scan-inserted netlist is the same as in the first revision
-except for sizing, buffering and hold repair, and the clock tree is rebuilt
-within the same cap. Both revisions are delivered with the full set of views,
-and a script confirms that the pins of the three kept edges have identical
-coordinates. The second revision has not yet been built, and the pin
-comparison has not yet been run.
+The second revision moves the east edge in by 6% of the die's width and gives
+the strip to the arithmetic-coder cluster. Its die is 174.61 x 133.92 um and
+its core 170.26 x 129.60 um. The north, south and west pins and the bump
+sites keep their coordinates, and the east pins keep their order and heights
+on the new edge. The clock and reset pins therefore stand 5.4 and 5.8 um east
+of the new south edge's centre. The scan-inserted netlist is the same as in
+the first revision except for sizing, buffering and hold repair, and the clock
+tree is rebuilt within the same cap. Both revisions are delivered with the
+full set of views, and a script confirms that the pins of the three kept edges
+have identical coordinates. The second revision has not yet been built, so
+none of its figures are measured yet.

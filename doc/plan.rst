@@ -341,26 +341,24 @@ outline.
 
 The outline is a rectangle of aspect 1.4, wider than tall, sized for 50%
 utilization (cells, taps and macros over the core) at the first placement and
-then frozen. The first estimate, 48,000 cells at 0.124 um2 and 12 macros, gave
-a core of about 166 x 119 um. The outline was then derived again from the
-first three-lane netlist of 50,059 cells, as listed below.
+then frozen. It was derived from the first three-lane netlist (50,059 cells)
+as placed, as listed below.
 
-=================  ========================  ==========
-Item               Derivation                Area (um2)
-=================  ========================  ==========
-Record queues      3 x 8.36 x 33.60          842.7
-Line-buffer banks  8 x 8.36 x 42.00          2,809.0
-Cells and taps     As placed                 8,159
-Total                                        11,811
-Core at 50%        11,811 / 0.50             23,622
-=================  ========================  ==========
+=================  ============================  ==========
+Item               Derivation                    Area (um2)
+=================  ============================  ==========
+Record queues      3 x 8.36 x 33.60              842.7
+Line-buffer banks  8 x 8.36 x 42.00              2,809.0
+Cells and taps     First three-lane placement    8,159
+Total                                            11,811
+Core at 50%        11,811 / 0.50                 23,622
+=================  ============================  ==========
 
 At aspect 1.4 and rounded to whole sites and rows, the core is
-181.44 x 129.60 um (23,515 um2), which the netlist fills to 50.3% of the rows'
-area. A margin of 2.16 um on every side gives a die of 185.76 x 133.92 um
-(24,877 um2). The core size is frozen in the layout flow's settings
-(``flow/config.mk``). Data flows west to east, one lane to a horizontal band
-of 129.60 / 3 = 43.2 um, lane 0 in the north.
+181.44 x 129.60 um (23,515 um2). A margin of 2.16 um on every side gives a die
+of 185.76 x 133.92 um (24,877 um2). The core size is frozen in the layout
+flow's settings (``flow/config.mk``). Data flows west to east, one lane to a
+horizontal band of 129.60 / 3 = 43.2 um, lane 0 in the north.
 
 ::
 
@@ -373,6 +371,20 @@ of 129.60 / 3 = 43.2 um, lane 0 in the north.
      | Q2                B4 B5   [clk]   B6 B7                  |         |
      +---------------------------------------------------------+---------+
                      south: clk and rst_n at the centre
+
+The signed-off layout of run r05 fills the outline as listed below. The
+layout check divides by the extent of the rows (181.39 x 129.33 um), and the
+figure over the whole core is given under it.
+
+=============================  =========  =========
+Item                           Placement  Final
+=============================  =========  =========
+Cells (um2)                    7,816.5    8,269.6
+Taps (um2)                     152.7      152.7
+Macros (um2)                   3,651.6    3,651.6
+Utilization over the rows      49.5%      51.5%
+Utilization over the core      49.4%      51.3%
+=============================  =========  =========
 
 10.2 Macro placement
 --------------------
@@ -395,6 +407,10 @@ The macros are placed by these rules:
    and reset entry and the clock trunk.
 5. Every macro has orientation R0 or MY, so that its M4 pins stay on track.
 
+The placement check in CI fails a macro that is not fixed, has another
+orientation, leaves the core, reaches the east strip or overlaps another
+macro.
+
 10.3 East strip
 ---------------
 
@@ -405,7 +421,8 @@ pin and no feed site in the first revision. Cells may be placed in it.
 10.4 Cells and layers
 ---------------------
 
-LVT is the base flavour, and SLVT is allowed on at most 32% of the cells.
+LVT is the base flavour, and SLVT is allowed on at most 32% of the cells. The
+layout of run r05 has 3.5% SLVT cells.
 Signals are routed on M1 to M7. M8 and M9 carry power alone.
 
 11. Clock tree
@@ -414,20 +431,42 @@ Signals are routed on M1 to M7. M8 and M9 carry power alone.
 The core clock enters at the south centre and climbs a trunk through the
 middle of the core, between the south bank pairs, with branches west and east
 into the lane bands. Insertion is at most 350 ps and skew at most 80 ps at
-every corner, over every sink including the 14 macro clock pins (two on each
-queue, one on each bank).
+every corner, over every sink. The sinks include the 14 clock pins of the 11
+macros (``rclk`` and ``wclk`` on each queue, ``clk`` on each bank).
 
-The macro clock pins are joined to the register tree after it is built,
-because the tree builder otherwise gives them a tree of their own. Clock gates
-(``ctb_clock_gate``, test enable on ``scan_en``) switch each lane as a whole
-when idle and each store as a whole (left store, each above store, queue
-interface), about a dozen a lane. Synthesis may infer more for registers with
-a shared enable. The tree builder balances the gated and free branches below
-the trunk with its skew bound set to 80 ps.
+The macro clock pins are taken off the clock net before the tree is built,
+because the tree builder otherwise gives them a tree of their own. After the
+build each macro gets its own copy of the driver of the nearest register
+leaf, fed from that driver's input and placed beside the macro's clock pins.
+The macro is then clocked with the leaf's registers, and its pins (25 fF
+each) stay off the leaf, whose slew they would double. A net counts as a leaf
+only if it drives register clock pins, because a net that drives clock gates
+alone lies high in the tree.
+
+Clock gates (``ctb_clock_gate``, test enable on ``scan_en``) switch each lane
+as a whole when idle and each store as a whole (left store, each above store,
+queue interface), about a dozen a lane. Synthesis may infer more for
+registers with a shared enable. The tree builder balances the gated and free
+branches below the trunk with a skew bound of 60 ps, which leaves room for
+routing under the 80 ps limit. It aims at 35 ps of slew at the registers with
+at most 20 sinks a leaf, because larger leaves reached twice the estimated
+slew once routed. The clock slew limit at the registers is 60 ps at TT.
 
 The sign-off's latency and skew figures leave out the macro clock pins, so the
 project's own clock script measures insertion and skew over every sink at
-every corner, in both revisions, and fails above 350 ps or 80 ps.
+every corner, in both revisions, with extracted wires, and fails above 350 ps
+or 80 ps. Over all 10,629 sinks of the first revision it measured the figures
+listed below (run r05). The latest sinks are SRAM clock pins (248.8 to
+271.4 ps at SS), and the registers arrive from 232.0 to 247.8 ps. The clock
+slew at TT was at most 24.4 ps.
+
+======  ==============  =========
+Corner  Insertion (ps)  Skew (ps)
+======  ==============  =========
+SS      271.4           39.4
+TT      199.0           30.1
+FF      158.3           27.3
+======  ==============  =========
 
 The ring clock has a small tree of its own, bounded only by the ring port
 budgets.
@@ -435,22 +474,56 @@ budgets.
 12. Power grid and IR drop
 ==========================
 
-The grid has M1 and M2 rails along the rows, straps on M5 to M7 where they
-leave room for signals, and M8 and M9 for power alone. Each macro's M4 supply
-pins are joined by M5 straps across it.
+12.1 Grid
+---------
+
+The grid has rails on M1 and M2 along the rows and strap pairs (VDD and VSS)
+on M5 to M9, as listed below. M5 and M6 are shared with signals, so their
+straps stay narrow. M7 carries few signals and takes the widest strap of its
+width table. M8 and M9 carry power alone. Their straps are 1.8 um wide, just
+under the width that needs double cuts, and keep 1.0 um apart over their long
+parallel runs.
+
+=========  ==========  ==========  ===================================
+Layer      Width (um)  Pitch (um)  Use
+=========  ==========  ==========  ===================================
+M1, M2     0.018       0.54        Rails on the rows
+M5         0.12        5.4         Core straps
+M6         0.288       5.4         Core straps
+M7         0.544       1.8         Core straps
+M8         1.8         5.6         Core straps
+M9         1.8         5.6         Core straps and supply pins
+M5, SRAM   0.12        1.08        Six pairs over each macro
+=========  ==========  ==========  ===================================
+
+Each macro's M4 supply rails are tapped by its six M5 strap pairs, which
+carry the current up to M6. The pairs stay 0.9 um inside the macro's sides,
+and M5 is kept off the macro's pin column, because vias at the rail ends
+otherwise crowd the signal pins, which are reached on M4.
+
+12.2 Feed points
+----------------
 
 The supply pins are on the M9 straps. The IR analysis feeds the grid only at
 the sites of the chip's bump array above the block, not along every strap,
 because the top feeds the block there. The sites lie on a 40 um square pattern
 starting 20 um in from the core's south-west corner (x at 20, 60, 100 and
 140 um, y at 20, 60 and 100 um), with VDD and VSS alternating along each row
-and column, six sites to each net. Each site feeds its net's M9 strap nearest
-to it. Every site lies west of the strip, so both revisions are fed alike.
+and column, six sites to each net. Each site feeds its net where the net's M9
+and M8 straps cross, at most 2.8 um from the site and under the bump pad.
+A feed point on M9 alone would carry the site's whole current (about 14 mA)
+along M9 before it reaches M8. The feed points are listed in the sign-off
+configuration (``signoff/ctb.toml``). Every site lies west of the strip, so
+both revisions are fed alike.
+
+12.3 Drop budget
+----------------
 
 The limit of 2.5% per rail covers the drop from the bumps to any cell, and the
 block and the top share it because their drops add. The block's grid gets
 1.5%, from its M9 pins to every cell and macro pin, and the top's grid 1.0%.
-The shares come to the figures listed below at each corner's supply.
+The block's share is held as a goal in the sign-off configuration. The shares
+come to the figures listed below at each corner's supply.
 
 ======  ==========  ===============  ===============  ===============
 Corner  Supply (V)  2.5% rail (mV)   Block 1.5% (mV)  Top 1.0% (mV)
@@ -460,17 +533,21 @@ TT      0.70        17.5             10.5             7.0
 FF      0.77        19.3             11.6             7.7
 ======  ==========  ===============  ===============  ===============
 
+12.4 Power and drop
+-------------------
+
 The requirements set 1.5 mW for each 256x32 bank and 1.8 mW for each 128x64
 queue, 17.4 mW in all at three lanes, and the cells' power comes from the
-workload run's activity. The full sign-off run of the first routed layout gave
-60.8 mW for the block at TT, of which 50.9 mW is the macros' power. The figure
-is an estimate, because the macros have typical-only views and the activity
-comes from a simulation without cell delays.
+workload run's activity. The sign-off adds these figures to the macros' own
+power from their typical-only Liberty views. The block drew 61.3 mW at TT in
+run r05, of which the macros drew 50.9 mW, so the drop is counted against
+more macro power than the requirements assume. Both figures are estimates,
+because the macro views are typical-only and the activity comes from a
+simulation without cell delays.
 
-The same run found a static drop of 4.4% on VDD (31.1 mV) and 4.7% on VSS
-(32.6 mV) at TT, worst at the record queues of lanes 1 and 2 near the west
-edge. Both exceed the rail limit as well as the block's share, and the grid
-and its feed points are being reworked.
+The static drop at TT in run r05 was 1.12% on VDD (7.8 mV) and 1.38% on VSS
+(9.7 mV), within both the rail limit and the block's share. It rests on the
+macro power above and is an estimate.
 
 13. Port timing budgets
 =======================
@@ -521,31 +598,34 @@ outline is derived from the three-lane netlist (section 10.1). At five lanes
 the bands would shrink to 25.9 um, so the outer queues stay flush with the
 core's edges.
 
-The full sign-off run of the first routed layout counted 48,179 synthesized
-cells and 8,286 um2 of placed standard cells, and measured a setup slack of
-+80 ps at SS, an estimate on paths through the macros. That run did not pass
-sign-off. Hold at TT and FF, the static IR drop (section 12), clock slew at
-TT, a reset crossing check and the mutant score are still open.
+The first revision passed the whole sign-off run in run r05. Its netlist has
+47,830 synthesized cells, and the setup slack is +106.0 ps at SS and the hold
+slack +12.2 ps at FF, the thinnest margin of the run. Paths through the
+macros rest on their typical-only views, so their slack is an estimate.
+
+The RTL is frozen at commit b29365e, the last change that the sign-off runs
+called for. A later change of the RTL needs a reason from a report, a review
+or a failing test, and coverage of the RTL runs in CI from this freeze on.
 
 16. Second revision
 ===================
 
-The second revision gives the east strip to the arithmetic-coder cluster. The
-east edge moves in by 6% of the die's width (11.15 um), and the design is
-otherwise held as listed below.
+The second revision gives the east strip to the arithmetic-coder cluster. Its
+die is the frozen die of the first revision with the east edge moved in by 6%
+of its width (11.15 um), and its core keeps the margin of 2.16 um on whole
+sites. The design is otherwise held as listed below.
 
 =========================  ===========================  ======================================
 Item                       First revision               Second revision
 =========================  ===========================  ======================================
-Die (um)                   185.76 x 133.92              About 174.6 x 133.92
-Core (um)                  181.44 x 129.60              About 170.3 x 129.60
-Aspect of the core         1.40                         About 1.31
-Utilization, by area       50% (section 10.1)           About 53.5% before buffers, about 55%
-                                                        after
+Die (um)                   185.76 x 133.92              174.61 x 133.92
+Core (um)                  181.44 x 129.60              170.26 x 129.60 (3,153 sites)
+Aspect of the core         1.40                         1.31
+Utilization over the core  49.4% placed, 51.3% final    52.7% placed, 54.7% final (estimate)
 North, south, west pins    Placed by the floorplan      Same coordinates
 East pins                  Order file, lane heights     Same order and heights, on the new edge
-clk and rst_n              South centre (x = 92.70 and  Same coordinates, 5.6 um (3% of the
-                           93.08 um)                    first width) east of the new centre
+clk and rst_n              South centre (x = 92.70 and  Same coordinates, 5.4 and 5.8 um east
+                           93.08 um)                    of the new centre (x = 87.31 um)
 Netlist                    Synthesized, scan-inserted   Frozen except sizing, buffering and
                                                         hold repair
 Cells and macros           Placed                       May move
@@ -553,10 +633,11 @@ Clock tree                 Built                        Rebuilt, 350 ps and 80 p
 Sign-off configuration     signoff/ctb.toml             signoff/ctb_east.toml, with [frozen]
 =========================  ===========================  ======================================
 
-The aspect of 1.31 and the clock and reset pins off the new centre follow from
-the requirement to keep the south pins, and they are accepted as such. The
-utilization of about 55% allows about 330 um2 of tree and repair buffers over
-the first placement (estimate). The cells and macros of the first routed layout
-(11,937 um2) would fill 54.1% of the new core. Every target of this plan holds
-in both revisions, and a script confirms that the pins of the north, south and
-west edges have identical coordinates in both.
+The second revision has not been built yet. Its utilization is estimated from
+the cells, taps and macros of run r05 (11,620.8 um2 placed and 12,073.9 um2
+final) over the new core of 22,066 um2, which matches the requirement of about
+55%. The aspect of 1.31 and the clock and reset pins off the new centre follow
+from the requirement to keep the south pins, and they are accepted as such.
+Every target of this plan holds in both revisions, and a script confirms that
+the pins of the north, south and west edges have identical coordinates in
+both.
