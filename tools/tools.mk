@@ -85,6 +85,12 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/scripts/write_def.tcl
 EQ_DIR  := $(shell mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && pwd -P)/equiv
 EQ_LIBS  = $(call corner_libs,SS)
 
+# Placed netlist with its scan ports, for the scan shift check
+$(BUILD)/scan/placed.v: $(FLOW_RESULTS)/$(CI_STAGE).odb flow/scripts/write_netlist.tcl
+	@mkdir -p $(BUILD)/scan
+	CTB_NETLIST_KEEP_SCAN=1 CTB_NETLIST_FROM=$< CTB_NETLIST_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_netlist.tcl \
+	    > $(BUILD)/scan/placed.log 2>&1 || (tail -20 $(BUILD)/scan/placed.log; exit 1)
+
 $(EQ_DIR)/in/net.v: $(FLOW_RESULTS)/$(CI_STAGE).odb flow/scripts/write_netlist.tcl
 	@mkdir -p $(EQ_DIR)/in
 	CTB_NETLIST_FROM=$< CTB_NETLIST_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_netlist.tcl \
