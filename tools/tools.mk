@@ -52,6 +52,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             CTB_FLOORPLAN=$(CURDIR)/$(FLOORPLAN_DATA) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# The second revision runs the same flow from its own scripted start, which
+# the flow is told never to remake.
+EAST_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/config_east.mk WORK_HOME=$(CURDIR)/$(EAST_WORK) \
+            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+            CTS_ARGS='$(CTS_ARGS)' \
+            CTB_ROOT=$(CURDIR) CTB_FLOORPLAN=$(CURDIR)/$(FLOORPLAN_DATA) \
+            -o $(EAST_RESULTS)/3_3_place_gp.odb -o $(EAST_RESULTS)/2_floorplan.sdc
+
 flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_DATA).tcl
 	$(FLOW_MAKE) $*
 
@@ -59,21 +68,25 @@ flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_DA
 flow_run = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) CTB_STAGE=$(2) \
            CTB_REPORT_SDC=$(CURDIR)/constraints/ctb_func.sdc
 
-# $(call clock_check,STAGE,PARASITICS) measures the core clock of a saved stage
-# at SS, TT and FF, with wires estimated from the placement or extracted, and
-# fails if a corner exceeds CLOCK_LIMITS.
-clock_corner = CTB_CLOCK_DB=$(FLOW_RESULTS)/$(1).odb CTB_CLOCK_PARASITICS=$(2) CTB_CLOCK_CORNER=$(3) \
-               CTB_CLOCK_LIBS='$(call corner_libs,$(3))' CTB_CLOCK_SDC=constraints/ctb_func.sdc \
-               CTB_CLOCK_WORK=$(CHECK_DIR) CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
+# $(call clock_check,RESULTS,STAGE,PARASITICS,WORK) measures the core clock of
+# a saved stage at SS, TT and FF, with wires estimated from the placement or
+# extracted, and fails if a corner exceeds CLOCK_LIMITS.
+clock_corner = CTB_CLOCK_DB=$(1)/$(2).odb CTB_CLOCK_PARASITICS=$(3) CTB_CLOCK_CORNER=$(4) \
+               CTB_CLOCK_LIBS='$(call corner_libs,$(4))' CTB_CLOCK_SDC=constraints/ctb_func.sdc \
+               CTB_CLOCK_WORK=$(5) CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
                CTB_MAX_INSERTION=$(word 1,$(CLOCK_LIMITS)) CTB_MAX_SKEW=$(word 2,$(CLOCK_LIMITS)) \
                $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl \
-               > $(CHECK_DIR)/clock_$(1)_$(3).log 2>&1
-clock_check  = @mkdir -p $(CHECK_DIR); status=0; \
-               $(foreach corner,SS TT FF,$(call clock_corner,$(1),$(2),$(corner)) || status=1; \
-               grep -E "^(clock|  |FAIL)" $(CHECK_DIR)/clock_$(1)_$(corner).log || tail -5 $(CHECK_DIR)/clock_$(1)_$(corner).log;) \
+               > $(5)/clock_$(2)_$(4).log 2>&1
+clock_check  = @mkdir -p $(4); status=0; \
+               $(foreach corner,SS TT FF,$(call clock_corner,$(1),$(2),$(3),$(corner),$(4)) || status=1; \
+               grep -E "^(clock|  |FAIL)" $(4)/clock_$(2)_$(corner).log || tail -5 $(4)/clock_$(2)_$(corner).log;) \
                exit $$status
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/scripts/write_def.tcl
+	CTB_DEF_FROM=$< CTB_DEF_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1 \
+	    || (tail -20 $@.log; exit 1)
+
+$(EAST_RESULTS)/%.def: $(EAST_RESULTS)/%.odb flow/scripts/write_def.tcl
 	CTB_DEF_FROM=$< CTB_DEF_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1 \
 	    || (tail -20 $@.log; exit 1)
 
