@@ -16,6 +16,8 @@ BUILD          := build
 SYNTH_DIR      := $(BUILD)/synth
 FLOW_WORK      ?= $(BUILD)/flow
 FLOW_RESULTS   := $(CURDIR)/$(FLOW_WORK)/results/asap7/ctb/base
+EAST_WORK      := $(BUILD)/east
+EAST_RESULTS   := $(CURDIR)/$(EAST_WORK)/results/asap7/ctb/base
 FLOORPLAN_DATA := $(FLOW_WORK)/floorplan
 CHECK_DIR      := $(BUILD)/checks
 SIGNOFF_DIR    := $(BUILD)/signoff
@@ -47,8 +49,9 @@ corner_libs     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_2
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final restart-cts restart-route restart-final checks \
-        clock-check cts-clock-check layout-check picture signoff ci ci-place ci-equiv ci-early ci-scan model \
+.PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
+        clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
+        east-cts-clock-check east-layout-check east-scan-check pin-check picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -122,44 +125,125 @@ restart-cts restart-route restart-final:
 	$(FLOW_MAKE) clean_$(subst restart-,,$(subst final,finish,$@))
 
 # ------------------------------------------------------------------------------
+# Second revision
+# ------------------------------------------------------------------------------
+# A scripted change of the first revision's database after scan stitching and
+# global placement: new outline, east pins and grid, the cells placed again,
+# then the flow's later stages with the first revision's settings.
+EAST_STAGES := $(addprefix $(EAST_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc \
+               4_1_cts.odb 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc \
+               6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: | flow-3_3_place_gp
+
+$(EAST_RESULTS)/3_0_start.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(EAST_RESULTS)
+	mkdir -p $(EAST_RESULTS)
+	cp $< $@
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(EAST_RESULTS)/2_floorplan.sdc
+
+$(EAST_RESULTS)/3_3_place_gp.odb: $(EAST_RESULTS)/3_0_start.odb flow/scripts/east_outline.tcl flow/config_east.mk \
+                                  flow/scripts/pdn.tcl
+	rm -f $(EAST_STAGES)
+	$(EAST_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/east_outline.tcl RUN_LOG_NAME_STEM=3_3_east_outline
+
+$(EAST_RESULTS)/3_place.odb: $(EAST_RESULTS)/3_3_place_gp.odb
+	$(EAST_MAKE) place
+
+$(EAST_RESULTS)/4_cts.odb: $(EAST_RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_WORK)/cts_args.txt
+	$(EAST_MAKE) clean_cts
+	$(EAST_MAKE) cts
+
+$(EAST_RESULTS)/5_route.odb: $(EAST_RESULTS)/4_cts.odb
+	$(EAST_MAKE) clean_route
+	$(EAST_MAKE) route
+
+$(EAST_RESULTS)/6_final.gds: $(EAST_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(EAST_MAKE) clean_finish
+	$(EAST_MAKE) finish
+
+east-place: check-design $(EAST_RESULTS)/3_place.odb
+east-cts: check-design $(EAST_RESULTS)/4_cts.odb
+east-route: check-design $(EAST_RESULTS)/5_route.odb
+east: check-design $(EAST_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
 # Checks of the layout
 # ------------------------------------------------------------------------------
 # What the sign-off command does not measure: insertion and skew over every
-# clock sink, utilization, SLVT share and the pin coordinates of each edge.
-FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+# clock sink, utilization, SLVT share, the pin coordinates of each edge, and
+# the scan chains of the routed netlist. The second revision's checks have the
+# same names with east- in front, and write to their own folder.
+EAST_CHECK_DIR    := $(BUILD)/checks_east
+# Cells, taps and macros over the narrower core at global placement, in percent
+EAST_UTILIZATION  := --min 51 --max 56
+
+# $(call layout_figures,RESULTS,WORK,PLACED_BAND)
+layout_figures = @mkdir -p $(2); \
+                 python3 scripts/layout_figures.py utilization $(1)/$(CI_STAGE).def --lef $(CELL_LEFS) $(3) && \
+                 python3 scripts/layout_figures.py utilization $(1)/6_final.def --lef $(CELL_LEFS) && \
+                 python3 scripts/layout_figures.py vt-share $(1)/6_final.def --max 32 && \
+                 python3 scripts/layout_figures.py pins $(1)/6_final.def --out $(2)/pins.tsv
+
+# $(call scan_final,RESULTS,WORK) flushes every chain of a routed netlist
+scan_final = $(MAKE) --no-print-directory -f tools/scan.mk scan-check SCAN_NETLIST=$(1)/6_final.v \
+             SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt SCAN_DIR=$(2)
 
 clock-check: $(FLOW_RESULTS)/6_final.gds
-	$(call clock_check,6_final,extract)
+	$(call clock_check,$(FLOW_RESULTS),6_final,extract,$(CHECK_DIR))
 
 cts-clock-check: $(FLOW_RESULTS)/4_cts.odb
-	$(call clock_check,4_cts,placement)
+	$(call clock_check,$(FLOW_RESULTS),4_cts,placement,$(CHECK_DIR))
 
-layout-check: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/$(CI_STAGE).def
-	@mkdir -p $(CHECK_DIR)
-	python3 scripts/layout_figures.py utilization $(FLOW_RESULTS)/$(CI_STAGE).def --lef $(CELL_LEFS) $(START_UTILIZATION)
-	python3 scripts/layout_figures.py utilization $(FINAL_DEF) --lef $(CELL_LEFS)
-	python3 scripts/layout_figures.py vt-share $(FINAL_DEF) --max 32
-	python3 scripts/layout_figures.py pins $(FINAL_DEF) --out $(CHECK_DIR)/pins.tsv
+layout-check: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/$(CI_STAGE).def
+	$(call layout_figures,$(FLOW_RESULTS),$(CHECK_DIR),$(START_UTILIZATION))
 
-checks: clock-check layout-check
+scan-check: $(FLOW_RESULTS)/6_final.gds
+	$(call scan_final,$(FLOW_RESULTS),$(BUILD)/scan/final)
+
+east-clock-check: $(EAST_RESULTS)/6_final.gds
+	$(call clock_check,$(EAST_RESULTS),6_final,extract,$(EAST_CHECK_DIR))
+
+east-cts-clock-check: $(EAST_RESULTS)/4_cts.odb
+	$(call clock_check,$(EAST_RESULTS),4_cts,placement,$(EAST_CHECK_DIR))
+
+east-layout-check: $(EAST_RESULTS)/6_final.gds $(EAST_RESULTS)/6_final.def $(EAST_RESULTS)/$(CI_STAGE).def
+	$(call layout_figures,$(EAST_RESULTS),$(EAST_CHECK_DIR),$(EAST_UTILIZATION))
+
+east-scan-check: $(EAST_RESULTS)/6_final.gds
+	$(call scan_final,$(EAST_RESULTS),$(BUILD)/scan/east)
+
+# North, south and west pins of both revisions alike, east pins in order at
+# their heights
+pin-check: $(FLOW_RESULTS)/6_final.def $(EAST_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py $^
+
+checks: clock-check layout-check scan-check
+east-checks: east-clock-check east-layout-check east-scan-check pin-check
 
 # ------------------------------------------------------------------------------
 # Picture and sign-off
 # ------------------------------------------------------------------------------
-picture: doc/ctb_layout.png
+picture: doc/ctb_layout.png doc/ctb_east_layout.png
 
-doc/ctb_layout.png: $(FLOW_RESULTS)/6_final.gds scripts/layout_picture.tcl
-	@mkdir -p $(CHECK_DIR)
-	QT_QPA_PLATFORM=offscreen CTB_PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
-	    CTB_PICTURE_DEF=$(FINAL_DEF) CTB_PICTURE_PNG=$@ CTB_PICTURE_WIDTH=800 \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 \
-	    || (tail -5 $(CHECK_DIR)/picture.log; exit 1)
+# $(call layout_picture,DEF,PNG)
+layout_picture = @mkdir -p $(CHECK_DIR); \
+                 QT_QPA_PLATFORM=offscreen CTB_PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+                 CTB_PICTURE_DEF=$(1) CTB_PICTURE_PNG=$(2) CTB_PICTURE_WIDTH=800 \
+                 openroad -no_init -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 \
+                 || (tail -5 $(CHECK_DIR)/picture.log; exit 1)
 
-# The whole sign-off run, after the project's own checks of the layout
-signoff: checks
-	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/ctb.toml --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_DIR)/full.log; exit $$status
+doc/ctb_layout.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
+	$(call layout_picture,$<,$@)
+
+doc/ctb_east_layout.png: $(EAST_RESULTS)/6_final.def scripts/layout_picture.tcl
+	$(call layout_picture,$<,$@)
+
+# Both revisions from synthesis to GDS, each own check and each whole sign-off
+# run, one line a step and a closing count. SIGNOFF_ARGS go to both runs
+# (--record, --release).
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -176,6 +260,12 @@ ci-early: ci-place
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/ctb.toml --early $(FLOW_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/early \
 	    > $(SIGNOFF_DIR)/early.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/early.log; exit $$status
+
+# The second revision's scripted start and placement, judged early
+ci-east-early: check-design $(EAST_RESULTS)/$(CI_STAGE).def
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/ctb_east.toml --early $(EAST_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/east_early \
+	    > $(SIGNOFF_DIR)/east_early.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/east_early.log; exit $$status
 
 # Scan chains of the placed netlist, flushed in simulation
 ci-scan: check-design flow-$(CI_STAGE) $(BUILD)/scan/placed.v

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh  -  both revisions built, judged and checked
+# ==============================================================================
+# The design is signed off when every step passes: each revision's whole
+# sign-off run ends in SIGNOFF PASS and each own check passes. Extra arguments
+# go to both sign-off runs (for example --record).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+STEP_LOGS=build/signoff/steps
+mkdir -p "$STEP_LOGS"
+source scripts/steps.sh
+
+# whole_run CONFIGURATION NAME passes only on SIGNOFF PASS; OPEN is not signed
+# off, even though the command exits 0 on it.
+whole_run() {
+    signoff run "signoff/$1.toml" --out "build/signoff/$2" "${@:3}"
+    grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$2.log"
+}
+
+# First revision
+step build_first     make final
+step clock_first     make clock-check
+step layout_first    make layout-check
+step scan_first      make scan-check
+step reset_xcheck    make -f tools/bench.mk reset-xcheck
+step signoff_first   whole_run ctb first "$@"
+
+# Second revision
+step build_east      make east
+step clock_east      make east-clock-check
+step layout_east     make east-layout-check
+step scan_east       make east-scan-check
+step pins            make pin-check
+step signoff_east    whole_run ctb_east east "$@"
+
+summary
