@@ -49,9 +49,13 @@ corner_libs     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_2
 
 include tools/tools.mk
 
+# Hand-off views of the first revision by default
+VIEW_OUT       ?= $(BUILD)/views/first
+include tools/views.mk
+
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
-        east-cts-clock-check east-layout-check east-scan-check pin-check picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
+        east-cts-clock-check east-layout-check east-scan-check pin-check views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -220,6 +224,14 @@ pin-check: $(FLOW_RESULTS)/6_final.def $(EAST_RESULTS)/6_final.def
 
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views builds the first revision's abstract, timing models, resolved
+# constraints and pin table (tools/views.mk); views-east the second's.
+views-east:
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(EAST_RESULTS) VIEW_OUT=$(BUILD)/views/east
 
 # ------------------------------------------------------------------------------
 # Picture and sign-off

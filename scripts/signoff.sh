@@ -25,6 +25,7 @@ step clock_first     make clock-check
 step layout_first    make layout-check
 step scan_first      make scan-check
 step reset_xcheck    make -f tools/bench.mk reset-xcheck
+step views_first     make views
 step signoff_first   whole_run ctb first "$@"
 
 # Second revision
@@ -33,6 +34,7 @@ step clock_east      make east-clock-check
 step layout_east     make east-layout-check
 step scan_east       make east-scan-check
 step pins            make pin-check
+step views_east      make views-east
 step signoff_east    whole_run ctb_east east "$@"
 
 summary

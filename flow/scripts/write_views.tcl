@@ -1,0 +1,137 @@
+# ==============================================================================
+# write_views.tcl  -  abstract, timing models and resolved constraints
+# ==============================================================================
+set step    $::env(CTB_VIEW_STEP)
+set results $::env(CTB_VIEW_RESULTS)
+set output  $::env(CTB_VIEW_OUTPUT)
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Routed block
+# ------------------------------------------------------------------------------
+if {[info exists ::env(CTB_VIEW_LIBS)]} {
+    foreach lib $::env(CTB_VIEW_LIBS) {
+        read_liberty $lib
+    }
+}
+read_db $results/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+# Every layer is closed over the die. The supply straps on M9 stay as pins.
+if {$step eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $output
+    exit
+}
+
+read_spef $results/6_final.spef
+set sdc_file $::env(CTB_VIEW_SDC)
+
+# ------------------------------------------------------------------------------
+# Resolved constraints of one mode
+# ------------------------------------------------------------------------------
+# The mode file takes its port budgets from the mean clock arrival of this
+# layout, through the sign-off helper that it sources. Its resolved copy holds
+# the numbers and the reference registers instead.
+if {$step eq "sdc"} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $output.raw
+
+    # set_driving_cell names the library of this session's corner. The name is
+    # dropped so that the file reads at every corner.
+    regsub -all -line {^(set_driving_cell) -library \S+} [read_text $output.raw] {\1} text
+    write_text $output $text
+    file delete $output.raw
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Read-back of resolved constraints
+# ------------------------------------------------------------------------------
+# The file must stand alone: numbers only, nothing sourced or computed, and no
+# message when it is read. Names in braces may hold a '$' of their own.
+if {$step eq "readback"} {
+    set faults {}
+    set delays 0
+    foreach line [split [read_text $sdc_file] \n] {
+        regsub -all {\{[^{}]*\}} $line {} bare
+        if {[regexp {^\s*(source|proc|set [A-Za-z_]+ |if |foreach )} $bare] || [regexp {\$|\[expr|mean_arrival} $bare]} {
+            lappend faults "not a plain constraint: [string range $line 0 80]"
+        } elseif {[regexp {^set_(input|output)_delay (\S+)} $line -> direction value]} {
+            if {![string is double -strict $value]} {
+                lappend faults "delay is not a number: [string range $line 0 80]"
+            }
+            incr delays
+        }
+    }
+    if {!$delays} {
+        lappend faults "no port delays"
+    }
+
+    with_output_to_variable messages { set status [catch {read_sdc $sdc_file} error] }
+    if {$status} {
+        lappend faults "read_sdc stopped: $error"
+    }
+    foreach message [split $messages \n] {
+        if {[regexp {^\[(WARNING|ERROR)} $message]} {
+            lappend faults $message
+        }
+    }
+
+    foreach fault [lrange $faults 0 19] {
+        puts "FAIL: [file tail $sdc_file]: $fault"
+    }
+    if {[llength $faults]} {
+        puts "[llength $faults] faults in [file tail $sdc_file]"
+        exit 1
+    }
+    puts [format "%s reads back: %d clocks, %d port delays, setup WNS %.1f ps, hold WNS %.1f ps" \
+              [file tail $sdc_file] [llength [all_clocks]] $delays [worst_slack -max] [worst_slack -min]]
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing model of one corner
+# ------------------------------------------------------------------------------
+# Drivers are left out, since a driving cell would be counted into every arc of
+# the model and the top adds its own.
+if {$step eq "model"} {
+    set corner $::env(CTB_VIEW_CORNER)
+    set lines [split [read_text $sdc_file] \n]
+    write_text $output.sdc [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] \n]
+    read_sdc $output.sdc
+    file delete $output.sdc
+
+    write_timing_model -library_name ctb_$corner -cell_name ctb $output.raw
+
+    # The SRAM macros have typical views only, so figures that rest on them are
+    # estimates.
+    set text [read_text $output.raw]
+    set note "ctb at $corner, functional mode, routed parasitics. The SRAM macros have typical\
+              views only, so figures through them, such as the minimum period, are estimates."
+    if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
+        puts "FAIL: no comment attribute in the model"
+        exit 1
+    }
+    write_text $output $text
+    file delete $output.raw
+    exit
+}
+
+puts "FAIL: unknown step $step"
+exit 1
