@@ -27,7 +27,7 @@ BENCH_MODELS := $(sort $(wildcard models/*.sv models/*.v))
 BENCH_FILES  := $(BENCH_DESIGN) $(filter-out $(BENCH_DESIGN),$(BENCH_MODELS)) tb/ctb_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/verilator/ctb_tb
 
-.PHONY: bench bench-build bench-poppy bench-cases model-test reset-xcheck
+.PHONY: bench bench-build bench-4state bench-cases model-test reset-xcheck
 
 # ------------------------------------------------------------------------------
 # Cases and model
@@ -68,7 +68,7 @@ bench: $(BENCH_BIN)
 # ------------------------------------------------------------------------------
 # Poppy, four-state
 # ------------------------------------------------------------------------------
-bench-poppy:
+bench-4state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \

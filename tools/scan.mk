@@ -15,7 +15,7 @@ SCAN_JOBS      ?= 4
 
 SCAN_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The platform's SRAM models have other pin names than the macros' views.
-SCAN_MACROS    := models/fakeregfile_128x64.sv models/fakeram7_256x32.sv
+SCAN_MACROS    := models/fakeregfile_128x64.sv models/ctb_bank_access.sv models/fakeram7_256x32.sv
 
 # Zero-delay functional cells, four-state from X
 SCAN_SIMULATOR := $(POPPY) sim -nospecify --top scan_tb --seed $(SCAN_SEED) --threads 1 \
