@@ -613,7 +613,9 @@ transfer.
 
 A lane walks one node a cycle and sends up to four bins a cycle, so it
 finishes a CU in at most 8 cycles. A CTU costs its bank one write for every g
-columns (section 6.2), which the lane's other above store hides.
+columns (section 6.2), which the lane's other above store hides. Below row 0
+of a picture it also costs one read for each column in which a node on its top
+edge starts, and the line buffer sees no other accesses.
 
 The first bin of a record reaches the bin port at most 10 cycles after the
 cycle in which the record is accepted, when bin_ready is high, the lane's

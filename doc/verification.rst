@@ -37,7 +37,8 @@ The simulator commands are in ``tools/bench.mk``.
 The model follows sections 3 to 8 of the interface specification. It takes
 the configuration of each picture and the record stream of each lane, walks
 the rows in wavefront order, and returns for every lane the bins in order, the
-count of CUs and errors, and the span of every row in records and bins. It
+count of CUs and errors, the line-buffer writes and lookups of its CTUs
+(sections 6.2 and 10), and the span of every row in records and bins. It
 keeps a map of coded CUs at 4x4 granularity, so neighbours are read as the
 specification defines them and not through the line buffer's layout. It also
 holds the range rule of a commit (section 7.2), which names every rule that a
@@ -52,7 +53,10 @@ MIP context indices, the case of R4 (MPM index 2 for mode 18), the bins of
 element on them, the commit rule with its size unit and
 MaxMtt limit, and the recovery after truncated and illegal CTUs, after an MPM
 list error and a walker error in one CTU, after a faulty ctu_start record in
-mid-CTU, and across the bottom edge.
+mid-CTU, and across the bottom edge. They also count the writes of a one-CU
+CTU, of a CTU with 8-wide CUs along its bottom edge and of a right-edge CTU of
+four columns, and the lookups of a CTU whose top-edge nodes start at three
+columns.
 
 1.2 Generated cases
 -------------------
@@ -166,9 +170,14 @@ Throughput                                  At least 125 * LANES = 375 CUs per 1
                                             block, and 125 on each lane, in runs that measure it
 Latency                                     First bin of each record within the limit of section 10
                                             of the specification, in runs that ask for it
+Line-buffer accesses                        Writes and reads at the eight bank macros over each
+                                            segment that runs to its end, equal to the model's
+                                            count once the last write-back has ended
 Test mode                                   A frame offered across a ring reset is accepted in fewer
                                             ring cycles after ring_rst_n rises with test_mode at 1
-                                            than at 0
+                                            than at 0. After a core reset, cu_ready rises no later
+                                            with test_mode at 1 than at 0 at each of ten release
+                                            phases, and earlier at one of them at least.
 Watchdog                                    A limit on core cycles for the run, and a limit on
                                             every wait
 ==========================================  ========================================================
@@ -192,8 +201,33 @@ BANK_CONFLICTS is bounded by the 8 banks, each of which grants one of at most
 2 * LANES requests a cycle. Its copy on the ring may be two transfers
 old, which only lowers the value read, so the bound holds for the copy. The
 counter is cleared by the core reset, so no run reads it within two transfers
-of one. The test-mode check assumes only that a synchronizer delays the release
+of one. The test-mode checks assume only that a synchronizer delays the release
 by at least one cycle, so bypassing it cannot make the first acceptance later.
+
+The line-buffer accesses are counted by the macro model ``fakeram7_256x32``
+itself, in the package ``ctb_bank_access`` that the testbench reads, so the
+count needs no hierarchical path and works the same on a netlist. A write is a rising clk edge
+with ce_in and we_in high, a read one with ce_in high and we_in low. The
+expected counts follow from sections 6.2 and 10 of the specification: each CTU
+writes one entry every g columns up to its last column inside the picture, and
+each CTU below row 0 of a picture reads once for each column in which a
+top-edge node starts. The count is cleared at the start of a segment and
+compared after the segment's last bin, once the writes have reached the
+expected count or 20,000 cycles have passed, and 100 cycles later.
+
+After a core reset, cu_ready waits for the first configuration transfer, whose
+request is sampled on ring_clk, so a release that comes a few core cycles
+earlier shows only where it moves the request across a ring edge. The core
+reset check therefore releases rst_n ten times in each mode, 171 core cycles
+apart, which moves the release by 1.096 ns against ring_clk each time and
+covers a ring period in all. The test-mode releases repeat the functional ones
+2500 core cycles later, twice the 1250 cycles (1470 ns) after which clk and
+ring_clk return to the same phase, so each pair of releases sees the same
+phase. A bypass that removes at least one cycle makes cu_ready rise a ring
+period earlier at one phase at least, and at every other phase at the same
+cycle. In the current design two of the ten phases rise 8 cycles earlier in
+test mode. With the core bypass forced off in a copy of the testbench, all ten
+phases are equal and the check fails.
 
 2.3 Figures
 -----------
@@ -268,11 +302,15 @@ latency          384x512, four rows, the fourth on lane 0 again,   Latency of ev
                  or row holds back
 contexts         1024x512 with MTT-heavy trees, MIP in 40% of the  Split and MIP contexts that read the   R1,
                  CUs that may use it, and the CTUs of case R4      CU closed just above, MPM index 2.     R4,
-                 with exactly its modes on rows 1 to 3. Then       Intra bins of 64x128 and 128x64 CUs,   M4
-                 2048x768 with MaxBt 128 and every tool: the six   which code no MIP, ISP or LFNST flag
-                 CTUs of 64x128 and 128x64 CUs on each of rows 3
-                 to 5, and the eight TT_VER cases of M4 on each
-                 of rows 1 to 3
+                 with exactly its modes on rows 1 to 3. Then       Intra bins of 64x128 and 128x64 CUs,   M4,
+                 2048x768 with MaxBt 128 and every tool: the six   which code no MIP, ISP or LFNST flag.  M5
+                 CTUs of 64x128 and 128x64 CUs on each of rows 3   Every even column of both above
+                 to 5, and the eight TT_VER cases of M4 on each    stores looked up on every lane, 384
+                 of rows 1 to 3. Then 1024x512, whose rows 1 to 3  lookups, each with the MIP context
+                 split their top edges to 8x8 CUs without MIP      of the CU that asked for it
+                 under bottom rows of 8x8 CUs, with MIP in every
+                 other pair of CTUs, with random gaps and
+                 bin_ready high 60% of the time
 random           Five pictures with random limits and all tools,   Bins across pictures under random      none
                  random fields in the ignored record bits,         limits, ignored fields ignored
                  random ready and gaps
@@ -288,9 +326,12 @@ Run              Traffic                                           Checks beyond
 ===============  ================================================  =====================================  ======
 boundaries       Seven pictures: sizes that are not multiples of   Implicit splits and depthOffset,       R7,
                  128, pictures of 1, 2, 4 and 64 rows, which are   a wider picture after a narrower one   S3
-                 not multiples of the three lanes, 8x8, 8192x8,    without a hang
-                 8x8192, and MinQt 64 so that boundaries split
-                 by BT
+                 not multiples of the three lanes, 8x8, 8192x8,    without a hang. Write-back count of
+                 8x8192, and MinQt 64 so that boundaries split     right-edge CTUs, whose step g ignores
+                 by BT. Then seven pictures of 272 to 368 by 384,  the columns outside the picture
+                 whose right-edge CTUs of 4 to 28 columns hold
+                 wide CUs and follow CTUs with 8-wide CUs along
+                 their bottom edges
 errors           Three segments of 1512x3072 with MaxBt 128,       ERROR, exact ERROR_COUNT and           R7
                  eight rows a lane. In each one lane is clean,     CU_COUNT, the recovery at the next
                  the next has 25 faulty CTUs, and the last has     CTU start, the clean lane unaffected,
@@ -307,7 +348,9 @@ errors           Three segments of 1512x3072 with MaxBt 128,       ERROR, exact 
                  MPM list. Then two pictures of 1000x1000 with
                  MinQt 64 and 14 faulty CTUs across the right and
                  bottom edges, one of them the first picture's
-                 last CTU.
+                 last CTU. Then 1512x6144 with the sweep of
+                 section 3.2.2 twice on every lane, records four
+                 cycles apart.
 stalls           1280x1016. bin_ready is high 40% of the time on   Handshakes under back-pressure         none
                  lane 0, random with stalls of 64 cycles on
                  lane 1, and random with stalls of 300 cycles on
@@ -353,6 +396,11 @@ At distance 0 the MRL record is itself faulty and counts once. No MRL record
 lies between the two, so neither error moves another. Whichever distance makes
 the two errors meet in one cycle, the lane's ERROR_COUNT must count both.
 
+With records back to back, no distance brought the two errors into one cycle on
+lane 0, so a count that drops the second error of such a cycle went unseen. The
+last segment of the run therefore repeats the sweep twice on every lane with
+records offered four cycles apart, where some distances do meet.
+
 3.3 Configuration and resets
 ----------------------------
 
@@ -374,8 +422,9 @@ core_reset       Four segments of 1280x1024 under one set.         Ports low in 
                  rst_n rises with a record offered at the first    the first beat, the set kept,          R8,
                  edge after it. It falls just after an edge while  counters cleared, no stale bins.       S4
                  a beat and a record wait on lane 2, and later     Traffic restarts in test mode.
-                 300 ps into a cycle. The fourth segment runs
-                 with test_mode at 1.
+                 300 ps into a cycle. The fourth segment runs      cu_ready after a release no later in
+                 with test_mode at 1. Then ten core resets in      test mode at any phase, and earlier
+                 each mode, released at ten phases of ring_clk     at one at least (section 2.2)
 ring_reset       Three pictures. ring_rst_n falls 3.3 ns into a    Ports low in reset, the held frame     R8,
                  ring cycle while one frame is held in the node    dropped and the offered one answered   S5
                  and the next is offered, and the offered frame    with reset values, core traffic
@@ -472,22 +521,19 @@ The environment leaves the following unchecked.
 * BANK_CONFLICTS is bounded from above and checked for order, but its value
   depends on timing that the specification leaves free, so it has no lower
   bound and no expected value.
-* A write-back step g that is too small costs only bank cycles. It shows when
-  the rate falls below 125 CUs per 1000 cycles on a lane, as for one-CU CTUs
-  written back in 32 entries, and passes otherwise. Because the lanes are
-  chained, a slow lane slows every lane alike, so the lane floor fails in the
-  same cases as the block floor. The workload runs at 807 against 375, so a
-  step that doubles the writes of some CTUs goes unseen.
+* The line-buffer accesses are totals over a segment. Writes or lookups moved
+  between CTUs, banks or lanes with the total unchanged show only where the
+  bins depend on the entries, and segments cut short by a core reset are not
+  counted.
 * The CU width is at least 8 (MinCb is at least 8), so top-edge nodes start
   only at even store columns and no step g of one column is ever correct.
   Logic that serves only odd columns or a step of one column cannot be
   reached from the ports.
 * The model-check cases drive the orderings of section 6.4 as far as the ports
   allow, but whether a given interleaving took place cannot be seen from them.
-* In test mode the release of the core reset cannot be timed from the ports,
-  because cu_ready then waits for a configuration transfer whose ring-clock
-  timing hides a release a few core cycles earlier. Only the ring side of the
-  bypass is judged. Scan shift is held at 0.
+* The core-reset bypass is judged through the first configuration transfer,
+  at the resolution of ring_clk, so the check shows that test mode brings the
+  release forward but not by how many core cycles. Scan shift is held at 0.
 * ERROR_COUNT saturation and the wrap of CU_COUNT and BANK_CONFLICTS take more
   traffic than a run can hold.
 * ``RING_NODE`` and ``LANES`` are checked at their default values only.
@@ -495,3 +541,58 @@ The environment leaves the following unchecked.
   core clocks choose, so each phase of the handshake is not forced.
 * The specification does not say whether luma_mode is range-checked in a MIP
   CU, where it is ignored. The cases never put a value above 66 there.
+
+5.1 Surviving mutants
+---------------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in the
+control logic. The mutants below survive every run, for the reasons given.
+The numbers are those of the draw with the default seed.
+
+======  ===============================================  ===============================================
+Mutant  Change                                           Reason
+======  ===============================================  ===============================================
+20      In the context unit of lane 0, the readiness     The compare is two bits wide, so it serves
+        of one store column compares the answer's        column 2 or 3. No node starts at column 3. The
+        column with that column with bit 1 inverted      contexts run asks for column 2 in both stores of
+                                                         every lane, with answers racing the walker under
+                                                         random gaps and stalls, and the bins are
+                                                         unchanged at eight seeds. No port sequence was
+                                                         found that reaches it.
+21      In the write-back step of lane 0, one column's   A column outside the picture holds no CU, since
+        test for lying inside the picture uses that      the working store starts each CTU empty, and the
+        column with bit 3 inverted                       CU of an inside column also covers a neighbouring
+                                                         column, since every CU is at least 2 columns
+                                                         wide. Adding one outside column or leaving out
+                                                         one inside column cannot change the narrowest
+                                                         CU, so g is unchanged. The boundaries run counts
+                                                         the writes of right-edge CTUs of 4 to 28 columns
+                                                         after CTUs with 8-wide CUs in every column of
+                                                         both stores, and the count stays exact.
+91      In the walker of lane 2, the bound that keeps    No run shows a change. The lookups stay at one
+        the next CTU's column-0 lookup at most one CTU   for each top-edge column and the bins are
+        ahead is always true                             unchanged, also in the latency run, where the row
+                                                         above has completed before a row starts and the
+                                                         wavefront never holds a lookup back, so some
+                                                         other condition holds the lookup as well. The
+                                                         specification fixes no issue time beyond "as
+                                                         soon as the row above allows it", and an earlier
+                                                         lookup cannot break the latency bound of section
+                                                         10, which is an upper bound.
+102     In store 0 of the context unit of lane 1, the    The contexts run looks up every even column of
+        answer for one column is never written           both stores on every lane from an 8x8 CU without
+                                                         MIP, whose MIP context depends on the answer.
+                                                         The entry above differs in MIP from the one that
+                                                         the store held before, and in the model a
+                                                         flipped MIP flag at any of these columns of row
+                                                         1 changes the bins. The bins are unchanged, so
+                                                         the column is one that no node asks for, or the
+                                                         loss is hidden from the contexts. No port
+                                                         sequence was found that reaches it.
+======  ===============================================  ===============================================
+
+Two former survivors are now caught. A count that drops the second of two
+errors in one cycle on lane 0 fails the errors run, through ERROR_COUNT_0 in
+the segment whose records are four cycles apart. A write-back step taken as
+the narrowest step whatever the widths fails the line-buffer count in nine of
+the twelve runs.

@@ -5,6 +5,7 @@
 from dataclasses import dataclass, field, replace
 
 CTU_SIZE = 128
+COLUMNS = CTU_SIZE // 4
 MAX_TB_SIZE = 64
 RING_NODE = 1
 LANES = 3
@@ -499,6 +500,13 @@ class RowMap:
     def bottom_line(self):
         return list(self.grid[self.rows - 1])
 
+    def write_backs(self, ctu_x):
+        """Line-buffer writes of one CTU: one entry every g columns."""
+        first = ctu_x * COLUMNS
+        line = self.grid[self.rows - 1][first:min(first + COLUMNS, self.columns)]
+        step = min(coded.width for coded in line) // 4
+        return -(-len(line) // step)
+
 
 # -----------------------------------------------------------------------------
 # Record sources
@@ -583,6 +591,8 @@ class LaneResult:
     record_bins: dict = field(default_factory=dict)
     cu_count: int = 0
     error_count: int = 0
+    line_writes: int = 0
+    lookups: int = 0
     errors: list = field(default_factory=list)
     trace: list = field(default_factory=list)
 
@@ -619,6 +629,7 @@ class CtuWalk:
         self.failed = False
         self.first = True
         self.bins = lane.result.bins
+        self.top_columns = set()
 
     def error(self, reason):
         result = self.lane.result
@@ -833,6 +844,8 @@ class CtuWalk:
 
     def walk(self, node):
         config = self.config
+        if node.y0 == self.ctu_y * CTU_SIZE:
+            self.top_columns.add(node.x0 // 4)
         allowed = allowed_splits(node, config)
         inside = is_inside(node, config)
         if not inside and not any(allowed.values()):
@@ -896,6 +909,9 @@ class Block:
                     if walk.failed:
                         lane.discarding = True
                     span.ctu_records.append((first_record, lane.source.position))
+                    lane.result.line_writes += row_map.write_backs(ctu_x)
+                    if ctu_y > 0:
+                        lane.result.lookups += len(walk.top_columns)
                 span.record_end = lane.source.position
                 span.bin_end = len(lane.result.bins)
                 rows.append(span)

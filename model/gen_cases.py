@@ -57,6 +57,8 @@ OPS = {
     "TEST_MODE":          0x1A,
     "CHECK_WAKE":         0x1B,
     "CHECK_LANES":        0x1C,
+    "LINE_BUFFER":        0x1D,
+    "WAKE_SWEEP":         0x1E,
 }
 
 # Figure names, as the testbench prints them
@@ -525,6 +527,9 @@ def commit_pictures(case, segment, offsets, plans, late_lane=()):
 def finish(case, segment, timeout=400000):
     case.op("WAIT_DONE", c=timeout, note="every bin of the segment")
     case.op("CHECK_IDLE", b=200, note="no further bins")
+    writes = sum(result.line_writes for result in segment.results)
+    lookups = sum(result.lookups for result in segment.results)
+    case.op("LINE_BUFFER", 0, writes, lookups, f"{writes} line-buffer writes, {lookups} lookups")
     case.counters(segment)
 
 
@@ -751,6 +756,10 @@ def run_core_reset(rng, case):
     case.read(m.REG_PIC_SIZE, config.pic_size_register(), note="PIC_SIZE kept")
     case.read(m.REG_COMMIT, 1, 3, "COMMIT kept")
     case.op("RING_SYNC", c=2000)
+
+    # Ten releases a mode, 171 cycles apart, which step the release by
+    # 1.1 ns against the 10 ns ring clock
+    case.op("WAKE_SWEEP", 10, 171, 40, "core reset released in each mode at ten ring phases")
     return segments[-1]
 
 
@@ -927,6 +936,25 @@ def run_boundaries(rng, case):
     case.op("CORE_RESET", 0, note="release rst_n")
     commit_pictures(case, segment, offsets, plans)
     finish(case, segment, 1_000_000)
+
+    # Right-edge CTUs of 4 to 28 columns with wide CUs, after CTUs whose
+    # bottom rows hold 8-wide CUs in every column of both above stores. A
+    # write-back step taken from a column outside the picture shows as
+    # extra writes.
+    configs = [m.Config(width=2 * m.CTU_SIZE + 16 * part, height=LANES * m.CTU_SIZE)
+               for part in range(1, 8)]
+    dense = {(x, y) for x in range(2) for y in range(LANES)}
+    contents = [Content(rng, config) for config in configs]
+    segment = make_segment(configs, EdgeChooser(rng, Style(), contents, dense))
+    case.op("CORE_RESET", 1, note="assert rst_n")
+    case.op("WAIT_CYCLES", b=20)
+    case.configure(configs[0])
+    case.op("RING_SYNC", c=2000, note="configured before the core reset ends")
+    offsets = case.start(segment, "narrow right-edge CTUs after dense bottom rows")
+    plans = change_pictures(case, segment, offsets)
+    case.op("CORE_RESET", 0, note="release rst_n")
+    commit_pictures(case, segment, offsets, plans)
+    finish(case, segment)
     return segment
 
 
@@ -1408,6 +1436,31 @@ def run_errors(rng, case):
             raise AssertionError(f"lane {lane} misses the error cases {sorted(every - walked[lane])}")
     restart(case, edge, segment, "two pictures with errors across the edges")
     finish(case, segment)
+
+    # The same-cycle sweep twice on every lane, with records four cycles
+    # apart. Back to back, no distance brought the two errors into one
+    # cycle on lane 0.
+    tall = replace(config, height=16 * LANES * m.CTU_SIZE)
+    for _ in range(20):
+        lanes = generate_ctus([tall], Chooser(rng, Style(mrl=0.4), [Content(rng, tall, 0.0, 0.45)]))
+        plans = [FaultPlan(ctus, rng) for ctus in lanes]
+        try:
+            for lane_plan in plans:
+                same_cycle_sweep(lane_plan)
+                same_cycle_sweep(lane_plan)
+        except PlacementError:
+            continue
+        break
+    else:
+        raise AssertionError("no picture holds the sweep twice on every lane")
+    for lane_plan in plans:
+        lane_plan.apply()
+    segment = Segment([tall], flatten(lanes))
+    for lane, lane_plan in enumerate(plans):
+        lane_plan.check(segment.results[lane])
+    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(0, 0, 3), "records four cycles apart")
+    restart(case, tall, segment, "errors in the same cycle on every lane")
+    finish(case, segment)
     return segment
 
 
@@ -1472,7 +1525,54 @@ def run_contexts(rng, case):
     segment = make_segment([wide], Chooser(rng, style, contents, scripted))
     restart(case, wide, segment, "MaxBt 128, every tool, TT_VER parts under wide CUs")
     finish(case, segment)
+
+    # Every even column looked up: rows 1 to LANES split their top edge to
+    # 8x8 CUs without MIP, whose lookups are issued from column 0 outwards
+    # as the QT splits open, under bottom rows of 8x8 CUs. The bottom rows
+    # use MIP in CTU pairs 0, 2 and so on, so the entry above a CTU and the
+    # one left in its store by the CTU two before differ in MIP. An entry
+    # read before its answer, or an answer not written, then turns the MIP
+    # context. Random gaps and stalls move the answers against the walker.
+    sweep = m.Config(width=8 * m.CTU_SIZE, height=(LANES + 1) * m.CTU_SIZE)
+    scripted = {(0, x, y): lookup_sweep_ctu(rng, top=y > 0, bottom_mip=x // 2 % 2 == 0)
+                for y in range(LANES + 1) for x in range(sweep.ctu_columns)}
+    contents = [Content(rng, sweep, 0.2, 1.0)]
+    segment = make_segment([sweep], Chooser(rng, Style(), contents, scripted))
+    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(30, 12), "random valid gaps")
+    case.op("BIN_READY", ALL_LANES, 0, bin_ready(60, 20, 30), "random ready")
+    restart(case, sweep, segment, "every even column looked up")
+    finish(case, segment)
     return segment, closed
+
+
+def lookup_sweep_ctu(rng, top, bottom_mip):
+    """Decisions of a CTU with 8x8 CUs along its bottom edge, and along its top edge when asked."""
+    def mip():
+        return m.Modes(mip=1, mip_transposed=rng.getrandbits(1), mip_mode=rng.randint(0, 7))
+
+    def plain():
+        return m.Modes(luma_mode=rng.randint(0, 66), chroma_mode=rng.randint(0, 4))
+
+    def top_quad():
+        return [m.QT, plain(), plain(), plain(), plain()]
+
+    def bottom_quad():
+        if bottom_mip:
+            return [m.QT, "cu", "cu", mip(), mip()]
+        return [m.QT, "cu", "cu", plain(), plain()]
+
+    def top_node(size):
+        if size == 16:
+            return top_quad()
+        return [m.QT] + top_node(size // 2) + top_node(size // 2) + ["cu", "cu"]
+
+    def bottom_node(size):
+        if size == 16:
+            return bottom_quad()
+        return [m.QT, "cu", "cu"] + bottom_node(size // 2) + bottom_node(size // 2)
+
+    upper = (top_node(64) + top_node(64)) if top else ["cu", "cu"]
+    return [m.QT] + upper + bottom_node(64) + bottom_node(64)
 
 
 def random_config(rng, width, height):

@@ -354,6 +354,50 @@ def test_streams_match_lanes():
 
 
 # -----------------------------------------------------------------------------
+# Line-buffer writes and lookups (section 6.2)
+# -----------------------------------------------------------------------------
+def test_write_back_step_of_one_cu_ctu():
+    # 256x256: four one-CU CTUs write one entry each, and row 1 looks up
+    # column 0 of each of its two CTUs
+    config = m.Config(width=256, height=256)
+    results, _ = m.run_streams([config], on_lanes([cu(1), cu(1)], [cu(1), cu(1)]))
+    assert [r.line_writes for r in results[:2]] == [2, 2]
+    assert [r.lookups for r in results[:2]] == [0, 2]
+
+
+def test_write_back_step_of_8_wide_bottom_cus():
+    # 128x128 split QT, then the bottom-left 64x64 down to 8x8 along its
+    # bottom row: the narrowest CU is 2 columns wide, so 16 writes
+    bottom16 = [split(m.QT), cu(), cu(), cu(), cu()]
+    bottom32 = [split(m.QT), cu(), cu()] + bottom16 + bottom16
+    bottom64 = [split(m.QT), cu(), cu()] + bottom32 + bottom32
+    stream = [split(m.QT, 1), cu(), cu()] + bottom64 + [cu()]
+    results, _ = m.run_streams([m.Config(width=128, height=128)], on_lanes(stream))
+    assert (results[0].line_writes, results[0].cu_count) == (16, 25)
+
+
+def test_write_back_stops_at_the_picture_edge():
+    # 144x128: the right CTU holds 4 columns, and its 16x16 CUs give a
+    # step of 4 columns, so one write. The left CTU is one CU.
+    config = m.Config(width=144, height=128)
+    edge32 = [split(m.QT), cu(), cu()]
+    edge64 = [split(m.QT)] + edge32 + edge32
+    stream = [cu(1), split(m.QT, 1)] + edge64 + edge64
+    results, _ = m.run_streams([config], on_lanes(stream))
+    assert results[0].line_writes == 2
+
+
+def test_lookups_of_top_edge_columns():
+    # Row 1 splits QT, then its top-left 64x64 QT: the top-edge nodes start
+    # at columns 0, 8 and 16, each looked up once
+    config = m.Config(width=128, height=256)
+    stream = [split(m.QT, 1), split(m.QT), cu(), cu(), cu(), cu(), cu(), cu(), cu()]
+    results, _ = m.run_streams([config], on_lanes([cu(1)], stream))
+    assert results[1].lookups == 3
+    assert [r.line_writes for r in results[:2]] == [1, 2]
+
+
+# -----------------------------------------------------------------------------
 # Errors and recovery (section 3.3)
 # -----------------------------------------------------------------------------
 def test_truncated_ctu_recovers_at_next_start():

@@ -28,4 +28,12 @@ module fakeram7_256x32 (
     end
   end
 
+  // Access counts for the testbench
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1)
+      ctb_bank_access::writes++;
+    else if (ce_in === 1'b1 && we_in === 1'b0)
+      ctb_bank_access::reads++;
+  end
+
 endmodule

@@ -15,7 +15,7 @@ source scripts/steps.sh
 # Function
 step model_test     make -f tools/bench.mk model-test
 step bench          signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-step bench_4state   make -f tools/bench.mk bench-poppy
+step bench_4state   make -f tools/bench.mk bench-4state
 step reset_xcheck   make -f tools/bench.mk reset-xcheck
 
 # Layout through global placement

@@ -20,7 +20,7 @@ sdc  = ["constraints/ctb_shift.sdc"]
 # ------------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
+model = ["models/ctb_bank_access.sv", "models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
