@@ -8,6 +8,7 @@ LAYPNR         ?= /usr/local/bin/laypnr
 PYTHON         ?= python3
 VIEW_RESULTS   ?= $(FLOW_RESULTS)
 VIEW_OUT       ?= build/views/base
+VIEW_NAME      ?= first revision
 VIEW_THREADS   ?= 4
 
 # Models at every corner, and the flat comparison at the slow and fast ones
@@ -43,8 +44,12 @@ view_step = $(call view_run,$(VIEW_SCRIPT),$(2),$(3),CTB_VIEW_STEP=$(1) $(4))
 # ------------------------------------------------------------------------------
 # Abstract and pins
 # ------------------------------------------------------------------------------
+# The delivered abstract and models name their generator in place of the
+# tool's own first line, so that they can be kept under version control.
 $(VIEW_OUT)/ctb.lef: $(VIEW_DB) $(VIEW_SCRIPT)
-	$(call view_step,lef,$@,lef)
+	$(call view_step,lef,$(VIEW_WORK)/ctb.lef,lef)
+	{ echo "# Abstract of ctb, $(VIEW_NAME), written by make views (flow/scripts/write_views.tcl)"; \
+	  sed '1{/generated-by/d}' $(VIEW_WORK)/ctb.lef; } > $@
 
 $(VIEW_OUT)/ctb_pins.txt: $(VIEW_RESULTS)/6_final.def $(VIEW_OUT)/ctb.lef flow/pins/bin_order.txt scripts/compare_views.py
 	$(PYTHON) scripts/layout_figures.py pins $< --out $(VIEW_WORK)/pins.tsv > $(VIEW_WORK)/pins.log
@@ -70,7 +75,10 @@ $(VIEW_OUT)/ctb_%.sdc: $(VIEW_DB) $(SDC_FILES) $(VIEW_SCRIPT)
 # One session a corner, with that corner's libraries alone: with several
 # loaded, every model takes the slow clock-to-output.
 $(VIEW_OUT)/ctb_%.lib: $(VIEW_OUT)/ctb_func.sdc $(VIEW_DB) $(VIEW_SCRIPT)
-	$(call view_step,model,$@,model_$*,CTB_VIEW_SDC=$< CTB_VIEW_CORNER=$* CTB_VIEW_LIBS='$(call corner_libs,$*)')
+	$(call view_step,model,$(VIEW_WORK)/$(notdir $@),model_$*,CTB_VIEW_SDC=$< CTB_VIEW_CORNER=$* \
+	    CTB_VIEW_LIBS='$(call corner_libs,$*)')
+	{ echo "/* Timing model of ctb at $*, $(VIEW_NAME), written by make views (flow/scripts/write_views.tcl) */"; \
+	  sed '1{/generated-by/d}' $(VIEW_WORK)/$(notdir $@); } > $@
 
 # ------------------------------------------------------------------------------
 # Models against flat timing
