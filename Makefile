@@ -231,7 +231,8 @@ east-checks: east-clock-check east-layout-check east-scan-check pin-check
 # make views builds the first revision's abstract, timing models, resolved
 # constraints and pin table (tools/views.mk); views-east the second's.
 views-east:
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(EAST_RESULTS) VIEW_OUT=$(BUILD)/views/east
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(EAST_RESULTS) VIEW_OUT=$(BUILD)/views/east \
+	    VIEW_NAME='second revision'
 
 # ------------------------------------------------------------------------------
 # Picture and sign-off

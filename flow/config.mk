@@ -41,8 +41,8 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Core outline, frozen at three lanes. The first three-lane netlist (50,059
 # cells) placed 11,811 um2 of cells, taps and macros, and 181.44 x 129.60 um
 # is the core of aspect 1.40, on whole sites and rows, that brings it nearest
-# to 50% of the rows' area (50.3%). The netlist of 48,190 cells now fills
-# 49.6%. The top Makefile hands the size to flow/floorplan.py, which places
+# to 50% of the rows' area (50.3%). The signed-off netlist of 47,830 cells
+# fills 49.5% (run r05). The top Makefile hands the size to flow/floorplan.py, which places
 # the macros and pins inside it.
 export CTB_CORE_SIZE       = 181.44 129.60
 
@@ -73,10 +73,12 @@ export PRE_CTS_TCL            = $(CTB_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CTB_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The SRAM inputs need about 50 ps of hold at every corner, and sign-off reads
-# fast-corner hold a few ps worse than the flow.
+# The SRAM inputs need about 50 ps of hold at every corner. Sign-off read
+# fast-corner hold 3 to 7 ps under the flow's aim of 15 ps after routing, and a
+# top reads a block's hold a few ps worse than the block alone, so the flow
+# aims at 25 ps.
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 25
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -15,3 +15,16 @@ build = "build"
 synth = "$build/synth/ctb.v"
 def   = "$build/flow/results/asap7/ctb/base/6_final.def"
 gds   = "$build/flow/results/asap7/ctb/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing models equal those that make builds from
+# the routed layout.
+[[rebuilt]]
+committed = "views/first/ctb.lef"
+built     = "$build/views/first/ctb.lef"
+
+[[rebuilt]]
+committed = "views/first/ctb_*.lib"
+built     = "$build/views/first/ctb_*.lib"

@@ -47,3 +47,16 @@ build   = "python3 tests/faults/move_pin.py $build/east/results/asap7/ctb/base/6
 command = "python3 scripts/pin_compare.py $build/flow/results/asap7/ctb/base/6_final.def $build/east/results/asap7/ctb/base/6_final.def"
 says    = "FAIL: 1 difference in 1 pin"
 needs   = ["$build/flow/results/asap7/ctb/base/6_final.def", "$build/east/results/asap7/ctb/base/6_final.def"]
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing models equal those that make builds from
+# the routed layout.
+[[rebuilt]]
+committed = "views/east/ctb.lef"
+built     = "$build/views/east/ctb.lef"
+
+[[rebuilt]]
+committed = "views/east/ctb_*.lib"
+built     = "$build/views/east/ctb_*.lib"
