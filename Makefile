@@ -254,7 +254,9 @@ doc/ctb_east_layout.png: $(EAST_RESULTS)/6_final.def scripts/layout_picture.tcl
 
 # Both revisions from synthesis to GDS, each own check and each whole sign-off
 # run, one line a step and a closing count. SIGNOFF_ARGS go to both runs
-# (--record, --release).
+# (--record, --release). From a clean clone this took 62 minutes in run r07:
+# 4 and 2.5 minutes to build the two revisions, and 22 and 30 minutes for the
+# two whole sign-off runs.
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 

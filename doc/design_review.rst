@@ -89,10 +89,10 @@ R12   Gating each store per column group gave     minor      Gates per lane and 
       about 68 gates, and an own trunk with that             dozen a lane, balanced by the tree        run r05
       many unbalanced gated branches gave 84 ps              builder with its skew bound at 60 ps
       of skew on this kit.                                   (plan 11). Run r05: skew 39 ps at SS.
-R13   The second revision's outline has aspect    note       Consequences of the requirements,         Second revision's run
-      1.31, about 53% utilization before                     accepted and recorded (plan 16).          record, pin comparison
-      buffers, and clock and reset pins off the                                                        script
-      new centre.
+R13   The second revision's outline has aspect    note       Consequences of the requirements,         Runs r06 and r07, pin
+      1.31, about 53% utilization before                     accepted and recorded (plan 16). Run      comparison script
+      buffers, and clock and reset pins off the              r06: 52.8% placed, and 4.9 ps more
+      new centre.                                            insertion at SS than the first revision.
 S1    A lane wrote 32 columns a CTU through its   serious    Write back one entry every g columns, g   test=one_cu,
       one write-back port. With CTUs of two CUs              being the narrowest CU width in the       test=workload,
       (16 cycles of work) CTU 1 could drain only             store, and look up at the column rounded  test=banks

@@ -23,27 +23,161 @@ budgets in *Coding-tree binarizer (ctb): design plan*.
 2. Hand-off views
 =================
 
-The first revision is built by ``make final``, which writes its views into
-``build/flow/results/asap7/ctb/base/``. The views are listed below.
+Each revision is delivered as a hard block with the views listed below. The
+layout, placement, netlist, parasitics and flow constraints are written by the
+flow into its results folder, ``build/flow/results/asap7/ctb/base/`` for the
+first revision and ``build/east/results/asap7/ctb/base/`` for the second. The abstract, timing models, resolved
+constraints and pin table are written from the routed database by
+``make views`` for the first revision and ``make views-east`` for the second,
+into ``build/views/first/`` and ``build/views/east/``. The tools behind each
+step are listed in ``tools/README.rst``. The abstract and the timing models
+are also committed under ``views/first/`` and ``views/east/``, and each
+sign-off run holds them equal to the views built from the layout.
 
-============  ==========================================  ====================================
-View          Files                                       Status
-============  ==========================================  ====================================
-Layout        6_final.gds                                 Built, signed off in run r05
-Placement     6_final.def                                 Built
-Netlist       6_final.v                                   Built
-Parasitics    6_final.spef (the kit has one RC set)       Built
-Constraints   6_final.sdc                                 Built, from ``constraints/``
-Abstract      LEF of the block                            Not yet built
-Timing model  Liberty of the block, per corner            Not yet built
-Pin order     bin_order.txt                               Source in ``flow/pins/``
-============  ==========================================  ====================================
+============  ===============================  ===============================================
+View          Files                            Source
+============  ===============================  ===============================================
+Layout        6_final.gds                      Flow
+Placement     6_final.def                      Flow
+Netlist       6_final.v                        Flow, scan-inserted and routed
+Parasitics    6_final.spef                     Flow (the kit has one RC set)
+Abstract      ctb.lef                          Routed database
+Timing model  ctb_SS.lib, ctb_TT.lib,          Routed database and parasitics, one corner each
+              ctb_FF.lib
+Constraints   ctb_func.sdc, ctb_shift.sdc      Mode files in ``constraints/``, resolved
+Pin table     ctb_pins.txt                     Routed DEF and ``flow/pins/bin_order.txt``
+============  ===============================  ===============================================
 
-The netlist is the scan-inserted routed netlist. The sources of the
-constraints are ``constraints/ctb_func.sdc`` and ``constraints/ctb_shift.sdc``.
-The macros inside the block have typical-only timing views, so timing models
-at the slow and fast corners will rest on them with a 10% derate and will be
-estimates where paths pass through a macro.
+Times are in ps and capacitances in fF throughout. The LEF and Liberty files
+of the first revision came out byte for byte identical on a second and a
+third build from the same database, and they carry no date. ``make signoff``
+builds the views of both revisions and fails if a check of section 2.5 does.
+
+2.1 Abstract
+------------
+
+``ctb.lef`` describes the block as a macro of class BLOCK, 185.76 x 133.92 um
+in the first revision and 174.61 x 133.92 um in the second. Every routing layer from M1 to M9 is closed by an
+obstruction over the whole die, so the top routes around the block and
+reaches it only at its pins. The signal pins are those of section 3, on M4
+(west and east) and M5 (north and south). VDD and VSS are pins on the M9
+straps.
+
+2.2 Timing models
+-----------------
+
+Each model is written in its own session, with only that corner's cell
+libraries and the SRAM macros' views loaded, so the fast model holds the fast
+clock-to-output and shows hold at the top as it is. It is written from the
+routed netlist with its extracted parasitics and propagated clocks, in
+functional mode, from the resolved ``ctb_func.sdc`` without its driving
+cells, since the top adds its own drivers. The model holds the pins listed
+below with their timing.
+
+============================  ===================================================
+Pins                          Arcs
+============================  ===================================================
+Inputs                        Setup and hold to ``clk`` or ``ring_clk``
+Outputs                       Clock-to-output, late and early (the early tables
+                              stand in the groups with an ``sdf_cond``)
+``clk``, ``ring_clk``         Clock tree paths, pulse width and minimum period
+``scan_en``, ``test_mode``    None, since functional mode holds them low
+``bin_ctx`` bits 6 to 8       None, since they are tied low in every bin
+                              (context indices fit in six bits)
+============================  ===================================================
+
+The setup and hold arcs include the block's own derates (5% on cells and
+nets, 10% on the SRAM macros). The clock-to-output arcs are written without
+derates, and the top applies its own 5% to them. With that derate at the top,
+the slow model gave 597.9 ps from ``clk`` to ``bin_valid[0]`` against 597.3 ps
+in flat timing. An output's load at the top is the top's net plus the
+capacitance that the model gives the pin, which is the block's own wire to the
+port.
+
+Every port's arcs relate to the clock of its own domain alone. The model
+leaves out exceptions that name an end point, which here are only the bounds
+of the crossing between ``clk`` and ``ring_clk``, so no port arc is affected.
+
+The SRAM macros have typical views only, so figures that rest on them are
+estimates, and each model says so in its comment. No port arc passes through
+a macro, because every port is registered. In the first revision no path was
+found at SS from an input to a macro pin or from a macro pin to an output. The
+minimum period of the clock pin does rest on the macros. Shift mode has no
+model, so scan is timed flat with ``ctb_shift.sdc``.
+
+2.3 Constraints
+---------------
+
+``ctb_func.sdc`` and ``ctb_shift.sdc`` are the mode files of
+``constraints/`` resolved on the routed block, and need no other file. Each
+was read with the clocks propagated and the parasitics extracted, and written
+out again with every budget as a number. The port budgets keep their
+``-reference_pin``, the clock pin of the register nearest the mean clock
+arrival at SS, so the files apply to the block's own routed netlist. Driving
+cells are named without a library, so the files read at every corner. Each
+file is checked to hold no ``source`` line, variable or expression and to
+read back without a message in a fresh session at FF. The read-back at FF gave the results below
+(run r07).
+
+========  =============  ======  ===========  ==============  =============
+Revision  File           Clocks  Port delays  Setup WNS (ps)  Hold WNS (ps)
+========  =============  ======  ===========  ==============  =============
+First     ctb_func.sdc   2       962          339.0           21.9
+First     ctb_shift.sdc  2       962          916.6           21.9
+Second    ctb_func.sdc   2       962          331.8           17.9
+Second    ctb_shift.sdc  2       962          987.0           17.9
+========  =============  ======  ===========  ==============  =============
+
+2.4 Pin table
+-------------
+
+``ctb_pins.txt`` lists the placed pins of each edge with their layer and the
+coordinates of their centres in um from the die's lower left corner. The north
+and south edges run west to east, and the east and west edges north to south.
+The east edge follows ``flow/pins/bin_order.txt`` exactly. The table is
+written only if every placed pin has a shape of the same layer and centre in
+the abstract, VDD and VSS have M9 shapes there, and the east pins stand in the
+bin order.
+
+2.5 Models against flat timing
+------------------------------
+
+The slow and fast models are compared with flat timing of the routed block on
+the port arcs listed below, with ideal transitions at the ports and the 4 fF
+output load of the constraints. Flat timing reads the same netlist,
+parasitics and resolved constraints, with the port budgets replaced by zero
+delays at the clock edge. The checks are timed with the derates and the
+clock-to-output without, as the model holds them. A difference beyond 3 ps
+fails the build. The clock-to-output tables lie within 1.1 ps of flat timing,
+at their first load point as well as between points, and the checks agree to
+0.01 ps. Checks written without derates would move by about 16 ps, and the
+slow model against fast flat timing failed 14 of the 16 arcs, by up to
+262 ps. The first revision gave the figures below, in ps (run r07). In the
+second revision every difference lay within 0.57 ps.
+
+=====================================  =====  ====  ========  =====  ========  =====
+Arc                                    Kind   Edge  SS model  Diff   FF model  Diff
+=====================================  =====  ====  ========  =====  ========  =====
+``cu_valid[0]`` to ``clk``             setup  rise    272.10   0.00    129.76   0.00
+``cu_valid[0]`` to ``clk``             setup  fall    279.06   0.00    132.30   0.00
+``cu_data[0]`` to ``clk``              setup  rise    -35.28   0.00    -36.16   0.00
+``cu_data[0]`` to ``clk``              setup  fall    -27.25   0.00    -39.85   0.00
+``ring_in_data[0]`` to ``ring_clk``    setup  rise    197.67   0.00     74.86   0.00
+``ring_in_data[0]`` to ``ring_clk``    setup  fall    167.61   0.00     70.47   0.00
+``cu_valid[0]`` to ``clk``             hold   rise     89.44   0.00     64.46   0.00
+``cu_valid[0]`` to ``clk``             hold   fall     99.60   0.00     72.90   0.00
+``ring_in_data[0]`` to ``ring_clk``    hold   rise     24.56   0.00     25.03   0.00
+``ring_in_data[0]`` to ``ring_clk``    hold   fall     35.46   0.00     32.47   0.00
+``clk`` to ``bin_valid[0]``            late   rise    612.98   0.58    331.51   0.46
+``clk`` to ``bin_valid[0]``            late   fall    624.33   1.06    337.02   0.50
+``ring_clk`` to ``ring_out_valid``     late   rise    534.83   0.75    268.98   0.22
+``ring_clk`` to ``ring_out_valid``     late   fall    513.04   0.68    269.11   0.17
+``clk`` to ``bin_valid[0]``            early  rise    450.86  -0.08    237.02  -0.07
+``clk`` to ``bin_valid[0]``            early  fall    436.73  -0.07    234.51  -0.07
+=====================================  =====  ====  ========  =====  ========  =====
+
+The difference is the model's figure less the flat one. The typical model is
+written in the same way and is not compared.
 
 3. Pins and pin order
 =====================
@@ -57,14 +191,14 @@ CU records         West            M4     Lane 0 northmost, each lane in its own
 Bins               East            M4     flow/pins/bin_order.txt, at the heights of
                                           the lane's west pins
 Ring, scan, test   North           M5     West of the east strip
-clk, rst_n         South, centre   M5     At the centre of the first revision's edge
+clk, rst_n         South           M5     At the centre of the first revision's edge
 VDD, VSS           Top face        M9     Straps, fed at twelve bump sites
 =================  ==============  =====  =============================================
 
 The east pin order is written for the arithmetic-coder cluster and is kept in
-both revisions. The die of the first revision is frozen at
-185.76 x 133.92 um, so the pin slots are fixed as listed below (die
-coordinates).
+both revisions. The pin slots are listed below in die coordinates. They are
+the same in both revisions, except that the east pins stand on the second
+revision's east edge.
 
 =================  ============================================================
 Pins               Slots
@@ -72,13 +206,17 @@ Pins               Slots
 West and east      66 slots a lane (49 used on the east), 0.48 um apart, downward
                    from y = 130.332 um (lane 0), 87.132 um (lane 1) and
                    43.932 um (lane 2)
+East edge          x = 185.76 um (first revision), 174.61 um (second)
 North              138 slots, 0.384 um apart, from x = 66.588 to 119.196 um
 South              clk at x = 92.700 um, rst_n at x = 93.084 um
 =================  ============================================================
 
-The layout check writes the pin coordinates of the routed layout to
-``build/checks/pins.tsv``, and those of run r05 match the slots above. The
-comparison with the second revision has not yet been run.
+``make pin-check`` compares the pins of the two routed layouts with
+``scripts/pin_compare.py``. In run r07 all 487 pins agree: 138 north, 2 south
+and 198 west pins with identical layer, shape and location, and 147 east pins
+in the same order at the same heights on the new edge. Each sign-off run of
+the second revision also moves one west pin by a pin pitch in a copy and sees
+the comparison fail.
 
 4. Clocks
 =========
@@ -86,23 +224,24 @@ comparison with the second revision has not yet been run.
 The core clock is ``clk`` at 850 MHz. Mode decision and the arithmetic coders
 run at the same insertion delay as the block, and the port budgets (530 ps
 outside on the CU records, 470 ps on the bins) count from the mean clock
-arrival at the block's port registers. The top balances its tree against the
-block's insertion delay of 271 ps at SS, which is capped at 350 ps with skew
-at most 80 ps. The figures measured over every sink, SRAM clock pins included,
-are listed below (run r05). The latest sinks are SRAM clock pins, and the
-registers arrive from 232.0 to 247.8 ps at SS.
+arrival at the block's port registers. The insertion is capped at 350 ps with
+skew at most 80 ps, over every sink, SRAM clock pins included. The top
+balances its tree against the figures listed below (run r07, the project's
+clock script with extracted wires). The latest sinks are SRAM clock pins in
+both revisions.
 
-======  ==============  =========
-Corner  Insertion (ps)  Skew (ps)
-======  ==============  =========
-SS      271.4           39.4
-TT      199.0           30.1
-FF      158.3           27.3
-======  ==============  =========
+======  ========================  ========================
+Corner  First: insertion, skew    Second: insertion, skew
+======  ========================  ========================
+SS      271.1 ps, 39.6 ps          276.8 ps, 39.5 ps
+TT      198.8 ps, 30.4 ps          203.2 ps, 30.0 ps
+FF      158.2 ps, 27.6 ps          161.4 ps, 24.7 ps
+======  ========================  ========================
 
-``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, with ring ports
-budgeted at 5 ns of its 10 ns period. In scan shift both clocks run at
-100 MHz.
+In the second revision ``clk`` enters 5.4 um east of the south edge's centre,
+and its trunk climbs from there as in the first. ``ring_clk`` runs at 100 MHz,
+asynchronous to ``clk``, with ring ports budgeted at 5 ns of its 10 ns period.
+In scan shift both clocks run at 100 MHz.
 
 5. Resets and start-up
 ======================
@@ -135,37 +274,41 @@ core reset.
 The supplies are VDD and VSS, with pins on the M9 straps. The block expects
 the chip's bumps above it on a 40 um pattern, whose sites are given in the
 design plan, section 12.2, and each site feeds the block where its net's M9
-and M8 straps cross under the bump pad. The grid of the block uses M1 to M9,
-with M8 and M9 for power alone. Static IR drop is limited to 2.5% per rail,
-shared as 1.5% inside the block and 1.0% for the top's grid from the bumps to
-the block's pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The power and
-drop figures are listed below. The block figures come from run r05 and are
-estimates, since the macros have typical-only views.
+and M8 straps cross under the bump pad. The sites are the same in both
+revisions, since none lies in the east strip. The grid of the block uses M1
+to M9, with M8 and M9 for power alone. Static IR drop is limited to 2.5% per
+rail, shared as 1.5% inside the block and 1.0% for the top's grid from the
+bumps to the block's pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The
+power and drop figures are listed below (run r07). They are estimates,
+since the macros have typical-only views.
 
-=========================  ==================================================
-Item                       Figure
-=========================  ==================================================
-Line-buffer banks          8 x 1.5 mW, as the requirements set
-Record queues              3 x 1.8 mW, as the requirements set
-Block, workload, TT        61.3 mW, of which 50.9 mW in the macros
-Block IR drop, TT          1.12% on VDD, 1.38% on VSS
-=========================  ==================================================
+=========================  ======================  ======================
+Item                       First revision          Second revision
+=========================  ======================  ======================
+Line-buffer banks          8 x 1.5 mW              8 x 1.5 mW
+Record queues              3 x 1.8 mW              3 x 1.8 mW
+Block, workload, TT        61.3 mW                 61.4 mW
+Block IR drop, TT          1.38% (worst rail)      1.39% (worst rail)
+=========================  ======================  ======================
 
 The sign-off adds the macro powers of the requirements to the macros' own
-power from their views, so the macro figure above exceeds the 17.4 mW that
-the requirements set.
+power from their views, so the macros count 50.9 mW in both revisions, more
+than the 17.4 mW that the requirements set.
 
 7. Second revision
 ==================
 
 The second revision moves the east edge in by 6% of the die's width and gives
 the strip to the arithmetic-coder cluster. Its die is 174.61 x 133.92 um and
-its core 170.26 x 129.60 um. The north, south and west pins and the bump
-sites keep their coordinates, and the east pins keep their order and heights
-on the new edge. The clock and reset pins therefore stand 5.4 and 5.8 um east
-of the new south edge's centre. The scan-inserted netlist is the same as in
-the first revision except for sizing, buffering and hold repair, and the clock
-tree is rebuilt within the same cap. Both revisions are delivered with the
-full set of views, and a script confirms that the pins of the three kept edges
-have identical coordinates. The second revision has not yet been built, so
-none of its figures are measured yet.
+its core 170.26 x 129.60 um. It is built from the first revision's database
+after scan stitching by ``make east``: the outline, rows, taps and grid are
+laid again, the east pins move onto the new edge, the cells are placed again,
+and the clock tree, routing and fill follow. The scan-inserted netlist is the
+same as in the first revision except for sizing and buffers, which the
+sign-off configuration ``signoff/ctb_east.toml`` checks, together with the
+edge and order of every pin. Its views are built by ``make views-east`` into
+``build/views/east/``, and its layout is in
+``build/east/results/asap7/ctb/base/``. Utilization rose from
+52.8% to 56.2% (cells, taps and macros over the core, final layout),
+and the setup slack at SS is +59.9 ps against the first revision's +51.8 ps
+(run r07).

@@ -372,18 +372,18 @@ horizontal band of 129.60 / 3 = 43.2 um, lane 0 in the north.
      +---------------------------------------------------------+---------+
                      south: clk and rst_n at the centre
 
-The signed-off layout of run r05 fills the outline as listed below. The
-layout check divides by the extent of the rows (181.39 x 129.33 um), and the
-figure over the whole core is given under it.
+The signed-off layout of the first revision (run r07) fills the outline as
+listed below. The layout check divides by the extent of the rows
+(181.39 x 129.33 um), and the figure over the whole core is given under it.
 
 =============================  =========  =========
 Item                           Placement  Final
 =============================  =========  =========
-Cells (um2)                    7,816.5    8,269.6
+Cells (um2)                    7,816.5    8,572.7
 Taps (um2)                     152.7      152.7
 Macros (um2)                   3,651.6    3,651.6
-Utilization over the rows      49.5%      51.5%
-Utilization over the core      49.4%      51.3%
+Utilization over the rows      49.5%      52.8%
+Utilization over the core      49.4%      52.6%
 =============================  =========  =========
 
 10.2 Macro placement
@@ -422,7 +422,7 @@ pin and no feed site in the first revision. Cells may be placed in it.
 ---------------------
 
 LVT is the base flavour, and SLVT is allowed on at most 32% of the cells. The
-layout of run r05 has 3.5% SLVT cells.
+layouts of run r07 have 2.5% (first revision) and 3.6% (second) SLVT cells.
 Signals are routed on M1 to M7. M8 and M9 carry power alone.
 
 11. Clock tree
@@ -455,18 +455,19 @@ slew once routed. The clock slew limit at the registers is 60 ps at TT.
 The sign-off's latency and skew figures leave out the macro clock pins, so the
 project's own clock script measures insertion and skew over every sink at
 every corner, in both revisions, with extracted wires, and fails above 350 ps
-or 80 ps. Over all 10,629 sinks of the first revision it measured the figures
-listed below (run r05). The latest sinks are SRAM clock pins (248.8 to
-271.4 ps at SS), and the registers arrive from 232.0 to 247.8 ps. The clock
-slew at TT was at most 24.4 ps.
+or 80 ps. Over all 10,629 sinks it measured the figures listed below
+(run r07). In the first revision the latest sinks are SRAM clock pins (248.4
+to 271.1 ps at SS), and the registers arrive from 231.5 to 247.4 ps. The
+clock slew at TT was at most 25.2 ps in the first revision and 23.5 ps in
+the second.
 
-======  ==============  =========
-Corner  Insertion (ps)  Skew (ps)
-======  ==============  =========
-SS      271.4           39.4
-TT      199.0           30.1
-FF      158.3           27.3
-======  ==============  =========
+======  ========================  ========================
+Corner  First: insertion, skew    Second: insertion, skew
+======  ========================  ========================
+SS      271.1 ps, 39.6 ps         276.8 ps, 39.5 ps
+TT      198.8 ps, 30.4 ps         203.2 ps, 30.0 ps
+FF      158.2 ps, 27.6 ps         161.4 ps, 24.7 ps
+======  ========================  ========================
 
 The ring clock has a small tree of its own, bounded only by the ring port
 budgets.
@@ -540,13 +541,15 @@ The requirements set 1.5 mW for each 256x32 bank and 1.8 mW for each 128x64
 queue, 17.4 mW in all at three lanes, and the cells' power comes from the
 workload run's activity. The sign-off adds these figures to the macros' own
 power from their typical-only Liberty views. The block drew 61.3 mW at TT in
-run r05, of which the macros drew 50.9 mW, so the drop is counted against
+the first revision and 61.4 mW in the second (run r07), of which the macros
+drew 50.9 mW, so the drop is counted against
 more macro power than the requirements assume. Both figures are estimates,
 because the macro views are typical-only and the activity comes from a
 simulation without cell delays.
 
-The static drop at TT in run r05 was 1.12% on VDD (7.8 mV) and 1.38% on VSS
-(9.7 mV), within both the rail limit and the block's share. It rests on the
+The static drop at TT in run r07 was 1.12% on VDD and 1.38% on VSS in the
+first revision, and 1.15% and 1.39% in the second, within both the rail limit
+and the block's share. It rests on the
 macro power above and is an estimate.
 
 13. Port timing budgets
@@ -591,17 +594,22 @@ at four lanes, and accept 3 to 5 lanes after the first synthesis, with the
 throughput scaled to match. The first synthesis of the whole RTL at four lanes
 gave about 60,000 cells, about 13,400 a lane and 6,700 shared. The lane is
 larger than estimated mainly because its left and above stores alone hold
-about 1,700 flops. Three lanes come to about 46,900 cells and five to about
-73,700, so ``LANES`` is set to 3, the count nearest 48,000. The block then
+about 1,700 flops. From those figures three lanes come to about 46,900 cells
+and five to about 73,700, so ``LANES`` is set to 3, the count nearest 48,000.
+The three-lane netlists then synthesized to 50,059 cells (the first, from which
+the outline was derived), 48,179 (run r01) and 47,830 (run r05 on, the
+netlist that is signed off, 47,841 instances with the 11 macros). The block then
 holds 11 macros and must carry 375 CUs in 1000 cycles (section 5.1), and the
 outline is derived from the three-lane netlist (section 10.1). At five lanes
 the bands would shrink to 25.9 um, so the outer queues stay flush with the
 core's edges.
 
-The first revision passed the whole sign-off run in run r05. Its netlist has
-47,830 synthesized cells, and the setup slack is +106.0 ps at SS and the hold
-slack +12.2 ps at FF, the thinnest margin of the run. Paths through the
-macros rest on their typical-only views, so their slack is an estimate.
+Both revisions passed the whole sign-off run in run r07. Their netlist has
+47,830 synthesized cells. The setup slack at SS is +51.8 ps in the first
+revision and +59.9 ps in the second, and the hold slack at FF, the thinnest
+margin, +20.0 ps and +15.8 ps. The flow aims at 25 ps of hold, because a
+top reads a block's hold a few ps worse than the block alone. Paths through
+the macros rest on their typical-only views, so their slack is an estimate.
 
 The RTL is frozen at commit b29365e, the last change that the sign-off runs
 called for. A later change of the RTL needs a reason from a report, a review
@@ -613,7 +621,13 @@ or a failing test, and coverage of the RTL runs in CI from this freeze on.
 The second revision gives the east strip to the arithmetic-coder cluster. Its
 die is the frozen die of the first revision with the east edge moved in by 6%
 of its width (11.15 um), and its core keeps the margin of 2.16 um on whole
-sites. The design is otherwise held as listed below.
+sites. It is built as a scripted change of the first revision's database
+after scan stitching and global placement: the outline, rows, tracks, taps and
+grid are laid again, the east pins move onto the new edge at their heights,
+the cells are placed again, and the flow's later stages follow with the first
+revision's settings. Repairs from that start only size cells and add or remove
+buffers. The design is otherwise held as listed below, with the figures of
+run r07.
 
 =========================  ===========================  ======================================
 Item                       First revision               Second revision
@@ -621,23 +635,24 @@ Item                       First revision               Second revision
 Die (um)                   185.76 x 133.92              174.61 x 133.92
 Core (um)                  181.44 x 129.60              170.26 x 129.60 (3,153 sites)
 Aspect of the core         1.40                         1.31
-Utilization over the core  49.4% placed, 51.3% final    52.7% placed, 54.7% final (estimate)
-North, south, west pins    Placed by the floorplan      Same coordinates
+Utilization over the core  49.5% placed, 52.8% final    52.8% placed, 56.2% final
+North, south, west pins    Placed by the floorplan      Same coordinates (487 pins compared)
 East pins                  Order file, lane heights     Same order and heights, on the new edge
 clk and rst_n              South centre (x = 92.70 and  Same coordinates, 5.4 and 5.8 um east
                            93.08 um)                    of the new centre (x = 87.31 um)
-Netlist                    Synthesized, scan-inserted   Frozen except sizing, buffering and
-                                                        hold repair
-Cells and macros           Placed                       May move
-Clock tree                 Built                        Rebuilt, 350 ps and 80 ps as before
+Netlist                    Synthesized, scan-inserted   Frozen except sizing and buffering
+Cells and macros           Placed                       Cells placed again, macros kept
+Clock tree                 Built                        Rebuilt, 276.8 ps insertion at SS
 Sign-off configuration     signoff/ctb.toml             signoff/ctb_east.toml, with [frozen]
 =========================  ===========================  ======================================
 
-The second revision has not been built yet. Its utilization is estimated from
-the cells, taps and macros of run r05 (11,620.8 um2 placed and 12,073.9 um2
-final) over the new core of 22,066 um2, which matches the requirement of about
-55%. The aspect of 1.31 and the clock and reset pins off the new centre follow
-from the requirement to keep the south pins, and they are accepted as such.
-Every target of this plan holds in both revisions, and a script confirms that
-the pins of the north, south and west edges have identical coordinates in
-both.
+The narrower core routed as easily as the first: the global route's first
+routes overflowed fewer edges than the first revision's and ended with no
+overflow, and signals took under 5% of M7. The M7 straps of the grid are
+therefore kept, and the IR drop stays within the block's share. The aspect of
+1.31 and the clock and reset pins off the new centre follow from the
+requirement to keep the south pins, and they are accepted as such. The clock
+enters east of the centre, which added about 5 ps of insertion and no skew.
+Every target of this plan holds in both revisions, and ``scripts/pin_compare.py``
+confirms that the pins of the north, south and west edges have identical
+coordinates in both.

@@ -1,6 +1,11 @@
-run,netlist_cells,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps,overflow,router_markers,drc,cell_area_um2,utilization_pct,insertion_ps,skew_ps,clock_slew_tt_ps,ir_drop_pct,signoff
-r01,48179,final,+79.8,0,-23.1,-295.6,0,29,0,8285.8,51.4,311,148,104.7,4.66,FAIL (mutants crossings ir slack clocks goals record)
-r02,48179,final,+130.4,0,+12.3,0,0,0,,,,292,65,105.0,,partial (slack electrical clocks; clocks FAIL)
-r03,48179,final,+57.2,0,+10.3,0,0,0,0,8403.1,51.9,293,59,92.7,1.73,FAIL (crossings clocks goals record)
-r04,47841,final,,,,,0,0,,,,269,41,,,not run
-r05,47841,final,+106.0,0,+12.2,0,0,0,0,8269.6,51.3,271,39,24.4,1.38,PASS
+run,revision,netlist_cells,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps,overflow,router_markers,drc,cell_area_um2,utilization_pct,insertion_ps,skew_ps,clock_slew_tt_ps,ir_drop_pct,signoff
+r01,first,48179,final,+79.8,0,-23.1,-295.6,0,29,0,8285.8,51.4,311,148,104.7,4.66,FAIL (mutants crossings ir slack clocks goals record)
+r02,first,48179,final,+130.4,0,+12.3,0,0,0,,,,292,65,105.0,,partial (slack electrical clocks; clocks FAIL)
+r03,first,48179,final,+57.2,0,+10.3,0,0,0,0,8403.1,51.9,293,59,92.7,1.73,FAIL (crossings clocks goals record)
+r04,first,47830,final,,,,,0,0,,,,269,41,,,not run
+r05,first,47830,final,+106.0,0,+12.2,0,0,0,0,8269.6,51.3,271,39,24.4,1.38,PASS
+r06,second,47830,final,+80.7,0,+7.7,0,0,0,0,8300.0,55.0,276.3,39.1,23.4,1.39,FAIL (design; mutants error)
+r07,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS
+r07,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS
+r08,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS (release)
+r08,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS (release)

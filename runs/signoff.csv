@@ -17,18 +17,51 @@ ctb,bench_one_cu_lane1_cus_per_kcycle,323
 ctb,bench_one_cu_lane2_cus_per_kcycle,322
 ctb,bench_row_end_bank_conflicts,54
 ctb,bench_workload_bank_conflicts,159
-ctb,cell_area_um2,8269.59
+ctb,cell_area_um2,8572.72
 ctb,core_area_um2,23514.6
 ctb,die_area_um2,24877
 ctb,excepted_endpoints,3588
 ctb,exceptions,12
-ctb,hold_slack_ns,0.012217
+ctb,hold_slack_ns,0.019962
 ctb,line_buffer_macro_area_um2,2808.96
 ctb,max_delays_ns,11.176
 ctb,period_ns,1.176
-ctb,power_mw,61.2857
-ctb,setup_slack_ns,0.106
+ctb,power_mw,61.3032
+ctb,setup_slack_ns,0.051788
 ctb,synth_cells,47830
 ctb,throughput_margin_cus_per_kcycle,432
 ctb,timed_endpoints,45408
-ctb,wire_length_um,330678
+ctb,wire_length_um,333424
+ctb_east,bench_bank_conflicts,3
+ctb_east,bench_banks_cus_per_kcycle,909
+ctb_east,bench_banks_lane0_cus_per_kcycle,307
+ctb_east,bench_banks_lane1_cus_per_kcycle,301
+ctb_east,bench_banks_lane2_cus_per_kcycle,302
+ctb_east,bench_cus_per_kcycle,807
+ctb_east,bench_dense_row_bank_conflicts,34
+ctb_east,bench_lane0_cus_per_kcycle,269
+ctb_east,bench_lane1_cus_per_kcycle,270
+ctb_east,bench_lane2_cus_per_kcycle,269
+ctb_east,bench_lanes,3
+ctb_east,bench_latency_max_cycles,8
+ctb_east,bench_one_cu_cus_per_kcycle,969
+ctb_east,bench_one_cu_lane0_cus_per_kcycle,322
+ctb_east,bench_one_cu_lane1_cus_per_kcycle,323
+ctb_east,bench_one_cu_lane2_cus_per_kcycle,322
+ctb_east,bench_row_end_bank_conflicts,54
+ctb_east,bench_workload_bank_conflicts,159
+ctb_east,cell_area_um2,8577.47
+ctb_east,core_area_um2,22066
+ctb_east,die_area_um2,23383.8
+ctb_east,excepted_endpoints,3588
+ctb_east,exceptions,12
+ctb_east,hold_slack_ns,0.015754
+ctb_east,line_buffer_macro_area_um2,2808.96
+ctb_east,max_delays_ns,11.176
+ctb_east,period_ns,1.176
+ctb_east,power_mw,61.3959
+ctb_east,setup_slack_ns,0.059869
+ctb_east,synth_cells,47830
+ctb_east,throughput_margin_cus_per_kcycle,432
+ctb_east,timed_endpoints,45408
+ctb_east,wire_length_um,335889
