@@ -106,17 +106,23 @@ place: check-design flow-place_repair_timing $(foreach stage,$(PLACE_STAGES),$(F
 # tools/tools.mk holds. A changed setting in flow/config.mk takes effect from the
 # stage that is restarted by hand (make restart-cts, restart-route or
 # restart-final).
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/1_2_yosys.v $(CTS_HOOKS) $(FLOW_WORK)/cts_args.txt
-	$(FLOW_MAKE) clean_cts
-	$(FLOW_MAKE) cts
+# $(call later_stages,RESULTS,START,FLOW) gives a revision's clock tree,
+# routing and final stages, from the START file on, run by the FLOW call.
+define later_stages
+$(1)/4_cts.odb: $(2) $(CTS_HOOKS) $(FLOW_WORK)/cts_args.txt
+	$$($(3)) clean_cts
+	$$($(3)) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(FLOW_MAKE) clean_route
-	$(FLOW_MAKE) route
+$(1)/5_route.odb: $(1)/4_cts.odb
+	$$($(3)) clean_route
+	$$($(3)) route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_HOOKS)
-	$(FLOW_MAKE) clean_finish
-	$(FLOW_MAKE) finish
+$(1)/6_final.gds: $(1)/5_route.odb $(FINAL_HOOKS)
+	$$($(3)) clean_finish
+	$$($(3)) finish
+endef
+
+$(eval $(call later_stages,$(FLOW_RESULTS),$(FLOW_RESULTS)/1_2_yosys.v,FLOW_MAKE))
 
 cts: check-design $(FLOW_RESULTS)/4_cts.odb
 	$(call flow_run,report_timing,4_cts)
@@ -154,17 +160,7 @@ $(EAST_RESULTS)/3_3_place_gp.odb: $(EAST_RESULTS)/3_0_start.odb flow/scripts/eas
 $(EAST_RESULTS)/3_place.odb: $(EAST_RESULTS)/3_3_place_gp.odb
 	$(EAST_MAKE) place
 
-$(EAST_RESULTS)/4_cts.odb: $(EAST_RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_WORK)/cts_args.txt
-	$(EAST_MAKE) clean_cts
-	$(EAST_MAKE) cts
-
-$(EAST_RESULTS)/5_route.odb: $(EAST_RESULTS)/4_cts.odb
-	$(EAST_MAKE) clean_route
-	$(EAST_MAKE) route
-
-$(EAST_RESULTS)/6_final.gds: $(EAST_RESULTS)/5_route.odb $(FINAL_HOOKS)
-	$(EAST_MAKE) clean_finish
-	$(EAST_MAKE) finish
+$(eval $(call later_stages,$(EAST_RESULTS),$(EAST_RESULTS)/3_place.odb,EAST_MAKE))
 
 east-place: check-design $(EAST_RESULTS)/3_place.odb
 east-cts: check-design $(EAST_RESULTS)/4_cts.odb
