@@ -104,9 +104,10 @@ sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 
 ## Release 1.0
 
-Release 1.0 is built from the sources of commit 8957ec3. The commit tagged
-`v1.0` adds its sign-off record (`runs/signoff.csv`) and the documents that
-give its figures. Both configurations passed a release
+Release 1.0 is the commit tagged `v1.0`. Its layouts were built from the
+sources of commit 8957ec3, and the later commits add the sign-off record
+(`runs/signoff.csv`) and the documents that give its figures, and fold the
+stage rules of both revisions into one make template with the same commands. Both configurations passed a release
 run (`signoff run ... --release`, run r08), which allows nothing open. It
 hands over, for each revision, the GDS, the abstract LEF and the Liberty
 models at SS, TT and FF (committed under `views/` and held equal to the
