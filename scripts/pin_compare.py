@@ -6,7 +6,9 @@
 
 Pins on the north, south and west edges must be identical. Pins on the east
 edge may move in x with the edge, and must keep their height, layer, shape
-and order along it. Exit status 0 means every pin agrees.
+and order along it. With --same, pins on all four edges must be identical,
+as for a configuration that keeps the first revision's outline. Exit status 0
+means every pin agrees.
 """
 
 import argparse
@@ -375,7 +377,7 @@ def east_order(layout, names):
     return {name: position for position, (_, _, name) in enumerate(lowest, 1)}
 
 
-def compare(first, second):
+def compare(first, second, same=False):
     report = Report(first, second)
     counts = Counter()
     east_names = []
@@ -398,6 +400,9 @@ def compare(first, second):
         if any(outside):
             report.add(name, edge, "outside die", *("yes" if flag else "no" for flag in outside))
         if edge == "interior":
+            continue
+        if same:
+            compare_ports(report, name, edge, ports_one, ports_two, fixed_key)
             continue
 
         compare_ports(report, name, edge,
@@ -436,6 +441,8 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("first", help="DEF of the first revision")
     parser.add_argument("second", help="DEF of the second revision")
+    parser.add_argument("--same", action="store_true",
+                        help="east pins must be identical too (same outline)")
     arguments = parser.parse_args()
 
     try:
@@ -446,7 +453,7 @@ def main():
         print("FAIL: pins not compared")
         return 1
 
-    report, counts = compare(first, second)
+    report, counts = compare(first, second, arguments.same)
 
     rows = [("layout", "die (um)", "pins", "file")]
     for label, layout in (("first", first), ("second", second)):
