@@ -15,11 +15,43 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD          := build
 SYNTH_DIR      := $(BUILD)/synth
 FLOW_WORK      ?= $(BUILD)/flow
+FLOW_CONFIG    := flow/config.mk
+FLOW_SDC       := constraints/ctb_flow.sdc
+FUNC_SDC       := constraints/ctb_func.sdc
+CHECK_DIR      := $(BUILD)/checks
+SIGNOFF_CONFIG := signoff/ctb.toml
+EARLY_NAME     := early
+# Cells, taps and macros over the core at global placement, in percent
+START_UTILIZATION := --min 48 --max 52
+GRADE_SDC      := $(wildcard constraints/ctb_[0-9]*.sdc)
+SDC_FILES      := $(filter-out $(GRADE_SDC),$(wildcard constraints/*.sdc))
+
+# A grade of the first revision (make GRADE=1ghz ...) has the first revision's
+# outline, pins and macros, and builds from its own constraints and flow
+# settings into folders of its own.
+GRADE          ?=
+ifneq ($(GRADE),)
+SYNTH_DIR      := $(BUILD)/synth_$(GRADE)
+GRADE_WORK     ?= $(BUILD)/$(GRADE)
+FLOW_WORK      := $(GRADE_WORK)
+FLOW_CONFIG    := flow/config_$(GRADE).mk
+FLOW_SDC       := constraints/ctb_$(GRADE)_flow.sdc
+FUNC_SDC       := constraints/ctb_$(GRADE)_func.sdc
+CHECK_DIR      := $(BUILD)/checks_$(GRADE)
+SIGNOFF_CONFIG := signoff/ctb_$(GRADE).toml
+EARLY_NAME     := early_$(GRADE)
+START_UTILIZATION := --min 48 --max 56
+SDC_FILES      := $(filter-out constraints/ctb_func.sdc constraints/ctb_flow.sdc $(GRADE_SDC),$(SDC_FILES)) \
+                  $(filter constraints/ctb_$(GRADE)_%,$(GRADE_SDC))
+VIEW_OUT       := $(BUILD)/views/$(GRADE)
+VIEW_NAME      := $(GRADE) grade
+$(if $(wildcard $(FLOW_CONFIG)),,$(error no flow settings for grade $(GRADE): $(FLOW_CONFIG)))
+endif
+
 FLOW_RESULTS   := $(CURDIR)/$(FLOW_WORK)/results/asap7/ctb/base
 EAST_WORK      := $(BUILD)/east
 EAST_RESULTS   := $(CURDIR)/$(EAST_WORK)/results/asap7/ctb/base
 FLOORPLAN_DATA := $(FLOW_WORK)/floorplan
-CHECK_DIR      := $(BUILD)/checks
 SIGNOFF_DIR    := $(BUILD)/signoff
 CI_STAGE       := 3_3_place_gp
 
@@ -27,7 +59,6 @@ CI_STAGE       := 3_3_place_gp
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-SDC_FILES      := $(wildcard constraints/*.sdc)
 FLOORPLAN_HOOKS := floorplan_post pins scan_swap macros pdn scan_stitch
 FLOW_SCRIPTS   := $(FLOORPLAN_HOOKS:%=flow/scripts/%.tcl) flow/pins/bin_order.txt
 CTS_HOOKS      := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl macro_clocks.tcl)
@@ -37,8 +68,6 @@ CELL_LEFS      := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_22012
                   $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram7_256x32.lef
 # Insertion and skew limits of the core clock, in ps
 CLOCK_LIMITS   ?= 350 80
-# Cells, taps and macros over the core at global placement, in percent
-START_UTILIZATION := --min 48 --max 52
 
 # $(call corner_libs,SS|TT|FF): every flavour's cells, and the SRAMs' typical views
 corner_libs     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -55,7 +84,7 @@ include tools/views.mk
 
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
-        east-cts-clock-check east-layout-check east-scan-check pin-check views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
+        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -70,7 +99,7 @@ synth: check-design $(SYNTH_DIR)/ctb.v
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-$(FLOORPLAN_DATA).tcl: $(SYNTH_DIR)/ctb.v flow/floorplan.py flow/config.mk
+$(FLOORPLAN_DATA).tcl: $(SYNTH_DIR)/ctb.v flow/floorplan.py $(FLOW_CONFIG) flow/config.mk
 	@mkdir -p $(FLOW_WORK)
 	python3 flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(if $(strip $(CORE_SIZE)),--core $(CORE_SIZE)) \
 	    --make $(FLOORPLAN_DATA).mk --tcl $@
@@ -82,7 +111,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/ctb.v $(SDC_FILES) $(FLOW_SCRIPTS) $(F
 	rm -rf $(FLOW_RESULTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
-	cp constraints/ctb_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -218,6 +247,12 @@ east-scan-check: $(EAST_RESULTS)/6_final.gds
 pin-check: $(FLOW_RESULTS)/6_final.def $(EAST_RESULTS)/6_final.def
 	python3 scripts/pin_compare.py $^
 
+# Every pin of the 1 GHz grade as in the first revision, on all four edges
+GRADE_1GHZ_RESULTS := $(CURDIR)/$(BUILD)/1ghz/results/asap7/ctb/base
+
+pin-check-1ghz: $(FLOW_RESULTS)/6_final.def $(GRADE_1GHZ_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py --same $^
+
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check
 
@@ -233,7 +268,7 @@ views-east:
 # ------------------------------------------------------------------------------
 # Picture and sign-off
 # ------------------------------------------------------------------------------
-picture: doc/ctb_layout.png doc/ctb_east_layout.png
+picture: doc/ctb_layout.png doc/ctb_east_layout.png doc/ctb_1ghz_layout.png
 
 # $(call layout_picture,DEF,PNG)
 layout_picture = @mkdir -p $(CHECK_DIR); \
@@ -246,6 +281,9 @@ doc/ctb_layout.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$@)
 
 doc/ctb_east_layout.png: $(EAST_RESULTS)/6_final.def scripts/layout_picture.tcl
+	$(call layout_picture,$<,$@)
+
+doc/ctb_1ghz_layout.png: $(GRADE_1GHZ_RESULTS)/6_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$@)
 
 # Both revisions from synthesis to GDS, each own check and each whole sign-off
@@ -269,8 +307,8 @@ ci-equiv: check-design flow-$(CI_STAGE) equiv-run
 
 ci-early: ci-place
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/ctb.toml --early $(FLOW_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/early \
-	    > $(SIGNOFF_DIR)/early.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/early.log; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/$(EARLY_NAME) \
+	    > $(SIGNOFF_DIR)/$(EARLY_NAME).log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/$(EARLY_NAME).log; exit $$status
 
 # The second revision's scripted start and placement, judged early
 ci-east-early: check-design $(EAST_RESULTS)/$(CI_STAGE).def

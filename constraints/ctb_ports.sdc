@@ -73,7 +73,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Core and ring crossing
 # ------------------------------------------------------------------------------
 # Configuration and status cross under a four-phase handshake with held data.
-# Each direction is bounded at the functional core period, whatever the mode.
+# Each direction is bounded at 1176 ps, the 850 MHz core period, in every mode
+# and grade. Held data is sampled at least two cycles of the receiving clock
+# after it is launched, so any bound under two core periods serves.
 set crossing_bound 1176
 # Ring to core: held configuration and the acknowledge into its synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

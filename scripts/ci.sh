@@ -24,6 +24,8 @@ step equivalence    make ci-equiv
 step scan           make ci-scan
 step early          make ci-early
 step east_early     make ci-east-early
+step early_1ghz     make GRADE=1ghz ci-early
 step pin_compare    python3 tests/cases/pins/run_cases.py
+step pin_same       python3 tests/cases/pins_same/run_cases.py
 
 summary

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  -  both revisions built, judged and checked
+# signoff.sh  -  every configuration built, judged and checked
 # ==============================================================================
-# The design is signed off when every step passes: each revision's whole
+# The design is signed off when every step passes: each configuration's whole
 # sign-off run ends in SIGNOFF PASS and each own check passes. Extra arguments
-# go to both sign-off runs (for example --record).
+# go to every sign-off run (for example --record).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,5 +36,14 @@ step scan_east       make east-scan-check
 step pins            make pin-check
 step views_east      make views-east
 step signoff_east    whole_run ctb_east east "$@"
+
+# 1 GHz grade of the first revision
+step build_1ghz      make GRADE=1ghz final
+step clock_1ghz      make GRADE=1ghz clock-check
+step layout_1ghz     make GRADE=1ghz layout-check
+step scan_1ghz       make GRADE=1ghz scan-check
+step pins_1ghz       make pin-check-1ghz
+step views_1ghz      make GRADE=1ghz views
+step signoff_1ghz    whole_run ctb_1ghz 1ghz "$@"
 
 summary

@@ -2,7 +2,7 @@
 # ctb.toml  -  sign-off configuration of the first revision
 # ==============================================================================
 
-include = ["signoff/ctb.limits.toml", "signoff/ctb_design.toml"]
+include = ["signoff/ctb.limits.toml", "signoff/ctb_modes.toml", "signoff/ctb_design.toml"]
 
 # ------------------------------------------------------------------------------
 # Built files

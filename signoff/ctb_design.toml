@@ -1,19 +1,6 @@
 # ==============================================================================
-# ctb_design.toml  -  modes, macros, power and crossings of both revisions
+# ctb_design.toml  -  macros, power and crossings of every configuration
 # ==============================================================================
-
-design = "design.json"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ctb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ctb_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CTB_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold repair may use the delay cells that CTB_HOLD_DELAY_CELLS names. One
+# delay cell takes the place of a chain of buffers.
+if {[info exists ::env(CTB_HOLD_DELAY_CELLS)] && $::env(CTB_HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(CTB_HOLD_DELAY_CELLS)]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -100,6 +100,16 @@ proc reconnect_macro_clocks {} {
                 if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
         }
 
+        # With CTB_SRAM_CLOCK_EARLY set, the copy is fed one buffer higher in
+        # the tree, so that the SRAM is clocked a stage ahead of the leaf.
+        if {$source ne $leaf && [info exists ::env(CTB_SRAM_CLOCK_EARLY)] && $::env(CTB_SRAM_CLOCK_EARLY)} {
+            set parent [lindex [lmap iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+            if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+                set source [[lindex [lmap iterm [[$parent getInst] getITerms] {
+                    if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+            }
+        }
+
         set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
         set net    [odb::dbNet_create $block sram_clock_$index]
         $net setSigType CLOCK
