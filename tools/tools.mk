@@ -19,7 +19,7 @@ FORCE:
 
 $(SYNTH_DIR)/ctb.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files.txt
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) constraints/ctb_flow.sdc $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
@@ -45,7 +45,7 @@ $(FLOW_WORK)/cts_args.txt: FORCE
 	@echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+            DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
             CTS_ARGS='$(CTS_ARGS)' \
             CTB_ROOT=$(CURDIR) CTB_NETLIST=$(CURDIR)/$(SYNTH_DIR)/ctb.v \
@@ -66,13 +66,13 @@ flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_DA
 
 # $(call flow_run,SCRIPT,STAGE) runs flow/scripts/SCRIPT.tcl on a saved stage.
 flow_run = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) CTB_STAGE=$(2) \
-           CTB_REPORT_SDC=$(CURDIR)/constraints/ctb_func.sdc
+           CTB_REPORT_SDC=$(CURDIR)/$(FUNC_SDC)
 
 # $(call clock_check,RESULTS,STAGE,PARASITICS,WORK) measures the core clock of
 # a saved stage at SS, TT and FF, with wires estimated from the placement or
 # extracted, and fails if a corner exceeds CLOCK_LIMITS.
 clock_corner = CTB_CLOCK_DB=$(1)/$(2).odb CTB_CLOCK_PARASITICS=$(3) CTB_CLOCK_CORNER=$(4) \
-               CTB_CLOCK_LIBS='$(call corner_libs,$(4))' CTB_CLOCK_SDC=constraints/ctb_func.sdc \
+               CTB_CLOCK_LIBS='$(call corner_libs,$(4))' CTB_CLOCK_SDC=$(FUNC_SDC) \
                CTB_CLOCK_WORK=$(5) CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
                CTB_MAX_INSERTION=$(word 1,$(CLOCK_LIMITS)) CTB_MAX_SKEW=$(word 2,$(CLOCK_LIMITS)) \
                $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl \
@@ -81,6 +81,38 @@ clock_check  = @mkdir -p $(4); status=0; \
                $(foreach corner,SS TT FF,$(call clock_corner,$(1),$(2),$(3),$(corner),$(4)) || status=1; \
                grep -E "^(clock|  |FAIL)" $(4)/clock_$(2)_$(corner).log || tail -5 $(4)/clock_$(2)_$(corner).log;) \
                exit $$status
+
+# ------------------------------------------------------------------------------
+# Path classes and hold buffers of a saved stage
+# ------------------------------------------------------------------------------
+# make path-classes PATH_STAGE=3_5_place_dp tables the setup endpoints below
+# PATH_SLACK ps at the slow corner by class; make hold-classes HOLD_STAGE=6_final
+# counts the hold repair buffers by the endpoint that they protect, and the
+# setup-critical endpoints with one on their worst path.
+PATH_STAGE  ?= 3_5_place_dp
+HOLD_STAGE  ?= 6_final
+PATH_SLACK  ?= 100
+PARASITICS  ?= auto
+
+path-classes: flow/scripts/path_classes.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CTB_PATH_DB=$(FLOW_RESULTS)/$(PATH_STAGE).odb CTB_PATH_LIBS='$(call corner_libs,SS)' CTB_PATH_SDC=$(FUNC_SDC) \
+	    CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_PATH_PARASITICS=$(PARASITICS) CTB_PATH_SLACK=$(PATH_SLACK) \
+	    CTB_PATH_TSV=$(CHECK_DIR)/paths_$(PATH_STAGE).tsv \
+	    $(LAYPNR) -exit -no_init -threads 4 flow/scripts/path_classes.tcl > $(CHECK_DIR)/paths_$(PATH_STAGE).log 2>&1; \
+	    status=$$?; grep -q '^total:' $(CHECK_DIR)/paths_$(PATH_STAGE).log || status=1; \
+	    sed -n '/^stage /p;/^class /,/^total:/p;/^FAIL/p' $(CHECK_DIR)/paths_$(PATH_STAGE).log; \
+	    test $$status -eq 0 || grep -q "^FAIL" $(CHECK_DIR)/paths_$(PATH_STAGE).log || tail -3 $(CHECK_DIR)/paths_$(PATH_STAGE).log; exit $$status
+
+hold-classes: flow/scripts/hold_classes.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CTB_HOLD_DB=$(FLOW_RESULTS)/$(HOLD_STAGE).odb CTB_HOLD_LIBS='$(call corner_libs,SS)' CTB_HOLD_SDC=$(FUNC_SDC) \
+	    CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_HOLD_PARASITICS=$(PARASITICS) CTB_HOLD_SETUP_SLACK=$(PATH_SLACK) \
+	    CTB_HOLD_TSV=$(CHECK_DIR)/hold_$(HOLD_STAGE).tsv \
+	    $(LAYPNR) -exit -no_init -threads 4 flow/scripts/hold_classes.tcl > $(CHECK_DIR)/hold_$(HOLD_STAGE).log 2>&1; \
+	    status=$$?; grep -q '^setup at the slow corner' $(CHECK_DIR)/hold_$(HOLD_STAGE).log || status=1; \
+	    grep -E '^(stage|hold buffers|  |setup|0 hold|FAIL)' $(CHECK_DIR)/hold_$(HOLD_STAGE).log; \
+	    test $$status -eq 0 || grep -q "^FAIL" $(CHECK_DIR)/hold_$(HOLD_STAGE).log || tail -3 $(CHECK_DIR)/hold_$(HOLD_STAGE).log; exit $$status
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/scripts/write_def.tcl
 	CTB_DEF_FROM=$< CTB_DEF_TO=$@ $(LAYPNR) -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1 \

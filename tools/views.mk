@@ -16,6 +16,8 @@ VIEW_CORNERS   ?= SS TT FF
 VIEW_CHECKED   ?= SS FF
 VIEW_TOLERANCE ?= 3
 VIEW_MODES     := func shift
+# $(call view_mode_sdc,MODE) is the mode's constraints file
+view_mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/ctb_$(1).sdc)
 
 # Port budgets are resolved at the slow corner and read back at the fast one.
 VIEW_SDC_CORNER      := SS
@@ -62,7 +64,7 @@ $(VIEW_OUT)/ctb_pins.txt: $(VIEW_RESULTS)/6_final.def $(VIEW_OUT)/ctb.lef flow/p
 # Written into the work folder, and delivered once they read back cleanly in a
 # fresh session at another corner.
 $(VIEW_OUT)/ctb_%.sdc: $(VIEW_DB) $(SDC_FILES) $(VIEW_SCRIPT)
-	$(call view_step,sdc,$(VIEW_WORK)/$(notdir $@),sdc_$*,CTB_VIEW_SDC=constraints/ctb_$*.sdc \
+	$(call view_step,sdc,$(VIEW_WORK)/$(notdir $@),sdc_$*,CTB_VIEW_SDC=$(call view_mode_sdc,$*) \
 	    CTB_VIEW_LIBS='$(call corner_libs,$(VIEW_SDC_CORNER))')
 	$(call view_step,readback,$@,readback_$*,CTB_VIEW_SDC=$(VIEW_WORK)/$(notdir $@) \
 	    CTB_VIEW_LIBS='$(call corner_libs,$(VIEW_READBACK_CORNER))')
