@@ -24,6 +24,11 @@ EARLY_NAME     := early
 # Cells, taps and macros over the core at global placement, in percent
 START_UTILIZATION := --min 48 --max 52
 GRADE_SDC      := $(wildcard constraints/ctb_[0-9]*.sdc)
+SYNTH_DONT_USE :=
+# The timing model writer leaves out a full adder's path from its carry to its
+# sum, which the flat timer takes, so the 1 GHz grade is synthesized without
+# full adders: its model otherwise gave a hold check at cu_valid 4.4 ps short.
+GRADE_SYNTH_DONT_USE := FAx1_ASAP7*
 SDC_FILES      := $(filter-out $(GRADE_SDC),$(wildcard constraints/*.sdc))
 
 # A grade of the first revision (make GRADE=1ghz ...) has the first revision's
@@ -41,6 +46,7 @@ CHECK_DIR      := $(BUILD)/checks_$(GRADE)
 SIGNOFF_CONFIG := signoff/ctb_$(GRADE).toml
 EARLY_NAME     := early_$(GRADE)
 START_UTILIZATION := --min 48 --max 56
+SYNTH_DONT_USE := $(GRADE_SYNTH_DONT_USE)
 SDC_FILES      := $(filter-out constraints/ctb_func.sdc constraints/ctb_flow.sdc $(GRADE_SDC),$(SDC_FILES)) \
                   $(filter constraints/ctb_$(GRADE)_%,$(GRADE_SDC))
 VIEW_OUT       := $(BUILD)/views/$(GRADE)
