@@ -33,7 +33,12 @@ flow_source $platform/setRC.tcl
 # ------------------------------------------------------------------------------
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the floorplan
 # swaps for SDFH. Scan flops and clock gates are placed by hand or by the flow.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# A grade may bar more cells through CTB_SYNTH_DONT_USE.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+if {[info exists ::env(CTB_SYNTH_DONT_USE)]} {
+    lappend dont_use {*}$::env(CTB_SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ------------------------------------------------------------------------------

@@ -19,7 +19,7 @@ FORCE:
 
 $(SYNTH_DIR)/ctb.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files.txt
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
+	CTB_SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
