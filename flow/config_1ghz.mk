@@ -31,3 +31,15 @@ export SETUP_SLACK_MARGIN    = 60
 # at 18 ps. Most scan links have 20 to 35 ps of hold with ideal clocks at FF,
 # so an aim of 25 ps took a delay cell on nearly every link.
 export HOLD_SLACK_MARGIN     = 18
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# The grade draws 68.7 mW at TT against 61.3 mW at 850 MHz. With the first
+# revision's grid the drop on VSS peaked at 10.9 mV (1.56%) on the supply pins
+# of the north-west queue, about 1.4 mV above the cells around it, the farthest
+# point from a VSS bump site. Nine M5 strap pairs 0.72 um apart over each macro
+# took it to 10.6 mV, and M6 strap pairs every 1.8 um over the macros carry the
+# current from them to M7.
+export CTB_MACRO_STRAPS      = 9 0.72
+export CTB_MACRO_M6_PITCH    = 1.8

@@ -26,7 +26,7 @@ step layout_first    make layout-check
 step scan_first      make scan-check
 step reset_xcheck    make -f tools/bench.mk reset-xcheck
 step views_first     make views
-step signoff_first   whole_run ctb first "$@"
+start signoff_first  whole_run ctb first "$@"
 
 # Second revision
 step build_east      make east
@@ -35,7 +35,7 @@ step layout_east     make east-layout-check
 step scan_east       make east-scan-check
 step pins            make pin-check
 step views_east      make views-east
-step signoff_east    whole_run ctb_east east "$@"
+start signoff_east   whole_run ctb_east east "$@"
 
 # 1 GHz grade of the first revision
 step build_1ghz      make GRADE=1ghz final
@@ -44,6 +44,12 @@ step layout_1ghz     make GRADE=1ghz layout-check
 step scan_1ghz       make GRADE=1ghz scan-check
 step pins_1ghz       make pin-check-1ghz
 step views_1ghz      make GRADE=1ghz views
-step signoff_1ghz    whole_run ctb_1ghz 1ghz "$@"
+start signoff_1ghz   whole_run ctb_1ghz 1ghz "$@"
+
+# The whole sign-off runs only read what the builds have written, so each
+# starts once its configuration is built and they run side by side.
+collect signoff_first
+collect signoff_east
+collect signoff_1ghz
 
 summary

@@ -48,7 +48,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # every rail many times and carry the current up to the core grid's M6. They
 # stay 0.9 um and more inside the macro's sides, because vias at the rail ends
 # crowd the signal pins on the pin side.
+# A grade that draws more current sets CTB_MACRO_STRAPS to more pairs at a
+# closer pitch, and CTB_MACRO_M6_PITCH to M6 strap pairs over the macros at
+# that pitch, which tap the M5 pairs more often and carry the current to M7.
+set macro_straps {6 1.08}
+if {[info exists ::env(CTB_MACRO_STRAPS)] && $::env(CTB_MACRO_STRAPS) ne ""} {
+    set macro_straps $::env(CTB_MACRO_STRAPS)
+}
+lassign $macro_straps strap_count strap_pitch
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0 \
+    -number_of_straps $strap_count
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+if {[info exists ::env(CTB_MACRO_M6_PITCH)] && $::env(CTB_MACRO_M6_PITCH) ne ""} {
+    add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(CTB_MACRO_M6_PITCH) -offset 0.513
+    add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
