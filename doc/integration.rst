@@ -16,23 +16,27 @@ to the arithmetic coders. It is built with three lanes as a flat ASAP7 block
 of about 48,000 cells and 11 SRAM macros, clocked at 850 MHz, with its
 configuration on the register ring at 100 MHz. It is delivered in two
 revisions, the second with its east edge moved in to make room for the
-arithmetic-coder cluster. Its function and ports are specified in
+arithmetic-coder cluster, and in a 1 GHz grade of the first revision
+(section 8). Its function and ports are specified in
 *Coding-tree binarizer (ctb): interface specification*, and its floorplan and
 budgets in *Coding-tree binarizer (ctb): design plan*.
 
 2. Hand-off views
 =================
 
-Each revision is delivered as a hard block with the views listed below. The
-layout, placement, netlist, parasitics and flow constraints are written by the
-flow into its results folder, ``build/flow/results/asap7/ctb/base/`` for the
-first revision and ``build/east/results/asap7/ctb/base/`` for the second. The abstract, timing models, resolved
-constraints and pin table are written from the routed database by
-``make views`` for the first revision and ``make views-east`` for the second,
-into ``build/views/first/`` and ``build/views/east/``. The tools behind each
-step are listed in ``tools/README.rst``. The abstract and the timing models
-are also committed under ``views/first/`` and ``views/east/``, and each
-sign-off run holds them equal to the views built from the layout.
+Each revision and the grade is delivered as a hard block with the views
+listed below. The layout, placement, netlist, parasitics and flow constraints
+are written by the flow into its results folder,
+``build/flow/results/asap7/ctb/base/`` for the first revision,
+``build/east/results/asap7/ctb/base/`` for the second and
+``build/1ghz/results/asap7/ctb/base/`` for the grade. The abstract, timing
+models, resolved constraints and pin table are written from the routed
+database by ``make views``, ``make views-east`` and ``make GRADE=1ghz views``,
+into ``build/views/first/``, ``build/views/east/`` and ``build/views/1ghz/``.
+The tools behind each step are listed in ``tools/README.rst``. The abstract
+and the timing models are also committed under ``views/first/``,
+``views/east/`` and ``views/1ghz/``, and each sign-off run holds them equal to
+the views built from the layout.
 
 ============  ===============================  ===============================================
 View          Files                            Source
@@ -51,7 +55,8 @@ Pin table     ctb_pins.txt                     Routed DEF and ``flow/pins/bin_or
 Times are in ps and capacitances in fF throughout. The LEF and Liberty files
 of the first revision came out byte for byte identical on a second and a
 third build from the same database, and they carry no date. ``make signoff``
-builds the views of both revisions and fails if a check of section 2.5 does.
+builds the views of both revisions and the grade, and fails if a check of
+section 2.5 does.
 
 2.1 Abstract
 ------------
@@ -312,3 +317,45 @@ edge and order of every pin. Its views are built by ``make views-east`` into
 52.8% to 56.2% (cells, taps and macros over the core, final layout),
 and the setup slack at SS is +59.9 ps against the first revision's +51.8 ps
 (run r07).
+
+8. 1 GHz grade
+==============
+
+The 1 GHz grade replaces the first revision where the core clock runs at
+1 GHz. It has the first revision's RTL, outline, macro places, pins, supply
+pins, modes and scan, so that it drops into the same slot: all 487 pins have the
+same layer, shape and location on all four edges (``make pin-check-1ghz``,
+run r11), and each sign-off run moves one east pin by a pin pitch in a copy
+and sees the comparison fail. It is built by ``make GRADE=1ghz final`` into
+``build/1ghz/results/asap7/ctb/base/`` and its views by
+``make GRADE=1ghz views`` into ``build/views/1ghz/``, and it is signed off by
+``signoff/ctb_1ghz.toml``.
+
+What differs from the first revision is listed below, with the figures of
+run r11. The port budgets stay at 530 ps on the CU records and 470 ps on the
+bins, as absolute delays outside the block.
+
+===========================  ===========================  ===========================
+Item                         First revision               1 GHz grade
+===========================  ===========================  ===========================
+Core clock                   850 MHz (1.176 ns)           1 GHz (1.000 ns)
+Netlist                      47,830 cells                 49,238 cells, no full adders
+Clock insertion, skew, SS    271.1 ps, 39.6 ps            265.6 ps, 56.0 ps
+Clock insertion, skew, TT    198.8 ps, 30.4 ps            191.0 ps, 36.7 ps
+Clock insertion, skew, FF    158.2 ps, 27.6 ps            153.0 ps, 30.2 ps
+Latest sinks                 SRAM clock pins              An SRAM clock pin at SS and TT
+Block, workload, TT          61.3 mW (est.)               68.6 mW (est.)
+Block IR drop, TT            1.38% (est.)                 1.41% (est.)
+Setup at SS, hold at FF      +51.8 ps, +20.0 ps           +84.7 ps, +13.9 ps
+===========================  ===========================  ===========================
+
+The SRAM clock pins are fed one stage higher in the tree than in the
+revisions, so most of them are clocked ahead of the registers (209.6 to
+265.6 ps at SS, against 231.7 to 257.9 ps for the registers), and the top
+balances against the register arrivals as before. The grid over each macro
+is denser than in the revisions (nine M5 strap pairs and M6 pairs up to M7),
+because the grade draws more current. The M9 supply pins and the bump sites
+that feed them are the same. The timing models of the grade agree with flat
+timing within 0.88 ps on the arcs of section 2.5. The power, the drop and
+every path through the SRAMs rest on the typical-only SRAM views and are
+estimates.

@@ -13,7 +13,8 @@ Coding-tree binarizer (ctb): design plan
 coding decisions of mode decision as 64-bit CU records and sends the bins of
 the coding-tree and intra syntax, with their context indices, to the
 arithmetic coders. It is one flat block in ASAP7, clocked at 850 MHz (period
-1.176 ns), of about 48,000 cells and 11 SRAM macros.
+1.176 ns), of about 48,000 cells and 11 SRAM macros. A grade of the first
+revision runs at 1 GHz (section 17).
 
 The work is divided into lanes. A lane owns one CTU row at a time, and rows
 are dealt to the lanes in wavefront order. Each lane has its own record
@@ -249,6 +250,9 @@ uncertainty 8 ps on both, in both modes.
 Clock     Port      func        shift       Notes
 ========  ========  ==========  ==========  =============================================
 clk       clk       1.176 ns    10 ns       Insertion at most 350 ps, skew at most 80 ps
+                    (1.000 ns
+                    in the
+                    grade)
 ring_clk  ring_clk  10 ns       10 ns       Asynchronous to clk
 ========  ========  ==========  ==========  =============================================
 
@@ -500,7 +504,8 @@ M5, SRAM   0.12        1.08        Six pairs over each macro
 Each macro's M4 supply rails are tapped by its six M5 strap pairs, which
 carry the current up to M6. The pairs stay 0.9 um inside the macro's sides,
 and M5 is kept off the macro's pin column, because vias at the rail ends
-otherwise crowd the signal pins, which are reached on M4.
+otherwise crowd the signal pins, which are reached on M4. The 1 GHz grade has
+a denser grid over the macros (section 17).
 
 12.2 Feed points
 ----------------
@@ -565,9 +570,14 @@ Interface          Clock     Period (ps)  Outside (ps)  Inside (ps)
 =================  ========  ===========  ============  ===========
 CU records         clk       1,176        530           611
 Bins               clk       1,176        470           671
+CU records, grade  clk       1,000        530           435
+Bins, grade        clk       1,000        470           495
 Register ring      ring_clk  10,000       5,000         4,965
 Every port, shift  both      10,000       5,000         4,965
 =================  ========  ===========  ============  ===========
+
+The outside budgets are the neighbours' own delays, so the 1 GHz grade keeps
+them and the whole 176 ps of the shorter period comes off the inside figure.
 
 The inside figure covers the port register's setup time or clock-to-output
 delay, the wire between register and pin, and the register's own offset from
@@ -656,3 +666,40 @@ enters east of the centre, which added about 5 ps of insertion and no skew.
 Every target of this plan holds in both revisions, and ``scripts/pin_compare.py``
 confirms that the pins of the north, south and west edges have identical
 coordinates in both.
+
+17. 1 GHz grade
+===============
+
+The 1 GHz grade is a drop-in replacement for the first revision, with the
+core clock at 1.000 ns. It keeps the first revision's RTL, outline, macros,
+pins, modes, scan and core grid, and every target of this plan. Its functional
+constraints differ only in the period, and the crossing bound stays at
+1,176 ps, under two periods of the receiving clock. It is synthesized at its
+own period without full adders, whose carry-to-sum step the timing model
+writer leaves out, and laid out by the flow with the settings listed below
+(runs r09 and r10).
+
+=========================  ===================  ==================================
+Setting                    First revision       Grade
+=========================  ===================  ==================================
+SRAM clock pins            Beside a leaf        One tree stage higher, mostly
+                                                ahead of the registers
+Hold repair cells          Buffers              Buffers and delay cells (HB1 to HB4)
+Hold aim                   25 ps                18 ps
+Setup margin of repair     10 ps                60 ps
+Grid over each macro       Six M5 pairs,        Nine M5 pairs, 0.72 um apart, and
+                           1.08 um apart        M6 pairs every 1.8 um up to M7
+=========================  ===================  ==================================
+
+Most hold buffers of release 1.0 sat on scan links and SRAM inputs. A scan
+link from ``QN`` to ``SI`` has 20 to 35 ps of hold slack at FF with ideal
+clocks, and the SRAM views ask for 50 ps of hold while the SRAM clock pins
+were the latest sinks. The hold aim allows for the largest gap measured
+between the flow's aim and sign-off's hold at FF (11.5 ps) and 6 ps for a top,
+which reads a block's hold a little worse than the block alone. With a setup
+margin of 60 ps, hold repair leaves the paths with the least setup slack
+alone. The grade draws about 12% more power than the first revision, and with
+the first revision's grid its drop on VSS reached 1.56% at the north-west
+queue, the point farthest from a VSS bump site (run r10). The denser grid over
+the macros taps their supply rails more often. The grade's figures are those
+of run r11 in the README and the integration notes.

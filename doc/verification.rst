@@ -109,7 +109,8 @@ ports are driven as follows.
 =====================  =========================================================
 Port                   Driven by the testbench
 =====================  =========================================================
-``clk``                Period from ``+period_ns``, 1.176 ns by default
+``clk``                Period from ``+period_ns``, 1.176 ns by default, and
+                       1.000 ns in the 1 GHz grade's sign-off runs
 ``ring_clk``           10 ns, starting 3.3 ns after ``clk`` so the phases drift
 ``rst_n``              High at time 0 and low 1 ps later, then changed just
                        after a clock edge or at a given offset into the cycle
