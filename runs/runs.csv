@@ -9,3 +9,14 @@ r07,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PAS
 r07,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS
 r08,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS (release)
 r08,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS (release)
+r09,1ghz step A,48496,final,+24.3,0,+13.5,0,,,,,53.4,293.3,67.7,,,partial (timing)
+r09,1ghz step B,48496,final,+32.1,0,+18.6,0,,,,,52.1,260.3,51.7,,,partial (timing)
+r09,1ghz step C,48496,final,+50.4,0,+15.8,0,,,,,51.2,,,,,partial (timing)
+r09,1ghz step D,48496,final,+91.3,0,+13.3,0,,,,,52.1,,,,,partial (timing)
+r09,1ghz step E,49238,final,+85.1,0,+13.5,0,,,,,51.8,272.5,64.2,,,partial (timing)
+r10,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS (and release)
+r10,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS (and release)
+r10,1ghz,49238,final,+85.1,0,+13.5,0,0,0,0,8352.5,51.8,272.5,64.2,,1.56,FAIL (goals: ir_drop_pct)
+r11,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS (and release)
+r11,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS (and release)
+r11,1ghz,49238,final,+84.7,0,+13.9,0,0,0,0,8347.5,51.8,265.6,56.0,,1.41,PASS (and release)

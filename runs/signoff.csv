@@ -32,6 +32,39 @@ ctb,synth_cells,47830
 ctb,throughput_margin_cus_per_kcycle,432
 ctb,timed_endpoints,45408
 ctb,wire_length_um,333424
+ctb_1ghz,bench_bank_conflicts,3
+ctb_1ghz,bench_banks_cus_per_kcycle,909
+ctb_1ghz,bench_banks_lane0_cus_per_kcycle,307
+ctb_1ghz,bench_banks_lane1_cus_per_kcycle,301
+ctb_1ghz,bench_banks_lane2_cus_per_kcycle,302
+ctb_1ghz,bench_cus_per_kcycle,807
+ctb_1ghz,bench_dense_row_bank_conflicts,34
+ctb_1ghz,bench_lane0_cus_per_kcycle,269
+ctb_1ghz,bench_lane1_cus_per_kcycle,270
+ctb_1ghz,bench_lane2_cus_per_kcycle,269
+ctb_1ghz,bench_lanes,3
+ctb_1ghz,bench_latency_max_cycles,8
+ctb_1ghz,bench_one_cu_cus_per_kcycle,969
+ctb_1ghz,bench_one_cu_lane0_cus_per_kcycle,322
+ctb_1ghz,bench_one_cu_lane1_cus_per_kcycle,323
+ctb_1ghz,bench_one_cu_lane2_cus_per_kcycle,322
+ctb_1ghz,bench_row_end_bank_conflicts,54
+ctb_1ghz,bench_workload_bank_conflicts,159
+ctb_1ghz,cell_area_um2,8347.49
+ctb_1ghz,core_area_um2,23514.6
+ctb_1ghz,die_area_um2,24877
+ctb_1ghz,excepted_endpoints,3588
+ctb_1ghz,exceptions,12
+ctb_1ghz,hold_slack_ns,0.01392
+ctb_1ghz,line_buffer_macro_area_um2,2808.96
+ctb_1ghz,max_delays_ns,12.176
+ctb_1ghz,period_ns,1
+ctb_1ghz,power_mw,68.5768
+ctb_1ghz,setup_slack_ns,0.084718
+ctb_1ghz,synth_cells,49238
+ctb_1ghz,throughput_margin_cus_per_kcycle,432
+ctb_1ghz,timed_endpoints,45408
+ctb_1ghz,wire_length_um,335492
 ctb_east,bench_bank_conflicts,3
 ctb_east,bench_banks_cus_per_kcycle,909
 ctb_east,bench_banks_lane0_cus_per_kcycle,307
