@@ -44,7 +44,7 @@ configuration, against that record::
     SIGNOFF PASS ctb_east: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS ctb_1ghz: 31 passed; not applicable: frozen, antenna, levels
 
-The release runs took 27, 22 and 19 minutes. Each held its figures to the
+The release runs took 27, 17 and 19 minutes. Each held its figures to the
 record and its committed views equal to the rebuilt ones.
 
 2. The grade
