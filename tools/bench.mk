@@ -66,7 +66,7 @@ bench: $(BENCH_BIN)
 	exit $$failed
 
 # ------------------------------------------------------------------------------
-# Poppy, four-state
+# Poppy, four-state, with the RTL assertions
 # ------------------------------------------------------------------------------
 bench-4state:
 	@mkdir -p $(BENCH_DIR)/poppy
@@ -76,6 +76,7 @@ bench-4state:
 	        $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1 \
 	        && verdict=pass || { verdict=FAIL; failed=1; }; \
 	    printf '%-14s %s\n' $$run $$verdict; \
+	    test $$verdict = pass || grep -m1 '^ERROR' $(BENCH_DIR)/poppy/$$run.log || tail -3 $(BENCH_DIR)/poppy/$$run.log; \
 	done; \
 	exit $$failed
 
