@@ -703,3 +703,83 @@ the first revision's grid its drop on VSS reached 1.56% at the north-west
 queue, the point farthest from a VSS bump site (run r10). The denser grid over
 the macros taps their supply rails more often. The grade's figures are those
 of run r11 in the README and the integration notes.
+
+18. Release 1.2
+===============
+
+Release 1.2 keeps the outline, macros, pins, modes and targets of release 1.1
+in all three configurations, and takes back power and cells that release 1.1
+spends without need. Its changes are listed below.
+
+18.1 Macro clock gates
+----------------------
+
+Each macro clock pin draws about 1.345 pJ on every edge, whether the macro is
+enabled or not, and all 14 pins toggled in every cycle in release 1.1. On the
+workload a bank or a queue port is accessed in a small share of the cycles.
+Each pin therefore gets its own clock gate (``ctb_clock_gate``) inside the
+SRAM wrapper, enabled by exactly the access of that port, as listed below.
+The test enable of these gates is held low, so the pins are clocked only on
+an access in every mode (interface 11).
+
+==============  ============  ===============  =========================================
+Pin             Gate          Enable           Source of the enable
+==============  ============  ===============  =========================================
+Bank ``clk``    u_gate        ``bank_enable``  Crossbar command register
+Queue ``rclk``  u_read_gate   ``read``         Occupancy, prefetch count and ``take``
+Queue ``wclk``  u_write_gate  ``write``        Input register and ``bypass``, which
+                                               depends on ``take``
+==============  ============  ===============  =========================================
+
+``take`` is ``record_valid`` and ``record_ready``, and ``record_ready`` comes
+from the walker's node step, the tightest path class of the 1 GHz grade
+(+77.5 ps after routing in run r09). A gate captures its enable at its own
+clock pin, which leads the macro's clock pin by the gate's delay, and the
+gates are fed ahead of the registers (section 18.2). The queue enables are
+therefore timed against their own gate's clock arrival at SS at 1 GHz before
+anything else. If they cannot close, the fix stays inside the queue and the
+walker and keeps every port's cycles. Each wrapper asserts that its gated
+clock is high in a cycle exactly when its enable was high at the cycle's
+rising edge, and a fault that frees one queue's read clock must make that
+assertion fail.
+
+18.2 Clock tree
+---------------
+
+Before the tree is built, the clock pins of the 14 macro gates are taken off
+the clock net, so that the tree builder neither gives the macros a tree of
+their own nor balances the gates as ordinary sinks. After the build each gate
+gets its own copy of the driver of the register leaf nearest to it, placed
+beside the gate and fed from the tree one buffer stage above that leaf. The
+macro pin then follows the registers by the gate's delay less one buffer
+stage. A write clock and a read clock of one queue have separate gates and
+separate copies, so a write never depends on a read. Insertion and skew are
+measured by the project's own clock script over every sink, the macro pins
+behind their gates included, at every corner.
+
+18.3 Scan order
+---------------
+
+The chains are stitched by location after the first global placement, as
+before, and the second revision starts from that database. Its frozen check
+allows no rewiring, so it keeps that order. In the first revision and the
+grade the chains are stitched again once the tree is built: flops are grouped
+by the leaf net that clocks them, the leaves are taken in depth-first order of
+the tree and the flops of a leaf by location, and each domain is cut into its
+balanced chains again. A pair that must stay together (a synchronizer's first
+and second stage) is kept, and no chain ends on a first stage. A link between
+flops of one leaf sees almost no skew and needs no hold buffer, where a link
+across leaves took one in most cases (2,225 of the grade's 3,199 hold
+buffers in release 1.1). The routed scan check of each configuration follows
+its own chain file.
+
+18.4 Hold repair and synthesis
+------------------------------
+
+Both revisions take the grade's hold recipe (section 17): the SRAM clocks
+(now their gates) fed a stage higher, delay cells for hold repair, a setup
+margin that keeps hold repair off the setup-critical paths, and a hold aim
+from the measured gap between the flow's hold and sign-off's at FF. All three
+configurations are synthesized without full adders, so that one synthesis
+recipe serves them and the timing models take every arc that flat timing
+takes.

@@ -28,3 +28,23 @@ built     = "$build/views/first/ctb.lef"
 [[rebuilt]]
 committed = "views/first/ctb_*.lib"
 built     = "$build/views/first/ctb_*.lib"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# A queue's read clock freed from its read enable must make the SRAM wrapper's
+# assertion fail in the four-state testbench, although no port sees it.
+[[fault]]
+name    = "queue_read_clock_free"
+patch   = "tests/faults/queue_read_clock_free.patch"
+command = "make -f tools/bench.mk bench-4state BENCH_RUNS=workload"
+says    = "read clock pulse does not match a read"
+
+# Every pin must match release 1.1. An east pin moved by one pin pitch along x
+# must fail the comparison with release 1.1's pins.
+[[fault]]
+name    = "release_pin_moved"
+build   = "python3 tests/faults/move_pin.py --axis x --pin bin_bypass[0] $build/flow/results/asap7/ctb/base/6_final.def"
+command = "python3 scripts/pin_compare.py --same tests/fixtures/release_1.1/first_pins.def $build/flow/results/asap7/ctb/base/6_final.def"
+says    = "FAIL: 1 difference in 1 pin"
+needs   = ["$build/flow/results/asap7/ctb/base/6_final.def"]
