@@ -24,11 +24,11 @@ EARLY_NAME     := early
 # Cells, taps and macros over the core at global placement, in percent
 START_UTILIZATION := --min 48 --max 52
 GRADE_SDC      := $(wildcard constraints/ctb_[0-9]*.sdc)
-SYNTH_DONT_USE :=
 # The timing model writer leaves out a full adder's path from its carry to its
-# sum, which the flat timer takes, so the 1 GHz grade is synthesized without
-# full adders: its model otherwise gave a hold check at cu_valid 4.4 ps short.
-GRADE_SYNTH_DONT_USE := FAx1_ASAP7*
+# sum, which the flat timer takes, so every configuration is synthesized
+# without full adders: the grade's model otherwise gave a hold check at
+# cu_valid 4.4 ps short.
+SYNTH_DONT_USE := FAx1_ASAP7*
 SDC_FILES      := $(filter-out $(GRADE_SDC),$(wildcard constraints/*.sdc))
 
 # A grade of the first revision (make GRADE=1ghz ...) has the first revision's
@@ -46,7 +46,6 @@ CHECK_DIR      := $(BUILD)/checks_$(GRADE)
 SIGNOFF_CONFIG := signoff/ctb_$(GRADE).toml
 EARLY_NAME     := early_$(GRADE)
 START_UTILIZATION := --min 48 --max 56
-SYNTH_DONT_USE := $(GRADE_SYNTH_DONT_USE)
 SDC_FILES      := $(filter-out constraints/ctb_func.sdc constraints/ctb_flow.sdc $(GRADE_SDC),$(SDC_FILES)) \
                   $(filter constraints/ctb_$(GRADE)_%,$(GRADE_SDC))
 VIEW_OUT       := $(BUILD)/views/$(GRADE)
@@ -90,7 +89,7 @@ include tools/views.mk
 
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
-        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
+        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz pin-check-release views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -258,6 +257,15 @@ GRADE_1GHZ_RESULTS := $(CURDIR)/$(BUILD)/1ghz/results/asap7/ctb/base
 
 pin-check-1ghz: $(FLOW_RESULTS)/6_final.def $(GRADE_1GHZ_RESULTS)/6_final.def
 	python3 scripts/pin_compare.py --same $^
+
+# Every pin of each configuration as in release 1.1 (commit ce16843), whose
+# pins tests/fixtures/release_1.1 holds
+RELEASE_PINS := tests/fixtures/release_1.1
+
+pin-check-release: $(FLOW_RESULTS)/6_final.def $(EAST_RESULTS)/6_final.def $(GRADE_1GHZ_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py --same $(RELEASE_PINS)/first_pins.def $(FLOW_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py --same $(RELEASE_PINS)/east_pins.def $(EAST_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py --same $(RELEASE_PINS)/1ghz_pins.def $(GRADE_1GHZ_RESULTS)/6_final.def
 
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check

@@ -145,3 +145,65 @@ M5    A top-edge node used its above entry        serious    The node waits for 
       before the lookup answer had arrived.                  bit (interface 6.3, plan 4.1).            make model (lane
                                                                                                        pipeline)
 ====  ==========================================  =========  ========================================  ======================
+
+Release 1.2
+===========
+
+Plan section 18 (SRAM clock gates, the clock tree hookup and the scan order)
+was reviewed before it was built, by a reviewer who had no part in it, who
+worked concrete cases through the plan, the RTL of the SRAM wrappers, the
+queue, the crossbar and the walker, the flow scripts and the cell and macro
+views. Timing figures of the review came from the routed 1 GHz grade of
+release 1.1 with a gate placed in front of each SRAM clock pin and wires
+estimated from the placement. The cases are listed below.
+
+====  ==========================================  =========  ========================================  ======================
+Case  Failing case                                Severity   Fix or reason for none                    Test or run
+====  ==========================================  =========  ========================================  ======================
+G1    The queue's read and write enables depend   none       The case held. ``record_ready`` reaches   Gate timing of run
+      on ``record_ready`` from the walker's node             the queue about 600 ps into the cycle,    r13 (ENA setup at SS
+      step, and the gate captures its enable at              and the enables had at least +224.5 ps    in the grade)
+      its own clock pin, which is fed ahead of               at SS against their gates' clock.
+      the registers.
+G2    After a scan shift the macros hold words    minor      Interface 11 states it, and names the     None: pattern
+      of unknown contents, and a read in capture             registers to mask in test patterns. No    generation is outside
+      loads them into the queue's prefetch and               macro output reaches a scan flop or a     the block
+      the crossbar's answer register.                        port in shift, so the flush is not
+                                                             affected.
+G3    Interface 9 said every macro clock stays    minor      The sentence is limited to functional     test=core_reset in the
+      low during a core reset. In scan shift the             operation. At most one access happens     four-state bench, with
+      enables follow the shifted state.                      at the first edge of a reset, since       the wrapper assertions
+                                                             every enable is cleared by it.
+G4    Every routed scan check read the first      serious    Each configuration's routed scan check    make scan-check,
+      revision's chain file. Once the first                  reads its own chain file: the first       make east-scan-check,
+      revision is stitched again after the                   revision and the grade the file of the    make GRADE=1ghz
+      tree, either its check or the second                   stitch after the tree, the second         scan-check
+      revision's would flush the wrong order.                revision the file of the first stitch.
+G5    ``scan_stitch.tcl`` cannot be run again     serious    A script of its own stitches again after  make scan-check on the
+      after the tree: scan inputs already drive              the tree, before hold repair, from the    routed netlist; the
+      flops, scan outputs have no tie cell, and              chain file and the clock leaves.          crossings check of
+      each QN then drives D and SI, which hides                                                        sign-off (no chain ends
+      the synchronizer pairs.                                                                          on a first stage)
+G6    The wrapper's gate (ICGx1) drove an SRAM    serious    The flow sizes each SRAM clock gate to    make clock-check at
+      clock pin (about 28 fF) with 157 ps of                 ICGx4 and feeds it two buffers above its  SS, TT and FF;
+      delay and 325 ps of slew at SS. The pins               leaf. The pins then arrive at 216 to      sign-off's slew check
+      arrived at 343.5 to 357.7 ps, past the                 240 ps at SS in the grade after the       on the SRAM clock pins
+      350 ps insertion limit, with 119.5 ps of               tree, with the registers.
+      skew, and SRAM input hold fell to
+      -42.4 ps at FF.
+G7    The SRAM clock step joined all clock pins   serious    Each gate gets its own copy of the leaf   A check in the SRAM
+      of one macro to one buffer, fed from the               driver. The step now fails unless every   clock step, seen to fail
+      first pin's net. With a gate per pin, a                SRAM clock pin has a gate of its own      on a queue whose write
+      queue's write clock would follow its read              enabled by that port's enable pin.        clock was moved to its
+      gate, and a write without a read would be                                                        read gate
+      lost.
+G8    The wrapper assertions compare each gate    minor      The macro models assert that every        Faults
+      with its own enable, so a macro pin wired              clock edge comes with that port's         queue_read_clock_free
+      to another gate, or past its gate, passes              enable. A write clock taken from the      and bank_clock_ungated
+      them.                                                  read gate was caught by the queue's and
+                                                             walker's assertions.
+G9    The power saving would not show in          none       The case held. Sign-off annotates the     Power of run r13
+      sign-off's power, since a gated clock                  workload's simulated activity on every
+      without activity data toggles at the                   net, so a gated SRAM clock carries its
+      clock's rate.                                          own toggle rate.
+====  ==========================================  =========  ========================================  ======================

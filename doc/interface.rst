@@ -602,10 +602,11 @@ set and the committed flag to their reset values, and discards a frame held in
 the node. The core keeps its pending copy and the lanes carry on. While the
 ring reset is asserted, ring_in_ready and ring_out_valid are low.
 
-A core reset leaves the contents of the SRAM macros as they are. A macro
-reads or writes in the first clock edge after the reset is asserted if the
-state before the reset asked for it, and in no later edge until the reset is
-released, so every macro clock stays low from then on.
+A core reset leaves the contents of the SRAM macros as they are. In
+functional operation a macro reads or writes in the first clock edge after
+the reset is asserted if the state before the reset asked for it, and in no
+later edge until the reset is released, so every macro clock stays low from
+then on.
 
 In both cases the gating of the ready and valid outputs follows the reset
 synchronizer's output, which falls as soon as the reset input falls, so no
@@ -651,7 +652,9 @@ in functional operation, scan shift and capture alike: a bank when it is
 enabled, a queue's read clock when the queue reads and its write clock when
 it writes. In scan shift the enables follow the shifted state, so the macros
 read and write at random and their contents are undefined after a scan test.
-In capture the macros behave as in functional operation. The read data of a
-macro changes only with a read. None of this is visible at the ports in
-functional operation.
+In capture the macros behave as in functional operation, so a read after a
+shift returns a word of unknown contents, and the registers that capture read
+data (the queue's prefetch registers and the crossbar's answer register) must
+be masked in test patterns. The read data of a macro changes only with a read.
+None of this is visible at the ports in functional operation.
 

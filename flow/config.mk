@@ -73,12 +73,29 @@ export PRE_CTS_TCL            = $(CTB_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CTB_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The SRAM inputs need about 50 ps of hold at every corner. Sign-off read
-# fast-corner hold 3 to 7 ps under the flow's aim of 15 ps after routing, and a
-# top reads a block's hold a few ps worse than the block alone, so the flow
-# aims at 25 ps.
-export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 25
+# Hung beside a leaf, the SRAM clock pins were clocked 20 to 35 ps after the
+# registers, and every SRAM input then needed hold buffers on top of the
+# macro's own 50 ps. Each SRAM clock gate is therefore fed two buffers higher
+# in the tree, and sized up, so that its pin is clocked about as early as in
+# release 1.1's grade, where the pins had no gate and were fed one buffer
+# higher.
+export CTB_SRAM_CLOCK_EARLY   = 2
+export CTB_SRAM_CLOCK_GATE    = ICGx4_ASAP7_75t_L
+
+# Hold repair takes the delay cells, one of which replaces a chain of buffers.
+export CTB_HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# With a setup margin of 10 ps, hold repair put delay cells on scan links whose
+# driver also feeds the worst setup paths. With 60 ps no delay cell lies on a
+# path with less than 90 ps of setup slack (run r09).
+export SETUP_SLACK_MARGIN     = 60
+
+# Sign-off's hold at FF fell up to 11.5 ps short of the flow's aim in the grade
+# and up to 9.2 ps in the revisions (runs r07 and r09), and a top reads a
+# block's hold up to 6 ps worse than the block alone, so the flow aims at
+# 18 ps. Most scan links have 20 to 35 ps of hold with ideal clocks at FF, so
+# an aim of 25 ps took a delay cell on nearly every link.
+export HOLD_SLACK_MARGIN      = 18
 
 # ------------------------------------------------------------------------------
 # Routing

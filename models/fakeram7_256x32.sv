@@ -36,4 +36,8 @@ module fakeram7_256x32 (
       ctb_bank_access::reads++;
   end
 
+  // The bank is clocked only with its enable, which an unknown enable passes
+  clock_with_enable : assert property (@(posedge clk) ce_in !== 1'b0)
+    else $error("fakeram7_256x32: clk rises without ce_in");
+
 endmodule

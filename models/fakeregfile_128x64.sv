@@ -32,4 +32,11 @@ module fakeregfile_128x64 (
     end
   end
 
+  // A port is clocked only with its enable, which an unknown enable passes
+  read_clock_with_enable : assert property (@(posedge rclk) ren_in !== 1'b0)
+    else $error("fakeregfile_128x64: rclk rises without ren_in");
+
+  write_clock_with_enable : assert property (@(posedge wclk) wen_in !== 1'b0)
+    else $error("fakeregfile_128x64: wclk rises without wen_in");
+
 endmodule

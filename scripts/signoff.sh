@@ -44,6 +44,7 @@ step layout_1ghz     make GRADE=1ghz layout-check
 step scan_1ghz       make GRADE=1ghz scan-check
 step pins_1ghz       make pin-check-1ghz
 step views_1ghz      make GRADE=1ghz views
+step pins_release    make pin-check-release
 start signoff_1ghz   whole_run ctb_1ghz 1ghz "$@"
 
 # The whole sign-off runs only read what the builds have written, so each

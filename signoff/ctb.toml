@@ -48,3 +48,11 @@ build   = "python3 tests/faults/move_pin.py --axis x --pin bin_bypass[0] $build/
 command = "python3 scripts/pin_compare.py --same tests/fixtures/release_1.1/first_pins.def $build/flow/results/asap7/ctb/base/6_final.def"
 says    = "FAIL: 1 difference in 1 pin"
 needs   = ["$build/flow/results/asap7/ctb/base/6_final.def"]
+
+# A bank clocked straight from the core clock passes the wrapper's assertion,
+# since its gate still follows the enable, and must fail the macro model's.
+[[fault]]
+name    = "bank_clock_ungated"
+patch   = "tests/faults/bank_clock_ungated.patch"
+command = "make -f tools/bench.mk bench-4state BENCH_RUNS=workload"
+says    = "clk rises without ce_in"
