@@ -68,6 +68,9 @@ module ctb_intra_bin
   localparam int SLOT_ELEMENT [BINS] = '{0, 1, 1, 2, 3, 4, 5, 6, 6, 6, 6, 6, 6, 7, 7, 7, 8, 8, 9, 9, 9, 9};
   localparam int SLOT_INDEX   [BINS] = '{0, 0, 1, 0, 0, 0, 0, 0, 1, 2, 3, 4, 5, 0, 1, 2, 0, 1, 0, 1, 2, 3};
 
+  // Bits of the longest length of each element
+  localparam int LENGTH_BITS [ELEMENTS] = '{1, 2, 1, 1, 1, 1, 3, 2, 2, 3};
+
   // Truncated Rice with cRiceParam 0, bin 0 in bit 0
   function automatic logic [3:0] rice_bins(input logic [2:0] value);
     return 4'((5'd1 << value) - 5'd1);
@@ -213,7 +216,19 @@ module ctb_intra_bin
     mts_idx         <= incoming.mts_idx;
     mpm_index       <= list_index;
     mpm_lower_flags <= mpm_below;
-    length_held     <= length;
+  end
+
+  // Each length is held at its own width. The bits above it would be flops
+  // with no reset that hold 0 from their first load on, which the RTL
+  // comparison cannot prove constant.
+  for (genvar element = 0; element < ELEMENTS; element++) begin : gen_length
+    logic [LENGTH_BITS[element]-1:0] held;
+
+    always_ff @(posedge record_clock) begin
+      held <= length[element][LENGTH_BITS[element]-1:0];
+    end
+
+    assign length_held[element] = 3'(held);
   end
 
   // ---------------------------------------------------------------------------
