@@ -66,7 +66,7 @@ DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOORPLAN_HOOKS := floorplan_post pins scan_swap macros pdn scan_stitch
 FLOW_SCRIPTS   := $(FLOORPLAN_HOOKS:%=flow/scripts/%.tcl) flow/pins/bin_order.txt
-CTS_HOOKS      := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl macro_clocks.tcl)
+CTS_HOOKS      := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl macro_clocks.tcl scan_restitch.tcl)
 FINAL_HOOKS    := flow/scripts/final_pre.tcl
 ASAP7          := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS      := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -219,9 +219,15 @@ layout_figures = @mkdir -p $(2); \
                  python3 scripts/layout_figures.py vt-share $(1)/6_final.def --max 32 && \
                  python3 scripts/layout_figures.py pins $(1)/6_final.def --out $(2)/pins.tsv
 
-# $(call scan_final,RESULTS,WORK) flushes every chain of a routed netlist
+# $(call scan_final,RESULTS,CHAINS,WORK) flushes every chain of a routed
+# netlist along the chain file CHAINS.
 scan_final = $(MAKE) --no-print-directory -f tools/scan.mk scan-check SCAN_NETLIST=$(1)/6_final.v \
-             SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt SCAN_DIR=$(2)
+             SCAN_CHAINS=$(2) SCAN_DIR=$(3)
+
+# The first revision and the grade are stitched again after the clock tree
+# when CTB_SCAN_RESTITCH is set, and then hold the chains in scan_chains_cts.txt.
+# The second revision keeps the first revision's chains of global placement.
+routed_chains = $$(test -f $(1)/scan_chains_cts.txt && echo $(1)/scan_chains_cts.txt || echo $(1)/scan_chains.txt)
 
 clock-check: $(FLOW_RESULTS)/6_final.gds
 	$(call clock_check,$(FLOW_RESULTS),6_final,extract,$(CHECK_DIR))
@@ -233,7 +239,7 @@ layout-check: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RES
 	$(call layout_figures,$(FLOW_RESULTS),$(CHECK_DIR),$(START_UTILIZATION))
 
 scan-check: $(FLOW_RESULTS)/6_final.gds
-	$(call scan_final,$(FLOW_RESULTS),$(BUILD)/scan/final)
+	$(call scan_final,$(FLOW_RESULTS),$(call routed_chains,$(FLOW_RESULTS)),$(BUILD)/scan/final)
 
 east-clock-check: $(EAST_RESULTS)/6_final.gds
 	$(call clock_check,$(EAST_RESULTS),6_final,extract,$(EAST_CHECK_DIR))
@@ -245,7 +251,7 @@ east-layout-check: $(EAST_RESULTS)/6_final.gds $(EAST_RESULTS)/6_final.def $(EAS
 	$(call layout_figures,$(EAST_RESULTS),$(EAST_CHECK_DIR),$(EAST_UTILIZATION))
 
 east-scan-check: $(EAST_RESULTS)/6_final.gds
-	$(call scan_final,$(EAST_RESULTS),$(BUILD)/scan/east)
+	$(call scan_final,$(EAST_RESULTS),$(FLOW_RESULTS)/scan_chains.txt,$(BUILD)/scan/east)
 
 # North, south and west pins of both revisions alike, east pins in order at
 # their heights

@@ -621,9 +621,13 @@ margin, +20.0 ps and +15.8 ps. The flow aims at 25 ps of hold, because a
 top reads a block's hold a few ps worse than the block alone. Paths through
 the macros rest on their typical-only views, so their slack is an estimate.
 
-The RTL is frozen at commit b29365e, the last change that the sign-off runs
+The RTL was frozen at commit b29365e, the last change that the sign-off runs
 called for. A later change of the RTL needs a reason from a report, a review
 or a failing test, and coverage of the RTL runs in CI from this freeze on.
+Release 1.2 changes it twice, for reasons of its own: each SRAM clock pin
+gets a gate (section 18.1, from the power report of release 1.1), and each
+intra length is held at its own width, which removes 39 flops that held 0
+and that sign-off's RTL comparison could not prove (section 18.5).
 
 16. Second revision
 ===================
@@ -783,3 +787,17 @@ from the measured gap between the flow's hold and sign-off's at FF. All three
 configurations are synthesized without full adders, so that one synthesis
 recipe serves them and the timing models take every arc that flat timing
 takes.
+
+18.5 Intra lengths
+------------------
+
+The intra binarizer held every element's length in three bits, though most
+lengths need one or two. The 13 bits a lane above the longest lengths were
+flops without reset that held 0 from their first load on. Sign-off's RTL
+comparison pairs registers by name, and reads the array of lengths under
+other names than synthesis gives them, so it paired the changing bits by
+their behaviour and could not tell these 39 constant bits apart. It settled
+them by random simulation instead of proof. Each element is now held at the
+width of its longest length, which takes the 39 flops out of the design and
+its scan chains.
+

@@ -73,6 +73,10 @@ export PRE_CTS_TCL            = $(CTB_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CTB_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The chains are stitched again by clock leaf once the tree is built, so that
+# few scan links join flops of two leaves, across their skew.
+export CTB_SCAN_RESTITCH      = 1
+
 # Hung beside a leaf, the SRAM clock pins were clocked 20 to 35 ps after the
 # registers, and every SRAM input then needed hold buffers on top of the
 # macro's own 50 ps. Each SRAM clock gate is therefore fed two buffers higher

@@ -20,5 +20,8 @@ export CORE_AREA           = $(CTB_EAST_CORE)
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The chains are already stitched, so the netlist keeps them.
+# The chains are already stitched, so the netlist keeps them. The frozen
+# check allows no rewiring of scan inputs, so they keep their order after the
+# clock tree too.
 export POST_GLOBAL_PLACE_TCL =
+export CTB_SCAN_RESTITCH     = 0

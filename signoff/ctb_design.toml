@@ -39,7 +39,7 @@ sources.VSS = [
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, and again by clock leaf after the clock tree"
 
 # ------------------------------------------------------------------------------
 # Crossings

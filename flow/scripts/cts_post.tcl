@@ -3,6 +3,14 @@
 # ==============================================================================
 reconnect_macro_clocks
 
+# Scan chains by clock leaf. Without the restitch, the chain file of an earlier
+# build is removed, since the scan check would otherwise take it.
+if {[info exists ::env(CTB_SCAN_RESTITCH)] && $::env(CTB_SCAN_RESTITCH)} {
+    source $::env(CTB_FLOW_DIR)/scripts/scan_restitch.tcl
+} else {
+    file delete $::env(RESULTS_DIR)/scan_chains_cts.txt
+}
+
 # Port budgets follow the built tree, so the constraints are read again before
 # timing repair. Reading them makes the clocks ideal again.
 set ::clock_tree_built 1
