@@ -77,13 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # few scan links join flops of two leaves, across their skew.
 export CTB_SCAN_RESTITCH      = 1
 
-# Hung beside a leaf, the SRAM clock pins were clocked 20 to 35 ps after the
-# registers, and every SRAM input then needed hold buffers on top of the
-# macro's own 50 ps. Each SRAM clock gate is therefore fed two buffers higher
-# in the tree, and sized up, so that its pin is clocked about as early as in
-# release 1.1's grade, where the pins had no gate and were fed one buffer
-# higher.
-export CTB_SRAM_CLOCK_EARLY   = 2
+# Each SRAM clock gate is fed one buffer higher in the tree than the leaf
+# nearest to it, and sized up, since the wrapper's gate took 157 ps to drive
+# an SRAM clock pin at SS. Fed two buffers higher, the pins were clocked 198
+# to 232 ps at SS, ahead of registers behind the queue's own gates at up to
+# 284 ps, and the skew over every sink was 86 ps.
+export CTB_SRAM_CLOCK_EARLY   = 1
 export CTB_SRAM_CLOCK_GATE    = ICGx4_ASAP7_75t_L
 
 # Hold repair takes the delay cells, one of which replaces a chain of buffers.

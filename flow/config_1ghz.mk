@@ -11,6 +11,14 @@ include $(CTB_ROOT)/flow/config.mk
 export SDC_FILE            = $(CTB_ROOT)/constraints/ctb_1ghz_flow.sdc
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The SRAM clock gates are fed two buffers above their leaf, so that the SRAM
+# pins are clocked 215 to 247 ps at SS, ahead of the registers (236 to
+# 277 ps), and the SRAM inputs need few hold buffers.
+export CTB_SRAM_CLOCK_EARLY  = 2
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 # The grade draws 68.7 mW at TT against 61.3 mW at 850 MHz. With the first
