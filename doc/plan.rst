@@ -438,14 +438,15 @@ into the lane bands. Insertion is at most 350 ps and skew at most 80 ps at
 every corner, over every sink. The sinks include the 14 clock pins of the 11
 macros (``rclk`` and ``wclk`` on each queue, ``clk`` on each bank).
 
-The macro clock pins are taken off the clock net before the tree is built,
-because the tree builder otherwise gives them a tree of their own. After the
-build each macro gets its own copy of the driver of the nearest register
-leaf, fed from that driver's input and placed beside the macro's clock pins.
-The macro is then clocked with the leaf's registers, and its pins (25 fF
-each) stay off the leaf, whose slew they would double. A net counts as a leaf
-only if it drives register clock pins, because a net that drives clock gates
-alone lies high in the tree.
+Each macro clock pin sits behind its own clock gate (section 18.1). The
+gates' clock pins are taken off the clock net before the tree is built,
+because the tree builder otherwise gives the gates and macros a tree of their
+own. After the build each gate gets its own copy of the driver of the
+register leaf nearest to it, fed one buffer above that leaf (two in the
+grade), and is sized to ICGx4, since the wrapper's ICGx1 took 157 ps to drive
+a macro clock pin (25 fF) at SS. A net counts as a leaf only if it drives
+register clock pins, because a net that drives clock gates alone lies high
+in the tree.
 
 Clock gates (``ctb_clock_gate``, test enable on ``scan_en``) switch each lane
 as a whole when idle and each store as a whole (left store, each above store,
@@ -458,20 +459,20 @@ slew once routed. The clock slew limit at the registers is 60 ps at TT.
 
 The sign-off's latency and skew figures leave out the macro clock pins, so the
 project's own clock script measures insertion and skew over every sink at
-every corner, in both revisions, with extracted wires, and fails above 350 ps
-or 80 ps. Over all 10,629 sinks it measured the figures listed below
-(run r07). In the first revision the latest sinks are SRAM clock pins (248.4
-to 271.1 ps at SS), and the registers arrive from 231.5 to 247.4 ps. The
-clock slew at TT was at most 25.2 ps in the first revision and 23.5 ps in
-the second.
+every corner, in every configuration, with extracted wires, and fails above
+350 ps or 80 ps. Over all 10,590 sinks of release 1.2 it measured the figures
+listed below (run r13). In the first revision the latest sinks are registers
+behind the queues' own clock gates (280.5 ps at SS), and the SRAM clock pins
+arrive at 246.3 to 272.5 ps. The figures of release 1.1 were 271.1 ps and
+39.6 ps at SS in the first revision and 276.8 ps and 39.5 ps in the second.
 
-======  ========================  ========================
-Corner  First: insertion, skew    Second: insertion, skew
-======  ========================  ========================
-SS      271.1 ps, 39.6 ps         276.8 ps, 39.5 ps
-TT      198.8 ps, 30.4 ps         203.2 ps, 30.0 ps
-FF      158.2 ps, 27.6 ps         161.4 ps, 24.7 ps
-======  ========================  ========================
+======  ========================  ========================  ========================
+Corner  First: insertion, skew    Second: insertion, skew   Grade: insertion, skew
+======  ========================  ========================  ========================
+SS      280.5 ps, 44.3 ps         258.5 ps, 29.9 ps         277.4 ps, 62.2 ps
+TT      203.4 ps, 31.0 ps         188.9 ps, 24.6 ps         204.0 ps, 49.1 ps
+FF      159.9 ps, 24.0 ps         151.9 ps, 23.7 ps         163.4 ps, 41.7 ps
+======  ========================  ========================  ========================
 
 The ring clock has a small tree of its own, bounded only by the ring port
 budgets.
@@ -591,8 +592,9 @@ delay on its input path.
 All flops are scan flops except the reset synchronizers. The chains are
 stitched by location after the first global placement, into 16 core chains on
 clk (``scan_in[15:0]``, ``scan_out[15:0]``) and one ring chain on ring_clk (bit
-16), so that no chain crosses a clock domain. The core chains are balanced to
-within one flop. No chain ends on a synchronizer's first stage. In shift mode
+16), so that no chain crosses a clock domain. The first revision and the
+grade stitch them again by clock leaf after the tree is built (section
+18.3). The core chains are balanced to within one flop. No chain ends on a synchronizer's first stage. In shift mode
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
 clock gate, and ``scan_en`` gets a buffer tree of its own.
 
@@ -680,11 +682,14 @@ pins, modes, scan and core grid, and every target of this plan. Its functional
 constraints differ only in the period, and the crossing bound stays at
 1,176 ps, under two periods of the receiving clock. It is synthesized at its
 own period without full adders, whose carry-to-sum step the timing model
-writer leaves out, and laid out by the flow with the settings listed below
-(runs r09 and r10).
+writer leaves out, and was laid out in release 1.1 with the settings listed
+below (runs r09 and r10). In release 1.2 both revisions take the grade's hold
+repair settings and synthesis without full adders (section 18.4), and every
+SRAM clock pin has a gate, fed one buffer above its leaf in the revisions and
+two in the grade.
 
 =========================  ===================  ==================================
-Setting                    First revision       Grade
+Setting                    First revision, 1.1  Grade
 =========================  ===================  ==================================
 SRAM clock pins            Beside a leaf        One tree stage higher, mostly
                                                 ahead of the registers

@@ -514,6 +514,36 @@ bin_count, ring_in_ready and ring_out_valid must be known at every edge, and
 bin_count and every bin slot must be 0, since no record is offered. The check
 fails when a reset is never seen to act.
 
+4.1 SRAM clock assertions
+-------------------------
+
+Each SRAM clock pin is gated by its port's access (interface 11). Two kinds
+of RTL assertion hold it, and they run in the four-state bench of CI
+(``make -f tools/bench.mk bench-4state``), since the sign-off bench runs
+without assertions. Each SRAM wrapper asserts that its gated clock is high in
+a cycle exactly when its enable was high at the cycle's rising edge, and each
+macro model asserts that every rising edge of a clock pin comes with that
+port's enable. An unknown enable passes both. The faults below are planted
+by the sign-off run of the first revision and must fail the four-state bench
+with the message given.
+
+=======================  ===============================================  ==========================================
+Fault                    Change                                           Message
+=======================  ===============================================  ==========================================
+queue_read_clock_free    The read gate of every queue is always enabled   read clock pulse does not match a read
+bank_clock_ungated       Every bank is clocked straight from the core     clk rises without ce_in
+                         clock, past its gate
+=======================  ===============================================  ==========================================
+
+The ports never see such a fault, so the bench on its own cannot catch it.
+The sign-off mutation check counts a mutant as caught when a run fails, as
+equivalent (and leaves it out) when it proves the ports unchanged, and as a
+survivor otherwise. A mutant that held a gate's enable high would change only
+an SRAM clock pin and no port, and the sign-off bench runs without the
+assertions, so it would be proved equivalent or survive. No mutant of run
+r13's draw touched a gate. Mutant 16 of that draw, a bank enable stuck at 0
+at the macro's ``ce_in``, was caught by the one_cu run.
+
 5. Limits
 =========
 

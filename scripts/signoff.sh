@@ -13,9 +13,13 @@ mkdir -p "$STEP_LOGS"
 source scripts/steps.sh
 
 # whole_run CONFIGURATION NAME passes only on SIGNOFF PASS; OPEN is not signed
-# off, even though the command exits 0 on it.
+# off, even though the command exits 0 on it. Three runs side by side, each on
+# every core, ran out of memory on a machine of 15 cores and 48 GB (run r13),
+# so each takes a third of the cores.
+WHOLE_RUN_CORES=${WHOLE_RUN_CORES:-5}
+
 whole_run() {
-    signoff run "signoff/$1.toml" --out "build/signoff/$2" "${@:3}"
+    signoff run "signoff/$1.toml" -j "$WHOLE_RUN_CORES" --out "build/signoff/$2" "${@:3}"
     grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$2.log"
 }
 
