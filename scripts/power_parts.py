@@ -472,7 +472,7 @@ def print_access(netlist, activity, macros, energies, period_ns):
         print(f"  {name:44s} {reads:7.4f} {writes:7.4f} {edges:11.3f}")
 
 
-def print_clock_pins(activity, macros, energies, power, rows_out):
+def print_clock_pins(activity, macros, energies, power, period_ns, rows_out):
     print("\nMacro clock pins, Liberty energy per edge times the simulated toggles")
     for (cell, pin), (rise, fall, whens) in sorted(energies.items()):
         condition = "when " + " / ".join(whens) if whens else "no when condition"
@@ -491,7 +491,10 @@ def print_clock_pins(activity, macros, energies, power, rows_out):
             per_edge_pj = (sum(rise) / len(rise) + sum(fall) / len(fall)) / 2
             pin_mw = activity[f"{name}.{pin}"][0] * per_edge_pj * 1e-9
             share += pin_mw
-            share_idle += pin_mw * (1 - activity[f"{name}.{PORT_ENABLE[(cell, pin)]}"][1])
+            # Pulses beyond the accesses, whether the clock runs free or is gated
+            pulses = activity[f"{name}.{pin}"][0] / 2
+            accesses = activity[f"{name}.{PORT_ENABLE[(cell, pin)]}"][1] / (period_ns * 1e-9)
+            share_idle += pin_mw * max(0.0, 1 - accesses / pulses) if pulses else 0.0
             count += 1
         total += share
         idle += share_idle
@@ -540,7 +543,7 @@ def analyse(args):
     fixed = sum(macro_mw[cell] for cell, *_ in macros.values())
     adds_up = print_parts(report, rows, parts, counts, macros, fixed, rows_out)
     print_access(netlist, activity, macros, energies, clocks["clk"])
-    print_clock_pins(activity, macros, energies, report["power_mw"], rows_out)
+    print_clock_pins(activity, macros, energies, report["power_mw"], clocks["clk"], rows_out)
     counts_agree = check_line_buffer(args.signoff, activity, macros, report["workload_ns"], clocks["clk"])
 
     if not adds_up:
