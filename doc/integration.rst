@@ -230,10 +230,11 @@ The core clock is ``clk`` at 850 MHz. Mode decision and the arithmetic coders
 run at the same insertion delay as the block, and the port budgets (530 ps
 outside on the CU records, 470 ps on the bins) count from the mean clock
 arrival at the block's port registers. The insertion is capped at 350 ps with
-skew at most 80 ps, over every sink, SRAM clock pins included. The top
-balances its tree against the figures listed below (run r07, the project's
-clock script with extracted wires). The latest sinks are SRAM clock pins in
-both revisions.
+skew at most 80 ps, over every sink, SRAM clock pins included. The figures
+listed below are those of releases 1.0 and 1.1 (run r07, the project's clock
+script with extracted wires), in which the latest sinks were SRAM clock pins
+in both revisions. The top balances its tree against the figures of release
+1.2 in section 9.
 
 ======  ========================  ========================
 Corner  First: insertion, skew    Second: insertion, skew
@@ -284,8 +285,9 @@ revisions, since none lies in the east strip. The grid of the block uses M1
 to M9, with M8 and M9 for power alone. Static IR drop is limited to 2.5% per
 rail, shared as 1.5% inside the block and 1.0% for the top's grid from the
 bumps to the block's pins (6.3 mV at SS, 7.0 mV at TT and 7.7 mV at FF). The
-power and drop figures are listed below (run r07). They are estimates,
-since the macros have typical-only views.
+power and drop figures of releases 1.0 and 1.1 are listed below (run r07),
+and those of release 1.2 in section 9. They are estimates, since the macros
+have typical-only views.
 
 =========================  ======================  ======================
 Item                       First revision          Second revision
@@ -331,8 +333,8 @@ and sees the comparison fail. It is built by ``make GRADE=1ghz final`` into
 ``make GRADE=1ghz views`` into ``build/views/1ghz/``, and it is signed off by
 ``signoff/ctb_1ghz.toml``.
 
-What differs from the first revision is listed below, with the figures of
-run r11. The port budgets stay at 530 ps on the CU records and 470 ps on the
+What differs from the first revision in release 1.1 is listed below, with
+the figures of run r11. Section 9 gives the figures of release 1.2. The port budgets stay at 530 ps on the CU records and 470 ps on the
 bins, as absolute delays outside the block.
 
 ===========================  ===========================  ===========================
@@ -359,3 +361,45 @@ that feed them are the same. The timing models of the grade agree with flat
 timing within 0.88 ps on the arcs of section 2.5. The power, the drop and
 every path through the SRAMs rest on the typical-only SRAM views and are
 estimates.
+
+9. Changes in release 1.2
+=========================
+
+Release 1.2 keeps the outline, macro places, pins, supply pins, modes, port
+budgets and targets of release 1.1 in all three configurations. Every pin of
+each configuration has the layer, shape and location of release 1.1, on all
+four edges (``make pin-check-release``, against release 1.1's pins in
+``tests/fixtures/release_1.1``). What changes for the top is listed below,
+with the figures of run r14.
+
+=================================  =====================  =====================  =====================
+Item                               First revision         Second revision        1 GHz grade
+=================================  =====================  =====================  =====================
+Clock insertion at SS, 1.1         271.1 ps               276.8 ps               265.6 ps
+Clock insertion at SS, 1.2         280.5 ps               258.5 ps               277.4 ps
+Skew at SS, 1.1 and 1.2            39.6 ps, 44.3 ps       39.5 ps, 29.9 ps       56.0 ps, 62.2 ps
+Mean clock arrival at the port     231.4 ps               224.3 ps               233.0 ps
+registers at SS, 1.2
+Power, workload, TT, 1.1           61.3 mW                61.4 mW                68.6 mW
+Power, workload, TT, 1.2           34.6 mW                34.7 mW                37.4 mW
+IR drop, worst rail, 1.1 and 1.2   1.38%, 0.77%           1.39%, 0.88%           1.41%, 0.78%
+Models against flat timing, 1.2    within 1.00 ps         within 0.39 ps         within 0.61 ps
+=================================  =====================  =====================  =====================
+
+Each SRAM clock pin is now driven by a clock gate of its own, enabled by that
+port's access, so the SRAMs are clocked only when they read or write, in
+functional operation, scan shift and capture alike. Their contents are
+undefined after a scan test, and the registers that capture their read data
+must be masked in test patterns (interface specification, section 11). The
+power falls by the SRAM clock pins' share, and the drop with it. The top
+balances its clock against the new insertion figures, and takes the new
+timing models under ``views/``, whose port arcs moved with the tree: in the
+first revision the setup of ``cu_valid[0]`` at SS is 274.66 ps in the model
+(272.10 ps in release 1.0 and 1.1). The netlist has 39 flops fewer (intra
+lengths) and no full adders, the scan chains of the first revision and the
+grade follow the clock leaves (scan chains of each configuration listed in
+``scan_chains_cts.txt`` of its results, or ``scan_chains.txt`` for the
+second revision), and each configuration has fewer hold buffers. The power,
+the drop and every path through the SRAMs rest on the typical-only SRAM views
+and are estimates.
+

@@ -619,9 +619,14 @@ core's edges.
 Both revisions passed the whole sign-off run in run r07. Their netlist has
 47,830 synthesized cells. The setup slack at SS is +51.8 ps in the first
 revision and +59.9 ps in the second, and the hold slack at FF, the thinnest
-margin, +20.0 ps and +15.8 ps. The flow aims at 25 ps of hold, because a
+margin, +20.0 ps and +15.8 ps. The flow aimed at 25 ps of hold, because a
 top reads a block's hold a few ps worse than the block alone. Paths through
 the macros rest on their typical-only views, so their slack is an estimate.
+In release 1.2 (run r14) the revisions' netlist, synthesized without full
+adders, has 49,592 cells and the grade's 48,873. The setup slack at SS is
++80.6 ps in the first revision and +86.6 ps in the second, and the hold
+slack at FF +14.9 ps and +11.3 ps, with the flow aiming at 18 ps (section
+18.4).
 
 The RTL was frozen at commit b29365e, the last change that the sign-off runs
 called for. A later change of the RTL needs a reason from a report, a review
@@ -750,7 +755,9 @@ anything else. If they cannot close, the fix stays inside the queue and the
 walker and keeps every port's cycles. Each wrapper asserts that its gated
 clock is high in a cycle exactly when its enable was high at the cycle's
 rising edge, and a fault that frees one queue's read clock must make that
-assertion fail.
+assertion fail. With the gates, the 14 pins draw 5.6 mW at 850 MHz instead
+of 32.0 mW, and the block's power on the workload fell from 61.3 to 34.6 mW
+in the first revision and from 68.6 to 37.4 mW in the grade (run r14).
 
 18.2 Clock tree
 ---------------

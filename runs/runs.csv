@@ -20,3 +20,8 @@ r10,1ghz,49238,final,+85.1,0,+13.5,0,0,0,0,8352.5,51.8,272.5,64.2,,1.56,FAIL (go
 r11,first,47830,final,+51.8,0,+20.0,0,0,0,0,8572.7,52.8,271.1,39.6,25.2,1.38,PASS (and release)
 r11,second,47830,final,+59.9,0,+15.8,0,0,0,0,8577.5,56.2,276.8,39.5,23.5,1.39,PASS (and release)
 r11,1ghz,49238,final,+84.7,0,+13.9,0,0,0,0,8347.5,51.8,265.6,56.0,,1.41,PASS (and release)
+r13,first,,final,,,,,,,,,,284.3,86.0,,,"partial (own clock check FAIL: skew at SS, step B)"
+r13,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS (step D)
+r14,first,49592,final,+80.6,0,+14.9,0,0,0,0,8175.1,51.1,280.5,44.3,24.0,0.77,PASS (and release)
+r14,second,49592,final,+86.6,0,+11.3,0,0,0,0,8255.2,54.8,258.5,29.9,24.4,0.88,PASS (and release)
+r14,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS (and release)

@@ -17,21 +17,21 @@ ctb,bench_one_cu_lane1_cus_per_kcycle,323
 ctb,bench_one_cu_lane2_cus_per_kcycle,322
 ctb,bench_row_end_bank_conflicts,54
 ctb,bench_workload_bank_conflicts,159
-ctb,cell_area_um2,8572.72
+ctb,cell_area_um2,8175.06
 ctb,core_area_um2,23514.6
 ctb,die_area_um2,24877
 ctb,excepted_endpoints,3588
 ctb,exceptions,12
-ctb,hold_slack_ns,0.019962
+ctb,hold_slack_ns,0.014926
 ctb,line_buffer_macro_area_um2,2808.96
 ctb,max_delays_ns,11.176
 ctb,period_ns,1.176
-ctb,power_mw,61.3032
-ctb,setup_slack_ns,0.051788
-ctb,synth_cells,47830
+ctb,power_mw,34.5995
+ctb,setup_slack_ns,0.080572
+ctb,synth_cells,49592
 ctb,throughput_margin_cus_per_kcycle,432
-ctb,timed_endpoints,45408
-ctb,wire_length_um,333424
+ctb,timed_endpoints,45286
+ctb,wire_length_um,330186
 ctb_1ghz,bench_bank_conflicts,3
 ctb_1ghz,bench_banks_cus_per_kcycle,909
 ctb_1ghz,bench_banks_lane0_cus_per_kcycle,307
@@ -50,21 +50,21 @@ ctb_1ghz,bench_one_cu_lane1_cus_per_kcycle,323
 ctb_1ghz,bench_one_cu_lane2_cus_per_kcycle,322
 ctb_1ghz,bench_row_end_bank_conflicts,54
 ctb_1ghz,bench_workload_bank_conflicts,159
-ctb_1ghz,cell_area_um2,8347.49
+ctb_1ghz,cell_area_um2,8229.48
 ctb_1ghz,core_area_um2,23514.6
 ctb_1ghz,die_area_um2,24877
 ctb_1ghz,excepted_endpoints,3588
 ctb_1ghz,exceptions,12
-ctb_1ghz,hold_slack_ns,0.01392
+ctb_1ghz,hold_slack_ns,0.013661
 ctb_1ghz,line_buffer_macro_area_um2,2808.96
 ctb_1ghz,max_delays_ns,12.176
 ctb_1ghz,period_ns,1
-ctb_1ghz,power_mw,68.5768
-ctb_1ghz,setup_slack_ns,0.084718
-ctb_1ghz,synth_cells,49238
+ctb_1ghz,power_mw,37.446
+ctb_1ghz,setup_slack_ns,0.090134
+ctb_1ghz,synth_cells,48873
 ctb_1ghz,throughput_margin_cus_per_kcycle,432
-ctb_1ghz,timed_endpoints,45408
-ctb_1ghz,wire_length_um,335492
+ctb_1ghz,timed_endpoints,45286
+ctb_1ghz,wire_length_um,322568
 ctb_east,bench_bank_conflicts,3
 ctb_east,bench_banks_cus_per_kcycle,909
 ctb_east,bench_banks_lane0_cus_per_kcycle,307
@@ -83,18 +83,18 @@ ctb_east,bench_one_cu_lane1_cus_per_kcycle,323
 ctb_east,bench_one_cu_lane2_cus_per_kcycle,322
 ctb_east,bench_row_end_bank_conflicts,54
 ctb_east,bench_workload_bank_conflicts,159
-ctb_east,cell_area_um2,8577.47
+ctb_east,cell_area_um2,8255.21
 ctb_east,core_area_um2,22066
 ctb_east,die_area_um2,23383.8
 ctb_east,excepted_endpoints,3588
 ctb_east,exceptions,12
-ctb_east,hold_slack_ns,0.015754
+ctb_east,hold_slack_ns,0.011335
 ctb_east,line_buffer_macro_area_um2,2808.96
 ctb_east,max_delays_ns,11.176
 ctb_east,period_ns,1.176
-ctb_east,power_mw,61.3959
-ctb_east,setup_slack_ns,0.059869
-ctb_east,synth_cells,47830
+ctb_east,power_mw,34.696
+ctb_east,setup_slack_ns,0.086611
+ctb_east,synth_cells,49592
 ctb_east,throughput_margin_cus_per_kcycle,432
-ctb_east,timed_endpoints,45408
-ctb_east,wire_length_um,335889
+ctb_east,timed_endpoints,45286
+ctb_east,wire_length_um,331319

@@ -15,88 +15,134 @@ is a drop-in replacement for it.
 | --- | --- | --- |
 | ![Layout of the first revision](doc/ctb_layout.png) | ![Layout of the second revision](doc/ctb_east_layout.png) | ![Layout of the 1 GHz grade](doc/ctb_1ghz_layout.png) |
 
-All three configurations are signed off: the whole sign-off runs of run r11
-ended in SIGNOFF PASS for `signoff/ctb.toml`, `signoff/ctb_east.toml` and
-`signoff/ctb_1ghz.toml`, in one `make signoff` from a clean clone of commit
-ce16843, whose sources the figures below come from. The releases are
-described under Releases.
+All three configurations are signed off in release 1.2: the whole sign-off
+runs of run r14 ended in SIGNOFF PASS for `signoff/ctb.toml`,
+`signoff/ctb_east.toml` and `signoff/ctb_1ghz.toml`, in one `make signoff`
+from a clean clone of commit fab6e29, whose sources the figures below come
+from. Each SRAM clock pin is now gated by its own access, the scan chains
+follow the clock leaves, and both revisions take the grade's hold recipe, so
+against release 1.1 the power fell by about 44% in every configuration and
+the hold buffers by 77%, 58% and 60% (first revision, second revision,
+grade). The releases are described under Releases.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured in each configuration, from run r11. Figures marked (est.) rest on
+measured in each configuration, from run r14. Figures marked (est.) rest on
 the typical-only SRAM views and are estimates.
 
 | Target | Specification | First revision | Second revision | 1 GHz grade |
 | --- | --- | --- | --- | --- |
-| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +51.8 SS, +263.8 TT, +342.5 FF | +59.9 SS, +247.0 TT, +331.4 FF | +84.7 SS, +193.9 TT, +247.6 FF |
-| Hold slack (ps), every corner | at least 0 | +49.0 SS, +31.8 TT, +20.0 FF | +32.7 SS, +24.5 TT, +15.8 FF | +35.8 SS, +24.9 TT, +13.9 FF |
-| Scan shift, slack (ps) | 100 MHz | setup +641.9 SS, hold +20.0 FF | setup +794.1 SS, hold +15.8 FF | setup +672.3 SS, hold +13.9 FF |
+| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +80.6 SS, +241.5 TT, +326.6 FF | +86.6 SS, +249.6 TT, +335.3 FF | +90.1 SS, +200.9 TT, +258.6 FF |
+| Hold slack (ps), every corner | at least 0 | +36.5 SS, +24.9 TT, +14.9 FF | +32.6 SS, +21.6 TT, +11.3 FF | +42.7 SS, +24.8 TT, +13.7 FF |
+| Scan shift, slack (ps) | 100 MHz | setup +640.7 SS, hold +14.9 FF | setup +679.1 SS, hold +11.3 FF | setup +795.0 SS, hold +13.7 FF |
 | Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same |
-| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 7.3 ps | met, port-register skew 6.5 ps | met, port-register skew 9.8 ps |
-| Clock insertion, every sink | at most 350 ps | 271 SS, 199 TT, 158 FF (ps) | 277 SS, 203 TT, 161 FF (ps) | 266 SS, 191 TT, 153 FF (ps) |
-| Clock skew, every sink | at most 80 ps | 40 SS, 30 TT, 28 FF (ps) | 40 SS, 30 TT, 25 FF (ps) | 56 SS, 37 TT, 30 FF (ps) |
-| SLVT share | at most 32% of cells | 2.46% | 3.61% | 2.45% |
+| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 13.2 ps | met, port-register skew 14.0 ps | met, port-register skew 19.3 ps |
+| Clock insertion, every sink | at most 350 ps | 280.5 SS, 203.4 TT, 159.9 FF (ps) | 258.5 SS, 188.9 TT, 151.9 FF (ps) | 277.4 SS, 204.0 TT, 163.4 FF (ps) |
+| Clock skew, every sink | at most 80 ps | 44.3 SS, 31.0 TT, 24.0 FF (ps) | 29.9 SS, 24.6 TT, 23.7 FF (ps) | 62.2 SS, 49.1 TT, 41.7 FF (ps) |
+| SLVT share | at most 32% of cells | 3.31% | 3.29% | 1.73% |
 | Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same |
-| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 1.12%, VSS 1.38% (est.) | VDD 1.15%, VSS 1.39% (est.) | VDD 1.06%, VSS 1.41% (est.) |
-| Utilization (own script) | 50% at the start; about 55% in the second | 49.5% placed, 52.8% final | 52.8% placed, 56.2% final | 50.0% placed, 51.8% final |
+| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.63%, VSS 0.77% (est.) | VDD 0.88%, VSS 0.84% (est.) | VDD 0.66%, VSS 0.78% (est.) |
+| Utilization (own script) | 50% at the start; about 55% in the second | 49.9% placed, 51.1% final | 53.1% placed, 54.8% final | 49.7% placed, 51.3% final |
 | Outline | 1.4:1; east edge in by 6%; grade as the first | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes |
-| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; grade: every pin as the first | not applicable | frozen check passes (logic, pin order); 487 pins agree | 487 pins identical on all four edges |
-| Size | about 48,000 cells | 47,830 cells synthesized, 59,442 placed | same netlist, 59,414 placed | 49,238 cells synthesized (no full adders), 57,758 placed |
+| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1 | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 |
+| Size | about 48,000 cells | 49,592 cells synthesized, 55,647 placed | same netlist, 56,985 placed | 48,873 cells synthesized, 55,224 placed |
 | Throughput | 375 CUs per 1000 cycles (3 lanes) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench |
 | Latency, record to first bin | at most 10 cycles | 8 | same | same |
-| Macros | 8 banks, 1 queue a lane | 8 banks, 3 queues | same, in the same places | same, in the same places |
+| Macros | 8 banks, 1 queue a lane | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same |
-| Power on the workload | none set | 61.3 mW at TT (est.) | 61.4 mW at TT (est.) | 68.6 mW at TT (est.) |
-| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 1.06 ps of flat timing | built; models within 0.57 ps of flat timing | built; models within 0.88 ps of flat timing |
-| Hold buffers (own script) | none set | 7,770 | 7,522 | 3,199 |
+| Power on the workload | none set; release 1.2 at least a quarter below release 1.1 | 34.6 mW at TT (est.) | 34.7 mW at TT (est.) | 37.4 mW at TT (est.) |
+| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 1.00 ps of flat timing | built; models within 0.39 ps of flat timing | built; models within 0.61 ps of flat timing |
+| Hold buffers (own script) | release 1.2: scan links a quarter of release 1.1 (first, grade), second at most half | 1,754 (355 on scan links) | 3,127 | 1,295 (396 on scan links) |
 
 The insertion and skew come from the project's clock script
 (`make clock-check`, `make east-clock-check`, `make GRADE=1ghz clock-check`),
 because the sign-off command's own clock figures count registers only. The
 bench figures are the same in every configuration, since they share the RTL
-and bench. The first two columns equal those of run r07, since the revisions
-were built again from the same sources and settings.
+and bench.
+
+### Release 1.2 against release 1.1
+
+The table compares the two releases, each from its own whole sign-off runs
+(r11 and r14) and the hold buffers by class (`make hold-classes`, runs r09 and
+r13). Power is sign-off's at TT on the workload, in mW, split into its groups
+(macros include the specification's 1.5 and 1.8 mW a macro, 17.4 mW in all).
+
+| Figure | First 1.1 | First 1.2 | Second 1.1 | Second 1.2 | Grade 1.1 | Grade 1.2 |
+| --- | --- | --- | --- | --- | --- | --- |
+| Power, total (est.) | 61.30 | 34.60 | 61.40 | 34.70 | 68.58 | 37.45 |
+| Macros (est.) | 50.88 | 24.50 | 50.88 | 24.50 | 56.52 | 25.46 |
+| Clock tree | 2.89 | 2.75 | 2.92 | 2.82 | 3.38 | 3.34 |
+| Registers | 5.48 | 5.49 | 5.51 | 5.46 | 6.43 | 6.48 |
+| Other logic and hold buffers | 2.05 | 1.86 | 2.09 | 1.92 | 2.25 | 2.17 |
+| Leakage, in the above | 1.45 | 1.45 | 1.47 | 1.45 | 1.45 | 1.44 |
+| Hold buffers, SRAM inputs | 1,907 | 852 | 2,026 | 675 | 613 | 365 |
+| Hold buffers, scan links | 5,088 | 355 | 4,713 | 1,972 | 2,225 | 396 |
+| Hold buffers, input ports | 650 | 426 | 674 | 376 | 266 | 351 |
+| Hold buffers, other | 125 | 121 | 109 | 104 | 95 | 183 |
+| Hold buffers, total | 7,770 | 1,754 | 7,522 | 3,127 | 3,199 | 1,295 |
+| Setup at SS (ps) | +51.8 | +80.6 | +59.9 | +86.6 | +84.7 | +90.1 |
+| Hold at FF (ps) | +20.0 | +14.9 | +15.8 | +11.3 | +13.9 | +13.7 |
+| Utilization, final (own script) | 52.8% | 51.1% | 56.2% | 54.8% | 51.8% | 51.3% |
+| Standard-cell area (um2) | 8,572.7 | 8,175.1 | 8,577.5 | 8,255.2 | 8,347.5 | 8,229.5 |
+| Cells synthesized, placed | 47,830, 59,442 | 49,592, 55,647 | 47,830, 59,414 | 49,592, 56,985 | 49,238, 57,758 | 48,873, 55,224 |
 
 ## Status
 
 Closed:
 
 * Specification, reference model, RTL at full size, testbench (12 runs) and
-  the Murphi models of the wavefront rules. RTL freeze at commit b29365e.
-* Both revisions from synthesis to GDS, with scan (16 core chains and a ring
-  chain) and the clock tree, and the whole sign-off of each (r07, and again
-  in r10 and r11).
+  the Murphi models of the wavefront rules. The RTL, frozen at commit b29365e,
+  changed in release 1.2 for the SRAM clock gates and the intra lengths, with
+  the reasons in plan section 18.
+* Both revisions and the 1 GHz grade from synthesis to GDS, with scan (16 core
+  chains and a ring chain) and the clock tree, and the whole sign-off of each
+  (r07, r11 and r14).
 * The second revision as a scripted change of the first revision's database:
   the netlist is frozen but for sizing and buffers, and the pins of the north,
   south and west edges are identical (`make pin-check`, 487 pins agree).
-* The 1 GHz grade from the same RTL and testbench, synthesized and laid out
-  at its own period, signed off in r11. Its path classes and hold buffers are
-  recorded in run r09, against release 1.0. Its pins are identical to the
-  first revision's on all four edges (`make pin-check-1ghz`).
+* Release 1.2: each SRAM clock pin is gated by its own access, as the
+  wrapper and model assertions in the four-state bench show, with two faults
+  that fail them. The chains of the first revision and the grade are
+  stitched again by clock leaf, both revisions take the grade's hold recipe,
+  every configuration is synthesized without full adders, and every pin is
+  identical to release 1.1's (`make pin-check-release`, with a fault that
+  moves a pin). Power fell by 43.6% in the first revision, 43.5% in the
+  second and 45.4% in the grade. The hold buffers on scan links fell by 93%
+  in the first revision and 82% in the grade, and all hold buffers of the
+  second revision by 58% (runs r12 to r14).
+* The 39 compare points of the intra binarizer that sign-off's RTL
+  comparison settled by random simulation in release 1.1 were constant flops
+  above each length's width. They are gone, and every register point is
+  proved (run r13, section 3).
 * Hand-off views of all three configurations: GDS, abstract LEF, Liberty
   models at SS, TT and FF, routed netlist, SPEF, an SDC per mode and the pin
-  table (`doc/integration.rst`). Each model agrees with flat timing within
-  1.1 ps on the CU, bin and ring port arcs.
-* `make signoff` from a clean clone: every step passes (run r11), and the
-  three configurations pass their release runs (run r11).
+  table (`doc/integration.rst`, with the changes for the top in section 9).
+* `make signoff` from a clean clone: every step passes (run r14), and the
+  three configurations pass their release runs (run r14).
 
 Open:
 
 * Timing, power and IR drop through the SRAMs rest on typical-only views and
   are estimates. Sign-off adds the specification's 1.5 and 1.8 mW a macro to
   the views' own macro power, so the drop is counted against more macro power
-  (50.9 mW) than the requirements assume (17.4 mW).
+  (24.5 mW in the first revision) than the requirements assume (17.4 mW).
+* The DRC deck runs on a sample of the die's windows, as the sign-off command
+  draws them: 54 of 266 in the first revision and the grade, 51 of 252 in the
+  second.
 * Four mutants survive every run (20, 21, 91 and 102). Their reasons and the
-  other weaknesses of the bench are listed in `doc/verification.rst`.
+  other weaknesses of the bench are listed in `doc/verification.rst`. The
+  sign-off bench runs without assertions, so a mutant on an SRAM clock gate's
+  enable would be proved equivalent or survive there; the four-state bench of
+  CI holds the gates.
 * The timing models leave out the crossing bounds between `clk` and
   `ring_clk`, which name an end point. No port arc rests on them.
-* The grade's scan chains are stitched by location before the clock tree, so
-  links between flops of different leaves still take 2,225 of its 3,199 hold
-  buffers and delay cells.
-* The released revisions keep their own layout recipe, though the grade's
-  settings gave the first revision fewer hold buffers and more setup slack in
-  a trial without sign-off (run r09, section 6).
+* The second revision keeps the first stitch, since its frozen check allows
+  no rewiring of scan inputs, so its scan links still take 1,972 of its
+  3,127 hold buffers. About 230 links a configuration still cross clock
+  leaves after the second stitch, as pinned pairs under two clock gates.
+* The grade's skew over every sink is 62.2 ps at SS, within the 80 ps limit,
+  since its SRAM clock gates are fed two buffers above their leaf.
 
 ## Sign-off
 
@@ -106,22 +152,34 @@ FF, the utilization, SLVT and pin figures, the scan shift through every chain
 of the routed netlist, the hand-off views with their check against flat
 timing, and the whole sign-off run (`signoff/ctb.toml`,
 `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`). It also runs the
-four-state reset check, the pin comparison of the two revisions, and the
-comparison of every pin of the grade with the first revision. Only a step
-that ends in SIGNOFF PASS counts as signed off. `SIGNOFF_ARGS=--record` or
-`--release` go to every sign-off run. Each whole sign-off run starts as soon
-as its configuration is built, so the three run side by side. On this machine
+four-state reset check, the pin comparison of the two revisions, the
+comparison of every pin of the grade with the first revision, and that of
+every configuration with release 1.1. Only a step that ends in SIGNOFF PASS
+counts as signed off. `SIGNOFF_ARGS=--record` or `--release` go to every
+sign-off run. Each whole sign-off run starts as soon as its configuration is
+built, so the three run side by side, on five cores each: started together
+on every core, two of them ran out of memory (run r13). On this machine
 (15 cores, 48 GB, 8 threads a stage) a whole `make signoff` from a clean
-clone took 57 minutes in run r11, against 108 minutes in run r10 with the
-three whole runs one after the other. Side by side the runs used up to 44 GB
-of memory, and a fourth sign-off run beside them ran out of memory, so the
-machine should run nothing else meanwhile.
+clone took 56 minutes in run r14. The machine should run nothing else
+meanwhile.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 `tools/README.rst` names.
 
 ## Releases
+
+Release 1.2 is commit fab6e29 (fab6e29cbd9e8b3f0d965b8317a95730d756053d).
+It keeps the outline, macros, pins, modes and targets of release 1.1 in all
+three configurations, and takes back power and hold buffers: each SRAM clock
+pin is gated by its own access, the chains of the first revision and the
+grade are stitched again by clock leaf, both revisions take the grade's hold
+recipe, every configuration is synthesized without full adders, and the
+intra lengths are held at their own widths. `make signoff` from a clean clone
+of it passed every step, and the three configurations then passed their
+release runs, one at a time (run r14). The commits after it add the sign-off
+record and the documents that give its figures, and change no source of a
+build.
 
 Release 1.1 is commit ce16843 (ce168432cf2812cdaf9dd7a13435c6fc78690cc6).
 It adds the 1 GHz grade and keeps both revisions as released in 1.0: their
@@ -150,12 +208,11 @@ figures that rest on the typical-only SRAM views.
 ## Deviations from the plan
 
 * `LANES` is 3, not 4. The first synthesis of the whole RTL gave about 60,000
-  cells at four lanes. The netlist that is signed off has 47,830 cells
-  (47,841 instances with the 11 macros), the count nearest the planned
+  cells at four lanes, and three lanes gave the count nearest the planned
   48,000, as the plan's sizing rule asks. Throughput scales to match
-  (375 CUs per 1000 cycles). The block holds 11 macros, not 12. The 1 GHz
-  grade is synthesized at its own period without full adders and has 49,238
-  cells.
+  (375 CUs per 1000 cycles). The block holds 11 macros, not 12. In release
+  1.2 every configuration is synthesized without full adders: the revisions'
+  netlist has 49,592 cells and the grade's, at its own period, 48,873.
 * The write-back writes one line-buffer entry every g columns, g being the
   narrowest CU width on the CTU's bottom row, so a CTU of one CU costs one
   write and the plan's 16-cycle case for such CTUs no longer applies.
@@ -182,8 +239,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's unit tests, the sign-off command on lock, design, bench,
-coverage and mutants, the bench and the four-state reset check in the
-simulator, synthesis and the flow through global placement with the
+coverage and mutants, the bench in the four-state simulator with the RTL
+and SRAM model assertions, the four-state reset check, synthesis and the flow through global placement with the
 floorplan and scan checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed design of each revision and of the
 grade, and the own cases of the pin comparison in both of its modes. It
@@ -201,6 +258,7 @@ Other targets:
 | `make GRADE=1ghz final` | 1 GHz grade from synthesis to GDS; `GRADE=1ghz` also selects the grade for `place`, `views` and the checks |
 | `make views`, `make views-east` | Hand-off views of each revision |
 | `make pin-check`, `make pin-check-1ghz` | Pin comparison of the two revisions, and of the grade with the first revision |
+| `make pin-check-release` | Every pin of each configuration against release 1.1's (`tests/fixtures/release_1.1`) |
 | `make path-classes`, `make hold-classes` | Setup endpoints and hold buffers of a saved stage by class |
 | `make picture` | Layout pictures of every configuration |
 | `make signoff` | Every configuration, every own check and every whole sign-off run |
