@@ -245,7 +245,8 @@ floorplan and scan checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed design of each revision and of the
 grade, and the own cases of the pin comparison in both of its modes. It
 prints one line per step and closes with `N passed, N failed`. A CI run from
-a clean clone took 21 minutes on this machine, beside other runs.
+a clean clone of release 1.2's record (commit f7c5071), with an empty HOME,
+took 17 minutes on this machine with nothing else running.
 
 Other targets:
 
