@@ -59,7 +59,14 @@ set_thread_count $threads
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top ctb {*}$rtl_files
+# A derivative's defines (CTB_LANES=4) come from its design file.
+set defines {}
+if {[info exists ::env(CTB_DEFINES)]} {
+    foreach define $::env(CTB_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top ctb {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

@@ -13,13 +13,13 @@ EQCHECK  ?= eqcheck
 # rebuilds what rests on it even where its sources are older.
 $(SYNTH_DIR)/files.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
+	@echo "$(RTL_FILES) $(RTL_DEFINES)" | cmp -s - $@ || echo "$(RTL_FILES) $(RTL_DEFINES)" > $@
 
 FORCE:
 
 $(SYNTH_DIR)/ctb.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files.txt
 	@mkdir -p $(SYNTH_DIR)
-	CTB_SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
+	CTB_SYNTH_DONT_USE='$(SYNTH_DONT_USE)' CTB_DEFINES='$(RTL_DEFINES)' $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
@@ -144,7 +144,7 @@ $(EQ_DIR)/in/net.v: $(FLOW_RESULTS)/$(CI_STAGE).odb flow/scripts/write_netlist.t
 $(EQ_DIR)/in/ref.v: $(RTL_FILES) $(SYNTH_DIR)/files.txt
 	@mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top ctb $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    $(addprefix -D,$(RTL_DEFINES)) --findings $(EQ_DIR)/in/ref.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 
 $(EQ_DIR)/job.yml: tools/eqcheck.yml $(SYNTH_DIR)/ctb.v

@@ -10,6 +10,7 @@ VIEW_RESULTS   ?= $(FLOW_RESULTS)
 VIEW_OUT       ?= build/views/base
 VIEW_NAME      ?= first revision
 VIEW_THREADS   ?= 4
+BIN_ORDER      ?= flow/pins/bin_order.txt
 
 # Models at every corner, and the flat comparison at the slow and fast ones
 VIEW_CORNERS   ?= SS TT FF
@@ -53,10 +54,10 @@ $(VIEW_OUT)/ctb.lef: $(VIEW_DB) $(VIEW_SCRIPT)
 	{ echo "# Abstract of ctb, $(VIEW_NAME), written by make views (flow/scripts/write_views.tcl)"; \
 	  sed '1{/generated-by/d}' $(VIEW_WORK)/ctb.lef; } > $@
 
-$(VIEW_OUT)/ctb_pins.txt: $(VIEW_RESULTS)/6_final.def $(VIEW_OUT)/ctb.lef flow/pins/bin_order.txt scripts/compare_views.py
+$(VIEW_OUT)/ctb_pins.txt: $(VIEW_RESULTS)/6_final.def $(VIEW_OUT)/ctb.lef $(BIN_ORDER) scripts/compare_views.py
 	$(PYTHON) scripts/layout_figures.py pins $< --out $(VIEW_WORK)/pins.tsv > $(VIEW_WORK)/pins.log
 	$(PYTHON) scripts/compare_views.py pins --placed $(VIEW_WORK)/pins.tsv --lef $(VIEW_OUT)/ctb.lef \
-	    --order flow/pins/bin_order.txt --out $@
+	    --order $(BIN_ORDER) --out $@
 
 # ------------------------------------------------------------------------------
 # Resolved constraints
