@@ -53,6 +53,21 @@ VIEW_NAME      := $(GRADE) grade
 $(if $(wildcard $(FLOW_CONFIG)),,$(error no flow settings for grade $(GRADE): $(FLOW_CONFIG)))
 endif
 
+# The four-lane derivative (make GRADE=4lane ...) builds the same RTL at four
+# lanes from its own design file, with the first revision's constraints, and
+# has an outline, macros and pins of its own.
+ifeq ($(GRADE),4lane)
+DESIGN_JSON    := designs/ctb_4lane.json
+FLOW_SDC       := constraints/ctb_flow.sdc
+FUNC_SDC       := constraints/ctb_func.sdc
+SDC_FILES      := $(filter-out $(GRADE_SDC),$(wildcard constraints/*.sdc))
+CORE_SIZE      := $(shell sed -n 's/^export CTB_CORE_SIZE *= *//p' flow/config_4lane.mk)
+FLOORPLAN_ARGS := --no-strip
+BIN_ORDER      := flow/pins/bin_order_4lane.txt
+START_UTILIZATION := --min 48 --max 52
+VIEW_NAME      := four-lane derivative
+endif
+
 FLOW_RESULTS   := $(CURDIR)/$(FLOW_WORK)/results/asap7/ctb/base
 EAST_WORK      := $(BUILD)/east
 EAST_RESULTS   := $(CURDIR)/$(EAST_WORK)/results/asap7/ctb/base
@@ -64,8 +79,10 @@ CI_STAGE       := 3_3_place_gp
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_DEFINES    := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))' 2>/dev/null)
 FLOORPLAN_HOOKS := floorplan_post pins scan_swap macros pdn scan_stitch
-FLOW_SCRIPTS   := $(FLOORPLAN_HOOKS:%=flow/scripts/%.tcl) flow/pins/bin_order.txt
+BIN_ORDER      ?= flow/pins/bin_order.txt
+FLOW_SCRIPTS   := $(FLOORPLAN_HOOKS:%=flow/scripts/%.tcl) $(BIN_ORDER)
 CTS_HOOKS      := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl macro_clocks.tcl scan_restitch.tcl)
 FINAL_HOOKS    := flow/scripts/final_pre.tcl
 ASAP7          := $(FLOW_HOME)/platforms/asap7
@@ -89,7 +106,7 @@ include tools/views.mk
 
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
-        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz pin-check-release views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
+        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz pin-check-release pin-check-4lane pin-table-4lane views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -107,7 +124,7 @@ synth: check-design $(SYNTH_DIR)/ctb.v
 $(FLOORPLAN_DATA).tcl: $(SYNTH_DIR)/ctb.v flow/floorplan.py $(FLOW_CONFIG) flow/config.mk
 	@mkdir -p $(FLOW_WORK)
 	python3 flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(if $(strip $(CORE_SIZE)),--core $(CORE_SIZE)) \
-	    --make $(FLOORPLAN_DATA).mk --tcl $@
+	    $(FLOORPLAN_ARGS) --make $(FLOORPLAN_DATA).mk --tcl $@
 
 # The flow takes the netlist as its own synthesis result, and is told never to
 # remake it. A new netlist, SDC, floorplan or placement script therefore clears
@@ -273,6 +290,17 @@ pin-check-release: $(FLOW_RESULTS)/6_final.def $(EAST_RESULTS)/6_final.def $(GRA
 	python3 scripts/pin_compare.py --same $(RELEASE_PINS)/east_pins.def $(EAST_RESULTS)/6_final.def
 	python3 scripts/pin_compare.py --same $(RELEASE_PINS)/1ghz_pins.def $(GRADE_1GHZ_RESULTS)/6_final.def
 
+# Every pin of the four-lane derivative against its committed pin table
+# (views/4lane/ctb_pins.def, written by pin-table-4lane from a routed DEF)
+GRADE_4LANE_RESULTS := $(CURDIR)/$(BUILD)/4lane/results/asap7/ctb/base
+PINS_4LANE          := views/4lane/ctb_pins.def
+
+pin-check-4lane: $(GRADE_4LANE_RESULTS)/6_final.def
+	python3 scripts/pin_compare.py --same $(PINS_4LANE) $<
+
+pin-table-4lane: $(GRADE_4LANE_RESULTS)/6_final.def
+	python3 scripts/def_pins.py $< --note "Pins of the four-lane derivative, written by scripts/def_pins.py (make pin-table-4lane) from its routed DEF" --out $(PINS_4LANE)
+
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check
 
@@ -288,7 +316,7 @@ views-east:
 # ------------------------------------------------------------------------------
 # Picture and sign-off
 # ------------------------------------------------------------------------------
-picture: doc/ctb_layout.png doc/ctb_east_layout.png doc/ctb_1ghz_layout.png
+picture: doc/ctb_layout.png doc/ctb_east_layout.png doc/ctb_1ghz_layout.png doc/ctb_4lane_layout.png
 
 # $(call layout_picture,DEF,PNG)
 layout_picture = @mkdir -p $(CHECK_DIR); \
@@ -304,6 +332,9 @@ doc/ctb_east_layout.png: $(EAST_RESULTS)/6_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$@)
 
 doc/ctb_1ghz_layout.png: $(GRADE_1GHZ_RESULTS)/6_final.def scripts/layout_picture.tcl
+	$(call layout_picture,$<,$@)
+
+doc/ctb_4lane_layout.png: $(GRADE_4LANE_RESULTS)/6_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$@)
 
 # Both revisions from synthesis to GDS, each own check and each whole sign-off

@@ -135,12 +135,12 @@ def queue_slots(lanes, core, queue):
     return slots
 
 
-def bank_slots(die, core, bank, queue_east):
+def bank_slots(die, core, bank, queue_east, strip_share):
     """Facing pairs along the north and south edges, four banks to an edge."""
     width, height = bank
     pair = 2 * width + BANK_CHANNEL
     west = queue_east + QUEUE_CLEARANCE
-    east = die[2] * (1 - STRIP_SHARE) - STRIP_CLEARANCE
+    east = die[2] * (1 - strip_share) - STRIP_CLEARANCE if strip_share else core[2]
     middle = die[2] / 2
     north = (core[3] - height, [west + (east - west - pair) / 4,
                                 east - (east - west - pair) / 4 - pair])
@@ -154,7 +154,7 @@ def bank_slots(die, core, bank, queue_east):
     if slots[0][0] < west - 1e-6 or slots[4][0] < west - 1e-6:
         raise ValueError("banks reach the queue columns: the outline is too narrow")
     if max(x for x, _, _ in slots) + width > east + 1e-6:
-        raise ValueError("banks reach the east strip: the outline is too narrow")
+        raise ValueError("banks reach the east strip or edge: the outline is too narrow")
     return slots
 
 
@@ -181,11 +181,11 @@ def lane_pin_slots(lanes, core):
     return pitch, slots
 
 
-def north_pin_slots(die, count):
+def north_pin_slots(die, count, strip_share):
     span = (count - 1) * NORTH_PIN_PITCH
     first = on_track(die[2] / 2 - span / 2)
     slots = [round(first + index * NORTH_PIN_PITCH, 3) for index in range(count)]
-    if slots[-1] > die[2] * (1 - STRIP_SHARE):
+    if slots[-1] > die[2] * (1 - strip_share):
         raise ValueError("north pins reach the east strip")
     return slots
 
@@ -204,7 +204,7 @@ def write_if_changed(path, text):
         path.write_text(text)
 
 
-def write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots, north_slots):
+def write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots, north_slots, strip_share):
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     box = " ".join(f"{value:.3f}" for value in die)
     core_box = " ".join(f"{value:.3f}" for value in core)
@@ -217,7 +217,7 @@ def write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots
         f"set ::floorplan(die)          {tcl_list(die)}",
         f"set ::floorplan(core)         {tcl_list(core)}",
         f"set ::floorplan(lanes)        {lanes}",
-        f"set ::floorplan(strip_x)      {die[2] * (1 - STRIP_SHARE):.3f}",
+        f"set ::floorplan(strip_x)      {die[2] * (1 - strip_share):.3f}",
         f"set ::floorplan(pin_pitch)    {pitch:.3f}",
         f"set ::floorplan(north_slots)  {tcl_list(north_slots)}",
         f"set ::floorplan(south_slots)  {tcl_list([on_track(die[2] / 2 - NORTH_PIN_PITCH / 2), on_track(die[2] / 2 + NORTH_PIN_PITCH / 2)])}",
@@ -241,6 +241,8 @@ def main():
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="frozen core size in um, in place of the derived one")
     parser.add_argument("--north-pins", type=int, default=138)
+    parser.add_argument("--no-strip", action="store_true",
+                        help="no east strip: the banks may reach the core's east edge")
     parser.add_argument("--make", required=True, type=Path)
     parser.add_argument("--tcl", required=True, type=Path)
     args = parser.parse_args()
@@ -253,19 +255,20 @@ def main():
                  f"{counts.get(BANK_MASTER, 0)} and {lanes}")
 
     area = placed_area(counts, sizes)
+    strip_share = 0.0 if args.no_strip else STRIP_SHARE
     die, core = outline(area, args.core)
     try:
         queues = queue_slots(lanes, core, sizes[QUEUE_MASTER])
         queue_east = max(x for x, _, _ in queues) + sizes[QUEUE_MASTER][0]
-        banks = bank_slots(die, core, sizes[BANK_MASTER], queue_east)
+        banks = bank_slots(die, core, sizes[BANK_MASTER], queue_east, strip_share)
         boxes = [(x, y, x + sizes[QUEUE_MASTER][0], y + sizes[QUEUE_MASTER][1]) for x, y, _ in queues]
         boxes += [(x, y, x + sizes[BANK_MASTER][0], y + sizes[BANK_MASTER][1]) for x, y, _ in banks]
         check_overlaps(boxes)
         pitch, lane_slots = lane_pin_slots(lanes, core)
-        north_slots = north_pin_slots(die, args.north_pins)
+        north_slots = north_pin_slots(die, args.north_pins, strip_share)
     except ValueError as error:
         sys.exit(f"floorplan: {error}")
-    write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots, north_slots)
+    write_outputs(args, area, die, core, lanes, queues, banks, pitch, lane_slots, north_slots, strip_share)
 
 
 if __name__ == "__main__":

@@ -2,10 +2,16 @@
 // ctb.sv  -  coding-tree syntax binarizer, top level
 // =============================================================================
 
+// The lane count comes from a define, so that a derivative's design file can
+// set it where parameters can't be overridden.
+`ifndef CTB_LANES
+`define CTB_LANES 3
+`endif
+
 module ctb
   import ctb_pkg::*;
 #(
-  parameter int         LANES     = 3,
+  parameter int         LANES     = `CTB_LANES,
   parameter logic [5:0] RING_NODE = 6'd1
 ) (
   // Core clock and reset

@@ -16,6 +16,7 @@ source scripts/steps.sh
 step model_test     make -f tools/bench.mk model-test
 step bench          signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step bench_4state   make -f tools/bench.mk bench-4state
+step bench_4lane    signoff run signoff/ctb_4lane.toml --only design,bench --out build/signoff/ci_4lane
 step reset_xcheck   make -f tools/bench.mk reset-xcheck
 
 # Layout through global placement
@@ -25,6 +26,7 @@ step scan           make ci-scan
 step early          make ci-early
 step east_early     make ci-east-early
 step early_1ghz     make GRADE=1ghz ci-early
+step early_4lane    make GRADE=4lane ci-early
 step pin_compare    python3 tests/cases/pins/run_cases.py
 step pin_same       python3 tests/cases/pins_same/run_cases.py
 

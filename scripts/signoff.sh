@@ -15,11 +15,38 @@ source scripts/steps.sh
 # whole_run CONFIGURATION NAME passes only on SIGNOFF PASS; OPEN is not signed
 # off, even though the command exits 0 on it. Three runs side by side, each on
 # every core, ran out of memory on a machine of 15 cores and 48 GB (run r13),
-# so each takes a third of the cores.
+# so each takes a third of the cores. The four-lane derivative's run needs
+# more memory than the others, so it starts only once two of them have ended.
 WHOLE_RUN_CORES=${WHOLE_RUN_CORES:-5}
 
+# peak_memory PID samples the resident memory of PID and all its descendants
+# every 5 s and prints the largest sum once PID has ended.
+peak_memory() {
+    local root=$1 peak=0 now
+    while kill -0 "$root" 2>/dev/null; do
+        now=$(ps -e -o pid=,ppid=,rss= | awk -v root="$root" '
+            { parent[$1] = $2; rss[$1] = $3 }
+            END {
+                for (pid in rss) {
+                    for (up = pid; up > 1; up = parent[up]) {
+                        if (up == root) { sum += rss[pid]; break }
+                    }
+                }
+                print sum + 0
+            }')
+        [ "$now" -gt "$peak" ] && peak=$now
+        sleep 5
+    done
+    echo "peak memory $((peak / 1024)) MB"
+}
+
 whole_run() {
-    signoff run "signoff/$1.toml" -j "$WHOLE_RUN_CORES" --out "build/signoff/$2" "${@:3}"
+    signoff run "signoff/$1.toml" -j "$WHOLE_RUN_CORES" --out "build/signoff/$2" "${@:3}" &
+    local run=$!
+    peak_memory "$run" &
+    local sampler=$!
+    wait "$run"
+    wait "$sampler"
     grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$2.log"
 }
 
@@ -49,12 +76,22 @@ step scan_1ghz       make GRADE=1ghz scan-check
 step pins_1ghz       make pin-check-1ghz
 step views_1ghz      make GRADE=1ghz views
 step pins_release    make pin-check-release
+collect signoff_first
 start signoff_1ghz   whole_run ctb_1ghz 1ghz "$@"
 
-# The whole sign-off runs only read what the builds have written, so each
-# starts once its configuration is built and they run side by side.
-collect signoff_first
+# Four-lane derivative
+step build_4lane     make GRADE=4lane final
+step clock_4lane     make GRADE=4lane clock-check
+step layout_4lane    make GRADE=4lane layout-check
+step scan_4lane      make GRADE=4lane scan-check
+step pins_4lane      make pin-check-4lane
+step views_4lane     make GRADE=4lane views
 collect signoff_east
+start signoff_4lane  whole_run ctb_4lane 4lane "$@"
+
+# The whole sign-off runs only read what the builds have written, so each
+# starts once its configuration is built and memory allows.
 collect signoff_1ghz
+collect signoff_4lane
 
 summary

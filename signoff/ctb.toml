@@ -2,7 +2,8 @@
 # ctb.toml  -  sign-off configuration of the first revision
 # ==============================================================================
 
-include = ["signoff/ctb.limits.toml", "signoff/ctb_modes.toml", "signoff/ctb_design.toml"]
+include = ["signoff/ctb.limits.toml", "signoff/ctb_modes.toml", "signoff/ctb_design.toml",
+           "signoff/ctb_lanes3.toml"]
 
 # ------------------------------------------------------------------------------
 # Built files

@@ -2,7 +2,8 @@
 # ctb_1ghz.toml  -  sign-off configuration of the 1 GHz grade
 # ==============================================================================
 
-include = ["signoff/ctb_1ghz.limits.toml", "signoff/ctb_design.toml"]
+include = ["signoff/ctb_1ghz.limits.toml", "signoff/ctb_design.toml",
+           "signoff/ctb_lanes3.toml"]
 design  = "designs/ctb_1ghz.json"
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # ctb_east.toml  -  sign-off configuration of the second revision
 # ==============================================================================
 
-include = ["signoff/ctb_common.limits.toml", "signoff/ctb_modes.toml", "signoff/ctb_design.toml"]
+include = ["signoff/ctb_common.limits.toml", "signoff/ctb_modes.toml", "signoff/ctb_design.toml",
+           "signoff/ctb_lanes3.toml"]
 
 # ------------------------------------------------------------------------------
 # Built files

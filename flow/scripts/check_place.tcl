@@ -124,6 +124,83 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Floorplan rules
+# ------------------------------------------------------------------------------
+# Queues in the west with a gap of zero or at least 14 um for taps, the first
+# and last flush with the core's north and south edges, and each inner queue
+# inside its band. Banks four to the north edge and four to the south edge in
+# facing pairs (MY, then R0), clear of the middle 16.2 um of the south edge.
+set lanes $::floorplan(lanes)
+set band  [expr {([$core yMax] - [$core yMin]) / double($lanes)}]
+set queues {}
+set banks  {north {} south {}}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {$master eq "fakeregfile_128x64" && [regexp {gen_lane\\?\[([0-9]+)\\?\]} $name -> lane]} {
+        set gap [expr {([$box xMin] - [$core xMin]) / double($dbu)}]
+        if {$gap > 0.001 && $gap < 14.0} {
+            fail "queue $lane stands [format %.3f $gap] um from the west edge, under 14 um"
+        }
+        set top    [expr {[$core yMax] - $lane * $band}]
+        set bottom [expr {$top - $band}]
+        if {$lane == 0 && [$box yMax] != [$core yMax]} {
+            fail "queue 0 is not flush with the core's north edge"
+        } elseif {$lane == $lanes - 1 && [$box yMin] != [$core yMin]} {
+            fail "queue $lane is not flush with the core's south edge"
+        } elseif {[$box yMin] < $bottom - 1 || [$box yMax] > $top + 1} {
+            fail "queue $lane leaves its band"
+        }
+    } elseif {$master eq "fakeram7_256x32"} {
+        if {[$box yMax] == [$core yMax]} {
+            dict lappend banks north [list [$box xMin] [$box xMax] [$inst getOrient]]
+        } elseif {[$box yMin] == [$core yMin]} {
+            dict lappend banks south [list [$box xMin] [$box xMax] [$inst getOrient]]
+        } else {
+            fail "bank $name stands on neither the north nor the south edge"
+        }
+    }
+}
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set clear  [expr {round(8.1 * $dbu)}]
+dict for {edge placed} $banks {
+    if {[llength $placed] != 4} {
+        fail "[llength $placed] banks on the $edge edge, not 4"
+        continue
+    }
+    set placed [lsort -integer -index 0 $placed]
+    foreach {west east} $placed {
+        if {[lindex $west 2] ne "MY" || [lindex $east 2] ne "R0"} {
+            fail "banks on the $edge edge at x = [expr {[lindex $west 0] / double($dbu)}] are not a facing pair"
+        }
+    }
+    if {$edge eq "south"} {
+        foreach bank $placed {
+            lassign $bank x0 x1
+            if {$x0 < $middle + $clear && $middle - $clear < $x1} {
+                fail "a bank stands in the middle 16.2 um of the south edge"
+            }
+        }
+    }
+}
+
+# Each lane's record and bin pins inside its band
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(cu_valid|cu_ready|cu_data|bin_valid|bin_ready|bin_count|bin_value|bin_bypass|bin_ctx)\[([0-9]+)\]$} \
+            $name -> port bit]} continue
+    set width [dict get {cu_valid 1 cu_ready 1 cu_data 64 bin_valid 1 bin_ready 1 bin_count 3
+                         bin_value 4 bin_bypass 4 bin_ctx 36} $port]
+    set lane [expr {$bit / $width}]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set top [expr {[$core yMax] - $lane * $band}]
+    if {[$box yMin] < $top - $band || [$box yMax] > $top} {
+        fail "pin $name stands outside the band of lane $lane"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # Each chain is walked from scan_in to scan_out through buffers and inverters;

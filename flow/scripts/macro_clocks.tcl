@@ -175,10 +175,14 @@ proc check_macro_clocks {} {
         if {![[$inst getMaster] isBlock]} continue
         foreach {pin enable} $::macro_clock_enables {
             set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            if {$iterm eq "NULL"} continue
             incr checked
             set where "[$inst getName]/$pin"
             set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "$where has no clock net"
+                continue
+            }
             set driver [net_driver_iterm $net]
             if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
                 lappend faults "$where is not driven by a clock gate"
