@@ -1305,6 +1305,18 @@ def boundary_cases(plans, config):
     spots = [(0, row, last_column) for row in range(last_row)]
     spots += [(1, row, last_column) for row in range(1, last_row) if row + LANES < config.ctu_rows]
     spots += [(0, last_row, 2), (0, last_row, last_column), (1, last_row, 4)]
+
+    # At some lane counts a lane is dealt fewer of these rows than there are
+    # cases. It then also takes its rows of the second picture's right edge
+    # that the spots above leave out, where a later row of its own follows.
+    turns = Counter((picture * config.ctu_rows + row) % LANES for picture, row, _ in spots)
+    for row in range(last_row):
+        lane = (config.ctu_rows + row) % LANES
+        spot = (1, row, last_column)
+        if spot not in spots and row + LANES < config.ctu_rows and turns[lane] < len(makers):
+            spots.append(spot)
+            turns[lane] += 1
+
     turns = Counter()
     for spot in spots:
         lane = (spot[0] * config.ctu_rows + spot[1]) % LANES
@@ -1619,9 +1631,19 @@ RUNS = ["workload", "one_cu", "banks", "latency", "stalls", "core_reset", "ring_
         "config_change", "boundaries", "errors", "contexts", "random"]
 
 
+def set_lanes(lanes):
+    global LANES, MIN_RATE
+    LANES = lanes
+    MIN_RATE = LANE_MIN_RATE * lanes
+
+
+def case_name(name):
+    return name if LANES == m.LANES else f"{name}_{LANES}lane"
+
+
 def build(name, seed, argv, workload_rows):
     rng = random.Random(f"{seed}:{name}")
-    case = Case(name, seed, argv)
+    case = Case(case_name(name), seed, argv)
     if name == "workload":
         segment = run_workload(rng, case, workload_rows)
     elif name == "contexts":
@@ -1636,15 +1658,24 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--workload-rows", type=int, default=4 * LANES)
+    parser.add_argument("--lanes", type=int, default=m.LANES,
+                        help=f"lanes of the block; cases for other than {m.LANES} go to NAME_Nlane")
+    parser.add_argument("--workload-rows", type=int, help="CTU rows of the workload, 4 a lane by default")
     parser.add_argument("runs", nargs="*", default=RUNS)
     args = parser.parse_args(argv)
+    unknown = [name for name in args.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"no run named {', '.join(unknown)}")
+    if args.lanes < 3:
+        parser.error("the runs need at least 3 lanes")
+    set_lanes(args.lanes)
+    workload_rows = args.workload_rows or 4 * LANES
     for name in args.runs:
-        case, _ = build(name, args.seed, argv, args.workload_rows)
-        case.write_files(Path(args.out) / name)
+        case, _ = build(name, args.seed, argv, workload_rows)
+        case.write_files(Path(args.out) / case.name)
         bins = sum(len(lane) for lane in case.bins)
         records = sum(len(lane) for lane in case.records)
-        print(f"{name:14s} {records:6d} records {case.cus:6d} CUs {bins:7d} bins"
+        print(f"{case.name:20s} {records:6d} records {case.cus:6d} CUs {bins:7d} bins"
               f" {len(case.script):4d} commands")
 
 

@@ -23,9 +23,9 @@ def byp(value):
     return (value, 0, 1)
 
 
-def on_lanes(*streams):
+def on_lanes(*streams, lanes=m.LANES):
     """Record streams of the first lanes, the others empty."""
-    return list(streams) + [[] for _ in range(m.LANES - len(streams))]
+    return list(streams) + [[] for _ in range(lanes - len(streams))]
 
 
 # -----------------------------------------------------------------------------
@@ -188,7 +188,18 @@ def test_single_cu_ctu():
     assert bins_of(results[0]) == [ctx(0, 0), ctx(1, 32), ctx(0, 34), ctx(0, 35)]
 
 
-def test_r4_mpm_across_ctu_row():
+R4_BINS = [
+    ctx(0, 6),                          # split_cu_flag, all five splits allowed
+    ctx(0, 24),                         # intra_mip_flag
+    ctx(0, 30),                         # intra_subpartitions_mode_flag
+    ctx(1, 32), ctx(1, 34),             # mpm flag, not planar
+    byp(1), byp(1), byp(0),             # mpm_idx 2
+    ctx(0, 35), ctx(0, 36), ctx(0, 39),  # chroma DM, lfnst_idx 0, mts_idx 0
+]
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_r4_mpm_across_ctu_row(lanes):
     # 32x32 CU at the top-left of CTU (1, 1), left Planar, mode 50 above in the
     # CTU row above, mode 18 chosen. candB is Planar across the CTU row, so the
     # list is {1, 50, 18, 46, 54} and mpm_idx is 2.
@@ -196,18 +207,27 @@ def test_r4_mpm_across_ctu_row():
     lane0 = [cu(1, luma_mode=0), cu(1, luma_mode=50)]
     lane1 = [cu(1, luma_mode=0), split(m.QT, 1), split(m.QT), cu(luma_mode=18)]
     lane1 += [cu()] * 3 + [cu()] * 3
-    results, _ = m.run_streams([config], on_lanes(lane0, lane1))
+    results, _ = m.run_streams([config], on_lanes(lane0, lane1, lanes=lanes), lanes=lanes)
     got = bins_of(results[1])
     first_ctu = 4
     assert got[first_ctu:first_ctu + 2] == [ctx(1, 0), ctx(1, 0)]
-    assert got[first_ctu + 2:first_ctu + 13] == [
-        ctx(0, 6),                          # split_cu_flag, all five splits allowed
-        ctx(0, 24),                         # intra_mip_flag
-        ctx(0, 30),                         # intra_subpartitions_mode_flag
-        ctx(1, 32), ctx(1, 34),             # mpm flag, not planar
-        byp(1), byp(1), byp(0),             # mpm_idx 2
-        ctx(0, 35), ctx(0, 36), ctx(0, 39),  # chroma DM, lfnst_idx 0, mts_idx 0
-    ]
+    assert got[first_ctu + 2:first_ctu + 13] == R4_BINS
+
+
+def test_r4_mpm_across_the_lane_wrap():
+    # The same CU on row 4, which lane 0 walks under row 3 of lane 3
+    config = m.Config(width=256, height=640)
+    above = [cu(1, luma_mode=0), cu(1, luma_mode=50)]
+    below = [cu(1, luma_mode=0), split(m.QT, 1), split(m.QT), cu(luma_mode=18)]
+    below += [cu()] * 3 + [cu()] * 3
+    filler = [cu(1), cu(1)]
+    results, rows = m.run_streams([config], [filler + below, filler, filler, above], lanes=4)
+    assert [span.lane for span in rows] == [0, 1, 2, 3, 0]
+    got = bins_of(results[0])
+    first_ctu = 2 * 4 + 4
+    assert got[first_ctu:first_ctu + 2] == [ctx(1, 0), ctx(1, 0)]
+    assert got[first_ctu + 2:first_ctu + 13] == R4_BINS
+    assert sum(result.error_count for result in results) == 0
 
 
 def test_split_contexts_with_closed_neighbour():
@@ -345,24 +365,40 @@ def test_rows_dealt_round_robin(lanes, dealt):
 
 def test_lane_count_in_id():
     assert m.id_register(3) == 0x43544203
+    assert m.id_register(4) == 0x43544204
     assert m.id_register(m.LANES) - 0x43544200 == m.LANES
 
 
-def test_streams_match_lanes():
+@pytest.mark.parametrize("lanes, streams", [(3, 4), (4, 3), (4, 5)])
+def test_streams_match_lanes(lanes, streams):
     with pytest.raises(ValueError):
-        m.Block(3).run([m.Config(width=128, height=128)], [m.StreamSource([cu(1)])] * 4)
+        m.Block(lanes).run([m.Config(width=128, height=128)], [m.StreamSource([cu(1)])] * streams)
 
 
 # -----------------------------------------------------------------------------
 # Line-buffer writes and lookups (section 6.2)
 # -----------------------------------------------------------------------------
-def test_write_back_step_of_one_cu_ctu():
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_write_back_step_of_one_cu_ctu(lanes):
     # 256x256: four one-CU CTUs write one entry each, and row 1 looks up
     # column 0 of each of its two CTUs
     config = m.Config(width=256, height=256)
-    results, _ = m.run_streams([config], on_lanes([cu(1), cu(1)], [cu(1), cu(1)]))
+    results, _ = m.run_streams([config], on_lanes([cu(1), cu(1)], [cu(1), cu(1)], lanes=lanes),
+                               lanes=lanes)
     assert [r.line_writes for r in results[:2]] == [2, 2]
     assert [r.lookups for r in results[:2]] == [0, 2]
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_every_row_below_the_first_looks_up(lanes):
+    # 128 wide and one row more than the lanes: the last row goes back to
+    # lane 0, which then writes two entries and looks up once
+    config = m.Config(width=128, height=(lanes + 1) * 128)
+    streams = [[cu(1), cu(1)]] + [[cu(1)] for _ in range(lanes - 1)]
+    results, rows = m.run_streams([config], streams, lanes=lanes)
+    assert [span.lane for span in rows] == list(range(lanes)) + [0]
+    assert [r.line_writes for r in results] == [2] + [1] * (lanes - 1)
+    assert [r.lookups for r in results] == [1] * lanes
 
 
 def test_write_back_step_of_8_wide_bottom_cus():
@@ -387,12 +423,13 @@ def test_write_back_stops_at_the_picture_edge():
     assert results[0].line_writes == 2
 
 
-def test_lookups_of_top_edge_columns():
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_lookups_of_top_edge_columns(lanes):
     # Row 1 splits QT, then its top-left 64x64 QT: the top-edge nodes start
     # at columns 0, 8 and 16, each looked up once
     config = m.Config(width=128, height=256)
     stream = [split(m.QT, 1), split(m.QT), cu(), cu(), cu(), cu(), cu(), cu(), cu()]
-    results, _ = m.run_streams([config], on_lanes([cu(1)], stream))
+    results, _ = m.run_streams([config], on_lanes([cu(1)], stream, lanes=lanes), lanes=lanes)
     assert results[1].lookups == 3
     assert [r.line_writes for r in results[:2]] == [1, 2]
 
