@@ -318,10 +318,11 @@ views-east:
 # ------------------------------------------------------------------------------
 picture: doc/ctb_layout.png doc/ctb_east_layout.png doc/ctb_1ghz_layout.png doc/ctb_4lane_layout.png
 
-# $(call layout_picture,DEF,PNG)
+# $(call layout_picture,DEF,PNG[,WIDTH]). The viewer draws no cell once a row
+# falls to about a pixel, so the wider die of the derivative is drawn wider.
 layout_picture = @mkdir -p $(CHECK_DIR); \
                  QT_QPA_PLATFORM=offscreen CTB_PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
-                 CTB_PICTURE_DEF=$(1) CTB_PICTURE_PNG=$(2) CTB_PICTURE_WIDTH=800 \
+                 CTB_PICTURE_DEF=$(1) CTB_PICTURE_PNG=$(2) CTB_PICTURE_WIDTH=$(or $(3),800) \
                  openroad -no_init -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 \
                  || (tail -5 $(CHECK_DIR)/picture.log; exit 1)
 
@@ -335,7 +336,7 @@ doc/ctb_1ghz_layout.png: $(GRADE_1GHZ_RESULTS)/6_final.def scripts/layout_pictur
 	$(call layout_picture,$<,$@)
 
 doc/ctb_4lane_layout.png: $(GRADE_4LANE_RESULTS)/6_final.def scripts/layout_picture.tcl
-	$(call layout_picture,$<,$@)
+	$(call layout_picture,$<,$@,860)
 
 # Both revisions from synthesis to GDS, each own check and each whole sign-off
 # run, one line a step and a closing count. SIGNOFF_ARGS go to both runs

@@ -23,9 +23,28 @@ H.266 (Versatile Video Coding), sections 7.3.11, 9.3.3 and 9.3.4.2, as
 restricted below. Where this document and the standard differ, this document
 describes the block.
 
-The number of lanes is the parameter ``LANES`` (3 to 5). It is built as 3,
-the value whose cell count lies nearest the planned 48,000 cells (four lanes
-synthesized to about 60,000). The figures below are for three lanes.
+The number of lanes is the parameter ``LANES`` (3 to 5), which the top takes
+from the define ``CTB_LANES`` (3 when it is not set). The block is built as 3,
+the value whose cell count lies nearest the planned 48,000 cells, and as 4 in
+the four-lane derivative. The figures below are for three lanes, and the
+derivative's figures are listed here.
+
+==========================  ============  ============
+Item                        Three lanes   Four lanes
+==========================  ============  ============
+cu_valid, cu_ready          3 bits each   4 bits each
+cu_data                     192 bits      256 bits
+bin_valid, bin_ready        3 bits each   4 bits each
+bin_count                   9 bits        12 bits
+bin_value, bin_bypass       12 bits each  16 bits each
+bin_ctx                     108 bits      144 bits
+West, east pins             198, 147      264, 196
+ID reset value              0x43544203    0x43544204
+Per-lane registers          0x10 to 0x12  0x10 to 0x13
+                            0x18 to 0x1A  0x18 to 0x1B
+Throughput (CUs/kcycle)     at least 375  at least 500
+First bin after a record    at most 10    at most 10
+==========================  ============  ============
 
 2. Ports
 ========
