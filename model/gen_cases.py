@@ -1450,8 +1450,8 @@ def run_errors(rng, case):
     finish(case, segment)
 
     # The same-cycle sweep twice on every lane, with records four cycles
-    # apart. Back to back, no distance brought the two errors into one
-    # cycle on lane 0.
+    # apart, or seven at four lanes. Back to back, no distance brought the
+    # two errors into one cycle on lane 0, nor did four cycles at four lanes.
     tall = replace(config, height=16 * LANES * m.CTU_SIZE)
     for _ in range(20):
         lanes = generate_ctus([tall], Chooser(rng, Style(mrl=0.4), [Content(rng, tall, 0.0, 0.45)]))
@@ -1470,7 +1470,8 @@ def run_errors(rng, case):
     segment = Segment([tall], flatten(lanes))
     for lane, lane_plan in enumerate(plans):
         lane_plan.check(segment.results[lane])
-    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(0, 0, 3), "records four cycles apart")
+    spacing, words = (3, "four") if LANES == m.LANES else (6, "seven")
+    case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(0, 0, spacing), f"records {words} cycles apart")
     restart(case, tall, segment, "errors in the same cycle on every lane")
     finish(case, segment)
     return segment
@@ -1554,7 +1555,38 @@ def run_contexts(rng, case):
     case.op("BIN_READY", ALL_LANES, 0, bin_ready(60, 20, 30), "random ready")
     restart(case, sweep, segment, "every even column looked up")
     finish(case, segment)
+
+    # Added at other lane counts only, so that the three-lane cases stay as
+    # they were signed off
+    if LANES != m.LANES:
+        segment = deep_and_edge(rng, case)
     return segment, closed
+
+
+# Every lane walks a row of four CTUs. CTU 0 splits BT from the root down to
+# 8x8, which fills all eight frames of the walker's stack. CTU 3, cut by the
+# right edge to 24 columns, has no CU narrower than 32 and shares its store
+# with CTU 1, whose last CU over columns 24 and 25 is 8 wide. A search that
+# reaches past the edge then finds a narrower write-back step.
+DEEPEST = [m.BT_VER, m.BT_HOR] * 4
+CORNER_DENSE = ([m.QT, "cu", "cu", "cu", m.QT, "cu", "cu", "cu", m.QT, m.QT]
+                + ["cu"] * 5 + [m.QT] + ["cu"] * 5)
+EDGE_COARSE = [m.QT, "cu", m.QT, "cu", "cu", "cu", m.QT, "cu", "cu"]
+
+
+def deep_and_edge(rng, case):
+    config = m.Config(width=3 * m.CTU_SIZE + 96, height=LANES * m.CTU_SIZE, log2_min_qt=3,
+                      max_mtt=8, log2_max_bt=7, log2_max_tt=6)
+    scripted = {}
+    for y in range(LANES):
+        scripted[(0, 0, y)] = list(DEEPEST)
+        scripted[(0, 1, y)] = list(CORNER_DENSE)
+        scripted[(0, 3, y)] = list(EDGE_COARSE)
+    contents = [Content(rng, config, 0.2, 1.0)]
+    segment = make_segment([config], Chooser(rng, Style(mip=0.3), contents, scripted))
+    restart(case, config, segment, "stack filled, write-back step at the right edge")
+    finish(case, segment)
+    return segment
 
 
 def lookup_sweep_ctu(rng, top, bottom_mip):

@@ -43,3 +43,15 @@ def test_four_lane_rows_wrap_to_lane_0(lanes):
 def test_bad_arguments_are_refused(argv):
     with pytest.raises(SystemExit):
         g.main(argv)
+
+
+def test_deep_and_edge_rows(lanes):
+    lanes(4)
+    case = g.Case("deep_and_edge", 1, [])
+    segment = g.deep_and_edge(random.Random(1), case)
+    assert [span.lane for span in segment.rows] == [0, 1, 2, 3]
+    for lane, result in enumerate(segment.results):
+        assert result.error_count == 0
+        first = segment.streams[lane][:len(g.DEEPEST)]
+        assert [m.record_kind(record) for record in first] == [m.KIND_SPLIT] * len(g.DEEPEST)
+        assert [m.record_split(record) for record in first] == g.DEEPEST
