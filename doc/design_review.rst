@@ -207,3 +207,174 @@ G9    The power saving would not show in          none       The case held. Sign
       without activity data toggles at the                   net, so a gated SRAM clock carries its
       clock's rate.                                          own toggle rate.
 ====  ==========================================  =========  ========================================  ======================
+
+Four-lane derivative
+====================
+
+Plan section 19 (the four-lane derivative) was reviewed before its layout by
+a reviewer who had no part in it. The review worked cases through the plan,
+the RTL, the flow scripts, the sign-off settings, the four-lane synthesis and
+floorplan data, and the records of runs r07 to r14. The crossbar was
+synthesized alone at six and eight ports, and the four-lane cases were run in
+the simulator. No layout or sign-off run was made, so the clock, IR and
+routing figures are estimates. The cases are listed below, each with the
+change that answers it and the run that covers it.
+
+====  ==========================================  =========  ========================================  ======================
+#     Failing case                                Severity   Fix or reason                             Test or run
+====  ==========================================  =========  ========================================  ======================
+F1    The derivative's settings file holds a      serious    The 10 VDD and 10 VSS sites are written   IR drop of the
+      placeholder where its feed sites belong,               in the derivative's settings file in the  derivative's whole
+      so its IR analysis has no bump feeds. The              same pattern. The grid lays the VSS M8    sign-off runs (r15,
+      pattern gives 20 sites at x = 22.16,                   strap at y = 144.16 um (seen in the       r16)
+      62.16, 102.16, 142.16 and 182.16 um and y              routed DEF), and the top row's VSS sites
+      = 22.16, 62.16, 102.16 and 142.16 um on                feed it, 2.0 um from their site.
+      the die. The VSS sites of the top row (y =
+      142.16) have a VSS M8 strap 2.0 um away
+      only if the grid lays the strap at y =
+      144.16, whose 1.8 um width runs 0.34 um
+      past the core edge. Otherwise the nearest
+      is at 138.56, 3.6 um away, past the 2.8 um
+      rule.
+F2    The placement check does not hold the       minor      The placement check now holds the         make ci-place and make
+      derivative to the rules of plan 19.3, as               queues' west gaps, Q0 and the last queue  GRADE=4lane ci-place;
+      the plan says. The strip is set at the                 flush, inner queues inside their bands,   seen to fail on a
+      die's east edge (203.904 um), so its two               four banks to each of the north and       database with a queue
+      strip tests cannot fail, and nothing tests             south edges in MY and R0 pairs, the       5 um from the west
+      the clear middle of the south edge, the                clear south middle and each lane's pins   edge, a bank in the
+      west gaps, the facing pairs or the pin                 inside its band, for every                south middle and a pin
+      bands. A bank moved into the south middle              configuration.                            in another band
+      passes.
+F3    The floorplan fits, with two corrections.   note       Plan 19.3 gives 29.92 um for the second   Global route of run
+      Each band is 35.64 um high, and its 66                 queue column, and that the banks reach    r15: one edge over its
+      pins span 31.2 um (lane 0 from 143.292 to              into lanes 1 and 2.                       adjusted capacity west
+      112.092 um, lane 3 from 36.348 to 5.148                                                          of Q1, detailed route
+      um). Q1 and Q2 stand inside their bands.                                                         clean
+      The south middle is clear for 16.26 um,
+      and the east pair ends 30.3 um short of
+      the core edge. The second queue column
+      stands 29.916 um from the core's west
+      edge, not 29.96, which is the figure
+      before snapping to sites. The 42 um banks
+      are taller than a band, so the north pairs
+      reach 6.36 um into lane 1's band and the
+      south pairs into lane 2's, and the cells
+      of lanes 0 and 3 pass between pairs in
+      gaps of about 30 um.
+F4    The flow is not restarted by a change of    minor      The flow results follow the               make GRADE=4lane
+      the four-lane pin order, because the flow              configuration's own order file            floorplan after a
+      results depend on flow/pins/bin_order.txt              (BIN_ORDER), and the design file names    change of the order
+      alone. The derivative's design file also               flow/config_4lane.mk.                     file
+      names flow/config.mk, the three-lane
+      outline, as its flow settings.
+F5    The crossbar at eight ports a bank was      note       None needed. The routed layout has        Sign-off timing of run
+      synthesized alone at SS, with the requests             +102.1 ps of setup at SS.                 r15
+      arriving at 330 ps (the lane's write-back
+      request in the four-lane estimate) and the
+      readies needed at 910 ps. It met that
+      window by 18 ps in the layout estimate
+      against 20 ps at six ports. Sized for
+      speed, the path from a request to its
+      ready took 322 ps over 12 cells, against
+      280 ps at six ports, and the lane then
+      needs about 173 ps to its registers. The
+      whole four-lane synthesis misses the
+      period by 10 ps in its estimate, at
+      cu_valid[0] to the queue's occupancy, not
+      in the crossbar (1 ps at three lanes).
+F6    The grant order and fairness hold at four   minor      Plan 19.1 states the wait of at most 3    test=latency_4lane: at
+      lanes. A lane's lookup (CTU x or x + 1)                cycles and the 10-cycle bound that it     most 8 cycles
+      and write-back (x - 1) never share a bank,             gives.
+      so at most four requests meet at a bank
+      and round robin makes a request wait at
+      most 3 cycles (2 at three lanes). No lane
+      can starve. A lookup that waits 3 cycles
+      in an idle lane brings the first bin to 7
+      + 3 = 10 cycles, exactly the bound (11 at
+      five lanes). Plan 19.1 rests the bound on
+      conflicts being a small share of the
+      cycles, which does not bound a single
+      record.
+F7    The rate holds with margin. At four lanes   note       Plan 19.1 gives the four-lane bank use.   test=workload_4lane
+      the workload gave 1047 CUs in 1000 cycles              The cause of lane 3's lower workload
+      against 500, with 249 bank conflicts in                rate was not found and is listed as open
+      26,265 cycles (0.95%). The one-CU run gave             in the verification plan.
+      1292 and the bank run 1199. Lane 3 gave
+      238 against 268 to 269 for the others, a
+      gap that the plan does not explain. At the
+      spacing of two CTUs the four lanes use all
+      eight banks (write-backs on x - 1, x - 3,
+      x - 5, x - 7, lookups on x, x - 2, x - 4,
+      x - 6), where plan 4.3 counts six banks at
+      three lanes.
+F8    The SRAM clock step and the clock script    minor      The SRAM clock step now fails a clock     SRAM clock step, seen
+      count no expected number of pins. Both                 pin without a net, so a layout with an    to fail on a database
+      skip a pin without a net and pass on any               open pin fails it. The clock script is    with one queue's wclk
+      count above zero, so a four-lane layout                unchanged and prints the number of SRAM   disconnected
+      with one queue's wclk left open passes                 clock pins that it measured (16).
+      with 15 pins. Nothing in them is fixed at
+      14.
+F9    The plan gives no estimate for the tree.    note       Measured at once on the first layout:     make GRADE=4lane
+      The die grows from 185.76 x 133.92 to                  295.3 ps of insertion and 34.1 ps of      clock-check (run r15)
+      203.904 x 146.88 um, so the path from the              skew at SS over all 13,967 sinks, 16
+      south-centre entry to the north-west queue             SRAM clock pins among them.
+      grows from about 209 to 229 um, and the
+      registers from 10,960 to 14,384 (about 720
+      leaves of 20 instead of 550). Release
+      1.2's first revision leaves 69.5 ps of
+      insertion and 35.7 ps of skew at SS.
+F10   The sign-off script now starts the grade's  minor      Plan 19.5 and the README give the         make signoff from a
+      run only when the first revision's has                 measured time of make signoff and each    clean clone (run r16)
+      ended, and the derivative's only when the              whole run's peak memory, which the sign-
+      second revision's has, so at most two                  off script now prints.
+      whole runs go together (about 34 GB). From
+      run r14's times the first and second runs
+      end at about 2,717 and 2,949 s, the
+      grade's then runs to about 5,130 s, and
+      the derivative's (about 3,150 s on five
+      cores, scaled by the cells) starts after
+      its build at about 3,150 s and ends near
+      6,300 s. make signoff then takes about 105
+      minutes instead of 56, which neither the
+      plan nor the README states, and five cores
+      stand idle while two runs go.
+F11   CI now runs the four-lane bench and a       minor      The four-lane steps are timed in a CI     CI dry run (run r16)
+      four-lane early run. Release 1.2's CI took             run from a clean clone, and the README
+      17 minutes, 3 minutes under the aim. Here              gives the time.
+      the four-lane simulator build took 50 s
+      and its 12 runs 5.2 s, and its synthesis
+      takes about 20 s of CPU, but the early run
+      needs a placement of about 68,000 cells,
+      which could not be timed.
+F12   The RTL holds at four lanes. The ID is      minor      The interface specification lists the     ID check of every
+      0x43544200 + LANES, the status transfer is             port widths, pins, ID reset value and     four-lane test
+      49 x LANES + 32 bits (228), the per-lane               per-lane registers at three and four      (0x43544204)
+      registers run to 0x13 and 0x1B, and the                lanes.
+      4-bit conflict count holds up to 8 waiting
+      ports. The interface specification gives
+      only the three-lane reset value of ID
+      (0x43544203) and three-lane figures, where
+      the derivative reads 0x43544204.
+F13   The derivative locks its aspect and fill    minor      The derivative's configuration holds a    Derivative's whole
+      but not its die area, so a larger outline              die-area goal of 29,949.4 um2 and runs    sign-off run (r15,
+      passes. The shared cell ceiling of 96,000              the two SRAM clock faults and a pin       r16)
+      is described as twice the planned 48,000,              fault. The ceiling of 96,000 cells stays
+      while the derivative has 64,161 cells at               a locked limit, and the derivative's
+      synthesis and 68,084 at its first                      count is given in plan 19.1.
+      placement. The faults of the SRAM clock
+      gates are run in the first revision only.
+D1    The lane count must come from a define      note       The top and the testbench read            Derivative's whole
+      that the RTL top and the testbench read.               CTB_LANES, set to 4 in the derivative's   run: lanes goal, macro
+      The plan answers it.                                   design file for synthesis and the bench,  goal, RTL comparison;
+                                                             and passed to the equivalence reference.  three-lane runs
+                                                                                                       unchanged
+D2    Four whole runs need about 63 GB, and the   minor      The derivative's whole run starts once    make signoff from a
+      derivative's run must go beside at most                two other runs have ended, and the sign-  clean clone (run r16)
+      one other. The plan answers it.                        off script prints each run's peak
+                                                             memory.
+D3    Constant bin_ctx bits and feed sites must   serious    Constant bits and feed sites moved to     Derivative's structure
+      follow the lane count and outline, in one              one file per lane count                   check and IR drop
+      file per outline. The plan answers it in               (signoff/ctb_lanes3.toml,
+      part.                                                  ctb_lanes4.toml), the four-lane bits to
+                                                             [143] and 20 sites.
+====  ==========================================  =========  ========================================  ======================

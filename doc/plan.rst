@@ -813,3 +813,124 @@ them by random simulation instead of proof. Each element is now held at the
 width of its longest length, which takes the 39 flops out of the design and
 its scan chains.
 
+
+19. Four-lane derivative
+========================
+
+The four-lane derivative (``ctb_4lane``) is the block at the lane count that
+the requirements plan: four CU-record streams, twelve SRAM macros and
+500 CUs in 1000 cycles at 850 MHz. It is the same RTL with ``LANES`` = 4, under
+every target of this plan, in an outline of its own. The three released
+configurations stay three-lane and keep their outline, pins and views.
+
+19.1 Lane count
+---------------
+
+Sign-off's testbench and synthesis take defines from the design file and do
+not override parameters, so the top reads its lane count from the define
+``CTB_LANES`` (3 when it is not set), and the testbench reads the same define.
+The derivative's design file (``designs/ctb_4lane.json``) sets it to 4, and
+the top module stays ``ctb``. Every unit below the top already takes
+``LANES`` as a parameter. The reference model writes the four-lane cases
+under test names of their own (``workload_4lane`` and so on), and the
+three-lane cases stay as they are. The derivative has the figures listed
+below against the three-lane block.
+
+=============================  =================  =================
+Item                           Three lanes        Four lanes
+=============================  =================  =================
+Record queues (128 x 64)       3                  4
+Line-buffer banks (256 x 32)   8                  8
+Requests a bank can see        6                  8
+Synthesized cells              49,592             64,161
+Throughput goal (CUs/kcycle)   375                500
+West pins (records)            198                264
+East pins (bins)               147                196
+North and south pins           138 and 2          138 and 2
+Gated SRAM clock pins          14                 16
+=============================  =================  =================
+
+The crossbar grants each bank to one of up to eight requests a cycle, in the
+same rotating order. A lane's lookup (CTU x or x + 1) and its write-back
+(x - 1) never meet at one bank, so at most four requests meet at a bank and a
+request waits at most 3 cycles (2 at three lanes). No lane can starve. A
+lookup that waits 3 cycles in an idle lane brings the first bin 7 + 3 = 10
+cycles after its record, which is exactly the bound of section 3. At the
+spacing of two CTUs the four lanes use all eight banks, write-backs on x - 1,
+x - 3, x - 5 and x - 7 and lookups on x, x - 2, x - 4 and x - 6, where three
+lanes use six. In the bench the workload carried 1,047 CUs in 1000 cycles
+with 249 bank conflicts in 26,197 cycles, and no record waited more than
+8 cycles for its first bin.
+
+19.2 Outline
+------------
+
+The outline follows the rule of section 10.1, applied to the derivative's own
+first placement.
+
+=================  ============================  ==========
+Item               Derivation                    Area (um2)
+=================  ============================  ==========
+Record queues      4 x 8.36 x 33.60              1,123.6
+Line-buffer banks  8 x 8.36 x 42.00              2,809.0
+Cells and taps     First four-lane placement     10,494.6
+Total                                            14,427.2
+Core at 50%        14,427.2 / 0.50               28,854
+=================  ============================  ==========
+
+The first placement was made in a core of 197.856 x 142.56 um, derived from
+the synthesized area. At aspect 1.40 on whole sites and rows the core is
+199.584 x 142.56 um (28,453 um2, 50.7% at that placement), against
+202.608 x 144.72 um (49.2%), so the smaller is taken. With the margin of
+2.16 um the die is 203.904 x 146.88 um. The size is frozen in
+``flow/config_4lane.mk``.
+
+19.3 Floorplan
+--------------
+
+The rules of section 10.2 hold at four lanes, with no east strip. A lane's
+band is 142.56 / 4 = 35.64 um high. The queues stand in two staggered columns
+16.2 and 29.92 um from the west edge, Q0 flush with the core's north edge,
+Q3 with its south edge, and Q1 and Q2 centred on their bands. A queue of
+33.6 um fits its band. The banks stand in facing pairs, four along each of the
+north and south edges, and the middle 16.2 um of the south edge stays clear
+for the clock and reset entry. The banks are 42 um tall, so the north pairs
+reach 6.36 um into lane 1's band and the south pairs into lane 2's. Each
+lane's 66 record pins sit on the west
+edge at a pitch of 0.48 um, 31.2 um in all, from 1.44 um below the top of
+their band. The 49 bin pins of each lane sit on the east edge at the heights
+of the lane's west pins, in the order of the pin order file
+(``flow/pins/bin_order_4lane.txt``, the three-lane order with lane 3 added).
+The ring, scan and test pins sit at the middle of the north edge, and
+``clk`` and ``rst_n`` at the middle of the south edge. The placement check
+holds the derivative to these rules.
+
+19.4 Clock tree, scan and power
+-------------------------------
+
+Release 1.2's recipes carry over. Each of the 16 SRAM clock pins (two a queue,
+one a bank) has its own gate, fed one buffer above the nearest leaf, and the
+clock step fails unless every pin has its own gate. Insertion stays within
+350 ps and skew within 80 ps over every sink at SS, TT and FF. The 17 scan
+chains are stitched by location after the first placement and again by clock
+leaf after the tree, into the derivative's own chain file. The hold repair
+takes delay cells, a setup margin of 60 ps and a hold aim of 18 ps, to be
+checked against the derivative's own gap between the flow's hold and
+sign-off's. The die is about 10% larger each way than the three-lane die and
+holds 31% more registers. The first tree, with no change of the tree
+builder's settings, has 295.3 ps of insertion and 34.1 ps of skew at SS over
+all 13,967 sinks, the 16 SRAM clock pins among them (run r15).
+
+The grid of section 12 is laid over the larger core. The bump sites keep the
+pattern of 40 um from 20 um inside the core's south-west corner, which gives
+the larger die 20 sites, and the derivative's sites and constant output bits
+are kept in a settings file of its own (``signoff/ctb_lanes4.toml``), since
+included settings add up and cannot be overridden.
+
+19.5 Sign-off runs
+------------------
+
+A whole sign-off run of the three-lane block took about 14.7 GB, and the
+derivative's is expected to need about 19 GB, so four runs side by side would
+exceed the machine's 48 GB. ``make signoff`` runs the derivative's whole run
+beside at most one other and records its peak memory.

@@ -567,7 +567,11 @@ The environment leaves the following unchecked.
   release forward but not by how many core cycles. Scan shift is held at 0.
 * ERROR_COUNT saturation and the wrap of CU_COUNT and BANK_CONFLICTS take more
   traffic than a run can hold.
-* ``RING_NODE`` and ``LANES`` are checked at their default values only.
+* ``RING_NODE`` is checked at its default value only, and ``LANES`` at 3 and
+  4 (section 6).
+* At four lanes lane 3 carries 238 CUs in 1000 cycles of the workload,
+  against 268 to 269 on the other lanes. The cause has not been found. The
+  rate of every lane is far above its floor of 125.
 * A reset during a configuration transfer falls at a phase that the ring and
   core clocks choose, so each phase of the handshake is not forced.
 * The specification does not say whether luma_mode is range-checked in a MIP
@@ -627,3 +631,55 @@ errors in one cycle on lane 0 fails the errors run, through ERROR_COUNT_0 in
 the segment whose records are four cycles apart. A write-back step taken as
 the narrowest step whatever the widths fails the line-buffer count in nine of
 the twelve runs.
+
+6. Four lanes
+=============
+
+The testbench takes its lane count from the define ``CTB_LANES``, as the top
+does (3 when it is not set). The four-lane derivative's design file sets it
+to 4, and its runs take the cases of the same names with ``_4lane`` appended,
+which ``model/gen_cases.py --lanes 4`` writes. With the define unset the
+testbench runs the three-lane cases as before, and its twelve logs match
+release 1.2's line for line. Every check of section 2.2 holds at four lanes,
+with the throughput floor at 125 CUs in 1000 cycles a lane (500 in all). A
+run whose case file is missing now fails, since ``$readmemh`` only warns of
+it and an empty script ended the run at once with a pass.
+
+The runs give the figures listed below (sign-off's bench, runs r15 and r16).
+
+=====================================  =====================  ==========================
+Figure                                 Three lanes            Four lanes
+=====================================  =====================  ==========================
+Workload, CUs in 1000 cycles           807 (269, 270, 269)    1,047 (269, 268, 269, 238)
+One-CU CTUs, CUs in 1000 cycles        969                    1,292
+Banks run, CUs in 1000 cycles          909                    1,199
+Record to first bin, worst (cycles)    8                      8
+BANK_CONFLICTS, workload               159                    249
+BANK_CONFLICTS, banks run segments     3, 54, 34              79, 93, 21
+=====================================  =====================  ==========================
+
+The sign-off mutation check draws its own mutants at four lanes, since the
+design it reads is another. Line coverage is 100% and branch coverage
+99.75%, the saturation arm of the error total being the branch not reached.
+Of the 30 mutants over all modules 26 are caught, exactly the bar, and 16 of
+the 20 in control logic (bar 14). The survivors are listed below with the
+reason found so far. None has a test written for it in this release.
+
+======  ==========================================  ==========================================
+Mutant  Change                                      Reason
+======  ==========================================  ==========================================
+12      Lane 0's error count, second bit stuck at   Needs a walker error and an MPM error in
+        0                                           the same cycle on lane 0. The errors
+                                                    case lines them up on other lanes only.
+20, 24  A constant bit inverted in the column       Shows only with one narrowest CU width at
+        search for the narrowest CU width           one column of a narrow right-edge CTU.
+23,     The answer tag's column compare for one     Shows only if that column is looked up
+102,    column                                      and its shape then changes a context.
+109
+93      A constant in the walker's stack push on    Not analysed.
+        lane 3
+95      The prefetch distance compare stuck at 1    The look-ahead only runs earlier, which
+                                                    changes timing that the specification
+                                                    leaves free.
+======  ==========================================  ==========================================
+
