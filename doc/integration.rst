@@ -17,7 +17,8 @@ of about 48,000 cells and 11 SRAM macros, clocked at 850 MHz, with its
 configuration on the register ring at 100 MHz. It is delivered in two
 revisions, the second with its east edge moved in to make room for the
 arithmetic-coder cluster, and in a 1 GHz grade of the first revision
-(section 8). Its function and ports are specified in
+(section 8). A four-lane derivative with twelve SRAM macros and an outline of
+its own serves a chip that needs the planned four lanes (section 10). Its function and ports are specified in
 *Coding-tree binarizer (ctb): interface specification*, and its floorplan and
 budgets in *Coding-tree binarizer (ctb): design plan*.
 
@@ -403,3 +404,63 @@ second revision), and each configuration has fewer hold buffers. The power,
 the drop and every path through the SRAMs rest on the typical-only SRAM views
 and are estimates.
 
+
+10. Four-lane derivative
+========================
+
+The four-lane derivative is the block at the planned four lanes, for a chip
+that needs 500 CUs in 1000 cycles. It is the same RTL built with the define
+``CTB_LANES`` = 4 (design file ``designs/ctb_4lane.json``), with four record
+streams, four record queues and the same eight line-buffer banks, twelve SRAM
+macros in all, at 850 MHz under every target of the design plan. It has an
+outline, pins and views of its own and is not a drop-in replacement for the
+three-lane block. It is built by ``make GRADE=4lane final`` into
+``build/4lane/results/asap7/ctb/base/``, its views by
+``make GRADE=4lane views`` into ``build/views/4lane/``, and it is signed off
+by ``signoff/ctb_4lane.toml``.
+
+The die is 203.904 x 146.88 um and the core 199.584 x 142.56 um (aspect 1.40),
+with the margin of 2.16 um. The pins follow the rules of section 3 at four
+lanes, with no east strip, in the slots listed below. The committed pin table
+``views/4lane/ctb_pins.def`` holds every pin, and ``make pin-check-4lane``
+compares a routed layout with it.
+
+=================  ============================================================
+Pins               Slots
+=================  ============================================================
+West and east      66 slots a lane (49 used on the east), 0.48 um apart, downward
+                   from y = 143.292 um (lane 0), 107.628 um (lane 1),
+                   72.012 um (lane 2) and 36.348 um (lane 3)
+East edge          x = 203.904 um, in the order of flow/pins/bin_order_4lane.txt
+North              138 slots, 0.384 um apart, from x = 75.660 to 128.268 um
+South              clk at x = 101.772 um, rst_n at x = 102.156 um
+Supply             VDD and VSS straps on M9, fed at 20 bump sites
+=================  ============================================================
+
+The bump sites keep the pattern of 40 um from 20 um inside the core's
+south-west corner, five columns and four rows over the larger die. What the
+top sees of the derivative against the first revision of release 1.2 is
+listed below, with the figures of run r15.
+
+=================================  =====================  =====================
+Item                               First revision         Four lanes
+=================================  =====================  =====================
+Ports                              487 pins               602 pins
+Clock insertion at SS              280.5 ps               295.3 ps
+Skew at SS over every sink         44.3 ps                34.1 ps
+Mean clock arrival at the port     231.4 ps               252.6 ps
+registers at SS
+Power, workload, TT                34.6 mW                41.0 mW
+IR drop, worst rail                0.77%                  0.66%
+Models against flat timing         within 1.00 ps         within 0.59 ps
+=================================  =====================  =====================
+
+The derivative's views are of the same kinds as the three-lane block's
+(GDS, abstract LEF, Liberty models at SS, TT and FF, routed netlist, SPEF, an
+SDC per mode and the pin table). Its port buses are a lane wider, its port
+arcs count from its own insertion, and its abstract has its own outline and
+pin slots, so a top that takes it balances its tree against 252.6 ps at the
+port registers. The register map is that of the three-lane block with
+lane 3's registers live, and ID reads 0x43544204. The power, the drop and
+every path through the SRAMs rest on the typical-only SRAM views and are
+estimates.
