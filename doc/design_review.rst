@@ -226,8 +226,8 @@ change that answers it and the run that covers it.
 F1    The derivative's settings file holds a      serious    The 10 VDD and 10 VSS sites are written   IR drop of the
       placeholder where its feed sites belong,               in the derivative's settings file in the  derivative's whole
       so its IR analysis has no bump feeds. The              same pattern. The grid lays the VSS M8    sign-off runs (r15,
-      pattern gives 20 sites at x = 22.16,                   strap at y = 144.16 um (seen in the       r16)
-      62.16, 102.16, 142.16 and 182.16 um and y              routed DEF), and the top row's VSS sites
+      pattern gives 20 sites at x = 22.16,                   strap at y = 144.16 um (seen in the       r16): 0.66% on each
+      62.16, 102.16, 142.16 and 182.16 um and y              routed DEF), and the top row's VSS sites  rail
       = 22.16, 62.16, 102.16 and 142.16 um on                feed it, 2.0 um from their site.
       the die. The VSS sites of the top row (y =
       142.16) have a VSS M8 strap 2.0 um away
@@ -324,13 +324,13 @@ F9    The plan gives no estimate for the tree.    note       Measured at once on
       1.2's first revision leaves 69.5 ps of
       insertion and 35.7 ps of skew at SS.
 F10   The sign-off script now starts the grade's  minor      Plan 19.5 and the README give the         make signoff from a
-      run only when the first revision's has                 measured time of make signoff and each    clean clone (run r16)
-      ended, and the derivative's only when the              whole run's peak memory, which the sign-
-      second revision's has, so at most two                  off script now prints.
-      whole runs go together (about 34 GB). From
-      run r14's times the first and second runs
-      end at about 2,717 and 2,949 s, the
-      grade's then runs to about 5,130 s, and
+      run only when the first revision's has                 measured figures: make signoff took 87    clean clone (run r16)
+      ended, and the derivative's only when the              minutes in run r16, with at most two
+      second revision's has, so at most two                  whole runs side by side on five cores
+      whole runs go together (about 34 GB). From             each, and the derivative's run peaked at
+      run r14's times the first and second runs              20.1 GB and took 44 minutes. The cores
+      end at about 2,717 and 2,949 s, the                    left idle were not given to the runs, to
+      grade's then runs to about 5,130 s, and                keep the memory margin.
       the derivative's (about 3,150 s on five
       cores, scaled by the cells) starts after
       its build at about 3,150 s and ends near
@@ -338,12 +338,12 @@ F10   The sign-off script now starts the grade's  minor      Plan 19.5 and the R
       minutes instead of 56, which neither the
       plan nor the README states, and five cores
       stand idle while two runs go.
-F11   CI now runs the four-lane bench and a       minor      The four-lane steps are timed in a CI     CI dry run (run r16)
-      four-lane early run. Release 1.2's CI took             run from a clean clone, and the README
-      17 minutes, 3 minutes under the aim. Here              gives the time.
-      the four-lane simulator build took 50 s
-      and its 12 runs 5.2 s, and its synthesis
-      takes about 20 s of CPU, but the early run
+F11   CI now runs the four-lane bench and a       minor      A CI run from a clean clone took 19       CI dry run from a
+      four-lane early run. Release 1.2's CI took             minutes: the four-lane bench 23 s and     clean clone of commit
+      17 minutes, 3 minutes under the aim. Here              the derivative's early run 242 s, over    2f933b1, 14 of 14
+      the four-lane simulator build took 50 s                the 3 minutes that were left. Both stay   steps
+      and its 12 runs 5.2 s, and its synthesis               in CI, since the total is within the
+      takes about 20 s of CPU, but the early run             20-minute aim.
       needs a placement of about 68,000 cells,
       which could not be timed.
 F12   The RTL holds at four lanes. The ID is      minor      The interface specification lists the     ID check of every
@@ -368,10 +368,10 @@ D1    The lane count must come from a define      note       The top and the tes
       The plan answers it.                                   design file for synthesis and the bench,  goal, RTL comparison;
                                                              and passed to the equivalence reference.  three-lane runs
                                                                                                        unchanged
-D2    Four whole runs need about 63 GB, and the   minor      The derivative's whole run starts once    make signoff from a
-      derivative's run must go beside at most                two other runs have ended, and the sign-  clean clone (run r16)
-      one other. The plan answers it.                        off script prints each run's peak
-                                                             memory.
+D2    Four whole runs need about 63 GB, and the   minor      At most two whole runs go side by side,   make signoff from a
+      derivative's run must go beside at most                the derivative's starting once two        clean clone (run r16)
+      one other. The plan answers it.                        others have ended. Its run peaked at
+                                                             20.1 GB (run r16).
 D3    Constant bin_ctx bits and feed sites must   serious    Constant bits and feed sites moved to     Derivative's structure
       follow the lane count and outline, in one              one file per lane count                   check and IR drop
       file per outline. The plan answers it in               (signoff/ctb_lanes3.toml,

@@ -848,6 +848,9 @@ West pins (records)            198                264
 East pins (bins)               147                196
 North and south pins           138 and 2          138 and 2
 Gated SRAM clock pins          14                 16
+ID reset value                 0x43544203         0x43544204
+Per-lane registers             0x10 to 0x12,      0x10 to 0x13,
+                               0x18 to 0x1A       0x18 to 0x1B
 =============================  =================  =================
 
 The crossbar grants each bank to one of up to eight requests a cycle, in the
@@ -931,6 +934,11 @@ included settings add up and cannot be overridden.
 ------------------
 
 A whole sign-off run of the three-lane block took about 14.7 GB, and the
-derivative's is expected to need about 19 GB, so four runs side by side would
-exceed the machine's 48 GB. ``make signoff`` runs the derivative's whole run
-beside at most one other and records its peak memory.
+derivative's was expected to need about 19 GB, so four runs side by side
+would exceed the machine's 48 GB. ``make signoff`` therefore runs at most two
+whole runs side by side, on five cores each: the grade's starts when the
+first revision's has ended, and the derivative's when the second revision's
+has. Each run prints its peak memory. In run r16 the derivative's whole run
+peaked at 20.1 GB and the three-lane runs at 12.5 to 15.4 GB, the
+derivative's run took 44 minutes, and the whole ``make signoff`` took
+87 minutes, against 56 minutes for three configurations in release 1.2.

@@ -661,25 +661,33 @@ BANK_CONFLICTS, banks run segments     3, 54, 34              79, 93, 21
 The sign-off mutation check draws its own mutants at four lanes, since the
 design it reads is another. Line coverage is 100% and branch coverage
 99.75%, the saturation arm of the error total being the branch not reached.
-Of the 30 mutants over all modules 26 are caught, exactly the bar, and 16 of
-the 20 in control logic (bar 14). The survivors are listed below with the
-reason found so far. None has a test written for it in this release.
+Of the 30 mutants over all modules 27 are caught (bar 26), and 17 of the 20
+in control logic (bar 14). Two former survivors are caught by four-lane cases
+that the three-lane cases, being locked, do not have: the errors case sends
+its last segment's records 7 cycles apart, which puts a walker error and an
+MPM error into one cycle on every lane (mutant 12, lane 0's second error
+count bit), and the contexts case ends with a CTU split by BT down to 8x8 on
+every lane, which fills all eight stack frames (mutant 93). The 7-cycle gap
+was found in simulation, and the model, which is not cycle-accurate, cannot
+check that the two errors still meet if the pipeline's timing changes. The
+survivors are listed below.
 
-======  ==========================================  ==========================================
-Mutant  Change                                      Reason
-======  ==========================================  ==========================================
-12      Lane 0's error count, second bit stuck at   Needs a walker error and an MPM error in
-        0                                           the same cycle on lane 0. The errors
-                                                    case lines them up on other lanes only.
-20, 24  A constant bit inverted in the column       Shows only with one narrowest CU width at
-        search for the narrowest CU width           one column of a narrow right-edge CTU.
-23,     The answer tag's column compare for one     Shows only if that column is looked up
-102,    column                                      and its shape then changes a context.
-109
-93      A constant in the walker's stack push on    Not analysed.
-        lane 3
-95      The prefetch distance compare stuck at 1    The look-ahead only runs earlier, which
-                                                    changes timing that the specification
-                                                    leaves free.
-======  ==========================================  ==========================================
-
+============  ========================================  ==========================================
+Mutant        Change                                    Reason
+============  ========================================  ==========================================
+20            Lane 3, store 1, column 25: the compare   No CU or stored entry is 4 wide, since the
+              for a 4-wide CU against the other         narrowest CU is 8 wide.
+              store's column count
+24            Lane 0, store 1: the 8-wide compare for   Differs only at 22 to 29 columns, where
+              column 21 reads 29 < columns              column 20 is still searched and always
+                                                        holds the same CU as column 21, since CUs
+                                                        are at least 8 wide and 8-aligned.
+23, 102, 109  The answer tag's compare for columns 3,   All odd columns. Lookups are issued for
+              23 and 5                                  even columns only, so no answer carries an
+                                                        odd tag.
+95            The column-0 prefetch of CTU x + 2 goes   The row-above gate and the slot of each
+              out once CTU x's root frees its slot      parity still hold, so only the timing of
+                                                        the lookup changes (bank arbitration and
+                                                        the conflict count), which the
+                                                        specification leaves free.
+============  ========================================  ==========================================

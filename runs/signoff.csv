@@ -65,6 +65,45 @@ ctb_1ghz,synth_cells,48873
 ctb_1ghz,throughput_margin_cus_per_kcycle,432
 ctb_1ghz,timed_endpoints,45286
 ctb_1ghz,wire_length_um,322568
+ctb_4lane,bench_bank_conflicts,79
+ctb_4lane,bench_banks_cus_per_kcycle,1199
+ctb_4lane,bench_banks_lane0_cus_per_kcycle,306
+ctb_4lane,bench_banks_lane1_cus_per_kcycle,303
+ctb_4lane,bench_banks_lane2_cus_per_kcycle,294
+ctb_4lane,bench_banks_lane3_cus_per_kcycle,295
+ctb_4lane,bench_cus_per_kcycle,1047
+ctb_4lane,bench_dense_row_bank_conflicts,21
+ctb_4lane,bench_lane0_cus_per_kcycle,269
+ctb_4lane,bench_lane1_cus_per_kcycle,268
+ctb_4lane,bench_lane2_cus_per_kcycle,269
+ctb_4lane,bench_lane3_cus_per_kcycle,238
+ctb_4lane,bench_lanes,4
+ctb_4lane,bench_latency_max_cycles,8
+ctb_4lane,bench_one_cu_cus_per_kcycle,1292
+ctb_4lane,bench_one_cu_lane0_cus_per_kcycle,320
+ctb_4lane,bench_one_cu_lane1_cus_per_kcycle,321
+ctb_4lane,bench_one_cu_lane2_cus_per_kcycle,323
+ctb_4lane,bench_one_cu_lane3_cus_per_kcycle,323
+ctb_4lane,bench_row_end_bank_conflicts,93
+ctb_4lane,bench_workload_bank_conflicts,249
+ctb_4lane,cell_area_um2,10680.4
+ctb_4lane,core_area_um2,28452.7
+ctb_4lane,core_aspect,1.4
+ctb_4lane,die_area_um2,29949.4
+ctb_4lane,excepted_endpoints,4486
+ctb_4lane,exceptions,12
+ctb_4lane,final_fill,0.513586
+ctb_4lane,hold_slack_ns,0.011881
+ctb_4lane,lanes_built,4
+ctb_4lane,line_buffer_macro_area_um2,2808.96
+ctb_4lane,max_delays_ns,11.176
+ctb_4lane,period_ns,1.176
+ctb_4lane,power_mw,41.0007
+ctb_4lane,setup_slack_ns,0.102136
+ctb_4lane,synth_cells,64149
+ctb_4lane,throughput_margin_cus_per_kcycle,547
+ctb_4lane,timed_endpoints,59188
+ctb_4lane,wire_length_um,427577
 ctb_east,bench_bank_conflicts,3
 ctb_east,bench_banks_cus_per_kcycle,909
 ctb_east,bench_banks_lane0_cus_per_kcycle,307
