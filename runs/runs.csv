@@ -26,7 +26,7 @@ r14,first,49592,final,+80.6,0,+14.9,0,0,0,0,8175.1,51.1,280.5,44.3,24.0,0.77,PAS
 r14,second,49592,final,+86.6,0,+11.3,0,0,0,0,8255.2,54.8,258.5,29.9,24.4,0.88,PASS (and release)
 r14,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS (and release)
 r15,4lane,64149,final,+102.1,0,+11.9,0,1,0,0,10680.4,52.1,295.3,34.1,24.6,0.66,FAIL (record only)
-r16,4lane,64149,final,+102.1,0,+11.9,0,1,0,0,10680.4,52.1,295.3,34.1,24.6,0.66,PASS
-r16,first,49592,final,+80.6,0,+14.9,0,0,0,0,8175.1,51.1,280.5,44.3,24.0,0.77,PASS
-r16,second,49592,final,+86.6,0,+11.3,0,0,0,0,8255.2,54.8,258.5,29.9,24.4,0.88,PASS
-r16,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS
+r16,4lane,64149,final,+102.1,0,+11.9,0,1,0,0,10680.4,52.1,295.3,34.1,24.6,0.66,PASS (and release)
+r16,first,49592,final,+80.6,0,+14.9,0,0,0,0,8175.1,51.1,280.5,44.3,24.0,0.77,PASS (and release)
+r16,second,49592,final,+86.6,0,+11.3,0,0,0,0,8255.2,54.8,258.5,29.9,24.4,0.88,PASS (and release)
+r16,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS (and release)
