@@ -378,3 +378,178 @@ D3    Constant bin_ctx bits and feed sites must   serious    Constant bits and f
       part.                                                  ctb_lanes4.toml), the four-lane bits to
                                                              [143] and 20 sites.
 ====  ==========================================  =========  ========================================  ======================
+
+ECO provisions
+==============
+
+Plan section 20 (ECO provisions) was reviewed before its build by a reviewer
+who had no part in it. The review worked cases through the plan, the flow
+settings and hooks, the layout tool's own floorplan and placement steps, the
+sign-off notes, and release 1.3's routed first revision, whose clock nets,
+leaves, clock gates and macros were read from its DEF, with its floorplan log
+and the sign-off figures of all four configurations. The cluster grids were
+laid over the released outlines with the macros and their halos, and the
+mix's areas and leakage were taken from the kit's Liberty at TT. One probe
+timed a spare flop and a spare clock gate, both with their clocks tied low,
+in the layout tool. No synthesis, layout or sign-off run was made, so what
+synthesis, the dead-logic removal and sign-off's checks make of the spares is
+read from their notes and not seen. The cases are listed below, with the
+answers of the plan to findings E1 to E6.
+
+====  ==========================================  =========  ========================================  ======================
+#     Failing case                                Severity   Fix or reason                             Test or run
+====  ==========================================  =========  ========================================  ======================
+G1    The floorplan hook runs too late for the    serious    Set dont_touch on the 16 revision ties    make floorplan, then
+      revision cells. The layout tool's                      and their nets in a PRE_FLOORPLAN hook,   the tie check; seen to
+      floorplan step removes dead logic and                  which runs ahead of both steps. The       fail on a floorplan
+      repairs tie fanout before its POST hook                tie-fanout repair skips dont_touch cells  whose hook is left out
+      (flow/scripts/floorplan_post.tcl) is                   and nets. A check at the end of the
+      sourced. In release 1.3 that repair turned             floorplan finds all 16 ties by name and
+      the netlist's 2 ties into 155 TIELO and                fails otherwise.
+      201 TIEHI copies, one for each load, so
+      each revision tie is replaced by a copy of
+      another name, and the unused tie of each
+      pair has no load and is dead logic.
+G2    The second revision loses the pairs'        serious    The second revision's outline script      Bit-net layer check of
+      places. Each pair is fixed beside its load             moves each pair beside its load again     the second revision,
+      at the first revision's stitch, but the                after its global placement and fixes it   and the distance from
+      second revision places every unfixed cell              there. Its frozen check (logic,           each pair to its load
+      again in a core 11.18 um narrower, so the              pin_order) holds no placement, so the     (at most 3 um)
+      loads are placed afresh and the pairs stay             move is allowed.
+      where they were. The bit nets then grow
+      long, may climb above M3, and the check
+      after routing fails.
+G3    Nothing makes the load single. Synthesis    serious    Check after synthesis and after routing   The same check, seen
+      may map the read path so that a bit feeds              that each of the 8 bit nets has exactly   to fail on a netlist
+      two gates, and the load itself is sized,               one load within 3 um of its pair, and     with a bit net given a
+      cloned by timing repair and moved by                   set dont_touch on the load gate as well,  second load
+      legalization after the pair is fixed. A                so that repair can neither clone nor
+      cloned load gives the bit a second net end             size it.
+      that the pair is not beside.
+G4    The sign-off timing check may flag every    serious    Run sign-off's timing check early, on     signoff run
+      spare flop. The layout tool's check_setup              the first placed database with spares,    signoff/ctb.toml
+      reports a flop whose CLK is tied low as an             before the release runs. If the flops     --early on the
+      unclocked register pin, and                            are reported, the choice between          database after global
+      set_case_analysis 0 on the pin does not                clocking them from a free leaf and        placement
+      clear it (probe of one SDFHx1 and one                  dropping them is made before the layout
+      ICGx4, both tied, only the flop reported).             is built, since no SDC exception clears
+      The check 'constrained' requires nothing               them.
+      unconstrained, with 176 spare flops in
+      three lanes and 216 in four. The sign-off
+      notes say that spares need no entry.
+G5    The placement check counts every SDFH flop  minor      The placement check leaves spare_* out    make layout-check,
+      and fails one that is on no chain, so each             of the chain count and counts spare       seen to fail on a
+      spare flop fails it in every                           flops against two per cluster.            spare flop whose name
+      configuration. The plan exempts only the                                                         lacks the prefix
+      two scan scripts. The layout check runs in
+      make signoff and in CI.
+G6    The gated leaf hazard is common. In         minor      Plan 20.3 states that a spare flop is     List of the 88
+      release 1.3's first revision, 442 of the               joined only to a free leaf, and the       clusters' nearest free
+      735 leaf nets that clock flops lie behind              integration notes give each cluster's     leaves from the routed
+      the 47 ICGx1 register gates, with 7,625 of             nearest free leaf and its distance. A     DEF
+      the 10,960 flop sinks. At 50 of the 88                 join is timed again at FF for every sink
+      grid centres the nearest sink is on a                  of its leaf before its masks are chosen.
+      gated leaf, and the nearest free leaf's
+      sink is 8.9 um away on average and 47.9 um
+      at most. Plan 20.3 also says the leaf nets
+      lie on M4 and above, but all 911 clock
+      nets have M2 and M3 wiring (9.2 of 18.0
+      mm), so a short join can tap a sink's stub
+      on M1 to M3. Every sink of that leaf then
+      moves, with hold at FF at +14.9 ps.
+G7    Eight clusters fall in the removed strip.   note       Plan 20.1 states the order: taps, then    Spare-cell script on
+      The grid's east column stands at x = 175.4             the move of the 8 clusters onto free      the second revision's
+      um, past the second revision's core edge               sites, fixed, then global placement.      final DEF (20 um bar)
+      at 172.42 um. Moved to x = 172.3 um they
+      keep every open site within 17.1 um. The
+      plan does not say where in the outline
+      script the move is made. It must follow
+      the new taps and come before global
+      placement, on free sites.
+G8    The figures hold with two corrections. The  note       Plan 20.1 gives the farthest site after   Spare-cell script on
+      mix's areas and counts match the kit's                 the moves and the four-lane share, and    each final DEF, power
+      Liberty (19 cells, 2.479 um2). With grid               names the clock gate as the main leakage  by part
+      centres on a macro and its 2 um halo or at             of a cluster.
+      the trunk entry moved to the nearest open
+      place (29 of 88 in the first revision),
+      the farthest open site is 17.1 um from a
+      centre at (132.8, 2.7) um, not about 16.4.
+      The four-lane derivative's spare area is
+      2.5% of its cell area (267.7 of 10,680.4
+      um2), not 2.6%. A cluster leaks 3.41 nW at
+      TT, 2.30 nW of it in the LVT clock gate,
+      so 88 clusters add 0.30 uW to 1.455 mW. An
+      RVT ICGx4 would leak 0.24 nW.
+G9    Make signoff's time grows by about 25       minor      Plan 20.4 and the README state the time   make signoff from a
+      minutes. With at most two whole runs side              and memory, and the trial's build starts  clean clone, with the
+      by side, the trial's run takes the slot                only after the derivative's build has     peak memory of each
+      that the grade's frees at about 4,620 s                ended.                                    step
+      (run r16 times) and ends near 6,700 s,
+      about 112 minutes against 87. Its run
+      needs about 15 GB beside the derivative's
+      20.1 GB. The trial's own build of the
+      first revision runs beside two whole runs,
+      and its memory was not measured.
+G10   The ECO start is loose at both ends. In     serious    Within the release, the trial starts      Trial from a clean
+      release 1.4's own make signoff there is no             from build/flow and the digests are       clone one commit after
+      release commit with recorded digests yet,              recorded from it. After that, the         the release with the
+      so the trial must start from the same                  stage's final steps and the trial's       SDC changed, whose
+      build. Later, the trial's sign-off                     sign-off run inside the checkout, from    sign-off must read the
+      includes the limits, modes, SDC and lane               its root, and only the change file and    release SDC
+      files, and the final steps read the flow               the new case come from the newest
+      settings and hooks. If these come from the             commit. The report names the checkout
+      newest commit and the DEF from the release             commit.
+      checkout, a later change to the SDC or to
+      final_pre.tcl changes the trial without a
+      failed digest. A later metal revision also
+      needs its own ring_reset case, which the
+      release checkout lacks.
+G11   The frozen layers are not named. M4 and     minor      The change file and the trial's frozen    Trial's frozen check,
+      above with their vias must hold V3 to V8               check take their layers from one list,    seen to fail on both
+      as well as M4 to M9, and the change file's             and a second fault adds one V3 via on     faults
+      allowed layers must then be M1 to M3 with              the bit net.
+      V1 and V2, since one V3 changes a held
+      mask. Plan 20.3 runs only a moved-cell
+      fault.
+E1    Spare flops with tied clocks stop the scan  serious    Answered in part. Both scan scripts       Both revisions' scan
+      stitch and the restitch's count, spares                leave spare_* out, and the spares are     steps, the second
+      fixed only at legalization move in the                 made and fixed at the end of the stitch,  revision's frozen
+      second global placement, and spares added              before 3_3_place_gp is written, so they   check
+      after the second revision's start fail its             are in the second revision's start and
+      frozen check.                                          do not move. The placement check is not
+                                                             answered (G5), nor the timing check
+                                                             (G4).
+E2    A tie pair for a revision bit does not      serious    Answered in intent, but the dont_touch    Tie check after the
+      reach the layout. Synthesis folds it, the              comes after the repair (G1), the single   floorplan, bit-net
+      tie-fanout repair copies ties, the stitch              load is not ensured (G3), the second      checks after routing
+      removes unused ties, and the bit's net may             revision separates pairs from loads
+      run above M3.                                          (G2), and the router's layers are only
+                                                             checked after routing.
+E3    The bench holds twelve runs and a           minor      Answered. The register is at 0x06, which  The benches at both
+      thirteenth fails. Address 0x05 or 0x31                 no released case reads (the case          lane counts and the
+      breaks the released ring_reset case, and a             generator reads only 0x05 and 0x31 as     trial's sign-off run
+      case written at metal revision 0 fails the             unlisted). The new case takes
+      trial.                                                 ring_reset's run, so twelve remain, and
+                                                             the trial reads ring_reset_rev1. Later
+                                                             revisions need their case from a newer
+                                                             commit (G10).
+E4    The flow's ECO round moves neighbours and   minor      Answered. The stage routes in a scratch   Trial's frozen check
+      clock trunks on M4 and above and removes               session with every other net held as
+      fill, and a spare flop join cannot be M1               special wires, removes no fill and moves
+      to M3.                                                 no cell, and plan 20.3 states the limits
+                                                             of a join. The join is sometimes
+                                                             possible on M2 and M3 (G6).
+E5    The rebuilt start is shown equal only by    serious    Answered in part. Digests of the routed   Stage start refused on
+      views. The trial's design file would read              DEF and of each GDS layer replace the     a DEF with one cell
+      the newest RTL, and its equivalence                    views, and the design file and netlist    moved
+      reference must be the release RTL at metal             come from the release checkout at metal
+      revision 1.                                            revision 1. The release's own run and
+                                                             the newer commit's constraints and hooks
+                                                             are not answered (G10).
+E6    A 9 x 6 grid leaves sites 20.9 um away,     minor      Answered in part. The 11 x 8 and 12 x 9   Spare-cell script,
+      the nearest leaf may be behind an                      grids keep sites within 17.1 um after     make signoff
+      unrelated gate, the mix has no hold cell,              the moves (G8), HB1xp67 is in the mix,
+      and make signoff must rebuild ECOs too.                and make signoff builds the trial. The
+                                                             gated leaf is only mentioned (G6), and
+                                                             the time is not given (G9).
+====  ==========================================  =========  ========================================  ======================

@@ -942,3 +942,197 @@ has. Each run prints its peak memory. In run r16 the derivative's whole run
 peaked at 20.1 GB and the three-lane runs at 12.5 to 15.4 GB, the
 derivative's run took 44 minutes, and the whole ``make signoff`` took
 87 minutes, against 56 minutes for three configurations in release 1.2.
+
+20. ECO provisions
+==================
+
+Release 1.3 holds no spare cells and no revision that software can read, so a
+functional change found after the base layers are frozen would need every
+mask again, and two metal revisions would read the same ID. Release 1.4 adds
+spare cells and a metal revision to all four configurations as a full-layer
+change. Its routed databases are the base of later metal-only changes, which a
+scripted flow stage makes. The stage is tried once on the first revision.
+
+20.1 Spare cells
+----------------
+
+The mix of a cluster follows the synthesized first revision (49,592 cells), in
+which inverters are 25% of the cells, flops 22%, AND-OR and OR-AND gates
+(AO32, OA332, AO21 and their kin) about 35%, 2-input AND, OR, NAND and NOR
+gates 9% and XOR and XNOR gates 1.5%. A cluster holds the cells listed below.
+A change can build any small function from them: NAND, NOR and inverters make
+every gate, AO32 and the AOI and OAI gates stand in for the AND-OR gates of the
+netlist, the buffer and the delay cell serve hold repair, and the scan flops
+and the clock gate are of the design's own types.
+
+===================  =====  ==========  =========================================
+Cell                 Count  Area (um2)  Use
+===================  =====  ==========  =========================================
+INVx2_ASAP7_75t_R    3      0.175       Inversion, small buffers
+NAND2x1_ASAP7_75t_R  2      0.175       Any logic function
+NOR2x1_ASAP7_75t_R   2      0.175       Any logic function
+AOI21x1_ASAP7_75t_R  1      0.117       AND-OR terms
+OAI21x1_ASAP7_75t_R  1      0.117       OR-AND terms
+AO32x1_ASAP7_75t_R   1      0.117       The netlist's most common complex gate
+XOR2x1_ASAP7_75t_R   1      0.175       Parity, comparison
+XNOR2x1_ASAP7_75t_R  1      0.175       Comparison
+BUFx2_ASAP7_75t_R    1      0.073       Buffering
+HB1xp67_ASAP7_75t_R  1      0.058       Hold repair
+SDFHx1_ASAP7_75t_R   2      0.729       State, of the design's scan flop type
+ICGx4_ASAP7_75t_L    1      0.306       Clock gate, of the SRAM gates' type
+TIEHIx1, TIELOx1     2      0.087       The cluster's own ties
+Total                19     2.479
+===================  =====  ==========  =========================================
+
+The clusters stand on a regular grid over the core, 11 x 8 in the three-lane
+outline (pitch 16.5 x 16.2 um) and 12 x 9 in the four-lane outline
+(16.6 x 15.8 um). A grid point that falls on a macro with its halo, or in the
+south middle where the clock trunk enters (the middle 16.2 um of the south
+edge, up to 20 um into the core), moves to the nearest legal place. With 29 of
+the 88 points so moved in the first revision, the farthest open site is
+17.1 um (x plus y) from a cluster's centre, inside the bar of 20 um. The figures expected in each configuration are listed
+below. The standard-cell areas are release 1.3's final ones.
+
+=======================  ===========  ===========  ===========  ===========
+Figure                   First        Second       1 GHz grade  Four lanes
+=======================  ===========  ===========  ===========  ===========
+Clusters                 88           88           88           108
+Spare cells              1,672        1,672        1,672        2,052
+Share of placed cells    3.0%         2.9%         3.0%         2.9%
+Spare area (um2)         218.2        218.2        218.2        267.7
+Share of cell area       2.7%         2.6%         2.7%         2.5%
+=======================  ===========  ===========  ===========  ===========
+
+The bars are at least 1% of the placed cells, at most 3% of the standard-cell
+area, and no standard-cell site farther than 20 um (x plus y) from the centre
+of a cluster that holds every function of the mix. The project's spare-cell
+script measures the three figures on the final DEF of each configuration and
+fails when one is missed.
+
+Spares are created by the flow at the end of the scan stitch after global
+placement, on legal sites, and fixed there, so that they are in the database
+from which the second revision starts and no later legalization moves them.
+Both scan scripts leave ``spare_*`` out by name, since a spare flop's tied
+clock would stop the stitch's trace of each flop's clock, and the placement
+check leaves them out of its count of chain members. Every spare input is
+tied through the cluster's own tie cells and every output is left open. A
+spare flop's clock pin is tied low, so it draws no clock power and the tree
+builder never sees it. Spare gates and their ties are kept from repair and
+resizing (dont_touch). Spare flops take no dont_touch, since the tree builder
+stops at a dont_touch flop. Names give the cluster and function (for example
+``spare_03_05_nand2_1``). The second revision moves the clusters that lie in
+the removed east strip (the eight of the grid's east column) onto free sites
+inside its core, after its new taps and before its global placement, and the
+others keep their places.
+
+The spares are not in the synthesized netlist, so the RTL comparison and the
+equivalence check of the synthesized netlist never see them. In the final
+netlist they are cells with open outputs, which drive no compared point. Their
+share of every cell count is stated where the count is given: synthesized
+counts never hold them, and placed counts, utilization, the SLVT share and
+power by part say whether they do. Power by part gives the spares' leakage as
+a part of its own. A cluster leaks about 3.4 nW at TT, two thirds of it in the
+LVT clock gate, so the spares add about 0.3 uW. Whether sign-off's timing
+checks accept a flop whose clock is tied low is settled on the first placed
+database with spares, by an early sign-off run, before any layout is routed.
+
+20.2 Metal revision
+-------------------
+
+A read-only register ``REVISION`` at ring address 0x06 holds the base revision
+in bits [15:8] and the metal revision in bits [7:0]. The base revision is set
+in the RTL, 1 from release 1.4, so that 0 means a block older than release
+1.4. The metal revision is 0 in release 1.4. The released cases read 0x05 and
+0x31 as unlisted addresses and no case reads 0x06. The ID register is
+unchanged. The interface specification gives the register's fields, reset
+value and how software reads it.
+
+Each metal revision bit comes from a revision cell (``ctb_revision_cell``), a
+wrapper that instantiates a tie-high and a tie-low cell and joins the bit's net
+to one of them. The RTL takes the metal revision from the define
+``CTB_METAL_REV`` (0 when it is not set), so that the RTL comparison of a later
+metal revision compares against its own value. Both cells of each pair must
+reach the layout. Synthesis keeps them (keep attributes on the instances). The
+floorplan step removes dead logic and copies tie cells for each load before
+its closing hook runs, so a hook at the start of the floorplan step sets
+dont_touch on the sixteen cells and their nets, and the tie-fanout repair
+passes over them. The scan stitch's removal of unused tie cells passes over
+them by name. At the end of the stitch each pair is moved beside its bit's one
+load and fixed, and the second revision moves each pair beside its load again
+after its own global placement, since that placement moves the loads. Flipping
+a bit then rewires only M1 to M3 and their vias. Checks after synthesis and
+after routing fail when a bit's net has more than one load, when its pair is
+far from the load, or when the net uses a layer above M3.
+
+The register is an RTL change after RTL freeze. Its reason is a finding of
+the review of release 1.3: software could read no revision. The testbench and
+every released case stay locked. The bench already holds the twelve runs that
+sign-off allows, so the read of ``REVISION`` goes into a case that carries the
+released case ``ring_reset`` with the read added, written by the reference
+model for three and four lanes and for each metal revision in use
+(``ring_reset_rev0``, ``ring_reset_rev0_4lane`` and ``ring_reset_rev1``). The
+new case takes ``ring_reset``'s run in the design files, and ``ring_reset``
+still runs, unchanged, in CI.
+
+20.3 Metal-only change stage
+----------------------------
+
+The stage starts from the released routed database of one configuration. The
+database is not committed, so the stage rebuilds it from the release commit
+in a checkout of its own under the build folder, which stays reachable after
+the RTL moves on. The release records digests of the routed DEF (cells, their
+places, fill) and of each GDS layer, and the stage refuses a start that differs
+from them.
+
+A committed change file names the spare cells and revision cells that the
+change uses, the connections to break and to make, and the layers that the
+change may route on. The stage then routes the way the sign-off notes give for
+held masks. In a scratch session read from the DEF it makes the connections,
+turns every other net into a special net whose shapes are special wires, and
+routes only the changed nets within the allowed layers. It splices their
+wiring into the patched DEF. It never removes fill, never legalizes again and
+never moves a cell. The spliced DEF becomes the new database, from which the
+flow's final steps write the GDS, the routed netlist and the parasitics.
+
+The stage is judged by a sign-off configuration of its own. Its run is made
+inside the release commit's checkout, from its root, so that the design file,
+RTL, cases, constraints, limits and settings are the release's, and the
+synthesized netlist is the checkout's at the new metal revision. Only the
+change file and the stage's scripts come from the newer commit. A later metal
+revision's case is written by the checkout's own reference model. Release
+1.4's own trial starts from its source commit, whose digests the commit after
+it records. The frozen check compares the result with the start: base layers
+(the same cells in the same places, fill too), pins and outline kept, and M4
+to M9 with vias V3 to V8 held, so a revision bump may route on M1 to M3 with
+V1 and V2 only. A fault that moves one base-layer cell of the result must fail
+that check.
+
+Joining a spare flop to the tree is not a revision bump. The leaf nets run
+mostly on M4 and above with stubs on M2 and M3, so a join may touch held
+layers, and a new sink moves the arrival of every sink of its leaf, so hold
+must be checked again at FF. In the first revision 442 of the 735 leaf nets
+that clock flops lie behind the register clock gates, and at 50 of the 88
+cluster centres the nearest sink is on such a gated leaf. A spare flop is
+joined to a free leaf only, on average 8.9 um away (47.9 um at most). The
+integration notes give these limits.
+
+20.4 Trial and release
+----------------------
+
+The stage is tried on the first revision with the metal revision raised from
+0 to 1. The trial changes one connection: bit 0's load moves from its revision
+cell's tie-low net to its tie-high net, and the tie-low net loses its wiring.
+The trial's sign-off run reads the RTL at metal revision 1 and the case
+``ring_reset_rev1`` and must end in SIGNOFF PASS. ``make signoff`` builds the
+trial and runs its sign-off with the four configurations. The trial's whole
+run takes the slot that the grade's run frees, so ``make signoff`` grows from
+87 to about 112 minutes, with at most two whole runs side by side. The trial
+is not a release.
+
+Every configuration is built again with its spares and the revision register
+and meets every target of release 1.3. Setup at SS stays above the hold
+recipe's margin of 60 ps, the hold buffers of each class stay within 10% of
+release 1.3's, and power by part is set beside release 1.3's with the cause of
+each difference. The expected changes are small: about 2.7% more standard-cell
+area, the spares' leakage (about 1,700 cells of the smallest sizes, mostly
+RVT), eight revision cells, and a 32-bit read path for one more address.
