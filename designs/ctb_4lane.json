@@ -14,6 +14,7 @@
     "rtl/ctb_mpm.sv",
     "rtl/ctb_queue.sv",
     "rtl/ctb_reset_sync.sv",
+    "rtl/ctb_revision_cell.sv",
     "rtl/ctb_ring_node.sv",
     "rtl/ctb_split_bin.sv",
     "rtl/ctb_sram_128x64.sv",
@@ -64,7 +65,7 @@
       "+test=latency_4lane",
       "+test=stalls_4lane",
       "+test=core_reset_4lane",
-      "+test=ring_reset_4lane",
+      "+test=ring_reset_rev0_4lane",
       "+test=config_change_4lane",
       "+test=boundaries_4lane",
       "+test=errors_4lane",

@@ -560,6 +560,8 @@ Address  Name            Mode  Fields                        Reset value
                                [3] LFNST, [4] MTS
 0x04     COMMIT          RW    write: commit; read: [0]      0
                                committed, [1] refused
+0x06     REVISION        RO    [7:0] metal revision,         0x00000100
+                               [15:8] base revision
 0x08     ERROR           RO    [LANES-1:0] sticky errors     0
 0x10+l   ERROR_COUNT_l   RO    [15:0] errors of lane l,      0
                                saturating
@@ -580,6 +582,19 @@ committed set, and unused bits read 0. The read-only counters are copies of
 core counters taken by the transfer of section 8, so they can be up to two
 transfers old (about 150 ns at the nominal clocks). CU_COUNT and
 BANK_CONFLICTS wrap.
+
+REVISION identifies the silicon. The base revision is fixed in the RTL and is
+1 in release 1.4. The metal revision counts the metal-only changes made to a
+base revision, and is 0 in release 1.4. Each of its bits is driven by one of a
+pair of tie cells, one high and one low, both of which are kept in the layout,
+so that a metal-only change can set the bit by moving one connection. The
+metal revision is built from the define ``CTB_METAL_REV`` (0 when it is not
+set). Bits 31:16 read 0.
+
+Software should compare the base revision first. A block that reads 0 there
+is older than release 1.4. Address 0x06 was unlisted before that release and
+read 0, so the metal revision of such a block has no meaning. Within one base
+revision, a higher metal revision is a later metal-only change.
 
 8. Configuration transfer and copies
 ====================================

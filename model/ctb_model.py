@@ -189,6 +189,7 @@ REG_PIC_SIZE = 0x01
 REG_PARTITION = 0x02
 REG_TOOLS = 0x03
 REG_COMMIT = 0x04
+REG_REVISION = 0x06
 REG_ERROR = 0x08
 REG_ERROR_COUNT = 0x10
 REG_CU_COUNT = 0x18
@@ -206,6 +207,15 @@ def ring_frame(cmd, node, address, data):
 
 def id_register(lanes):
     return 0x43544200 + lanes
+
+
+BASE_REVISION = 0x01
+
+
+def revision_register(metal_revision):
+    if not 0 <= metal_revision <= 0xFF:
+        raise ValueError(f"metal revision {metal_revision} does not fit 8 bits")
+    return (BASE_REVISION << 8) | metal_revision
 
 
 # -----------------------------------------------------------------------------

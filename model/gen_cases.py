@@ -829,6 +829,18 @@ def run_ring_reset(rng, case):
     return segment
 
 
+def run_ring_reset_rev(rng, case):
+    # ring_reset as released, so its records, bins and script stay as they
+    # were, with REVISION written and read at the end
+    segment = run_ring_reset(rng, case)
+    revision = m.revision_register(METAL_REV)
+    case.write(m.REG_REVISION, FULL, "write to a read-only register")
+    case.read(m.REG_REVISION, revision,
+              note=f"REVISION 0x{revision:08x}: base revision {m.BASE_REVISION}, metal revision {METAL_REV}")
+    case.op("RING_SYNC", c=2000)
+    return segment
+
+
 # Refused commits against the base set of the series, each breaking the named rule
 REFUSED = [
     ("width from 8 to 8192", dict(width=0)),
@@ -1662,6 +1674,12 @@ def run_random(rng, case):
 RUNS = ["workload", "one_cu", "banks", "latency", "stalls", "core_reset", "ring_reset",
         "config_change", "boundaries", "errors", "contexts", "random"]
 
+# The revision case takes the seed of the run that it extends, and its name
+# carries the metal revision (ring_reset_rev0).
+REVISION_RUN = "ring_reset_rev"
+REVISION_BASE_RUN = "ring_reset"
+METAL_REV = 0
+
 
 def set_lanes(lanes):
     global LANES, MIN_RATE
@@ -1669,12 +1687,20 @@ def set_lanes(lanes):
     MIN_RATE = LANE_MIN_RATE * lanes
 
 
+def set_metal_rev(metal_rev):
+    global METAL_REV
+    METAL_REV = metal_rev
+
+
 def case_name(name):
+    if name == REVISION_RUN:
+        name = f"{name}{METAL_REV}"
     return name if LANES == m.LANES else f"{name}_{LANES}lane"
 
 
 def build(name, seed, argv, workload_rows):
-    rng = random.Random(f"{seed}:{name}")
+    source = REVISION_BASE_RUN if name == REVISION_RUN else name
+    rng = random.Random(f"{seed}:{source}")
     case = Case(case_name(name), seed, argv)
     if name == "workload":
         segment = run_workload(rng, case, workload_rows)
@@ -1693,16 +1719,25 @@ def main(argv):
     parser.add_argument("--lanes", type=int, default=m.LANES,
                         help=f"lanes of the block; cases for other than {m.LANES} go to NAME_Nlane")
     parser.add_argument("--workload-rows", type=int, help="CTU rows of the workload, 4 a lane by default")
-    parser.add_argument("runs", nargs="*", default=RUNS)
+    parser.add_argument("--metal-rev", type=int, default=0,
+                        help=f"metal revision that REVISION reads in the {REVISION_RUN} run, whose case "
+                             f"goes to {REVISION_RUN}N; other than 0, only that run is written")
+    parser.add_argument("runs", nargs="*")
     args = parser.parse_args(argv)
-    unknown = [name for name in args.runs if name not in RUNS]
+    runs = args.runs or ([REVISION_RUN] if args.metal_rev else RUNS + [REVISION_RUN])
+    unknown = [name for name in runs if name not in RUNS + [REVISION_RUN]]
     if unknown:
         parser.error(f"no run named {', '.join(unknown)}")
     if args.lanes < 3:
         parser.error("the runs need at least 3 lanes")
+    if not 0 <= args.metal_rev <= 0xFF:
+        parser.error("the metal revision is 8 bits")
+    if args.metal_rev and runs != [REVISION_RUN]:
+        parser.error(f"a metal revision other than 0 applies to the {REVISION_RUN} run alone")
     set_lanes(args.lanes)
+    set_metal_rev(args.metal_rev)
     workload_rows = args.workload_rows or 4 * LANES
-    for name in args.runs:
+    for name in runs:
         case, _ = build(name, args.seed, argv, workload_rows)
         case.write_files(Path(args.out) / case.name)
         bins = sum(len(lane) for lane in case.bins)

@@ -369,6 +369,18 @@ def test_lane_count_in_id():
     assert m.id_register(m.LANES) - 0x43544200 == m.LANES
 
 
+@pytest.mark.parametrize("metal, value", [(0, 0x00000100), (1, 0x00000101), (0xFF, 0x000001FF)])
+def test_revision_register(metal, value):
+    assert m.REG_REVISION == 0x06
+    assert m.revision_register(metal) == value
+
+
+@pytest.mark.parametrize("metal", [-1, 0x100])
+def test_metal_revision_fits_8_bits(metal):
+    with pytest.raises(ValueError):
+        m.revision_register(metal)
+
+
 @pytest.mark.parametrize("lanes, streams", [(3, 4), (4, 3), (4, 5)])
 def test_streams_match_lanes(lanes, streams):
     with pytest.raises(ValueError):

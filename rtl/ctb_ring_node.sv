@@ -2,6 +2,12 @@
 // ctb_ring_node.sv  -  register ring node and configuration registers
 // =============================================================================
 
+// The metal revision comes from a define, set by the design file of a
+// metal-only change. Each bit is a pair of tie cells (ctb_revision_cell).
+`ifndef CTB_METAL_REV
+`define CTB_METAL_REV 0
+`endif
+
 module ctb_ring_node
   import ctb_pkg::*;
 #(
@@ -39,12 +45,15 @@ module ctb_ring_node
   localparam logic [7:0]  ADDR_PARTITION = 8'h02;
   localparam logic [7:0]  ADDR_TOOLS     = 8'h03;
   localparam logic [7:0]  ADDR_COMMIT    = 8'h04;
+  localparam logic [7:0]  ADDR_REVISION  = 8'h06;
   localparam logic [7:0]  ADDR_ERROR     = 8'h08;
   localparam logic [7:0]  ADDR_ERROR_CNT = 8'h10;
   localparam logic [7:0]  ADDR_CU_CNT    = 8'h18;
   localparam logic [7:0]  ADDR_CONFLICTS = 8'h20;
 
   localparam logic [31:0] ID_VALUE       = 32'h4354_4200 + 32'(LANES);
+  localparam logic [7:0]  BASE_REVISION  = 8'h01;
+  localparam logic [7:0]  METAL_REVISION = 8'(`CTB_METAL_REV);
 
   // ===========================================================================
   // Frame decode
@@ -192,6 +201,19 @@ module ctb_ring_node
   end
 
   // ===========================================================================
+  // Metal revision
+  // ===========================================================================
+  logic [7:0] metal_revision;
+
+  for (genvar i = 0; i < 8; i++) begin : gen_metal_revision
+    ctb_revision_cell #(
+      .VALUE (METAL_REVISION[i])
+    ) u_revision_cell (
+      .value (metal_revision[i])
+    );
+  end
+
+  // ===========================================================================
   // Register reads
   // ===========================================================================
   logic [31:0] read_value;
@@ -207,6 +229,7 @@ module ctb_ring_node
                                     1'b0, staged.log2_min_cb};
       ADDR_TOOLS:     read_value = {27'd0, staged_tools};
       ADDR_COMMIT:    read_value = {30'd0, refused, committed_flag};
+      ADDR_REVISION:  read_value = {16'd0, BASE_REVISION, metal_revision};
       ADDR_ERROR:     read_value = 32'(status_error);
       ADDR_CONFLICTS: read_value = status_conflicts;
       default:        read_value = '0;

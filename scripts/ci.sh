@@ -17,6 +17,7 @@ step model_test     make -f tools/bench.mk model-test
 step bench          signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step bench_4state   make -f tools/bench.mk bench-4state
 step bench_4lane    signoff run signoff/ctb_4lane.toml --only design,bench --out build/signoff/ci_4lane
+step bench_metal1   make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_rev1
 step reset_xcheck   make -f tools/bench.mk reset-xcheck
 
 # Layout through global placement
