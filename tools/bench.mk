@@ -21,7 +21,7 @@ BENCH_DEFINES ?= CTB_LANES=$(BENCH_LANES)
 endif
 BENCH_DEFINES ?=
 BENCH_RUNS   ?= $(addsuffix $(BENCH_SUFFIX),workload one_cu banks latency stalls core_reset \
-                ring_reset config_change boundaries errors contexts random)
+                ring_reset config_change boundaries errors contexts random ring_reset_rev0)
 
 # Each set of defines builds in a folder of its own, so that a binary of
 # another lane count is never taken as up to date
@@ -50,11 +50,13 @@ BENCH_BIN    := $(BENCH_BUILD)/ctb_tb
 # Cases and model
 # ------------------------------------------------------------------------------
 # The three-lane contexts case was written by a call of its own, whose
-# arguments its header records, so it is written again the same way.
+# arguments its header records, so it is written again the same way. So is
+# ring_reset_rev1, the revision case at metal revision 1.
 bench-cases:
 ifeq ($(BENCH_SUFFIX),)
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py contexts
+	$(PYTHON) model/gen_cases.py --metal-rev 1
 else
 	$(PYTHON) model/gen_cases.py --lanes $(BENCH_LANES)
 endif
