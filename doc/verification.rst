@@ -569,9 +569,9 @@ The environment leaves the following unchecked.
   traffic than a run can hold.
 * ``RING_NODE`` is checked at its default value only, and ``LANES`` at 3 and
   4 (section 6).
-* At four lanes lane 3 carries 238 CUs in 1000 cycles of the workload,
-  against 268 to 269 on the other lanes. The cause has not been found. The
-  rate of every lane is far above its floor of 125.
+* A lane's figure agrees with the others' only where no lane starts a
+  lighter row close behind a denser one (section 6.1). The floor of 125 CUs
+  in 1000 cycles a lane is far below every lane's figure.
 * A reset during a configuration transfer falls at a phase that the ring and
   core clocks choose, so each phase of the handshake is not forced.
 * The specification does not say whether luma_mode is range-checked in a MIP
@@ -691,3 +691,44 @@ Mutant        Change                                    Reason
                                                         the conflict count), which the
                                                         specification leaves free.
 ============  ========================================  ==========================================
+
+6.1 Lane rates of the four-lane workload
+----------------------------------------
+
+At four lanes the workload gives lane 3 238 CUs in 1000 cycles against 268
+to 269 on lanes 0 to 2. The difference comes from the wavefront order acting
+on the case, not from a fault of the design. Lane 3's rows 7 and 11 hold
+2,537 and 1,068 CUs, under lane 2's rows 6 and 10 with 2,869 and 1,549. Lane 3
+finished its previous row held behind lane 2, so it starts each of these rows
+only 1,072 and 226 cycles after lane 2. A lighter row catches up with the row
+above it and then waits at the root of each CTU until the lane above has
+written that CTU back, as the wavefront rules of the interface specification
+(section 6.3) require. Row 11 ends 10 cycles after row 10. Inside its measured
+window lane 3 waits 2,229 of 20,388 cycles for a column-0 prefetch, while
+lanes 0 to 2 wait for none. Without these waits lane 3 would give 267, and it
+takes 3.70 cycles of output a CU, as the other lanes do. The other causes were
+measured and ruled out, as listed below.
+
+=========================  ==============================================  ==============
+Cause                      Figure from the run                             Effect
+=========================  ==============================================  ==============
+Load of the lane           6,070 CUs, 25.1% of the total, 12.36 bins a CU  None
+Bank conflicts             39 of the 249 waiting requests, none of them    None
+                           holding a node step
+End of the run             Last 10% of its CUs at 270, outside the window  None
+Measurement window         239 over the block's window (238 over its own)  None
+=========================  ==============================================  ==============
+
+The figures come from a trace of every lane's walker, prefetch and output
+handshakes, bound into the lane in Verilator outside the project's bench
+(which stays as released). The trace's lane rates equal the bench's printed
+figures. Which lane falls short depends on the case. With the workload drawn
+from seeds 2 and 3 (scratch cases, not released ones), lanes 2 and 3 fall to
+264 and 265 and to 255 and 256, each time under a denser row, and lane 0
+never waits, since it starts each row long after the lane before it has
+started the row above. At three lanes the lanes wait only in their first
+rows, before their windows open. No design change can recover the loss,
+since a row never finishes before the row above it. The case generator's
+check of each lane's share looks at lane totals and cannot foresee the
+effect. About 100 of lane 3's idle cycles are restart bubbles after waits,
+counted but not traced one by one.
