@@ -21,6 +21,7 @@ REGISTER      = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE    = re.compile(r"^ICG")
 HOLD_BUFFER   = re.compile(r"^hold[0-9]+$")
 SRAM_BUFFER   = re.compile(r"^sram_clock_buffer_[0-9]+$")
+SPARE         = re.compile(r"^spare_")
 
 # Cells that carry a clock from their input pin to their output pin
 CLOCK_PASSING = {re.compile(r"^(BUF|HB|INV|CKINV)"): ("A", "Y"), CLOCK_GATE: ("CLK", "GCLK")}
@@ -45,6 +46,7 @@ PART_LABELS = {
     "clock/gates":        "clock gates",
     "clock/sram_buffers": "SRAM clock buffers",
     "hold":               "hold buffers",
+    "spares":             "spare cells and their ties",
     "registers":          "registers",
     "logic":              "rest of the logic",
     "physical":           "fillers, decaps and taps",
@@ -385,6 +387,8 @@ def classify(rows, instances, tree, macro_mw):
                     "clock/sram_buffers" if SRAM_BUFFER.match(name) else "clock/buffers")
         elif HOLD_BUFFER.match(name):
             part = "hold"
+        elif SPARE.match(name):
+            part = "spares"
         elif REGISTER.match(cell):
             part = "registers"
         else:
@@ -421,6 +425,16 @@ def print_parts(report, rows, parts, counts, macros, fixed, rows_out):
           f"{100 * (table_sum + fixed) / power:6.2f}")
     rows_out += [("tsv/total", table_sum), ("limits/macro_fixed", fixed)]
 
+    # Spare inputs are tied, so a spare cell should draw leakage alone
+    spare_rows = [row for name, row in rows.items() if SPARE.match(name)]
+    spare_leakage = sum(row[3] for row in spare_rows)
+    spare_total = sum(row[4] for row in spare_rows)
+    print(f"  {'spare cells, leakage of the part':44s} {len(spare_rows):6d} {spare_leakage:9.4f} "
+          f"{100 * spare_leakage / power:6.2f}")
+    rows_out.append(("tsv/spares_leakage", spare_leakage))
+    if spare_total - spare_leakage > 1e-4:
+        print(f"  note: spare cells draw {spare_total - spare_leakage:.4f} mW beside leakage")
+
     groups = sum(report[key] for key in REPORT_KEYS[4:])
     clock = sum(parts[part] for part in PART_LABELS if part.startswith("clock/"))
     differences = [
@@ -431,8 +445,8 @@ def print_parts(report, rows, parts, counts, macros, fixed, rows_out):
          report["macro_power_mw"] - sum(row[4] for row in macros.values()) - fixed),
         ("clock_power_mw - clock tree", report["clock_power_mw"] - clock),
         ("sequential_power_mw - registers", report["sequential_power_mw"] - parts["registers"]),
-        ("combinational_power_mw - (hold + logic)",
-         report["combinational_power_mw"] - parts["hold"] - parts["logic"]),
+        ("combinational_power_mw - (hold + logic + spares)",
+         report["combinational_power_mw"] - parts["hold"] - parts["logic"] - parts["spares"]),
     ]
     print()
     for label, difference in differences:
