@@ -436,6 +436,20 @@ ring_reset       Three pictures. ring_rst_n falls 3.3 ns into a    Ports low in 
                  a frame offered throughout.
 ===============  ================================================  =====================================  ======
 
+The revision case ``ring_reset_rev0`` carries ring_reset's script, records
+and bins with three frames added at its end: a write of 0xFFFFFFFF to
+REVISION (0x06), which must be acknowledged and change nothing, a read of
+REVISION that must return 0x00000100 (base revision 1, metal revision 0), and
+a ring sync. The bench holds twelve runs, the most that sign-off allows, so
+the revision case takes ring_reset's run in the design files, and ring_reset
+itself still runs in CI. The reference model writes it for four lanes
+(``ring_reset_rev0_4lane``) and for metal revision 1 (``ring_reset_rev1``,
+read 0x00000101), the run of the trial metal-only change, which CI runs on
+the RTL at ``CTB_METAL_REV`` = 1. Each case fails on RTL of the other metal
+revision, and six mutants of the register (another address, the decode left
+out, bit 16 set, base revision 2, the tie choice inverted, the metal bits
+reversed) are caught by the revision case and not by ring_reset.
+
 3.3.1 Refused commits
 ~~~~~~~~~~~~~~~~~~~~~
 
