@@ -80,7 +80,7 @@ DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_DEFINES    := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))' 2>/dev/null)
-FLOORPLAN_HOOKS := floorplan_post pins scan_swap macros pdn scan_stitch
+FLOORPLAN_HOOKS := floorplan_pre floorplan_post pins scan_swap macros pdn scan_stitch spares
 BIN_ORDER      ?= flow/pins/bin_order.txt
 FLOW_SCRIPTS   := $(FLOORPLAN_HOOKS:%=flow/scripts/%.tcl) $(BIN_ORDER)
 CTS_HOOKS      := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl macro_clocks.tcl scan_restitch.tcl)
@@ -103,10 +103,11 @@ include tools/tools.mk
 # Hand-off views of the first revision by default
 VIEW_OUT       ?= $(BUILD)/views/first
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
-        east-cts-clock-check east-layout-check east-scan-check pin-check pin-check-1ghz pin-check-release pin-check-4lane pin-table-4lane views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
+        east-cts-clock-check east-layout-check east-scan-check spare-figures east-spare-figures pin-check pin-check-1ghz pin-check-release pin-check-4lane pin-table-4lane views-east picture signoff ci ci-place ci-equiv ci-early ci-east-early ci-scan model \
         clean check-design FORCE
 .DEFAULT_GOAL := final
 
@@ -204,7 +205,7 @@ $(EAST_RESULTS)/3_0_start.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp $(FLOW_RESULTS)/2_floorplan.sdc $(EAST_RESULTS)/2_floorplan.sdc
 
 $(EAST_RESULTS)/3_3_place_gp.odb: $(EAST_RESULTS)/3_0_start.odb flow/scripts/east_outline.tcl flow/config_east.mk \
-                                  flow/scripts/pdn.tcl
+                                  flow/scripts/pdn.tcl flow/scripts/spares.tcl
 	rm -f $(EAST_STAGES)
 	$(EAST_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/east_outline.tcl RUN_LOG_NAME_STEM=3_3_east_outline
 
@@ -256,7 +257,7 @@ layout-check: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RES
 	$(call layout_figures,$(FLOW_RESULTS),$(CHECK_DIR),$(START_UTILIZATION))
 
 scan-check: $(FLOW_RESULTS)/6_final.gds
-	$(call scan_final,$(FLOW_RESULTS),$(call routed_chains,$(FLOW_RESULTS)),$(BUILD)/scan/final)
+	$(call scan_final,$(FLOW_RESULTS),$(call routed_chains,$(FLOW_RESULTS)),$(BUILD)/scan/final$(if $(GRADE),_$(GRADE)))
 
 east-clock-check: $(EAST_RESULTS)/6_final.gds
 	$(call clock_check,$(EAST_RESULTS),6_final,extract,$(EAST_CHECK_DIR))
@@ -303,6 +304,19 @@ pin-table-4lane: $(GRADE_4LANE_RESULTS)/6_final.def
 
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check
+
+# Spare cells of a saved stage, 6_final unless SPARE_STAGE names another: count
+# and area by function against the mix and grid of the flow settings, their
+# share of the placed cells and area, and the farthest row site from a whole
+# cluster. make GRADE=1ghz spare-figures and GRADE=4lane judge the grades.
+SPARE_STAGE ?= 6_final
+spare_figures = python3 scripts/spare_figures.py $(1) --lef $(CELL_LEFS) --settings $(2)
+
+spare-figures: $(FLOW_RESULTS)/$(SPARE_STAGE).def
+	$(call spare_figures,$<,$(FLOW_CONFIG))
+
+east-spare-figures: $(EAST_RESULTS)/$(SPARE_STAGE).def
+	$(call spare_figures,$<,flow/config_east.mk)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

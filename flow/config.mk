@@ -48,6 +48,9 @@ export CTB_CORE_SIZE       = 181.44 129.60
 
 include $(CTB_FLOORPLAN).mk
 
+# The revision cells' tie pairs are kept from dead-logic removal and the tie
+# fanout repair before the outline is made.
+export PRE_FLOORPLAN_TCL   = $(CTB_FLOW_DIR)/scripts/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(CTB_FLOW_DIR)/scripts/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(CTB_FLOW_DIR)/scripts/macros.tcl
 export PDN_TCL             = $(CTB_FLOW_DIR)/scripts/pdn.tcl
@@ -62,6 +65,42 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(CTB_FLOW_DIR)/scripts/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The scan stitch ends by placing a cluster of spare cells at each point of a
+# columns x rows grid over the core (pitch 16.5 x 16.2 um), and fixing it.
+export CTB_SPARE_GRID         = 11 8
+
+# Cells of a cluster, as function, cell and count. The cluster ties their
+# inputs to its own tie cells and leaves their outputs open.
+export CTB_SPARE_MIX          = inv   INVx2_ASAP7_75t_R   3 \
+                                nand2 NAND2x1_ASAP7_75t_R 2 \
+                                nor2  NOR2x1_ASAP7_75t_R  2 \
+                                aoi21 AOI21x1_ASAP7_75t_R 1 \
+                                oai21 OAI21x1_ASAP7_75t_R 1 \
+                                ao32  AO32x1_ASAP7_75t_R  1 \
+                                xor2  XOR2x1_ASAP7_75t_R  1 \
+                                xnor2 XNOR2x1_ASAP7_75t_R 1 \
+                                buf   BUFx2_ASAP7_75t_R   1 \
+                                hold  HB1xp67_ASAP7_75t_R 1 \
+                                flop  SDFHx1_ASAP7_75t_R  2 \
+                                icg   ICGx4_ASAP7_75t_L   1 \
+                                tiehi TIEHIx1_ASAP7_75t_R 1 \
+                                tielo TIELOx1_ASAP7_75t_R 1
+
+# Clusters stay out of a box at the clock pin, 16.2 um wide, where the clock
+# and reset enter. The box reaches 13.5 um into the core and no further,
+# because it fills the channel between the middle south banks (12.2 um of
+# rows, 44 um deep), and the cluster pushed out above it must stay within
+# 20 um of the channel's lower corners. Above a box of 20 um the corners were
+# 24.3 um from the nearest cluster.
+export CTB_SPARE_KEEPOUT      = 16.2 13.5
+
+# Clusters also keep the macros' row halo, which the flow hides after the
+# floorplan.
+export CTB_SPARE_HALO         = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # ------------------------------------------------------------------------------
 # Clock tree

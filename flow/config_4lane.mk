@@ -16,3 +16,9 @@ export CTB_BIN_ORDER       = $(CTB_FLOW_DIR)/pins/bin_order_4lane.txt
 # of 199.584 x 142.56 um brings that nearest to 50% (50.7%), against 49.2% for
 # the next size up.
 export CTB_CORE_SIZE       = 199.584 142.56
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Spare clusters on a grid of pitch 16.6 x 15.8 um over the wider core
+export CTB_SPARE_GRID      = 12 9

@@ -22,12 +22,14 @@ step reset_xcheck   make -f tools/bench.mk reset-xcheck
 
 # Layout through global placement
 step place          make ci-place
+step spares         make spare-figures SPARE_STAGE=3_3_place_gp
 step equivalence    make ci-equiv
 step scan           make ci-scan
 step early          make ci-early
 step east_early     make ci-east-early
 step early_1ghz     make GRADE=1ghz ci-early
 step early_4lane    make GRADE=4lane ci-early
+step spares_4lane   make GRADE=4lane spare-figures SPARE_STAGE=3_3_place_gp
 step pin_compare    python3 tests/cases/pins/run_cases.py
 step pin_same       python3 tests/cases/pins_same/run_cases.py
 

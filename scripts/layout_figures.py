@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE         = re.compile(r"^spare_")
 FLAVOURS      = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -24,7 +25,8 @@ def read_lef(paths):
             name = None
             for line in lef:
                 words = line.split()
-                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                # A macro names its site with a closing semicolon, a definition without
+                if len(words) == 2 and words[0] in ("MACRO", "SITE"):
                     name = words[1]
                     masters[name] = {"size": (0.0, 0.0), "class": ""}
                 elif name and len(words) >= 2 and words[0] == "CLASS":
@@ -106,7 +108,7 @@ def utilization(args):
     units = design["units"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
 
-    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    areas = {"cells": 0.0, "spares": 0.0, "taps": 0.0, "macros": 0.0}
     for component in design["components"]:
         master = masters.get(component["master"])
         if master is None:
@@ -116,33 +118,47 @@ def utilization(args):
             areas["macros"] += width * height
         elif component["master"].startswith("TAPCELL"):
             areas["taps"] += width * height
+        elif SPARE.match(component["name"]):
+            areas["spares"] += width * height
         elif not PHYSICAL_ONLY.match(component["master"]):
             areas["cells"] += width * height
 
+    # The bar holds the spare cells too, since they take rows like any cell.
     share = 100 * sum(areas.values()) / core_area
+    logic_share = 100 * (sum(areas.values()) - areas["spares"]) / core_area
     print(f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um ({core_area:.1f} um2), "
-          f"cells {areas['cells']:.1f}, taps {areas['taps']:.1f}, macros {areas['macros']:.1f} um2")
-    print(f"utilization {share:.2f}% (cells, taps and macros over the core), "
-          f"allowed {args.min:.1f} to {args.max:.1f}%")
+          f"cells {areas['cells']:.1f}, spares {areas['spares']:.1f}, taps {areas['taps']:.1f}, "
+          f"macros {areas['macros']:.1f} um2")
+    print(f"utilization {share:.2f}% with spares, {logic_share:.2f}% without (cells, taps and macros over the core), "
+          f"allowed {args.min:.1f} to {args.max:.1f}% with spares")
     return args.min <= share <= args.max
 
 
 def vt_share(args):
+    # The bar leaves the spare cells out. They are mostly RVT and would lower
+    # the share of the logic.
     design = read_def(args.def_file)
     counts = {}
+    spares = {}
     for component in design["components"]:
         match = re.search(r"_ASAP7_75t_([A-Z]+)$", component["master"])
         if not match or PHYSICAL_ONLY.match(component["master"]):
             continue
         flavour = FLAVOURS.get(match.group(1), match.group(1))
-        counts[flavour] = counts.get(flavour, 0) + 1
+        tally = spares if SPARE.match(component["name"]) else counts
+        tally[flavour] = tally.get(flavour, 0) + 1
     total = sum(counts.values())
     if not total:
         sys.exit("layout_figures: no standard cells in the DEF")
-    for flavour in sorted(counts):
-        print(f"{flavour:5s} {counts[flavour]:7d} {100 * counts[flavour] / total:6.2f}%")
+    print(f"{'':5s} {'cells':>7s} {'share':>7s} {'spares':>7s}")
+    for flavour in sorted(set(counts) | set(spares)):
+        print(f"{flavour:5s} {counts.get(flavour, 0):7d} {100 * counts.get(flavour, 0) / total:6.2f}% "
+              f"{spares.get(flavour, 0):7d}")
     share = 100 * counts.get("SLVT", 0) / total
-    print(f"SLVT share {share:.2f}% of {total} cells, allowed {args.max:.1f}%")
+    all_cells = total + sum(spares.values())
+    print(f"SLVT share {share:.2f}% of {total} cells without spares "
+          f"({100 * (counts.get('SLVT', 0) + spares.get('SLVT', 0)) / all_cells:.2f}% of {all_cells} with the "
+          f"{sum(spares.values())} spares), allowed {args.max:.1f}% without spares")
     return share <= args.max
 
 
@@ -212,7 +228,7 @@ def main():
     parser = argparse.ArgumentParser(description="Figures of a placed or routed ctb layout from its DEF")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("utilization", help="cells, taps and macros over the core")
+    command = commands.add_parser("utilization", help="cells, spares, taps and macros over the core")
     command.add_argument("def_file", type=Path)
     command.add_argument("--lef", type=Path, nargs="+", required=True)
     command.add_argument("--min", type=float, default=0.0)

@@ -258,6 +258,13 @@ for {set chain 0} {$chain <= 16} {incr chain} {
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops have their clocks tied low and stay off the chains
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $on_chain $inst]} {
+            fail "spare flop [$inst getName] is on a chain"
+        }
+        continue
+    }
     incr scan_flops
     if {![dict exists $on_chain $inst]} {
         fail "scan flop [$inst getName] is on no chain"

@@ -65,9 +65,29 @@ foreach pin $east_pins {
 }
 
 # ------------------------------------------------------------------------------
-# Taps and power grid
+# Taps, spare cells and power grid
 # ------------------------------------------------------------------------------
+# The tap step leaves a row uncut at the macros where fixed cells stand in it,
+# so the spares and revision ties are lifted off the rows until the taps are
+# in, and then put back where they were.
+set lifted {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        lappend lifted [list $inst {*}[$inst getLocation] [$inst getOrient]]
+        $inst setPlacementStatus UNPLACED
+    }
+}
 source $::env(TAPCELL_TCL)
+foreach cell $lifted {
+    lassign $cell inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+}
+
+# Spare clusters in the removed strip, or met by a new tap, move to the nearest
+# legal place inside the new core. The others keep their places.
+source $::env(CTB_FLOW_DIR)/scripts/spares.tcl
 
 # The old grid's straps and its M9 supply pins go, the east ones beyond the
 # new edge among them.
@@ -97,5 +117,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -routability_driven -timing_driven \
     -force_center_initial_place -min_phi_coef 0.95 -max_phi_coef 1.05
+
+# The revision cells' ties follow their loads to their new places.
+place_revision_pairs
 
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb

@@ -5,8 +5,9 @@
 # then needs a hold buffer, so the chains are stitched again leaf by leaf.
 set block [ord::get_db_block]
 
+# Spare flops are on no chain, and their clock is tied low.
 proc is_scan_flop {inst} {
-    string match SDFH* [[$inst getMaster] getName]
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 proc passes_value {inst} {

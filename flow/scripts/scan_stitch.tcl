@@ -47,10 +47,11 @@ proc clock_port {net} {
     return ""
 }
 
+# Spare flops, whose clock is tied low, stay off the chains.
 set flops  {}
 set domain [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {$port ni {clk ring_clk}} {
         error "scan flop [$inst getName] is clocked from '$port', not clk or ring_clk"
@@ -227,9 +228,11 @@ foreach chain $chains {
 }
 close $report
 
-# Tie cells left without loads
+# Tie cells left without loads. A revision cell's unused tie stays for a later
+# metal revision.
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] || [string match *u_revision_cell* [$inst getName]]} continue
     set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
     if {$net eq "NULL" || ([llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0)} {
         odb::dbInst_destroy $inst
@@ -240,3 +243,5 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan_stitch: [llength $flops] flops in [llength $chains] chains of\
       [join [lmap chain $chains { llength $chain }] { }]"
+
+source $::env(CTB_FLOW_DIR)/scripts/spares.tcl
