@@ -122,8 +122,22 @@ if {$step eq "model"} {
     # The SRAM macros have typical views only, so figures that rest on them are
     # estimates.
     set text [read_text $output.raw]
+    set spares 0
+    set clusters [dict create]
+    set revision_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_(\d+_\d+)_} $name -> cluster]} {
+            incr spares
+            dict set clusters $cluster 1
+        } elseif {[string match *u_revision_cell*u_tie_* $name]} {
+            incr revision_cells
+        }
+    }
     set note "ctb at $corner, functional mode, routed parasitics. The SRAM macros have typical\
-              views only, so figures through them, such as the minimum period, are estimates."
+              views only, so figures through them, such as the minimum period, are estimates.\
+              The layout holds $spares spare cells in [dict size $clusters] clusters and\
+              $revision_cells revision tie cells."
     if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
         puts "FAIL: no comment attribute in the model"
         exit 1
