@@ -309,14 +309,16 @@ east-checks: east-clock-check east-layout-check east-scan-check pin-check
 # and area by function against the mix and grid of the flow settings, their
 # share of the placed cells and area, and the farthest row site from a whole
 # cluster. make GRADE=1ghz spare-figures and GRADE=4lane judge the grades.
+# The final stage's cluster map goes with the hand-off views.
 SPARE_STAGE ?= 6_final
-spare_figures = python3 scripts/spare_figures.py $(1) --lef $(CELL_LEFS) --settings $(2)
+spare_figures = @mkdir -p $(3); python3 scripts/spare_figures.py $(1) --lef $(CELL_LEFS) --settings $(2) \
+                $(if $(filter 6_final,$(SPARE_STAGE)),--map $(3)/spare_clusters.txt)
 
 spare-figures: $(FLOW_RESULTS)/$(SPARE_STAGE).def
-	$(call spare_figures,$<,$(FLOW_CONFIG))
+	$(call spare_figures,$<,$(FLOW_CONFIG),$(VIEW_OUT))
 
 east-spare-figures: $(EAST_RESULTS)/$(SPARE_STAGE).def
-	$(call spare_figures,$<,flow/config_east.mk)
+	$(call spare_figures,$<,flow/config_east.mk,$(BUILD)/views/east)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

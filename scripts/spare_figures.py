@@ -241,6 +241,7 @@ def figures(args):
     # Complete clusters and their centres
     wanted = {function: count for function, (_, count) in mix.items()}
     centres = []
+    map_rows = []
     for key, members in sorted(clusters.items()):
         held = {}
         for function, _ in members:
@@ -253,6 +254,7 @@ def figures(args):
             boxes = [cell_box(component, masters, units) for _, component in members]
             centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                             (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+            map_rows.append((f"spare_{key[0]:02d}_{key[1]:02d}", centres[-1], len(members)))
 
     for problem in problems[:20]:
         print(f"FAIL: {problem}")
@@ -288,6 +290,13 @@ def figures(args):
     else:
         passed = figure("reach: no cluster holds every function of the mix", False)
     print("Placed standard cells are every component but macros, taps, fill and decap cells, spares included.")
+
+    if args.map:
+        with open(args.map, "w") as handle:
+            handle.write(f"# Spare clusters of {args.def_file.name}, written by scripts/spare_figures.py --map\n")
+            handle.write("# cluster      x_um      y_um  cells\n")
+            for name, (x, y), count in map_rows:
+                handle.write(f"{name:12s} {x / units:9.3f} {y / units:9.3f} {count:6d}\n")
     return passed
 
 
@@ -300,6 +309,7 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, required=True,
                         help="the configuration's flow settings, which give the mix and the grid")
+    parser.add_argument("--map", type=Path, help="file to write each whole cluster's centre to")
     args = parser.parse_args()
     try:
         passed = figures(args)

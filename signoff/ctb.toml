@@ -30,6 +30,11 @@ built     = "$build/views/first/ctb.lef"
 committed = "views/first/ctb_*.lib"
 built     = "$build/views/first/ctb_*.lib"
 
+# Spare cluster centres of the routed layout (make spare-figures)
+[[rebuilt]]
+committed = "views/first/spare_clusters.txt"
+built     = "$build/views/first/spare_clusters.txt"
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

@@ -53,3 +53,8 @@ built     = "$build/views/1ghz/ctb.lef"
 [[rebuilt]]
 committed = "views/1ghz/ctb_*.lib"
 built     = "$build/views/1ghz/ctb_*.lib"
+
+# Spare cluster centres of the routed layout (make spare-figures)
+[[rebuilt]]
+committed = "views/1ghz/spare_clusters.txt"
+built     = "$build/views/1ghz/spare_clusters.txt"

@@ -50,6 +50,11 @@ built     = "$build/views/4lane/ctb.lef"
 committed = "views/4lane/ctb_*.lib"
 built     = "$build/views/4lane/ctb_*.lib"
 
+# Spare cluster centres of the routed layout (make spare-figures)
+[[rebuilt]]
+committed = "views/4lane/spare_clusters.txt"
+built     = "$build/views/4lane/spare_clusters.txt"
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

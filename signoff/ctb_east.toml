@@ -61,3 +61,8 @@ built     = "$build/views/east/ctb.lef"
 [[rebuilt]]
 committed = "views/east/ctb_*.lib"
 built     = "$build/views/east/ctb_*.lib"
+
+# Spare cluster centres of the routed layout (make spare-figures)
+[[rebuilt]]
+committed = "views/east/spare_clusters.txt"
+built     = "$build/views/east/spare_clusters.txt"
