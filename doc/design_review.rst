@@ -399,56 +399,57 @@ answers of the plan to findings E1 to E6.
 ====  ==========================================  =========  ========================================  ======================
 #     Failing case                                Severity   Fix or reason                             Test or run
 ====  ==========================================  =========  ========================================  ======================
-G1    The floorplan hook runs too late for the    serious    Set dont_touch on the 16 revision ties    make floorplan, then
-      revision cells. The layout tool's                      and their nets in a PRE_FLOORPLAN hook,   the tie check; seen to
-      floorplan step removes dead logic and                  which runs ahead of both steps. The       fail on a floorplan
-      repairs tie fanout before its POST hook                tie-fanout repair skips dont_touch cells  whose hook is left out
-      (flow/scripts/floorplan_post.tcl) is                   and nets. A check at the end of the
-      sourced. In release 1.3 that repair turned             floorplan finds all 16 ties by name and
-      the netlist's 2 ties into 155 TIELO and                fails otherwise.
-      201 TIEHI copies, one for each load, so
+G1    The floorplan hook runs too late for the    serious    A hook at the start of the floorplan      First revision's
+      revision cells. The layout tool's                      step (flow/scripts/floorplan_pre.tcl)     floorplan database;
+      floorplan step removes dead logic and                  sets dont_touch on the 16 revision ties   make eco-check on
+      repairs tie fanout before its POST hook                and their nets. On the floorplan          every routed layout: 8
+      (flow/scripts/floorplan_post.tcl) is                   database all 16 ties stand under their    bit nets on M1 to M3
+      sourced. In release 1.3 that repair turned             own names, the unused tie of each pair    (r17, r18)
+      the netlist's 2 ties into 155 TIELO and                with its open net, and the tie repair
+      201 TIEHI copies, one for each load, so                made no copy of them.
       each revision tie is replaced by a copy of
       another name, and the unused tie of each
       pair has no load and is dead logic.
-G2    The second revision loses the pairs'        serious    The second revision's outline script      Bit-net layer check of
-      places. Each pair is fixed beside its load             moves each pair beside its load again     the second revision,
-      at the first revision's stitch, but the                after its global placement and fixes it   and the distance from
-      second revision places every unfixed cell              there. Its frozen check (logic,           each pair to its load
-      again in a core 11.18 um narrower, so the              pin_order) holds no placement, so the     (at most 3 um)
-      loads are placed afresh and the pairs stay             move is allowed.
+G2    The second revision loses the pairs'        serious    The second revision's outline script      Bit-net check of the
+      places. Each pair is fixed beside its load             places each pair beside its load again    second revision: every
+      at the first revision's stitch, but the                after its global placement and fixes it   bit net on M1 to M3
+      second revision places every unfixed cell              there. Every pair stands within 0.26 um   (r17, r18)
+      again in a core 11.18 um narrower, so the              of its load.
+      loads are placed afresh and the pairs stay
       where they were. The bit nets then grow
       long, may climb above M3, and the check
       after routing fails.
-G3    Nothing makes the load single. Synthesis    serious    Check after synthesis and after routing   The same check, seen
-      may map the read path so that a bit feeds              that each of the 8 bit nets has exactly   to fail on a netlist
-      two gates, and the load itself is sized,               one load within 3 um of its pair, and     with a bit net given a
-      cloned by timing repair and moved by                   set dont_touch on the load gate as well,  second load
-      legalization after the pair is fixed. A                so that repair can neither clone nor
-      cloned load gives the bit a second net end             size it.
-      that the pair is not beside.
-G4    The sign-off timing check may flag every    serious    Run sign-off's timing check early, on     signoff run
-      spare flop. The layout tool's check_setup              the first placed database with spares,    signoff/ctb.toml
-      reports a flop whose CLK is tied low as an             before the release runs. If the flops     --early on the
-      unclocked register pin, and                            are reported, the choice between          database after global
-      set_case_analysis 0 on the pin does not                clocking them from a free leaf and        placement
-      clear it (probe of one SDFHx1 and one                  dropping them is made before the layout
-      ICGx4, both tied, only the flop reported).             is built, since no SDC exception clears
-      The check 'constrained' requires nothing               them.
+G3    Nothing makes the load single. Synthesis    serious    The stitch stops when a pair lacks a tie  make eco-check on the
+      may map the read path so that a bit feeds              or its bit reaches other than one cell.   four configurations
+      two gates, and the load itself is sized,               Synthesis joins two pins of one cell to   and the trial (r17,
+      cloned by timing repair and moved by                   bits 2 to 7 at three lanes (bits 5 and 6  r18)
+      legalization after the pair is fixed. A                at four), which is one load. The load
+      cloned load gives the bit a second net end             gate is left free for repair, and the
+      that the pair is not beside.                           bit-net check after routing holds the
+                                                             result.
+G4    The sign-off timing check may flag every    serious    An early sign-off run on the first        Early run on
+      spare flop. The layout tool's check_setup              revision's placed database with spares    3_3_place_gp; whole
+      reports a flop whose CLK is tied low as an             passed constrained, exceptions and sdc,   runs of all four (r17,
+      unclocked register pin, and                            and the whole runs passed slack,          r18)
+      set_case_analysis 0 on the pin does not                structure, electrical and clocks with
+      clear it (probe of one SDFHx1 and one                  the 176 spare flops and 88 spare clock
+      ICGx4, both tied, only the flop reported).             gates tied low. No exception was needed.
+      The check 'constrained' requires nothing
       unconstrained, with 176 spare flops in
       three lanes and 216 in four. The sign-off
       notes say that spares need no entry.
-G5    The placement check counts every SDFH flop  minor      The placement check leaves spare_* out    make layout-check,
-      and fails one that is on no chain, so each             of the chain count and counts spare       seen to fail on a
-      spare flop fails it in every                           flops against two per cluster.            spare flop whose name
-      configuration. The plan exempts only the                                                         lacks the prefix
-      two scan scripts. The layout check runs in
-      make signoff and in CI.
-G6    The gated leaf hazard is common. In         minor      Plan 20.3 states that a spare flop is     List of the 88
-      release 1.3's first revision, 442 of the               joined only to a free leaf, and the       clusters' nearest free
-      735 leaf nets that clock flops lie behind              integration notes give each cluster's     leaves from the routed
-      the 47 ICGx1 register gates, with 7,625 of             nearest free leaf and its distance. A     DEF
-      the 10,960 flop sinks. At 50 of the 88                 join is timed again at FF for every sink
-      grid centres the nearest sink is on a                  of its leaf before its masks are chosen.
+G5    The placement check counts every SDFH flop  minor      The placement check leaves spare_* flops  make ci-place in CI
+      and fails one that is on no chain, so each             out of its chain count and fails a spare  and make layout-check
+      spare flop fails it in every                           flop that is on a chain. Seen to fail on  (r17, r18)
+      configuration. The plan exempts only the               a chain flop renamed spare_99_99_flop_0
+      two scan scripts. The layout check runs in             and on a spare flop renamed without the
+      make signoff and in CI.                                prefix.
+G6    The gated leaf hazard is common. In         minor      Integration notes section 11.1 state      Not run: no spare flop
+      release 1.3's first revision, 442 of the               that a spare flop joins a free leaf       was joined, and no
+      735 leaf nets that clock flops lie behind              only, that the join touches M4 and        list of each cluster's
+      the 47 ICGx1 register gates, with 7,625 of             above, and that hold at FF is checked     nearest free leaf was
+      the 10,960 flop sinks. At 50 of the 88                 again for its whole leaf. Plan 20.3 is    made
+      grid centres the nearest sink is on a                  corrected for the M2 and M3 stubs.
       gated leaf, and the nearest free leaf's
       sink is 8.9 um away on average and 47.9 um
       at most. Plan 20.3 also says the leaf nets
@@ -457,99 +458,95 @@ G6    The gated leaf hazard is common. In         minor      Plan 20.3 states th
       mm), so a short join can tap a sink's stub
       on M1 to M3. Every sink of that leaf then
       moves, with hold at FF at +14.9 ps.
-G7    Eight clusters fall in the removed strip.   note       Plan 20.1 states the order: taps, then    Spare-cell script on
-      The grid's east column stands at x = 175.4             the move of the 8 clusters onto free      the second revision's
-      um, past the second revision's core edge               sites, fixed, then global placement.      final DEF (20 um bar)
-      at 172.42 um. Moved to x = 172.3 um they
-      keep every open site within 17.1 um. The
-      plan does not say where in the outline
+G7    Eight clusters fall in the removed strip.   note       The eight clusters of the grid's east     make east-spare-
+      The grid's east column stands at x = 175.4             column move 4.6 to 5.8 um inward onto     figures: 88 clusters,
+      um, past the second revision's core edge               free sites after the second revision's    farthest site 19.90 um
+      at 172.42 um. Moved to x = 172.3 um they               new taps and before its global            (r17, r18)
+      keep every open site within 17.1 um. The               placement, fixed. The other 80 keep
+      plan does not say where in the outline                 their places.
       script the move is made. It must follow
       the new taps and come before global
       placement, on free sites.
-G8    The figures hold with two corrections. The  note       Plan 20.1 gives the farthest site after   Spare-cell script on
-      mix's areas and counts match the kit's                 the moves and the four-lane share, and    each final DEF, power
-      Liberty (19 cells, 2.479 um2). With grid               names the clock gate as the main leakage  by part
-      centres on a macro and its 2 um halo or at             of a cluster.
-      the trunk entry moved to the nearest open
-      place (29 of 88 in the first revision),
-      the farthest open site is 17.1 um from a
-      centre at (132.8, 2.7) um, not about 16.4.
+G8    The figures hold with two corrections. The  note       Plan 20.1 gives the measured figures.     make spare-figures on
+      mix's areas and counts match the kit's                 The south keep-out is 13.5 um deep, the   each final DEF; power
+      Liberty (19 cells, 2.479 um2). With grid               most that keeps the channel's lower       by part (r17)
+      centres on a macro and its 2 um halo or at             corners within the bar, and the farthest
+      the trunk entry moved to the nearest open              site is 19.90 um in the three-lane
+      place (29 of 88 in the first revision),                outline and 18.17 um at four lanes. The
+      the farthest open site is 17.1 um from a               spares draw 0.6 uW at TT in the first
+      centre at (132.8, 2.7) um, not about 16.4.             revision.
       The four-lane derivative's spare area is
       2.5% of its cell area (267.7 of 10,680.4
       um2), not 2.6%. A cluster leaks 3.41 nW at
       TT, 2.30 nW of it in the LVT clock gate,
       so 88 clusters add 0.30 uW to 1.455 mW. An
       RVT ICGx4 would leak 0.24 nW.
-G9    Make signoff's time grows by about 25       minor      Plan 20.4 and the README state the time   make signoff from a
-      minutes. With at most two whole runs side              and memory, and the trial's build starts  clean clone, with the
-      by side, the trial's run takes the slot                only after the derivative's build has     peak memory of each
-      that the grade's frees at about 4,620 s                ended.                                    step
+G9    Make signoff's time grows by about 25       minor      make signoff runs the trial's whole run   make signoff from a
+      minutes. With at most two whole runs side              in the slot that the grade's run frees,   clean clone (r18)
+      by side, the trial's run takes the slot                with at most two whole runs side by
+      that the grade's frees at about 4,620 s                side, and prints each run's peak memory.
       (run r16 times) and ends near 6,700 s,
       about 112 minutes against 87. Its run
       needs about 15 GB beside the derivative's
       20.1 GB. The trial's own build of the
       first revision runs beside two whole runs,
       and its memory was not measured.
-G10   The ECO start is loose at both ends. In     serious    Within the release, the trial starts      Trial from a clean
-      release 1.4's own make signoff there is no             from build/flow and the digests are       clone one commit after
-      release commit with recorded digests yet,              recorded from it. After that, the         the release with the
-      so the trial must start from the same                  stage's final steps and the trial's       SDC changed, whose
-      build. Later, the trial's sign-off                     sign-off run inside the checkout, from    sign-off must read the
-      includes the limits, modes, SDC and lane               its root, and only the change file and    release SDC
-      files, and the final steps read the flow               the new case come from the newest
-      settings and hooks. If these come from the             commit. The report names the checkout
-      newest commit and the DEF from the release             commit.
+G10   The ECO start is loose at both ends. In     serious    The trial's sign-off runs from the root   make signoff:
+      release 1.4's own make signoff there is no             of the release checkout, with the         eco_start, eco_release
+      release commit with recorded digests yet,              release's RTL, cases, constraints,        and the trial's whole
+      so the trial must start from the same                  limits and settings, and only the change  run (r18)
+      build. Later, the trial's sign-off                     file and the stage's scripts come from
+      includes the limits, modes, SDC and lane               the newer commit. The release's start
+      files, and the final steps read the flow               commit is recorded in the commit after
+      settings and hooks. If these come from the             it, and make signoff holds the release's
+      newest commit and the DEF from the release             own first revision to the same digests.
       checkout, a later change to the SDC or to
       final_pre.tcl changes the trial without a
       failed digest. A later metal revision also
       needs its own ring_reset case, which the
       release checkout lacks.
-G11   The frozen layers are not named. M4 and     minor      The change file and the trial's frozen    Trial's frozen check,
-      above with their vias must hold V3 to V8               check take their layers from one list,    seen to fail on both
-      as well as M4 to M9, and the change file's             and a second fault adds one V3 via on     faults
-      allowed layers must then be M1 to M3 with              the bit net.
-      V1 and V2, since one V3 changes a held
-      mask. Plan 20.3 runs only a moved-cell
+G11   The frozen layers are not named. M4 and     minor      The trial's frozen layers are M4 to M9    Trial's frozen check
+      above with their vias must hold V3 to V8               and V3 to V8, the change file allows M1   and its moved-cell
+      as well as M4 to M9, and the change file's             to M3, and the stage holds its result to  fault (r18)
+      allowed layers must then be M1 to M3 with              the start's digests outside M1 to M3, V1
+      V1 and V2, since one V3 changes a held                 and V2. The second fault (one added V3
+      mask. Plan 20.3 runs only a moved-cell                 via) was not written.
       fault.
-E1    Spare flops with tied clocks stop the scan  serious    Answered in part. Both scan scripts       Both revisions' scan
-      stitch and the restitch's count, spares                leave spare_* out, and the spares are     steps, the second
-      fixed only at legalization move in the                 made and fixed at the end of the stitch,  revision's frozen
-      second global placement, and spares added              before 3_3_place_gp is written, so they   check
-      after the second revision's start fail its             are in the second revision's start and
-      frozen check.                                          do not move. The placement check is not
-                                                             answered (G5), nor the timing check
-                                                             (G4).
-E2    A tie pair for a revision bit does not      serious    Answered in intent, but the dont_touch    Tie check after the
-      reach the layout. Synthesis folds it, the              comes after the repair (G1), the single   floorplan, bit-net
-      tie-fanout repair copies ties, the stitch              load is not ensured (G3), the second      checks after routing
-      removes unused ties, and the bit's net may             revision separates pairs from loads
-      run above M3.                                          (G2), and the router's layers are only
-                                                             checked after routing.
-E3    The bench holds twelve runs and a           minor      Answered. The register is at 0x06, which  The benches at both
-      thirteenth fails. Address 0x05 or 0x31                 no released case reads (the case          lane counts and the
-      breaks the released ring_reset case, and a             generator reads only 0x05 and 0x31 as     trial's sign-off run
-      case written at metal revision 0 fails the             unlisted). The new case takes
-      trial.                                                 ring_reset's run, so twelve remain, and
-                                                             the trial reads ring_reset_rev1. Later
-                                                             revisions need their case from a newer
-                                                             commit (G10).
-E4    The flow's ECO round moves neighbours and   minor      Answered. The stage routes in a scratch   Trial's frozen check
-      clock trunks on M4 and above and removes               session with every other net held as
-      fill, and a spare flop join cannot be M1               special wires, removes no fill and moves
-      to M3.                                                 no cell, and plan 20.3 states the limits
-                                                             of a join. The join is sometimes
-                                                             possible on M2 and M3 (G6).
-E5    The rebuilt start is shown equal only by    serious    Answered in part. Digests of the routed   Stage start refused on
-      views. The trial's design file would read              DEF and of each GDS layer replace the     a DEF with one cell
-      the newest RTL, and its equivalence                    views, and the design file and netlist    moved
-      reference must be the release RTL at metal             come from the release checkout at metal
-      revision 1.                                            revision 1. The release's own run and
-                                                             the newer commit's constraints and hooks
-                                                             are not answered (G10).
-E6    A 9 x 6 grid leaves sites 20.9 um away,     minor      Answered in part. The 11 x 8 and 12 x 9   Spare-cell script,
-      the nearest leaf may be behind an                      grids keep sites within 17.1 um after     make signoff
-      unrelated gate, the mix has no hold cell,              the moves (G8), HB1xp67 is in the mix,
-      and make signoff must rebuild ECOs too.                and make signoff builds the trial. The
-                                                             gated leaf is only mentioned (G6), and
-                                                             the time is not given (G9).
+E1    Spare flops with tied clocks stop the scan  serious    Answered. The spares are made and fixed   Scan shift of all four
+      stitch and the restitch's count, spares                at the end of the stitch, so the second   (17 chains each),
+      fixed only at legalization move in the                 revision starts with them and its frozen  second revision's
+      second global placement, and spares added              check passes. Both scan scripts and the   frozen check, spare
+      after the second revision's start fail its             placement check leave them out (G5),      figures (r17, r18)
+      frozen check.                                          spare flops carry no dont_touch, and the
+                                                             timing checks accept them (G4).
+E2    A tie pair for a revision bit does not      serious    Answered by G1 to G3 and the bit-net      make eco-check on the
+      reach the layout. Synthesis folds it, the              check.                                    four configurations
+      tie-fanout repair copies ties, the stitch                                                        and the trial (r17,
+      removes unused ties, and the bit's net may                                                       r18)
+      run above M3.
+E3    The bench holds twelve runs and a           minor      Answered. REVISION is at 0x06, which no   Benches of every
+      thirteenth fails. Address 0x05 or 0x31                 released case reads. The revision case    configuration, CI's
+      breaks the released ring_reset case, and a             takes ring_reset's run in the design      bench_metal1 step, the
+      case written at metal revision 0 fails the             files, and ring_reset runs in CI. The     trial's whole run
+      trial.                                                 trial runs ring_reset_rev1 on the RTL at  (r17, r18)
+                                                             metal revision 1.
+E4    The flow's ECO round moves neighbours and   minor      Answered. The stage routes only the       Trial's digest check
+      clock trunks on M4 and above and removes               changed nets with every other net held    and frozen check (r18)
+      fill, and a spare flop join cannot be M1               as special wiring, moves no cell and
+      to M3.                                                 removes no fill. In the trial one net
+                                                             was routed on M2 and M3 and one lost its
+                                                             wiring, and only M1, M2, M3, V1 and V2
+                                                             of the GDS changed.
+E5    The rebuilt start is shown equal only by    serious    Answered with G10. The start is the       Start refused with one
+      views. The trial's design file would read              release commit rebuilt in                 cell moved and one M5
+      the newest RTL, and its equivalence                    build/eco/start and held to the digests   shape shifted; trial's
+      reference must be the release RTL at metal             of its routed DEF and every GDS layer,    whole run (r18)
+      revision 1.                                            and its design file and netlist are the
+                                                             checkout's at metal revision 1.
+E6    A 9 x 6 grid leaves sites 20.9 um away,     minor      Answered. The 11 x 8 and 12 x 9 grids     Spare figures (r17);
+      the nearest leaf may be behind an                      keep every site within 19.90 and 18.17    make signoff (r18)
+      unrelated gate, the mix has no hold cell,              um, HB1xp67 is in the mix, the gated-
+      and make signoff must rebuild ECOs too.                leaf hazard is in the integration notes,
+                                                             and make signoff builds the trial and
+                                                             records its time.
 ====  ==========================================  =========  ========================================  ======================

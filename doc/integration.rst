@@ -464,3 +464,144 @@ port registers. The register map is that of the three-lane block with
 lane 3's registers live, and ID reads 0x43544204. The power, the drop and
 every path through the SRAMs rest on the typical-only SRAM views and are
 estimates.
+
+11. ECO provisions
+==================
+
+From release 1.4 every configuration holds spare cells and a metal revision,
+so that a functional change found after the base layers are frozen can be
+made in metal alone, and software can tell the metal revisions apart.
+
+11.1 Spare cells
+----------------
+
+Spare cells stand in clusters of 19 on a regular grid over the core, 11 x 8
+clusters in the three-lane outline and 12 x 9 in the four-lane outline,
+clear of the macro halos and of the clock and reset entry at the middle of
+the south edge. Each cluster holds the cells listed below, named
+``spare_CC_RR_FUNCTION_N`` by grid column and row.
+
+===================  =====  ===========================================
+Cell                 Count  Function
+===================  =====  ===========================================
+INVx2_ASAP7_75t_R    3      ``inv``
+NAND2x1_ASAP7_75t_R  2      ``nand2``
+NOR2x1_ASAP7_75t_R   2      ``nor2``
+AOI21x1_ASAP7_75t_R  1      ``aoi21``
+OAI21x1_ASAP7_75t_R  1      ``oai21``
+AO32x1_ASAP7_75t_R   1      ``ao32``
+XOR2x1_ASAP7_75t_R   1      ``xor2``
+XNOR2x1_ASAP7_75t_R  1      ``xnor2``
+BUFx2_ASAP7_75t_R    1      ``buf``
+HB1xp67_ASAP7_75t_R  1      ``hold`` (delay cell for hold repair)
+SDFHx1_ASAP7_75t_R   2      ``flop``
+ICGx4_ASAP7_75t_L    1      ``icg``
+TIEHIx1_ASAP7_75t_R  1      ``tiehi``, the cluster's tie-high
+TIELOx1_ASAP7_75t_R  1      ``tielo``, the cluster's tie-low
+===================  =====  ===========================================
+
+Every spare input is tied to the cluster's own tie cells and every output is
+open. A spare flop's clock pin and a spare clock gate's clock pin are tied
+low. The cells are fixed, and the gates and ties carry dont_touch. The
+centre of each cluster is listed in ``views/CONFIGURATION/spare_clusters.txt``
+(first, east, 1ghz, 4lane), written from the routed DEF by
+``make spare-figures``. The spares of each configuration are listed below
+(figures of run r17, from the routed DEFs).
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     First        Second       1 GHz grade  Four lanes
+=========================  ===========  ===========  ===========  ===========
+Clusters                   88           88           88           108
+Spare cells                1,672        1,672        1,672        2,052
+Share of placed cells      2.96%        2.85%        2.92%        2.81%
+Spare area (um2)           218.1        218.1        218.1        267.7
+Share of cell area         2.61%        2.57%        2.59%        2.45%
+Farthest site (x plus y)   19.90 um     19.90 um     19.90 um     18.17 um
+=========================  ===========  ===========  ===========  ===========
+
+A change that uses a spare gate breaks the gate's inputs from the tie net and
+joins them to their new nets, and joins the output. A short change of this
+kind routes on M2 and M3. A net that already runs above M3 is routed again
+in full, so a change that joins one touches the upper masks too.
+
+Joining a spare flop to the clock is a change of more masks. The leaf nets
+of the tree run mostly on M4 and above, with stubs on M2 and M3, and a new
+sink moves the arrival of every sink on its leaf, so hold must be checked
+again at FF for the whole leaf before the masks are chosen. In release 1.3's
+first revision 442 of the 735 leaf nets that clock flops lie behind the
+register clock gates, and at 50 of the 88 cluster centres the nearest sink is
+on such a gated leaf. A spare flop must join a leaf that no clock gate of
+unrelated logic controls. The nearest such leaf is on average 8.9 um from a
+cluster and 47.9 um at most. Release 1.4's hold at FF stands at about 15 ps
+in the first revision, which a join must keep.
+
+11.2 Revision register and revision cells
+-----------------------------------------
+
+The ring register ``REVISION`` (address 0x06, read-only) holds the base
+revision in bits 15:8 (1 in release 1.4) and the metal revision in bits 7:0
+(0 in release 1.4), as the interface specification gives. Each metal
+revision bit comes from a revision cell, a pair of tie cells named
+``u_ring_node.gen_metal_revision[N].u_revision_cell.u_tie_high`` and
+``...u_tie_low``, both kept in every layout, fixed beside the one cell that
+the bit drives. In release 1.4 every bit is on its ``u_tie_low``. A bit is
+set by moving its load pins (one or two pins of one cell) to the net of its
+``u_tie_high``, which routes on M1 to M3 and vias V1 and V2 only.
+``make eco-check`` shows that every bit's net stays on M1 to M3 in each
+configuration.
+
+11.3 Metal-only change stage
+----------------------------
+
+A metal-only change is made by a flow stage that starts from a released
+routed layout. The layout is rebuilt from the release commit named in
+``flow/eco/start_ctb.toml`` in a checkout under ``build/eco/start``, and the
+stage refuses a rebuild whose cells, places, fill or GDS layers differ from
+the digests recorded there. A change file (``flow/eco/NAME.txt``) names the
+spare and revision cells that the change uses, the pins to break and make, or
+a whole net's loads to move, and the layers that the change may route on.
+The stage routes only the changed nets, with every other net held as fixed
+metal, splices their wiring into the DEF and lets the flow write the
+database, GDS, netlist and parasitics. It moves no cell and removes no fill.
+Its results lie in ``build/eco/start/build/flow/results/asap7/ctb/eco_NAME``.
+
+=====================================  =======================================
+Command                                Result
+=====================================  =======================================
+``make eco-start``                     The release checkout, built and held to
+                                       the record
+``make eco-trial ECO_NAME=NAME``       The change of ``flow/eco/NAME.txt``, to
+                                       GDS, and the checkout's synthesis at the
+                                       new metal revision
+``make eco-check``                     Each revision bit's net on M1 to M3, in
+                                       every configuration and the change
+``make eco-record ECO_COMMIT=C``       The digests of a release's first
+                                       revision, into the record
+=====================================  =======================================
+
+A change is signed off from the root of the release checkout, so that its
+RTL, cases, constraints and settings are the release's. A later metal
+revision needs its design file and its revision case in the checkout, the
+case written by the checkout's own reference model
+(``model/gen_cases.py --metal-rev N``). The stage covers the first revision and the grade, which
+are built by the checkout's flow stages; the second revision's scripted
+start is not covered.
+
+11.4 Trial
+----------
+
+The stage was tried once, on the first revision of release 1.4 rebuilt from
+commit 10bb6b6, with the metal revision raised from 0 to 1
+(``flow/eco/trial_metal1.txt``). The start agreed with its record in cells,
+places, fill and all 42 GDS layers. The change moved bit 0's one load pin
+(``u_ring_node._0783_/A1``) from its tie-low net to the net of its tie-high
+cell. The router routed that net on M2 and M3 with every other net held
+(55,732 nets, 1.1 million shapes) and left no marker, and the tie-low net lost
+its wiring. Only the GDS layers M1, M2, M3, V1 and V2 differ from the start.
+The stage took 105 s, of which about 50 s hold the start and the result to
+the digests. The trial's sign-off run read the release RTL at metal revision
+1 (``designs/ctb_metal1.json``), its synthesis and the case ``ring_reset_rev1``,
+which reads REVISION as 0x00000101. Its frozen check found the base layers,
+pins, outline and every mask from V3 up unchanged, and the run ended in
+SIGNOFF PASS (run r17). A cell of the result moved by one site fails the
+frozen check.

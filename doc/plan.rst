@@ -988,10 +988,16 @@ The clusters stand on a regular grid over the core, 11 x 8 in the three-lane
 outline (pitch 16.5 x 16.2 um) and 12 x 9 in the four-lane outline
 (16.6 x 15.8 um). A grid point that falls on a macro with its halo, or in the
 south middle where the clock trunk enters (the middle 16.2 um of the south
-edge, up to 20 um into the core), moves to the nearest legal place. With 29 of
-the 88 points so moved in the first revision, the farthest open site is
-17.1 um (x plus y) from a cluster's centre, inside the bar of 20 um. The figures expected in each configuration are listed
-below. The standard-cell areas are release 1.3's final ones.
+edge, 13.5 um into the core), moves to the nearest legal place. The keep-out
+fills the channel between the middle south banks (12.2 um of rows, 44 um
+deep), and its depth is the most that keeps the channel's lower corners
+within 20 um of the cluster pushed out above it: a depth of 20 um left them
+24.3 um away. With the grid points so moved, the farthest open site was
+estimated at 17.1 um (x plus y) from a cluster's centre, and measured at
+19.90 um in the three-lane outline and 18.17 um at four lanes (run r17), at
+the corners of that channel. The figures expected in each configuration are
+listed below, against release 1.3's final standard-cell areas, and the
+measured ones follow them.
 
 =======================  ===========  ===========  ===========  ===========
 Figure                   First        Second       1 GHz grade  Four lanes
@@ -1001,6 +1007,15 @@ Spare cells              1,672        1,672        1,672        2,052
 Share of placed cells    3.0%         2.9%         3.0%         2.9%
 Spare area (um2)         218.2        218.2        218.2        267.7
 Share of cell area       2.7%         2.6%         2.7%         2.5%
+=======================  ===========  ===========  ===========  ===========
+
+=======================  ===========  ===========  ===========  ===========
+Measured (run r17)       First        Second       1 GHz grade  Four lanes
+=======================  ===========  ===========  ===========  ===========
+Share of placed cells    2.96%        2.85%        2.92%        2.81%
+Spare area (um2)         218.1        218.1        218.1        267.7
+Share of cell area       2.61%        2.57%        2.59%        2.45%
+Farthest site            19.90 um     19.90 um     19.90 um     18.17 um
 =======================  ===========  ===========  ===========  ===========
 
 The bars are at least 1% of the placed cells, at most 3% of the standard-cell

@@ -30,3 +30,8 @@ r16,4lane,64149,final,+102.1,0,+11.9,0,1,0,0,10680.4,52.1,295.3,34.1,24.6,0.66,P
 r16,first,49592,final,+80.6,0,+14.9,0,0,0,0,8175.1,51.1,280.5,44.3,24.0,0.77,PASS (and release)
 r16,second,49592,final,+86.6,0,+11.3,0,0,0,0,8255.2,54.8,258.5,29.9,24.4,0.88,PASS (and release)
 r16,1ghz,48873,final,+90.1,0,+13.7,0,0,0,0,8229.5,51.3,277.4,62.2,23.8,0.78,PASS (and release)
+r17,first,48905,final,+108.7,0,+15.8,0,0,0,0,8351.7,51.7,261.5,28.0,23.8,0.79,PASS (record)
+r17,second,48905,final,+130.3,0,+12.5,0,0,0,0,8479.9,55.6,267.6,40.8,24.9,0.91,PASS (record)
+r17,1ghz,49029,final,+81.0,0,+15.0,0,0,0,0,8409.4,51.9,277.9,62.7,23.9,0.85,PASS (record)
+r17,4lane,64206,final,+92.6,0,+14.2,0,0,0,0,10945.8,52.9,272.5,26.3,26.7,0.71,PASS (record)
+r17,trial,48951,eco,+108.7,0,+15.8,0,0,0,0,8351.7,51.7,,,,0.79,PASS (record)

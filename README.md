@@ -11,7 +11,9 @@ moved in by 6% of the width, to give a strip to the arithmetic-coder cluster.
 A 1 GHz grade of the first revision, with the same outline, macros and pins,
 is a drop-in replacement for it. A four-lane derivative, the same RTL at the
 planned four lanes with twelve SRAM macros in an outline of its own, serves a
-chip that needs 500 CUs in 1000 cycles.
+chip that needs 500 CUs in 1000 cycles. From release 1.4 every configuration
+holds spare cells and a metal revision that software can read, and a flow
+stage makes metal-only changes on a released layout.
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -21,46 +23,50 @@ chip that needs 500 CUs in 1000 cycles.
 | --- |
 | ![Layout of the four-lane derivative](doc/ctb_4lane_layout.png) |
 
-All four configurations are signed off in release 1.3: the whole sign-off
-runs of run r16 ended in SIGNOFF PASS for `signoff/ctb.toml`,
+All four configurations are signed off in release 1.4: the whole sign-off
+runs of run r17 ended in SIGNOFF PASS for `signoff/ctb.toml`,
 `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml` and `signoff/ctb_4lane.toml`,
-in one `make signoff` from a clean clone of commit 516fe79, whose sources the
-figures below come from. Release 1.3 adds the four-lane derivative and keeps
-the three-lane configurations as released in 1.2: their netlists, layouts and
-views are rebuilt byte for byte, so their figures are those of release 1.2
-(run r14). The releases are described under Releases.
+on the sources of commit 10bb6b6, and so did the trial metal revision
+(`signoff/ctb_eco_trial.toml`). Release 1.4 adds spare cells, the REVISION
+register with its revision cells, and the metal-only change stage to every
+configuration as a full-layer change. The figures below come from run r17.
+Four hold-buffer classes grew by more than the 10% that release 1.4 holds,
+and `signoff/pending` lists them (see Open). The releases are described
+under Releases.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured in each configuration, from run r14 (three lanes) and run r16 (four
-lanes), which agree with run r16's rebuilds of the three-lane
-configurations. Figures marked (est.) rest on
-the typical-only SRAM views and are estimates.
+measured in each configuration, from run r17 (sources of commit 10bb6b6).
+Figures marked (est.) rest on the typical-only SRAM views and are estimates.
+Cell counts, utilization and power include the spare cells unless a row says
+otherwise, and the SLVT share leaves them out.
 
 | Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +80.6 SS, +241.5 TT, +326.6 FF | +86.6 SS, +249.6 TT, +335.3 FF | +90.1 SS, +200.9 TT, +258.6 FF | +102.1 SS, +264.6 TT, +341.1 FF |
-| Hold slack (ps), every corner | at least 0 | +36.5 SS, +24.9 TT, +14.9 FF | +32.6 SS, +21.6 TT, +11.3 FF | +42.7 SS, +24.8 TT, +13.7 FF | +39.9 SS, +22.2 TT, +11.9 FF |
-| Scan shift, slack (ps) | 100 MHz | setup +640.7 SS, hold +14.9 FF | setup +679.1 SS, hold +11.3 FF | setup +795.0 SS, hold +13.7 FF | setup +710.9 SS, hold +11.9 FF |
+| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +108.7 SS, +260.1 TT, +338.8 FF | +130.3 SS, +272.2 TT, +345.8 FF | +81.0 SS, +190.5 TT, +246.0 FF | +92.6 SS, +268.0 TT, +338.0 FF |
+| Hold slack (ps), every corner | at least 0 | +43.1 SS, +25.9 TT, +15.8 FF | +29.1 SS, +19.7 TT, +12.5 FF | +36.9 SS, +26.7 TT, +15.0 FF | +31.9 SS, +22.2 TT, +14.2 FF |
+| Scan shift, slack (ps) | 100 MHz | setup +666.0 SS, hold +15.8 FF | setup +650.8 SS, hold +12.5 FF | setup +661.5 SS, hold +15.0 FF | setup +751.3 SS, hold +14.2 FF |
 | Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same |
-| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 13.2 ps | met, port-register skew 14.0 ps | met, port-register skew 19.3 ps | met, port-register skew 10.6 ps |
-| Clock insertion, every sink | at most 350 ps | 280.5 SS, 203.4 TT, 159.9 FF (ps) | 258.5 SS, 188.9 TT, 151.9 FF (ps) | 277.4 SS, 204.0 TT, 163.4 FF (ps) | 295.3 SS, 215.8 TT, 171.0 FF (ps) |
-| Clock skew, every sink | at most 80 ps | 44.3 SS, 31.0 TT, 24.0 FF (ps) | 29.9 SS, 24.6 TT, 23.7 FF (ps) | 62.2 SS, 49.1 TT, 41.7 FF (ps) | 34.1 SS, 25.7 TT, 21.9 FF (ps) |
-| SLVT share | at most 32% of cells | 3.31% | 3.29% | 1.73% | 3.17% |
+| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 12.4 ps | met, port-register skew 15.9 ps | met, port-register skew 19.0 ps | met, port-register skew 9.2 ps |
+| Clock insertion, every sink | at most 350 ps | 261.5 SS, 192.1 TT, 154.1 FF (ps) | 267.6 SS, 199.2 TT, 160.5 FF (ps) | 277.9 SS, 204.5 TT, 163.5 FF (ps) | 272.5 SS, 201.0 TT, 161.7 FF (ps) |
+| Clock skew, every sink | at most 80 ps | 28.0 SS, 23.6 TT, 22.6 FF (ps) | 40.8 SS, 30.6 TT, 26.6 FF (ps) | 62.7 SS, 48.2 TT, 40.7 FF (ps) | 26.3 SS, 21.3 TT, 19.6 FF (ps) |
+| SLVT share | at most 32% of cells | 3.68% (spares left out) | 4.16% | 4.99% | 2.57% |
 | Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same |
-| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.63%, VSS 0.77% (est.) | VDD 0.88%, VSS 0.84% (est.) | VDD 0.66%, VSS 0.78% (est.) | VDD 0.66%, VSS 0.66% (est.) |
-| Utilization (own script) | 50% at the start; about 55% in the second | 49.9% placed, 51.1% final | 53.1% placed, 54.8% final | 49.7% placed, 51.3% final | 50.8% placed, 52.1% final |
-| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 51.4%, goals pass |
+| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) |
+| Utilization (own script) | 50% at the start; about 55% in the second | 50.6% placed, 51.7% final | 54.0% placed, 55.6% final | 50.7% placed, 51.9% final | 51.7% placed, 52.9% final |
+| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 52.3%, goals pass |
 | Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table |
-| Size | about 48,000 cells | 49,592 cells synthesized, 55,647 placed | same netlist, 56,985 placed | 48,873 cells synthesized, 55,224 placed | 64,149 cells synthesized, 71,276 placed |
+| Size | about 48,000 cells | 48,905 cells synthesized, 56,511 placed | same netlist, 58,671 placed | 49,029 cells synthesized, 57,178 placed | 64,206 cells synthesized, 73,024 placed |
+| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.61% of area, 19.90 um | 1,672, 2.85%, 2.57%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.81%, 2.45%, 18.17 um |
+| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000100 (base 1, metal 0); 8 bit nets on M1 to M3 | same | same | same |
 | Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs |
 | Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 |
 | Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same |
-| Power on the workload | none set; release 1.2 at least a quarter below release 1.1 | 34.6 mW at TT (est.) | 34.7 mW at TT (est.) | 37.4 mW at TT (est.) | 41.0 mW at TT (est.) |
-| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 1.00 ps of flat timing | built; models within 0.39 ps of flat timing | built; models within 0.61 ps of flat timing | built; models within 0.59 ps of flat timing |
-| Hold buffers (own script) | release 1.2: scan links a quarter of release 1.1 (first, grade), second at most half; four lanes: at most 4% of placed cells | 1,754 (355 on scan links) | 3,127 | 1,295 (396 on scan links) | 1,630 (373 on scan links), 2.3% of placed cells |
+| Power on the workload | none set | 34.66 mW at TT (est.), spares 0.6 uW | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) |
+| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.87 ps of flat timing | built; models within 0.55 ps of flat timing | built; models within 0.95 ps of flat timing | built; models within 1.00 ps of flat timing |
+| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,232, every class lower | 3,647; SRAM inputs +19%, scan links +20% (pending) | 1,393; SRAM inputs +57% (pending) | 1,595; scan links +13% (pending) |
 
 The insertion and skew come from the project's clock script
 (`make clock-check`, `make east-clock-check`, `make GRADE=1ghz clock-check`,
@@ -69,31 +75,30 @@ figures count registers only. The bench figures are the same in the three
 three-lane configurations, since they share the RTL and bench. At four lanes
 the bench runs the four-lane cases (`doc/verification.rst`, section 6).
 
-### Release 1.2 against release 1.1
+### Release 1.4 against release 1.3
 
 The table compares the two releases, each from its own whole sign-off runs
-(r11 and r14) and the hold buffers by class (`make hold-classes`, runs r09 and
-r13). Power is sign-off's at TT on the workload, in mW, split into its groups
-(macros include the specification's 1.5 and 1.8 mW a macro, 17.4 mW in all).
+(r16 and r17) and the hold buffers by class (`make hold-classes`). Power is
+sign-off's at TT on the workload, in mW, by part (`scripts/power_parts.py`;
+macros include the specification's 1.5 and 1.8 mW a macro). The causes of
+the differences are given in run r17, sections 5 and 6.
 
-| Figure | First 1.1 | First 1.2 | Second 1.1 | Second 1.2 | Grade 1.1 | Grade 1.2 |
-| --- | --- | --- | --- | --- | --- | --- |
-| Power, total (est.) | 61.30 | 34.60 | 61.40 | 34.70 | 68.58 | 37.45 |
-| Macros (est.) | 50.88 | 24.50 | 50.88 | 24.50 | 56.52 | 25.46 |
-| Clock tree | 2.89 | 2.75 | 2.92 | 2.82 | 3.38 | 3.34 |
-| Registers | 5.48 | 5.49 | 5.51 | 5.46 | 6.43 | 6.48 |
-| Other logic and hold buffers | 2.05 | 1.86 | 2.09 | 1.92 | 2.25 | 2.17 |
-| Leakage, in the above | 1.45 | 1.45 | 1.47 | 1.45 | 1.45 | 1.44 |
-| Hold buffers, SRAM inputs | 1,907 | 852 | 2,026 | 675 | 613 | 365 |
-| Hold buffers, scan links | 5,088 | 355 | 4,713 | 1,972 | 2,225 | 396 |
-| Hold buffers, input ports | 650 | 426 | 674 | 376 | 266 | 351 |
-| Hold buffers, other | 125 | 121 | 109 | 104 | 95 | 183 |
-| Hold buffers, total | 7,770 | 1,754 | 7,522 | 3,127 | 3,199 | 1,295 |
-| Setup at SS (ps) | +51.8 | +80.6 | +59.9 | +86.6 | +84.7 | +90.1 |
-| Hold at FF (ps) | +20.0 | +14.9 | +15.8 | +11.3 | +13.9 | +13.7 |
-| Utilization, final (own script) | 52.8% | 51.1% | 56.2% | 54.8% | 51.8% | 51.3% |
-| Standard-cell area (um2) | 8,572.7 | 8,175.1 | 8,577.5 | 8,255.2 | 8,347.5 | 8,229.5 |
-| Cells synthesized, placed | 47,830, 59,442 | 49,592, 55,647 | 47,830, 59,414 | 49,592, 56,985 | 49,238, 57,758 | 48,873, 55,224 |
+| Figure | First 1.3 | First 1.4 | Second 1.3 | Second 1.4 | Grade 1.3 | Grade 1.4 | Four lanes 1.3 | Four lanes 1.4 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Power, total (est.) | 34.60 | 34.66 | 34.70 | 34.68 | 37.45 | 37.48 | 41.00 | 40.93 |
+| Clock tree, gates and SRAM clock buffers | 2.75 | 2.79 | 2.82 | 2.77 | 3.34 | 3.34 | 3.62 | 3.59 |
+| Registers | 5.49 | 5.48 | 5.46 | 5.48 | 6.48 | 6.42 | 7.02 | 7.00 |
+| Rest of the logic and hold buffers | 1.86 | 1.89 | 1.92 | 1.94 | 2.18 | 2.26 | 2.38 | 2.35 |
+| Spare cells | - | 0.0006 | - | 0.0006 | - | 0.0006 | - | 0.0007 |
+| Hold buffers, SRAM inputs | 852 | 640 | 675 | 802 | 365 | 572 | 777 | 746 |
+| Hold buffers, scan links | 355 | 255 | 1,972 | 2,361 | 396 | 332 | 373 | 420 |
+| Hold buffers, input ports | 426 | 263 | 376 | 410 | 351 | 380 | 420 | 376 |
+| Hold buffers, other | 121 | 74 | 104 | 74 | 183 | 109 | 60 | 53 |
+| Hold buffers, total | 1,754 | 1,232 | 3,127 | 3,647 | 1,295 | 1,393 | 1,630 | 1,595 |
+| Setup at SS (ps) | +80.6 | +108.7 | +86.6 | +130.3 | +90.1 | +81.0 | +102.1 | +92.6 |
+| Hold at FF (ps) | +14.9 | +15.8 | +11.3 | +12.5 | +13.7 | +15.0 | +11.9 | +14.2 |
+| Standard-cell area (um2), spares in 1.4 | 8,175.1 | 8,351.7 | 8,255.2 | 8,479.9 | 8,229.5 | 8,409.4 | 10,680.4 | 10,945.8 |
+| Cells synthesized, placed | 49,592, 55,647 | 48,905, 56,511 | 49,592, 56,985 | 48,905, 58,671 | 48,873, 55,224 | 49,029, 57,178 | 64,149, 71,276 | 64,206, 73,024 |
 
 ## Status
 
@@ -135,8 +140,24 @@ Closed:
   `make signoff` (run r16). The bench runs at four lanes with cases of its
   own (1,047 CUs per 1000 cycles, latency 8 cycles), and the three-lane
   cases and checks are unchanged.
-* `make signoff` from a clean clone: every step passes (run r16), and the
-  four configurations pass their release runs (run r16).
+* Release 1.4: every configuration holds 88 clusters of 19 spare cells
+  (108 at four lanes) on a grid over its core, within every bar of the
+  spare-cell script, and the read-only REVISION register (0x06) with a base
+  revision of 1 and a metal revision from eight revision cells, whose bit
+  nets stay on M1 to M3 (`make eco-check`). The RTL change, after RTL freeze,
+  answers the review of release 1.3 (plan section 20.2). The bench and every
+  released case are unchanged; the revision case carries ring_reset's script
+  with the read added and takes its run in the design files (runs r17).
+* The metal-only change stage (`make eco-start`, `make eco-trial`) rebuilds a
+  release in a checkout of its own, holds it to its recorded digests, routes
+  only the changed nets and splices them into the DEF. Its trial raised the
+  first revision's metal revision from 0 to 1 in 105 s, changing M1, M2, M3,
+  V1 and V2 alone, and its sign-off, run from the release checkout with a
+  frozen check of the base layers, pins, outline and M4 to M9 with V3 to V8,
+  ended in SIGNOFF PASS (run r17). A moved cell fails that check.
+* The cause of lane 3's lower rate in the four-lane workload is the
+  wavefront order acting on the case, not the design
+  (`doc/verification.rst`, section 6.1).
 
 Open:
 
@@ -154,18 +175,26 @@ Open:
   CI holds the gates.
 * The timing models leave out the crossing bounds between `clk` and
   `ring_clk`, which name an end point. No port arc rests on them.
+* Four hold-buffer classes grew by more than the 10% that release 1.4
+  holds: the second revision's SRAM inputs (802 against 675) and scan links
+  (2,361 against 1,972), the grade's SRAM inputs (572 against 365) and the
+  derivative's scan links (420 against 373). `signoff/pending` lists them
+  with their causes, as far as they were traced. The first revision's
+  classes fell by 25 to 39%.
 * The second revision keeps the first stitch, since its frozen check allows
-  no rewiring of scan inputs, so its scan links still take 1,972 of its
-  3,127 hold buffers. About 230 links a configuration still cross clock
+  no rewiring of scan inputs, so its scan links take 2,361 of its 3,647 hold
+  buffers. About 230 links a configuration still cross clock
   leaves after the second stitch, as pinned pairs under two clock gates.
 * The grade's skew over every sink is 62.2 ps at SS, within the 80 ps limit,
   since its SRAM clock gates are fed two buffers above their leaf.
 * At four lanes three mutants of the 30 and three of the 20 in control logic
   survive (20, 23, 24, 95, 102, 109; reasons in `doc/verification.rst`,
   section 6), and the errors case's alignment of two errors in one cycle
-  rests on a gap found in simulation. Lane 3 carries 238 CUs in 1000 cycles
-  of the four-lane workload against 268 to 269 on the others, for a cause not
-  yet found.
+  rests on a gap found in simulation.
+* No spare cell has been used in a change, and no spare flop has been joined
+  to the tree; such a join touches M4 and above and needs hold checked again
+  (`doc/integration.rst`, section 11). The metal-only change stage covers the
+  first revision and the grade, not the second revision's scripted start.
 * The derivative's global route ended with one M6 edge one track over its
   adjusted capacity west of Q1, where the router reported free tracks; the
   detailed route is clean (run r15).
@@ -174,10 +203,15 @@ Open:
 
 `make signoff` builds every configuration from synthesis and runs, one line a
 step with a closing count: for each the build, the clock script at SS, TT and
-FF, the utilization, SLVT and pin figures, the scan shift through every chain
-of the routed netlist, the hand-off views with their check against flat
-timing, and the whole sign-off run (`signoff/ctb.toml`,
-`signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`, `signoff/ctb_4lane.toml`).
+FF, the utilization, SLVT and pin figures, the spare-cell figures, the scan
+shift through every chain of the routed netlist, the hand-off views with
+their check against flat timing, and the whole sign-off run
+(`signoff/ctb.toml`, `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`,
+`signoff/ctb_4lane.toml`). It then rebuilds the trial metal revision: the
+release commit named in `flow/eco/start_ctb.toml` in `build/eco/start`, held
+to its digests, the release's own first revision held to the same digests,
+the change, and every revision bit's net on M1 to M3, and runs the trial's
+whole sign-off (`signoff/ctb_eco_trial.toml`) from the root of that checkout.
 It also runs the four-state reset check, the pin comparison of the two
 revisions, the comparison of every pin of the grade with the first revision,
 that of every three-lane configuration with release 1.1 and that of the
@@ -185,7 +219,9 @@ derivative with its committed pin table. Only a step that ends in SIGNOFF
 PASS counts as signed off. `SIGNOFF_ARGS=--record` or `--release` go to every
 sign-off run. Each whole run takes five cores and prints its peak memory, and
 at most two go side by side: the grade's starts when the first revision's has
-ended, and the derivative's when the second revision's has. Started together
+ended, the derivative's when the second revision's has, and the trial's when
+the grade's has. The trial's run takes its figures from this project's
+`runs/signoff.csv`, copied into the checkout, whose record predates it. Started together
 on every core, three three-lane runs ran out of memory (run r13). On this
 machine (15 cores, 48 GB, 8 threads a stage) a whole `make signoff` from a
 clean clone took 87 minutes in run r16. The whole runs peaked at 14.9, 12.5,
@@ -270,7 +306,7 @@ figures that rest on the typical-only SRAM views.
 | `doc/interface.rst` | Ports, records, bins, contexts, registers, resets, wavefront rules |
 | `doc/verification.rst` | Test plan: the bench runs, what each checks, surviving mutants |
 | `doc/design_review.rst` | Review findings with their fixes and covering runs |
-| `doc/integration.rst` | Notes for chip integration: views, pins, clocks, power, both revisions, the grade and the derivative |
+| `doc/integration.rst` | Notes for chip integration: views, pins, clocks, power, both revisions, the grade, the derivative and the ECO provisions |
 | `runs/` | Run table and the records of runs that decided something |
 | `tools/README.rst` | The tools behind each step, with their versions |
 
@@ -307,6 +343,9 @@ Other targets:
 | `make pin-check-release` | Every pin of each configuration against release 1.1's (`tests/fixtures/release_1.1`) |
 | `make pin-check-4lane`, `make pin-table-4lane` | Every pin of the derivative against its committed pin table (`views/4lane/ctb_pins.def`), and that table written again |
 | `make path-classes`, `make hold-classes` | Setup endpoints and hold buffers of a saved stage by class |
+| `make spare-figures`, `make east-spare-figures` | Spare cells of a routed layout by function, their share and reach, and the cluster map (`GRADE=` selects the grade or the derivative) |
+| `make eco-start`, `make eco-trial`, `make eco-check` | The release checkout rebuilt and held to `flow/eco/start_ctb.toml`, the metal-only change of `flow/eco/ECO_NAME.txt`, and every revision bit's net on M1 to M3 |
+| `make eco-record ECO_COMMIT=C` | The digests of a release's first revision, into the record |
 | `make picture` | Layout pictures of every configuration |
 | `make signoff` | Every configuration, every own check and every whole sign-off run |
 | `make model` | The Murphi models of the wavefront rules (outside CI) |
