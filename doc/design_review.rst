@@ -482,10 +482,10 @@ G8    The figures hold with two corrections. The  note       Plan 20.1 gives the
       so 88 clusters add 0.30 uW to 1.455 mW. An
       RVT ICGx4 would leak 0.24 nW.
 G9    Make signoff's time grows by about 25       minor      make signoff runs the trial's whole run   make signoff from a
-      minutes. With at most two whole runs side              in the slot that the grade's run frees,   clean clone (r18)
-      by side, the trial's run takes the slot                with at most two whole runs side by
-      that the grade's frees at about 4,620 s                side, and prints each run's peak memory.
-      (run r16 times) and ends near 6,700 s,
+      minutes. With at most two whole runs side              in the slot that the grade's run frees,   clean clone: 38 steps
+      by side, the trial's run takes the slot                with at most two whole runs side by       in 97 minutes, whole
+      that the grade's frees at about 4,620 s                side, and prints each run's peak memory.  runs peaking at 14.3
+      (run r16 times) and ends near 6,700 s,                                                           to 18.6 GB (r18)
       about 112 minutes against 87. Its run
       needs about 15 GB beside the derivative's
       20.1 GB. The trial's own build of the

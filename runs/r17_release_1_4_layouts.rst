@@ -2,9 +2,9 @@
 .. r17_release_1_4_layouts.rst  -  spares and metal revision in all four
 .. ============================================================================
 
-=====================================================================
+======================================================================
 Run r17: spare cells and the metal revision in all four configurations
-=====================================================================
+======================================================================
 
 1. Run
 ======
@@ -69,7 +69,10 @@ lanes) and the spare clock gates tied low.
 ====================
 
 Every configuration routed with no violation, and every whole sign-off run
-ended in SIGNOFF PASS. The figures are listed below, against release 1.3
+ended in SIGNOFF PASS. Global routing left M6 over its adjusted capacity by
+one track on 7 edges in the derivative and on 1 edge in the second revision
+(none in the first revision and the grade); detailed routing cleared them
+with no change of setting. The figures are listed below, against release 1.3
 (runs r14 and r16) in brackets.
 
 =============================  ================  ================  ================  ================
@@ -130,18 +133,18 @@ changed to bring a class back.
 ``scripts/power_parts.py`` on each whole run gives the parts below, in mW at
 TT on the workload, against release 1.3.
 
-=============================  ==============  ==============  ==============  ==============
-Part                           First           Second          1 GHz grade     Four lanes
-=============================  ==============  ==============  ==============  ==============
-Clock buffers and inverters    2.644 (2.625)   2.635 (2.661)   3.187 (3.159)   3.434 (3.453)
-SRAM clock buffers             0.070 (0.042)   0.050 (0.074)   0.056 (0.084)   0.054 (0.068)
-Clock gates                    0.079 (0.081)   0.081 (0.080)   0.093 (0.093)   0.103 (0.103)
-Hold buffers                   0.024 (0.030)   0.044 (0.043)   0.030 (0.021)   0.032 (0.035)
-Spare cells and their ties     0.001 (0)       0.001 (0)       0.001 (0)       0.001 (0)
-Registers                      5.475 (5.491)   5.476 (5.462)   6.424 (6.479)   7.003 (7.016)
-Rest of the logic              1.868 (1.831)   1.896 (1.877)   2.231 (2.154)   2.320 (2.345)
-Total with macros (est.)       34.659 (34.599) 34.684 (34.696) 37.478 (37.446) 40.927 (41.001)
-=============================  ==============  ==============  ==============  ==============
+=============================  ===============  ===============  ===============  ===============
+Part                           First            Second           1 GHz grade      Four lanes
+=============================  ===============  ===============  ===============  ===============
+Clock buffers and inverters    2.644 (2.625)    2.635 (2.661)    3.187 (3.159)    3.434 (3.453)
+SRAM clock buffers             0.070 (0.042)    0.050 (0.074)    0.056 (0.084)    0.054 (0.068)
+Clock gates                    0.079 (0.081)    0.081 (0.080)    0.093 (0.093)    0.103 (0.103)
+Hold buffers                   0.024 (0.030)    0.044 (0.043)    0.030 (0.021)    0.032 (0.035)
+Spare cells and their ties     0.001 (0)        0.001 (0)        0.001 (0)        0.001 (0)
+Registers                      5.475 (5.491)    5.476 (5.462)    6.424 (6.479)    7.003 (7.016)
+Rest of the logic              1.868 (1.831)    1.896 (1.877)    2.231 (2.154)    2.320 (2.345)
+Total with macros (est.)       34.659 (34.599)  34.684 (34.696)  37.478 (37.446)  40.927 (41.001)
+=============================  ===============  ===============  ===============  ===============
 
 Every difference is under 0.08 mW. The spares draw leakage alone, 0.6 uW,
 since every input is tied. The SRAM clock buffers follow the size of the

@@ -27,7 +27,9 @@ All four configurations are signed off in release 1.4: the whole sign-off
 runs of run r17 ended in SIGNOFF PASS for `signoff/ctb.toml`,
 `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml` and `signoff/ctb_4lane.toml`,
 on the sources of commit 10bb6b6, and so did the trial metal revision
-(`signoff/ctb_eco_trial.toml`). Release 1.4 adds spare cells, the REVISION
+(`signoff/ctb_eco_trial.toml`). One `make signoff` from a clean clone of
+commit 4fd068f passed all 38 steps, with the same five verdicts and the same
+recorded figures (run r18). Release 1.4 adds spare cells, the REVISION
 register with its revision cells, and the metal-only change stage to every
 configuration as a full-layer change. The figures below come from run r17.
 Four hold-buffer classes grew by more than the 10% that release 1.4 holds,
@@ -147,7 +149,7 @@ Closed:
   nets stay on M1 to M3 (`make eco-check`). The RTL change, after RTL freeze,
   answers the review of release 1.3 (plan section 20.2). The bench and every
   released case are unchanged; the revision case carries ring_reset's script
-  with the read added and takes its run in the design files (runs r17).
+  with the read added and takes its run in the design files (run r17).
 * The metal-only change stage (`make eco-start`, `make eco-trial`) rebuilds a
   release in a checkout of its own, holds it to its recorded digests, routes
   only the changed nets and splices them into the DEF. Its trial raised the
@@ -185,7 +187,7 @@ Open:
   no rewiring of scan inputs, so its scan links take 2,361 of its 3,647 hold
   buffers. About 230 links a configuration still cross clock
   leaves after the second stitch, as pinned pairs under two clock gates.
-* The grade's skew over every sink is 62.2 ps at SS, within the 80 ps limit,
+* The grade's skew over every sink is 62.7 ps at SS, within the 80 ps limit,
   since its SRAM clock gates are fed two buffers above their leaf.
 * At four lanes three mutants of the 30 and three of the 20 in control logic
   survive (20, 23, 24, 95, 102, 109; reasons in `doc/verification.rst`,
@@ -195,9 +197,10 @@ Open:
   to the tree; such a join touches M4 and above and needs hold checked again
   (`doc/integration.rst`, section 11). The metal-only change stage covers the
   first revision and the grade, not the second revision's scripted start.
-* The derivative's global route ended with one M6 edge one track over its
-  adjusted capacity west of Q1, where the router reported free tracks; the
-  detailed route is clean (run r15).
+* Global routing ended with M6 edges over their adjusted capacity by one
+  track each: 7 in the derivative and 1 in the second revision (run r17),
+  against 1 in the derivative of release 1.3. Detailed routing is clean in
+  every configuration, and no setting was changed for them.
 
 ## Sign-off
 
@@ -224,15 +227,31 @@ the grade's has. The trial's run takes its figures from this project's
 `runs/signoff.csv`, copied into the checkout, whose record predates it. Started together
 on every core, three three-lane runs ran out of memory (run r13). On this
 machine (15 cores, 48 GB, 8 threads a stage) a whole `make signoff` from a
-clean clone took 87 minutes in run r16. The whole runs peaked at 14.9, 12.5,
-15.4 and 20.1 GB of memory (first revision, second, grade, derivative). The
-machine should run nothing else meanwhile.
+clean clone took 97 minutes in run r18, with 38 steps. The whole runs peaked
+at 14.9, 15.7, 14.3, 18.6 and 17.0 GB of memory (first revision, second,
+grade, derivative, trial). The machine should run nothing else meanwhile.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 `tools/README.rst` names.
 
 ## Releases
+
+Release 1.4 is commit 4fd068f (4fd068f882053c3c6e872eb118dcfd39e993f313). It adds, as a
+full-layer change of all four configurations, spare cells in clusters over
+each core, the read-only REVISION register with its revision cells, and the
+metal-only change stage with its trial, which raises the first revision's
+metal revision to 1. Its layouts are built from the same sources as those of
+commit 10bb6b6, which `flow/eco/start_ctb.toml` names as the stage's start:
+the commits between add the cluster map to the views, the record of the
+start's digests and the documents. Against release 1.3 the RTL gains the
+REVISION register (after RTL freeze, plan section 20.2), the bench and every
+released case are unchanged, and every pin is as before. `make signoff` from
+a clean clone of it passed all 38 steps in 97 minutes, with SIGNOFF PASS for
+the four configurations and the trial, and the four configurations then
+passed their release runs, one at a time (run r18).
+The commits after it add the sign-off record and the documents that give its
+figures, and change no source of a build.
 
 Release 1.3 is commit 516fe79 (516fe79ea1a02b18cf160c5f293dc644de8b922a).
 It adds the four-lane derivative (`signoff/ctb_4lane.toml`), the same RTL at
@@ -322,11 +341,13 @@ and SRAM model assertions, the four-state reset check, synthesis and the flow th
 floorplan and scan checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed design of each revision and of the
 grade, and the own cases of the pin comparison in both of its modes. At four
-lanes it runs sign-off's design and bench groups (23 s) and the derivative's
-early sign-off run (4 min). It prints one line per step and closes with
-`N passed, N failed`. A CI run from a clean clone of commit 2f933b1, with an
-empty HOME, passed 14 of 14 steps in 19 minutes on this machine with nothing
-else running.
+lanes it runs sign-off's design and bench groups (24 s) and the derivative's
+early sign-off run (4 min). It runs the revision case at metal revision 1 on
+the RTL of that revision, and the spare-cell figures of the first revision
+and the derivative at global placement. It prints one line per step and
+closes with `N passed, N failed`. A CI run from a clean clone of commit
+c083323, with an empty HOME, passed 17 of 17 steps in 21 minutes on this
+machine, beside the last whole sign-off runs of run r17.
 
 Other targets:
 
