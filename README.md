@@ -346,8 +346,8 @@ early sign-off run (4 min). It runs the revision case at metal revision 1 on
 the RTL of that revision, and the spare-cell figures of the first revision
 and the derivative at global placement. It prints one line per step and
 closes with `N passed, N failed`. A CI run from a clean clone of commit
-c083323, with an empty HOME, passed 17 of 17 steps in 21 minutes on this
-machine, beside the last whole sign-off runs of run r17.
+d84b62b, with an empty HOME, passed 17 of 17 steps in 21 minutes on this
+machine with nothing else running.
 
 Other targets:
 
