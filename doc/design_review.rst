@@ -550,3 +550,213 @@ E6    A 9 x 6 grid leaves sites 20.9 um away,     minor      Answered. The 11 x 
                                                              and make signoff builds the trial and
                                                              records its time.
 ====  ==========================================  =========  ========================================  ======================
+
+Metal revision 1
+================
+
+Plan section 21 (metal revision 1) was reviewed before its build,
+independently of the plan. Concrete cases were worked through the plan, the
+released RTL of the ring node and the transfer, the constraints and crossing
+entries, and the routed netlists and DEFs of release 1.4's first and second
+revisions. The function of plan 21.1, in the gate forms of plan 21.3, was
+simulated on the released transfer RTL with the core at 850 MHz and the ring
+at 100 MHz. Clock and hold figures are the layout tool's timing of the two
+routed databases with their parasitics at FF and SS. The three held copies
+were taken as 6 fF on a leaf (three scan flop clock pins and about 25 um of
+wire), and the request gate as a spare clock gate joined in memory with three
+spare flops, with its new net unextracted. No change was routed, so the
+stage's own moves are read from its scripts. The cases are listed below.
+
+====  ==========================================  =========  ========================================  ======================
+#     Failing case                                Severity   Fix or reason                             Test or run
+====  ==========================================  =========  ========================================  ======================
+W1    A clear is applied late and can take an     minor      Plan 21.1 states the double clear, the    Bench at metal
+      error that software has not read. With a               bound and that a clear takes every        revision 1: errors
+      clear of lane 0 pending, a second write of             earlier error of its lane. The interface  case with a second
+      1 in the capture cycle clears the lane at              gives the bound in ring cycles and has    write in the capture
+      that take and again at the next, and an                software compare ERROR_COUNT before the   cycle and an error
+      error of lane 0 raised between the two                 write and after the bound.                between the two takes,
+      takes goes with the second. A clear also                                                         ERROR_COUNT read
+      takes every error of its lane raised
+      before its take, and ERROR reads 0 only 18
+      to 25 ring cycles after the write (25 for
+      a write in the capture cycle, with a
+      transfer every 8 ring cycles), so a new
+      error in that window reads like the lag.
+W2    Cases 2 to 5 hold in the simulation. Two    note       Plan 21.1 has the interface's reset       Bench at metal
+      writes before one transfer clear both                  section state the drop.                   revision 1: core_reset
+      lanes at one take. An error in the take                                                          and ring_reset cases
+      cycle keeps its sticky bit. A core reset                                                         with a clear held and
+      between capture and take clears the sticky                                                       a clear pending
+      bits and taken, the cut transfer is never
+      taken, the first take after the reset
+      clears nothing and an error raised after
+      it stays. A ring reset drops a pending
+      request, and a clear held at a ring reset
+      clears at its take. Interface 9 does not
+      say that a ring reset drops a written
+      clear.
+W3    The equations of plan 21.3 give the         note       Plan 21.3 names the held copy's D pin.    Equivalence and RTL
+      function of plan 21.1, every polarity                  The other nets exist under the same       comparison of both
+      included. The OAI21 holds the request                  names in both revisions:                  metal runs
+      until the status enable comes and sets it              ``u_ring_node._0132_``,
+      on a qualified write of 1. The AO32 gives              ``u_cfg_sync.u_status_gate._01_``,
+      the clear term ORed with the sticky bit                ``u_cfg_sync._0724_``, ``_1733_`` and
+      inverted, as the feedback pin expects. The             ``u_cfg_sync._0406_`` to ``_0408_``.
+      held copy's D pin must take the request
+      flop's QN, which only plan 21.1 implied.
+      The request bits reset through the status
+      enable with the write masked, the held
+      copies have no reset, and the sticky bits
+      keep the existing AO32 whose B pins carry
+      the core reset. The ring reset term is
+      ``_1874_`` from the inverter ``_3330_``
+      behind the bypass gate, not the bypass's
+      own inverter, which inverts test_mode.
+W4    The decode of plan 21.3 needs address bit   minor      Plan 21.3 takes the two ORs: 21 cells     Equivalence and RTL
+      3 inverted for its NOR2 of bit 0 and bit               (NOR2 2, NAND2 5, INV 1) in place of 25.  comparison of both
+      3, which the table of existing nets lacks                                                        metal runs
+      and the cell count has no inverter for.
+      Both revisions have it
+      (``u_ring_node._0070_``), and the read
+      decode's OR4 of the upper bits
+      (``u_ring_node._0122_``, one load) and OR4
+      that is low only for a low nibble of 8
+      (``u_ring_node._0253_``, two loads) as
+      well. One NOR2 of the two ORs is the
+      address 0x08 and a NAND2 with the write
+      strobe the write inverted, two cells where
+      the plan spends six, on nets of up to 9
+      loads.
+W5    The new clock gate's test enable stays on   serious    The gate's SE joins the scan enable net   Scan shift check of
+      its cluster's tie-low, since plan 21.4                 of the ring clock gates, named by the SE  both metal revisions;
+      joins only the flops' scan enables. In                 pin of u_cfg_sync.u_status_gate.u_cell    a change file with the
+      scan shift the gate then opens only when               (plan 21.4).                              SE left tied must fail
+      the status enable (the ring reset pin in                                                         it
+      test mode, or a capture of the shifted
+      state) or a decoded write from the ports
+      is high, so the request flops miss shift
+      edges and the ring chain breaks. The
+      equivalence holds scan_en at 0 and can't
+      see it. In capture the gate follows its
+      enable like the other ring gates, which
+      needs nothing more.
+W6    Joined to clknet_leaf_4_ring_clk (first     minor      The request flops go in as one run        Shift-mode hold at FF
+      revision) or clknet_leaf_6_ring_clk                    entered from a flop of their gate's       of both metal runs;
+      (second), the request gate puts its flops              leaf, and the held copies into the held   scan shift check
+      16 ps after their leaf at FF and 30 to 31              set's run. A link is broken at the
+      ps at SS, the ring clock's latest sinks.               downstream flop's SI pin, and the shift
+      The chains are stitched leaf by leaf, and              hold of every changed link is read at FF
+      the nearest link can put the flops between             (plan 21.4).
+      flops of other leaves. In the second
+      revision 100 of the ring chain's 381 links
+      already carry a hold buffer (8 in the
+      first), since its chains keep the first
+      revision's order over another tree. The
+      ring chain grows from 382 to 388 flops,
+      still below the core chains' 659 to 662.
+W7    The held set's gated clock                  note       Any leaf under the held gate serves. The  Hold at FF of every
+      (``u_cfg_sync._0415_``) is three leaves in             change names it by the clock pin of a     sink under the held
+      the first revision (17, 16 and 17 flops)               held-set flop, and plan 21.4 gives the    gate in both modes,
+      and five in the second (11, 12, 3, 11 and              layers.                                   both metal runs
+      13), named
+      ``clknet_leaf_N_u_cfg_sync__0415_`` in
+      both with other flops. Leaf 0 of the first
+      revision runs on M1 to M3 only and the
+      others reach M4 or M5, against M4 and
+      above in plan 21.4. A join of 6 fF moves a
+      leaf's flops by +0.1 to +2.5 ps at FF,
+      hold into them stays at +16.2 ps or more
+      in the first revision and +18.1 ps in the
+      second, and the ring clock's skew is
+      unchanged.
+W8    The stage routes every changed net again    minor      Plan 21.2: every endpoint of a changed    The stage's route log;
+      in full, since its routing session                     net is timed again at FF and SS in both   hold at FF and setup
+      destroys the wiring of each. A net that                modes, and where several nets carry a     at SS of both metal
+      gains one load therefore moves as a whole:             term the one with the fewest loads is     runs
+      the joined held leaf (up to 17 flops), the             taken.
+      request gate's ring leaf (8), the sticky
+      outputs with their core scan links, the
+      take term into the snapshot and pending
+      gates, and the ring reset term, which has
+      42 loads in the first revision and 9 in
+      the second. The move is more than the
+      added load, and a net of 42 pins routed
+      among fixed metal risks detours and
+      markers.
+W9    The clock script measures the core clock    minor      The clock script measures the ring clock  Clock script at SS, TT
+      only, so no check holds the ring clock to              of both metal revisions (plan 21.4).      and FF on both metal
+      the 350 ps and 80 ps of plan 21.4. With                                                          revisions, ring clock
+      the request gate the ring clock's skew                                                           included
+      grows from 14.0 to 22.2 ps at FF in the
+      first revision and from 15.0 to 20.7 ps in
+      the second, and is 38.8 and 40.4 ps at SS,
+      with insertion up to 161 ps.
+W10   The claim of plan 21.2 holds in the two     note       The generator stops on a named driver     Change-file generator
+      routed netlists. All 48,070 synthesized                missing from a start and names clock      on both starts, and on
+      cells of the first revision are in the                 leaves by a flop's clock pin (plan        a description that
+      second with the same function and output               21.2).                                    names a driver only
+      net, the drivers of plan 21.3 among them.                                                        the second has
+      Repair nets differ: the status OR's reset
+      input is net4579 in the first and net3674
+      in the second, the take AO21's net3778 and
+      net3639, the held gate's SE net5098 and
+      net7015. The second also keeps 745
+      synthesized cells that the first
+      revision's later repair removed. The port
+      buffer nets (net660 to net667) are equal,
+      since they precede the second revision's
+      start.
+W11   The second revision has no chain file of    minor      The second revision's record names the    Scan shift check of
+      its own. All 10,939 scan links of its                  first revision's scan_chains.txt (plan    the second metal
+      routed netlist follow the first revision's             21.2).                                    revision; its chain
+      scan_chains.txt, written before the clock                                                        file checked link by
+      tree, and only 1,652 follow                                                                      link against its
+      scan_chains_cts.txt, which the first                                                             netlist
+      revision's tree step writes, because the
+      second revision starts before that step
+      and does not stitch again. A record or
+      ring chain taken from the latter is wrong
+      for the second revision.
+W12   The first revision reproduces: the trial's  note       Taken as plan 21.2 has it. The record     Two clean rebuilds of
+      checkout of commit 10bb6b6, built on 4                 names config_east.mk, the second          the second revision,
+      threads, gave a DEF and a netlist equal                revision's work folder and its start      digests compared; its
+      byte for byte to release 1.4's, so its                 from the first revision's placement.      start held to the
+      digests will equal the trial's record. The                                                       record
+      second revision was never rebuilt. Its
+      build starts from the first revision's
+      global placement, so a clean rebuild makes
+      both in one checkout, and its committed
+      views show little of its routing. Only the
+      DEF and GDS digests of the two rebuilds
+      show that it reproduces.
+W13   The held copies reach the core's sticky     minor      Each metal revision's file lists its own  Crossing check of both
+      bits through the new AO32, enabled by the              held copies with a reason of their own    metal runs: the three
+      take or core reset term and by taken, and              (plan 21.5). Should the check refuse the  held copies listed as
+      not through a clock gate as the held set               AND, a core copy of the held clear on     qualified
+      reaches the pending copy. The scheme                   the pending gate, applied in the cycle
+      qualified asks for a select, enable or                 after the take, makes the crossing the
+      clock gate that follows a listed                       held set's kind, for four more spare
+      synchronizer, and whether the check takes              flops.
+      this AND as one is not known. The spare
+      names differ between the revisions and
+      match nothing in the base configurations,
+      where a name that matches nothing fails,
+      so the entries can't stand in the shared
+      design file.
+W14   The spare flops keep their spare names, so  note       None needed: the checks pair renamed      Equivalence and RTL
+      no register of the result matches an RTL               registers, and what they leave unproved   comparison of both
+      register by name, and the equivalence and              is listed in points.txt.                  metal runs, registers
+      RTL comparison must pair them by function.                                                       item with points.txt
+      The pairing needs no inversion: the                                                              empty
+      request flops hold the request as
+      clear_request does, and the held copies
+      hold its inverse as clear_keep does.
+W15   The 1 GHz grade reads the same ID and base  note       The metal revisions of one base revision  None: interface 7.2
+      revision as the first and second revisions             are numbered once over the
+      and stays at metal revision 0. Should the              configurations that share an ID, so a
+      grade later take a metal revision 1 for                later change of the grade takes 2. The
+      another change, software that reads metal              interface states it.
+      revision 1 could not tell which change it
+      has.
+====  ==========================================  =========  ========================================  ======================

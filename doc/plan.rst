@@ -1151,3 +1151,227 @@ release 1.3's, and power by part is set beside release 1.3's with the cause of
 each difference. The expected changes are small: about 2.7% more standard-cell
 area, the spares' leakage (about 1,700 cells of the smallest sizes, mostly
 RVT), eight revision cells, and a 32-bit read path for one more address.
+
+21. Metal revision 1
+====================
+
+``ERROR`` (0x08) holds each lane's sticky error bit, and only a core reset
+clears it. A core reset also clears every count, empties the queues and
+restarts the wavefront, so software cannot acknowledge a lane's error without
+stopping the block. Metal revision 1 makes ``ERROR`` write-one-to-clear. It is
+made as a metal-only change of release 1.4's first and second revisions from
+their spare cells and released as 1.5. The grade and the four-lane derivative
+stay at metal revision 0, and the four base layouts do not change.
+
+21.1 Function
+-------------
+
+A write of 1 to bit l of ``ERROR`` requests that lane l's sticky bit be
+cleared, and a bit written 0 is left alone, so the released cases that write 0
+stay valid. ``ERROR_COUNT`` and ``CU_COUNT`` are not cleared. The request
+travels with the configuration transfer.
+
+* The ring node keeps one request bit a lane (``clear_request``) on a clock
+  gate of its own, opened by a write to ``ERROR``, a capture or the ring reset.
+  A write sets the bits written 1. The capture clears the bits, and a write in
+  the capture cycle sets them again for the next transfer, so two writes
+  before one transfer add up and no write is lost. A clear already pending
+  and a second write in the capture cycle therefore clear the lane at two
+  successive takes.
+* The capture that takes the committed set also takes the request bits into a
+  held copy on the held set's gated clock, with no reset, like the held set.
+  The copy is stored inverted (``clear_keep``), since the spare flop's only
+  output is inverted and then drives the clear term without an inverter.
+* At the take, the core clears each sticky bit whose held request is set,
+  unless a new error of that lane arrives in the same cycle, which wins. The
+  take only clears once the core has made a take since its last reset (the
+  existing flag ``taken``), so the first transfer after a core reset clears
+  nothing: a request pending at the reset, or written before the first
+  capture after it, is dropped, and an error raised after a core reset can't
+  be cleared by a request made before it. Software sees an error only through
+  a status copy of a later transfer, so it never loses a clear of an error
+  that it has read.
+* The status copy shows the cleared bit two transfers after the take, because
+  the snapshot taken at the take still holds the old bit. From the write this
+  is 18 to 25 ring cycles at the nominal clocks, the most for a write in the
+  capture cycle. A clear also clears every error of its lane raised before its
+  take, and a new error within the bound reads like the lag. The interface
+  specification therefore gives the bound in ring cycles, and tells software
+  to compare ``ERROR_COUNT`` before the write and after the bound.
+* A ring reset clears the request bits that no capture has taken, so it drops
+  a clear that software has written, and the interface specification's reset
+  section says so. A request already in the held copy clears its bit at its
+  take, or is overwritten by a new capture if the ring reset restarts the
+  transfer.
+* ``REVISION`` reads 0x00000101.
+
+21.2 Where it is made
+---------------------
+
+The requirements keep the frozen design's RTL and scripts as they are. The
+RTL, reference model and case changes stand as one patch in ``eco/metal1/``
+that make applies to a copy of the release 1.4 commit, and the main RTL does
+not move. The copy's design file runs the new cases in place of the released
+cases they carry, within the twelve runs, and CI runs the copy's bench beside
+the released runs.
+
+The metal-only stage of section 20.3 starts from each revision's release 1.4
+routed layout, rebuilt from the release commit in a checkout of its own and
+held to a record of its digests. Both records are taken anew from the release
+1.4 commit itself. The first revision's digests must equal those of the trial's
+record. The second revision has no record yet, so its record is taken from two
+clean rebuilds of the release commit that agree with each other and reproduce
+its committed views. The record names the flow settings and the work folder of
+its revision, so that the stage runs its final report and GDS steps with the
+second revision's settings. It also names the revision's chain file. The second
+revision keeps the chains of the first revision's stitch before the clock tree,
+so its chain file is the first revision's ``scan_chains.txt``, not the file
+that the first revision's tree step writes.
+
+A script chooses the spares from the routed DEF and writes each revision's
+change file, which is committed with its generator. It reads a description of
+the change that names signals by the pins that drive or load them, never by
+the repair's net names, since those differ between the revisions. A clock leaf
+is named by the clock pin of a flop on it, because the tree builder's leaf
+names recur in both revisions with other flops. The script stops when a named
+driver is missing from a start: the first revision's later repair removed 745
+synthesized cells that the second revision keeps. It takes an existing net
+wherever one already carries a term, places each new cell on the nearest free
+spare of its function to the pins that it joins, and writes the spares used
+with their cluster, function and distance. The ring chain's file is written
+again with the six new flops. The stage routes only the changed nets on M1 to
+M7 with every other net held, never removes fill and legalizes nothing. A
+changed net is routed again in full, so a net that gains one load moves as a
+whole. Where several nets carry a term, the one with the fewest loads is
+taken, and every endpoint of a changed net is timed again at FF and SS in
+both modes.
+
+21.3 Cells
+----------
+
+The change uses the nets below, which synthesis made and the repair steps kept
+by their drivers in both revisions, with the data bits and the scan enable
+named by the pins that they reach. Neither revision has a net for a write to
+0x08, but the read decode already has an OR of the upper address bits and an
+OR that is low only for a low nibble of 8, so the address 0x08 takes one gate.
+
+==========================  ==========================================  ===========================
+Term                        Existing net                                Driver in the netlist
+==========================  ==========================================  ===========================
+write strobe                write to this node                          4-input AND of the decode
+address [7:4] not zero      upper address bits not all zero             4-input OR of the decode
+address [3:0] not 8         low address bits other than 8               4-input OR of the decode
+data bit l                  ``ring_in_data[l]``, buffered               input buffer
+ring reset asserted         synchronized ring reset, inverted           reset bypass inverter
+status gate enable          ring reset or capture                       OR of the status gate
+take or core reset          enable of the snapshot and pending gates    AO21 of the handshake
+taken                       the flag, inverted back from its output     inverter
+sticky bit, inverted        output of each sticky flop                  scan flop
+scan enable                 test enable of the ring clock gates         scan enable buffer
+==========================  ==========================================  ===========================
+
+The new logic, at three lanes, takes 21 spare cells.
+
+==================  =====  ==============================================================
+Function            Cells  Use
+==================  =====  ==============================================================
+NOR2                2      the address 0x08 from the two ORs; the write qualified by
+                           the ring reset
+NAND2               5      the write to 0x08, inverted; the request gate's enable; one
+                           data term a lane
+INV                 1      the status gate enable, inverted
+OAI21               3      each request bit's next state
+AO32                3      each sticky bit's feedback with the clear term
+SDFH                6      three request bits, three held copies
+ICG                 1      the request bits' clock gate
+==================  =====  ==============================================================
+
+The write inverted is ``NAND2(address 0x08, write strobe)``, and the write
+qualified is ``NOR2(write inverted, ring reset asserted)``. Each request bit's
+next state is ``OAI21(status enable, request inverted, NAND2(write qualified,
+data bit))``, which holds the bit while neither a reset nor a capture comes and
+sets it on a write. The request gate's enable is ``NAND2(status enable
+inverted, write inverted)``, the status gate's enable or the write. Each held
+copy's D pin takes its request flop's output, so the copy stores the request
+inverted and its own output is the clear held. Each sticky bit's feedback pin
+leaves the sticky flop's output for ``AO32(take or reset, taken, clear held,
+sticky inverted, sticky inverted)``; under the core reset the existing gate
+forces the bit to 0 whatever this term is. Hold on the new paths is repaired,
+where the fast corner asks for it, with the spares' delay cells.
+
+21.4 Clocks and scan
+--------------------
+
+The request gate's clock pin joins the nearest leaf of the ring clock that no
+clock gate drives, and the three request flops hang on the new gate. The
+gate's test enable joins the scan enable net, like that of every other clock
+gate. Left on its tie, the gate would pass a shift edge only when the shifted
+state or the ports happen to open it, and the ring chain would not shift.
+
+The three held copies join a leaf below the held gate, named by the clock pin
+of a held-set flop on it. The tree builder split the held set into three leaves
+in the first revision and five in the second, under names that recur in both
+with other flops. These leaves run on M2 to M5, one of the first revision's on
+M1 to M3 only, and the stage routes a joined leaf again in full, so the change
+is an all-metal change on M1 to M7, and hold is read again at FF for every
+sink of those leaves. Insertion and skew over every sink must stay within
+350 ps and 80 ps. The clock script measures the ring clock of the two metal
+revisions as well as the core clock, since the request flops become the ring
+clock's latest sinks.
+
+All six new flops are ring-clock flops. They go on the ring chain only, and
+never on a core chain: shift hold between the two clocks is not timed, since
+the crossing constraints cut it, and no lockup latch sits there. The chains
+are stitched leaf by leaf, so the three request flops go in as one run,
+entered from a flop on the leaf that clocks their gate, and the held copies go
+into the held set's run. A link is broken at the scan input of its downstream
+flop, behind any hold buffer on it. Their scan enable pins take the scan
+enable net of a nearby ring flop. The ring chain's file is written again for
+each metal revision from the chain file of its start, the scan shift check
+runs through every chain, and the shift hold of every changed link is read at
+FF.
+
+21.5 Sign-off
+-------------
+
+``signoff/ctb_metal1.toml`` and ``signoff/ctb_east_metal1.toml`` judge the
+two metal revisions with the limits and goals of their base revisions. Each
+runs from the root of the patched copy, so that its design file, RTL, cases
+and settings are the release's with the patch, and its synthesized netlist is
+the patched RTL at metal revision 1, against which the equivalence and the RTL
+comparison prove the change. The ``[frozen]`` table keeps the base layers,
+pins, pin order and outline of the start and holds M8, M9, V7 and V8. A base
+cell moved by one site and a shape added on a held layer must each fail the
+frozen check. Each metal revision's file lists its own three held copies, by
+their spare names, under the held set's scheme with a reason of their own,
+since they reach the sticky bits through the clear term that the take
+enables and not through a clock gate. The names differ between the revisions
+and match nothing in the base configurations, so these entries stay out of
+the design file that all configurations share.
+
+``make signoff`` builds the four base configurations as in release 1.4 and the
+two metal revisions, and runs six whole sign-off runs with at most two side by
+side. The trial leaves ``make signoff`` and keeps its record. The hand-off
+views of both metal revisions are built and committed, and each LEF must equal
+its base revision's.
+
+21.6 Spare figures
+------------------
+
+A spare is free only while every input is still on its own cluster's tie nets,
+so the spare figures, the cluster map, power by part and the SLVT share count
+a used spare as logic. The figures of each metal revision give free spares,
+whole clusters and the farthest site from a whole cluster, by function, and
+the integration notes give the nearest free clock leaf of each cluster's
+spare flops.
+
+21.7 Estimates
+--------------
+
+The change adds about 21 cells to about 61,800, 6 flops to the ring domain and
+about 30 changed nets. The ring domain's period of 10 ns leaves every new ring
+path far from its setup limit. The core side adds one AO32 on each sticky
+bit's feedback, about 20 ps on a path that is not near the critical ones.
+Power rises by the six flops and one gate on the ring clock, well under
+0.01 mW at 100 MHz. The stage should take a few minutes a revision, and each
+whole sign-off run about 15 to 20 minutes.
