@@ -5,11 +5,16 @@
 # tool, and after BUILD, ASAP7 and CELL_LEFS are set.
 #   make eco-start                  release checkout, built, held to its record
 #   make eco-trial                  the change flow/eco/$(ECO_NAME).txt, to GDS
+#   make eco-change                 any change, named by the variables below
 #   make eco-check                  revision nets of the configurations and trial
 #   make eco-record ECO_COMMIT=C    digests of the release build, into the record
+# A change is named by its record, change file, checkout and variant; the
+# defaults are those of release 1.4's trial.
 ECO_RECORD      ?= flow/eco/start_ctb.toml
 ECO_NAME        ?= trial_metal1
 ECO_CHANGE      ?= flow/eco/$(ECO_NAME).txt
+ECO_START       ?= $(BUILD)/eco/start
+ECO_VARIANT     ?= eco_$(ECO_NAME)
 ECO_THREADS     ?= 4
 
 # Design file and synthesis of the trial, in the checkout
@@ -20,13 +25,13 @@ eco_record_key   = $(shell sed -n 's/^$(1) *= *"\(.*\)"/\1/p' $(ECO_RECORD) 2>/d
 ECO_RELEASE     := $(call eco_record_key,release)
 ECO_TARGET      := $(call eco_record_key,target)
 ECO_MAKE_ARGS   := $(call eco_record_key,make_args)
+ECO_FLOW        := $(or $(call eco_record_key,flow),first)
 
-ECO_START       := $(BUILD)/eco/start
+ECO_STAMP       := $(BUILD)/eco/$(notdir $(basename $(ECO_RECORD))).ok
 ECO_START_DEF   := $(ECO_START)/$(call eco_record_key,routed_def)
 ECO_START_GDS   := $(ECO_START)/$(call eco_record_key,final_gds)
 ECO_START_DIR   := $(patsubst %/,%,$(dir $(ECO_START_DEF)))
 ECO_FLOW_WORK   := $(patsubst %/results/asap7/ctb/base,%,$(ECO_START_DIR))
-ECO_VARIANT     := eco_$(ECO_NAME)
 ECO_RESULTS     := $(ECO_FLOW_WORK)/results/asap7/ctb/$(ECO_VARIANT)
 ECO_WORK        := $(BUILD)/eco/$(ECO_NAME)
 
@@ -38,23 +43,28 @@ ECO_MIN_LAYER    = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(ECO_ST
 # The checkout is built by its own Makefile, with none of this call's variables.
 eco_checkout_make = unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(ECO_START) $(ECO_MAKE_ARGS)
 
-.PHONY: eco-start eco-trial eco-check eco-record
+# The final report and GDS steps run with the settings and folders of the
+# start's own revision, as the release defines them (flow/eco/checkout.mk).
+eco_checkout_flow = unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(ECO_START) \
+                    -f Makefile -f $(CURDIR)/flow/eco/checkout.mk eco-flow-$(ECO_FLOW)
+
+.PHONY: eco-start eco-trial eco-change eco-check eco-record
 
 # ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
 # The release is rebuilt in a checkout of its own, which stays at the release
 # commit however the project moves on, and must agree with the record.
-eco-start: $(BUILD)/eco/start.ok
+eco-start: $(ECO_STAMP)
 
-$(BUILD)/eco/start.ok: $(ECO_RECORD) scripts/eco_digest.py scripts/eco_def.py
+$(ECO_STAMP): $(ECO_RECORD) scripts/eco_digest.py scripts/eco_def.py
 	@test -n "$(ECO_RELEASE)" -a -n "$(ECO_TARGET)" || (echo "FAIL: $(ECO_RECORD) names no release or target"; exit 1)
 	@mkdir -p $(BUILD)/eco
 	test -d $(ECO_START)/.git || git clone -q $(CURDIR) $(ECO_START)
 	git -C $(ECO_START) fetch -q $(CURDIR)
 	git -C $(ECO_START) checkout -q --detach $(ECO_RELEASE)
-	$(eco_checkout_make) $(ECO_TARGET) THREADS=$(ECO_THREADS) > $(BUILD)/eco/start.log 2>&1 \
-	    || (tail -20 $(BUILD)/eco/start.log; exit 1)
+	$(eco_checkout_make) $(ECO_TARGET) THREADS=$(ECO_THREADS) > $(ECO_STAMP:.ok=.log) 2>&1 \
+	    || (tail -20 $(ECO_STAMP:.ok=.log); exit 1)
 	python3 scripts/eco_digest.py check --record $(ECO_RECORD) --def $(ECO_START_DEF) --gds $(ECO_START_GDS) \
 	    --commit $$(git -C $(ECO_START) rev-parse HEAD)
 	touch $@
@@ -69,7 +79,7 @@ $(BUILD)/eco/start.ok: $(ECO_RECORD) scripts/eco_digest.py scripts/eco_def.py
 # layer of the start but those of the change.
 ECO_SESSION = CTB_ECO_LEFS="$(ECO_TECH_LEF) $(CELL_LEFS)" $(LAYPNR) -exit -no_init -threads $(ECO_THREADS)
 
-$(ECO_RESULTS)/6_final.gds: $(BUILD)/eco/start.ok $(ECO_CHANGE) scripts/eco_splice.py scripts/eco_def.py \
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMP) $(ECO_CHANGE) flow/eco/checkout.mk scripts/eco_splice.py scripts/eco_def.py \
                             flow/scripts/eco_route.tcl flow/scripts/eco_database.tcl
 	@test -n "$(ECO_LAYERS)" || (echo "FAIL: $(ECO_CHANGE) has no layers line"; exit 1)
 	@rm -rf $(ECO_WORK) $(ECO_RESULTS)
@@ -91,20 +101,20 @@ $(ECO_RESULTS)/6_final.gds: $(BUILD)/eco/start.ok $(ECO_CHANGE) scripts/eco_spli
 	    || (tail -20 $(ECO_WORK)/database.log; exit 1)
 	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(eco_checkout_make) flow-do-6_report flow-do-gds FLOW_VARIANT=$(ECO_VARIANT) THREADS=$(ECO_THREADS) \
-	    -o $(realpath $(ECO_START_DIR))/1_2_yosys.v -o $(realpath $(ECO_START_DIR))/1_2_yosys.sdc \
-	    -o $(patsubst $(ECO_START)/%,%,$(ECO_FLOW_WORK))/floorplan.tcl > $(ECO_WORK)/flow.log 2>&1 \
-	    || (tail -20 $(ECO_WORK)/flow.log; exit 1)
+	$(eco_checkout_flow) ECO_FLOW_STEPS="do-6_report do-gds" FLOW_VARIANT=$(ECO_VARIANT) THREADS=$(ECO_THREADS) \
+	    > $(ECO_WORK)/flow.log 2>&1 || (tail -20 $(ECO_WORK)/flow.log; exit 1)
 	python3 scripts/eco_digest.py check --record $(ECO_RECORD) --def $(ECO_RESULTS)/6_final.def \
 	    --gds $(ECO_RESULTS)/6_final.gds --free-between $(ECO_LAYERS) --tech-lef $(ECO_TECH_LEF)
 	@echo "eco stage $(ECO_NAME): $$(( $$(date +%s) - $$(cat $(ECO_WORK)/started) )) s" | tee $(ECO_WORK)/time.txt
 
 # The checkout's synthesis at the new metal revision, from its own design file
-$(ECO_START)/$(ECO_SYNTH_DIR)/ctb.v: $(BUILD)/eco/start.ok
+$(ECO_START)/$(ECO_SYNTH_DIR)/ctb.v: $(ECO_STAMP)
 	$(eco_checkout_make) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(ECO_THREADS) \
 	    > $(BUILD)/eco/synth.log 2>&1 || (tail -20 $(BUILD)/eco/synth.log; exit 1)
 
 eco-trial: $(ECO_RESULTS)/6_final.gds $(ECO_START)/$(ECO_SYNTH_DIR)/ctb.v
+
+eco-change: $(ECO_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Revision nets
@@ -122,14 +132,20 @@ eco-check:
 # ------------------------------------------------------------------------------
 # Record
 # ------------------------------------------------------------------------------
-# Run at a release, on the build of the first revision made from that commit.
-ECO_COMMIT      ?= HEAD
-ECO_RECORD_FROM ?= $(FLOW_WORK)
-ECO_RECORD_NAME ?= $(FLOW_WORK)
+# Run at a release, on a build of the release commit: the first revision by
+# default, the second with ECO_RECORD_FLOW=second and its own folder and target.
+ECO_COMMIT        ?= HEAD
+ECO_RECORD_FROM   ?= $(FLOW_WORK)
+ECO_RECORD_NAME   ?= $(FLOW_WORK)
+ECO_RECORD_FLOW   ?= first
+ECO_RECORD_TARGET ?= final
+ECO_RECORD_TITLE  ?= first revision
+ECO_RECORD_CHAINS ?= $(FLOW_WORK)/results/asap7/ctb/base/scan_chains_cts.txt
 
 eco-record:
-	python3 scripts/eco_digest.py record --commit $$(git rev-parse $(ECO_COMMIT)) --configuration "first revision" \
-	    --target final --def $(ECO_RECORD_FROM)/results/asap7/ctb/base/6_final.def \
+	python3 scripts/eco_digest.py record --commit $$(git rev-parse $(ECO_COMMIT)) --configuration "$(ECO_RECORD_TITLE)" \
+	    --target $(ECO_RECORD_TARGET) --flow $(ECO_RECORD_FLOW) --chains $(ECO_RECORD_CHAINS) \
+	    --def $(ECO_RECORD_FROM)/results/asap7/ctb/base/6_final.def \
 	    --gds $(ECO_RECORD_FROM)/results/asap7/ctb/base/6_final.gds \
 	    --lyt $(ECO_RECORD_FROM)/objects/asap7/ctb/base/klayout.lyt \
 	    --def-name $(ECO_RECORD_NAME)/results/asap7/ctb/base/6_final.def \

@@ -73,7 +73,7 @@ flow_run = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_N
 # extracted, and fails if a corner exceeds CLOCK_LIMITS.
 clock_corner = CTB_CLOCK_DB=$(1)/$(2).odb CTB_CLOCK_PARASITICS=$(3) CTB_CLOCK_CORNER=$(4) \
                CTB_CLOCK_LIBS='$(call corner_libs,$(4))' CTB_CLOCK_SDC=$(FUNC_SDC) \
-               CTB_CLOCK_WORK=$(5) CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
+               CTB_CLOCK_WORK=$(5) CTB_CLOCK_NAMES='$(CLOCK_NAMES)' CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
                CTB_MAX_INSERTION=$(word 1,$(CLOCK_LIMITS)) CTB_MAX_SKEW=$(word 2,$(CLOCK_LIMITS)) \
                $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl \
                > $(5)/clock_$(2)_$(4).log 2>&1
