@@ -34,67 +34,76 @@ if {$::env(CTB_CLOCK_PARASITICS) eq "extract"} {
 }
 
 # ------------------------------------------------------------------------------
-# Sinks of the core clock
+# Sinks
 # ------------------------------------------------------------------------------
 # Flops and SRAM clock pins. Clock gates pass the clock on and are not sinks.
-set sinks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set names {rclk wclk clk}
-    } elseif {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
-        set names {CLK}
-    } else {
-        continue
-    }
-    foreach name $names {
-        set iterm [$inst findITerm $name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins [$inst getName]/$name]
-        if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
-            lappend sinks [list $pin [$master isBlock]]
+# The core clock by default; CTB_CLOCK_NAMES adds the ring clock where a
+# change joins flops to it.
+set clock_names {clk}
+if {[info exists ::env(CTB_CLOCK_NAMES)] && $::env(CTB_CLOCK_NAMES) ne ""} {
+    set clock_names $::env(CTB_CLOCK_NAMES)
+}
+set failed 0
+foreach clock_name $clock_names {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set names {rclk wclk clk}
+        } elseif {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+            set names {CLK}
+        } else {
+            continue
+        }
+        foreach name $names {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/$name]
+            if {$clock_name in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+                lappend sinks [list $pin [$master isBlock]]
+            }
         }
     }
-}
-if {![llength $sinks]} {
-    puts "FAIL: no sink of clk found"
-    exit 1
-}
+    if {![llength $sinks]} {
+        puts "FAIL: no sink of $clock_name found"
+        exit 1
+    }
 
-# ------------------------------------------------------------------------------
-# Insertion and skew
-# ------------------------------------------------------------------------------
-# Late arrivals, with the SDC's derates, from the clock port to each sink.
-set latest   {-inf ""}
-set earliest {inf ""}
-set range(0) {inf -inf}
-set range(1) {inf -inf}
-set macro_count 0
-foreach sink $sinks {
-    lassign $sink pin is_macro
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > [lindex $latest 0]}   { set latest   [list $arrival [get_full_name $pin]] }
-    if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
-    lassign $range($is_macro) low high
-    set range($is_macro) [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
-    incr macro_count $is_macro
-}
-set insertion [lindex $latest 0]
-set skew      [expr {$insertion - [lindex $earliest 0]}]
+    # Late arrivals, with the SDC's derates, from the clock port to each sink
+    set latest   {-inf ""}
+    set earliest {inf ""}
+    set range(0) {inf -inf}
+    set range(1) {inf -inf}
+    set macro_count 0
+    foreach sink $sinks {
+        lassign $sink pin is_macro
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > [lindex $latest 0]}   { set latest   [list $arrival [get_full_name $pin]] }
+        if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+        lassign $range($is_macro) low high
+        set range($is_macro) [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        incr macro_count $is_macro
+    }
+    set insertion [lindex $latest 0]
+    set skew      [expr {$insertion - [lindex $earliest 0]}]
 
-puts [format "clock clk at %s: %d sinks, %d of them SRAM clock pins" $corner [llength $sinks] $macro_count]
-puts [format "  earliest %7.1f ps  %s" {*}$earliest]
-puts [format "  latest   %7.1f ps  %s" {*}$latest]
-puts [format "  registers from %.1f to %.1f ps, SRAM clock pins from %.1f to %.1f ps" {*}$range(0) {*}$range(1)]
-puts [format "  insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" $insertion $max_insertion $skew $max_skew]
+    puts [format "clock %s at %s: %d sinks, %d of them SRAM clock pins" $clock_name $corner [llength $sinks] $macro_count]
+    puts [format "  earliest %7.1f ps  %s" {*}$earliest]
+    puts [format "  latest   %7.1f ps  %s" {*}$latest]
+    if {$macro_count} {
+        puts [format "  registers from %.1f to %.1f ps, SRAM clock pins from %.1f to %.1f ps" {*}$range(0) {*}$range(1)]
+    } else {
+        puts [format "  registers from %.1f to %.1f ps" {*}$range(0)]
+    }
+    puts [format "  insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" $insertion $max_insertion $skew $max_skew]
 
-set failed 0
-if {$insertion > $max_insertion} {
-    puts "FAIL: insertion at $corner exceeds $max_insertion ps"
-    set failed 1
-}
-if {$skew > $max_skew} {
-    puts "FAIL: skew at $corner exceeds $max_skew ps"
-    set failed 1
+    if {$insertion > $max_insertion} {
+        puts "FAIL: $clock_name insertion at $corner exceeds $max_insertion ps"
+        set failed 1
+    }
+    if {$skew > $max_skew} {
+        puts "FAIL: $clock_name skew at $corner exceeds $max_skew ps"
+        set failed 1
+    }
 }
 exit $failed

@@ -146,6 +146,8 @@ def write_record(arguments):
         f'configuration = "{arguments.configuration}"',
         f'target        = "{arguments.target}"',
         f'make_args     = "{arguments.make_args}"',
+        f'flow          = "{arguments.flow}"',
+        f'chains        = "{arguments.chains}"',
         f'routed_def    = "{arguments.def_name or arguments.def_file}"',
         f'final_gds     = "{arguments.gds_name or arguments.gds}"',
         f"fill_masters  = [{', '.join(repr(pattern).replace(chr(39), chr(34)) for pattern in arguments.fill)}]",
@@ -243,6 +245,9 @@ def main():
     record.add_argument("--configuration", required=True, help="configuration's name, for the reader")
     record.add_argument("--target", default="final", help="make target that builds the layout (default %(default)s)")
     record.add_argument("--make-args", default="", help="make variables of the configuration, such as GRADE=1ghz")
+    record.add_argument("--flow", choices=["first", "second"], default="first",
+                        help="revision whose flow settings and folders the final steps take (default %(default)s)")
+    record.add_argument("--chains", default="", help="scan chain file of the routed layout, as named in the checkout")
     record.add_argument("--lyt", help="KLayout technology whose layer map names the GDS layers")
     record.add_argument("--def-name", help="DEF path to write into the record (default --def)")
     record.add_argument("--gds-name", help="GDS path to write into the record (default --gds)")

@@ -21,6 +21,8 @@ name matches any text, and must match exactly one instance):
     make      INSTANCE/PIN driver INSTANCE/PIN   ... to a driver's net
     move      INSTANCE/PIN INSTANCE/PIN          every load of the first
                                                  driver's net to the second's
+    chain     INDEX AFTER NEW ...   flops that join a scan chain after AFTER;
+                                    read by eco_spares.py chains, not here
 
 A changed net is routed again in full within the layers. A net left without
 a load loses its wiring. The plan refuses a change to a net whose present
@@ -64,6 +66,10 @@ class Change:
 
     def statement(self, words, where):
         key, values = words[0], words[1:]
+        if key == "chain":
+            if len(values) < 3:
+                raise DefError(f"{where}: chain INDEX AFTER NEW ...")
+            return
         shapes = {"layers": 2, "spare": 1, "revision": 1, "break": 1, "make": 3, "move": 2}
         if key not in shapes:
             raise DefError(f"{where}: unknown statement '{key}'")
