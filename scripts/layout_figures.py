@@ -8,8 +8,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_figures import OUTPUT_PINS, PIN_PAIR, PLUS, pin_nets, spare_cells, used_spares  # noqa: E402
+
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SPARE         = re.compile(r"^spare_")
 FLAVOURS      = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -37,15 +39,32 @@ def read_lef(paths):
 
 
 def read_def(path):
-    """Units, die, rows, placed components and pins of a DEF file."""
-    design = {"units": 1000, "die": None, "rows": [], "components": [], "pins": []}
+    """Units, die, rows, placed components, pins and net connections of a DEF
+    file."""
+    design = {"units": 1000, "die": None, "rows": [], "components": [], "pins": [], "nets": None}
     section = None
     statement = ""
+    net = None
     with open(path) as text:
         for line in text:
             words = line.split()
             if not words:
                 continue
+
+            # Connections come before the first option, routing after it
+            if section == "NETS" and words[0] != "END":
+                if words[0] == "-":
+                    net = words[1]
+                    design["nets"][net] = []
+                if net is not None:
+                    connections = PLUS.split(line, maxsplit=1)
+                    design["nets"][net] += PIN_PAIR.findall(connections[0])
+                    if len(connections) > 1:
+                        net = None
+                if line.rstrip().endswith(";"):
+                    net = None
+                continue
+
             if words[0] == "UNITS":
                 design["units"] = int(words[3])
             elif words[0] == "DIEAREA":
@@ -55,6 +74,10 @@ def read_def(path):
                 design["rows"].append(words)
             elif words[0] in ("COMPONENTS", "PINS"):
                 section = words[0]
+            elif words[0] == "NETS":
+                section = words[0]
+                design["nets"] = {}
+                design["announced_nets"] = int(words[1])
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
             elif section:
@@ -79,6 +102,17 @@ def parse_statement(design, section, statement):
         design["pins"].append({"name": words[1], "place": place.groups() if place else None,
                                "layer": layer.groups() if layer else None,
                                "use": use.group(1) if use else "SIGNAL"})
+
+
+def spare_states(design):
+    """Spare cells of the DEF by name, and the used ones with the reason."""
+    if design["nets"] is None or len(design["nets"]) != design["announced_nets"]:
+        sys.exit("layout_figures: the DEF has no complete NETS section, so used spares cannot be told from free ones")
+    spares, strays = spare_cells((component["name"], component["master"]) for component in design["components"])
+    if strays:
+        sys.exit(f"layout_figures: spare {strays[0]} does not name its cluster and function")
+    used = used_spares(spares, pin_nets(design["nets"]), design["nets"], lambda master, pin: pin in OUTPUT_PINS)
+    return spares, used
 
 
 def core_box(design, masters):
@@ -107,6 +141,7 @@ def utilization(args):
     core = core_box(design, masters)
     units = design["units"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    spares, used = spare_states(design)
 
     areas = {"cells": 0.0, "spares": 0.0, "taps": 0.0, "macros": 0.0}
     for component in design["components"]:
@@ -118,7 +153,7 @@ def utilization(args):
             areas["macros"] += width * height
         elif component["master"].startswith("TAPCELL"):
             areas["taps"] += width * height
-        elif SPARE.match(component["name"]):
+        elif component["name"] in spares and component["name"] not in used:
             areas["spares"] += width * height
         elif not PHYSICAL_ONLY.match(component["master"]):
             areas["cells"] += width * height
@@ -131,13 +166,15 @@ def utilization(args):
           f"macros {areas['macros']:.1f} um2")
     print(f"utilization {share:.2f}% with spares, {logic_share:.2f}% without (cells, taps and macros over the core), "
           f"allowed {args.min:.1f} to {args.max:.1f}% with spares")
+    print(f"spares: {len(spares) - len(used)} free, {len(used)} used and counted as cells")
     return args.min <= share <= args.max
 
 
 def vt_share(args):
-    # The bar leaves the spare cells out. They are mostly RVT and would lower
-    # the share of the logic.
+    # The bar leaves the free spare cells out. They are mostly RVT and would
+    # lower the share of the logic. A spare that a change uses is logic.
     design = read_def(args.def_file)
+    named, used = spare_states(design)
     counts = {}
     spares = {}
     for component in design["components"]:
@@ -145,7 +182,7 @@ def vt_share(args):
         if not match or PHYSICAL_ONLY.match(component["master"]):
             continue
         flavour = FLAVOURS.get(match.group(1), match.group(1))
-        tally = spares if SPARE.match(component["name"]) else counts
+        tally = spares if component["name"] in named and component["name"] not in used else counts
         tally[flavour] = tally.get(flavour, 0) + 1
     total = sum(counts.values())
     if not total:
@@ -159,6 +196,7 @@ def vt_share(args):
     print(f"SLVT share {share:.2f}% of {total} cells without spares "
           f"({100 * (counts.get('SLVT', 0) + spares.get('SLVT', 0)) / all_cells:.2f}% of {all_cells} with the "
           f"{sum(spares.values())} spares), allowed {args.max:.1f}% without spares")
+    print(f"spares: {len(named) - len(used)} free, {len(used)} used and counted as cells")
     return share <= args.max
 
 

@@ -11,6 +11,9 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_figures import spare_cells, used_spares  # noqa: E402
+
 REPORT_KEYS = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
                "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
                "macro_power_mw", "pad_power_mw")
@@ -21,7 +24,6 @@ REGISTER      = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE    = re.compile(r"^ICG")
 HOLD_BUFFER   = re.compile(r"^hold[0-9]+$")
 SRAM_BUFFER   = re.compile(r"^sram_clock_buffer_[0-9]+$")
-SPARE         = re.compile(r"^spare_")
 
 # Cells that carry a clock from their input pin to their output pin
 CLOCK_PASSING = {re.compile(r"^(BUF|HB|INV|CKINV)"): ("A", "Y"), CLOCK_GATE: ("CLK", "GCLK")}
@@ -368,7 +370,20 @@ def clock_pin_energy(paths):
 # ------------------------------------------------------------------------------
 # Parts
 # ------------------------------------------------------------------------------
-def classify(rows, instances, tree, macro_mw):
+def free_spares(instances, ports, loads):
+    """Free spares of the netlist, and the used ones with the reason. A used
+    spare is part of the logic."""
+    spares, strays = spare_cells((name, cell) for name, (cell, _) in instances.items())
+    if strays:
+        raise PartsError(f"spare {strays[0]} does not name its cluster and function")
+    nets = {net: loads[net] + ([("PIN", net)] if net in ports else [])
+            for name in spares for net in instances[name][1].values()}
+    used = used_spares(spares, {name: instances[name][1] for name in spares}, nets,
+                       lambda cell, pin: pin in DRIVER_PINS)
+    return set(spares) - set(used), used
+
+
+def classify(rows, instances, tree, macro_mw, spares):
     parts = defaultdict(float)
     counts = defaultdict(int)
     macros = {}
@@ -387,7 +402,7 @@ def classify(rows, instances, tree, macro_mw):
                     "clock/sram_buffers" if SRAM_BUFFER.match(name) else "clock/buffers")
         elif HOLD_BUFFER.match(name):
             part = "hold"
-        elif SPARE.match(name):
+        elif name in spares:
             part = "spares"
         elif REGISTER.match(cell):
             part = "registers"
@@ -408,7 +423,7 @@ def print_report(report, config, rows_out):
         rows_out.append((f"report/{key}", report[key]))
 
 
-def print_parts(report, rows, parts, counts, macros, fixed, rows_out):
+def print_parts(report, rows, parts, counts, macros, fixed, spares, used, rows_out):
     """Parts of the power table as a share of power_mw; true if they add up."""
     power = report["power_mw"]
     table_sum = sum(row[4] for row in rows.values())
@@ -425,8 +440,8 @@ def print_parts(report, rows, parts, counts, macros, fixed, rows_out):
           f"{100 * (table_sum + fixed) / power:6.2f}")
     rows_out += [("tsv/total", table_sum), ("limits/macro_fixed", fixed)]
 
-    # Spare inputs are tied, so a spare cell should draw leakage alone
-    spare_rows = [row for name, row in rows.items() if SPARE.match(name)]
+    # Free spares have tied inputs, so they should draw leakage alone
+    spare_rows = [row for name, row in rows.items() if name in spares]
     spare_leakage = sum(row[3] for row in spare_rows)
     spare_total = sum(row[4] for row in spare_rows)
     print(f"  {'spare cells, leakage of the part':44s} {len(spare_rows):6d} {spare_leakage:9.4f} "
@@ -434,6 +449,11 @@ def print_parts(report, rows, parts, counts, macros, fixed, rows_out):
     rows_out.append(("tsv/spares_leakage", spare_leakage))
     if spare_total - spare_leakage > 1e-4:
         print(f"  note: spare cells draw {spare_total - spare_leakage:.4f} mW beside leakage")
+    print(f"  {'used spare cells, in the other parts':44s} {len(used):6d}")
+    for name in sorted(used)[:10]:
+        print(f"    {name} ({rows[name][0] if name in rows else 'no power'}): {used[name]}")
+    if len(used) > 10:
+        print(f"    {len(used) - 10} more")
 
     groups = sum(report[key] for key in REPORT_KEYS[4:])
     clock = sum(parts[part] for part in PART_LABELS if part.startswith("clock/"))
@@ -551,11 +571,12 @@ def analyse(args):
     tree, stray = clock_tree(netlist[0], netlist[2], clocks, set(energies))
     if stray:
         raise PartsError(f"the clocks reach {len(stray)} pins that take no clock, such as {stray[0]}")
-    parts, counts, macros = classify(rows, netlist[0], tree, macro_mw)
+    spares, used = free_spares(*netlist)
+    parts, counts, macros = classify(rows, netlist[0], tree, macro_mw, spares)
     if parts["physical"] != 0.0:
         raise PartsError(f"fillers, decaps and taps draw {parts['physical']:.6f} mW, not zero")
     fixed = sum(macro_mw[cell] for cell, *_ in macros.values())
-    adds_up = print_parts(report, rows, parts, counts, macros, fixed, rows_out)
+    adds_up = print_parts(report, rows, parts, counts, macros, fixed, spares, used, rows_out)
     print_access(netlist, activity, macros, energies, clocks["clk"])
     print_clock_pins(activity, macros, energies, report["power_mw"], clocks["clk"], rows_out)
     counts_agree = check_line_buffer(args.signoff, activity, macros, report["workload_ns"], clocks["clk"])

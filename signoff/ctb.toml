@@ -35,6 +35,11 @@ built     = "$build/views/first/ctb_*.lib"
 committed = "views/first/spare_clusters.txt"
 built     = "$build/views/first/spare_clusters.txt"
 
+# Nearest ungated clock leaf of each cluster (make spare-figures)
+[[rebuilt]]
+committed = "views/first/spare_clock_leaves.txt"
+built     = "$build/views/first/spare_clock_leaves.txt"
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

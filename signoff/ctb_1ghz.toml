@@ -58,3 +58,8 @@ built     = "$build/views/1ghz/ctb_*.lib"
 [[rebuilt]]
 committed = "views/1ghz/spare_clusters.txt"
 built     = "$build/views/1ghz/spare_clusters.txt"
+
+# Nearest ungated clock leaf of each cluster (make spare-figures)
+[[rebuilt]]
+committed = "views/1ghz/spare_clock_leaves.txt"
+built     = "$build/views/1ghz/spare_clock_leaves.txt"

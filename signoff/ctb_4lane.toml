@@ -55,6 +55,11 @@ built     = "$build/views/4lane/ctb_*.lib"
 committed = "views/4lane/spare_clusters.txt"
 built     = "$build/views/4lane/spare_clusters.txt"
 
+# Nearest ungated clock leaf of each cluster (make spare-figures)
+[[rebuilt]]
+committed = "views/4lane/spare_clock_leaves.txt"
+built     = "$build/views/4lane/spare_clock_leaves.txt"
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

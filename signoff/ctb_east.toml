@@ -66,3 +66,8 @@ built     = "$build/views/east/ctb_*.lib"
 [[rebuilt]]
 committed = "views/east/spare_clusters.txt"
 built     = "$build/views/east/spare_clusters.txt"
+
+# Nearest ungated clock leaf of each cluster (make spare-figures)
+[[rebuilt]]
+committed = "views/east/spare_clock_leaves.txt"
+built     = "$build/views/east/spare_clock_leaves.txt"
