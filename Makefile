@@ -88,8 +88,9 @@ FINAL_HOOKS    := flow/scripts/final_pre.tcl
 ASAP7          := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS      := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram7_256x32.lef
-# Insertion and skew limits of the core clock, in ps
+# Insertion and skew limits of the core clock, in ps, and the clocks measured
 CLOCK_LIMITS   ?= 350 80
+CLOCK_NAMES    ?= clk
 
 # $(call corner_libs,SS|TT|FF): every flavour's cells, and the SRAMs' typical views
 corner_libs     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -104,6 +105,7 @@ include tools/tools.mk
 VIEW_OUT       ?= $(BUILD)/views/first
 include tools/views.mk
 include tools/eco.mk
+include eco/metal1/metal1.mk
 
 .PHONY: synth floorplan place cts route final east east-place east-cts east-route restart-cts restart-route restart-final checks \
         clock-check cts-clock-check layout-check scan-check east-checks east-clock-check \
@@ -305,14 +307,16 @@ pin-table-4lane: $(GRADE_4LANE_RESULTS)/6_final.def
 checks: clock-check layout-check scan-check
 east-checks: east-clock-check east-layout-check east-scan-check pin-check
 
-# Spare cells of a saved stage, 6_final unless SPARE_STAGE names another: count
-# and area by function against the mix and grid of the flow settings, their
-# share of the placed cells and area, and the farthest row site from a whole
-# cluster. make GRADE=1ghz spare-figures and GRADE=4lane judge the grades.
-# The final stage's cluster map goes with the hand-off views.
+# Spare cells of a saved stage, 6_final unless SPARE_STAGE names another: free
+# and used spares by function against the mix and grid of the flow settings,
+# their share of the placed cells and area, and the farthest row site from a
+# whole cluster. make GRADE=1ghz spare-figures and GRADE=4lane judge the grades.
+# The final stage's cluster map and the nearest ungated clock leaf of each
+# cluster go with the hand-off views.
 SPARE_STAGE ?= 6_final
 spare_figures = @mkdir -p $(3); python3 scripts/spare_figures.py $(1) --lef $(CELL_LEFS) --settings $(2) \
-                $(if $(filter 6_final,$(SPARE_STAGE)),--map $(3)/spare_clusters.txt)
+                $(if $(filter 6_final,$(SPARE_STAGE)),--map $(3)/spare_clusters.txt \
+                --leaves $(3)/spare_clock_leaves.txt)
 
 spare-figures: $(FLOW_RESULTS)/$(SPARE_STAGE).def
 	$(call spare_figures,$<,$(FLOW_CONFIG),$(VIEW_OUT))
@@ -328,6 +332,140 @@ east-spare-figures: $(EAST_RESULTS)/$(SPARE_STAGE).def
 views-east:
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(EAST_RESULTS) VIEW_OUT=$(BUILD)/views/east \
 	    VIEW_NAME='second revision'
+
+# ------------------------------------------------------------------------------
+# Metal revision 1
+# ------------------------------------------------------------------------------
+# ERROR cleared by a write of 1, made from spare cells on release 1.4's routed
+# first and second revisions. Both start from one checkout of the release
+# commit, held to its records. eco/metal1/logic.txt is the change in gates;
+# scripts/eco_spares.py maps it onto each start's spares as the committed
+# change files eco/metal1/first.txt and second.txt. The patched copy of the
+# release (eco/metal1/metal1.mk) holds the RTL, cases and design file that the
+# metal revisions' sign-off judges, and their synthesis.
+M1_START          := $(BUILD)/eco/release_1.4
+M1_REVISIONS      := first second
+M1_VARIANT        := eco_metal1
+M1_RECORD_first   := flow/eco/release_1.4_first.toml
+M1_RECORD_second  := flow/eco/release_1.4_second.toml
+M1_WORK_first     := $(M1_START)/build/flow
+M1_WORK_second    := $(M1_START)/build/east
+M1_TITLE_first    := first revision
+M1_TITLE_second   := second revision
+M1_SETTINGS_first := flow/config.mk
+M1_SETTINGS_second := flow/config_east.mk
+m1_key             = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(M1_RECORD_$(1)))
+m1_start           = $(M1_START)/$(call m1_key,$(1),routed_def)
+m1_results         = $(M1_WORK_$(1))/results/asap7/ctb/$(M1_VARIANT)
+m1_stage_args      = ECO_NAME=metal1_$(1) ECO_RECORD=$(M1_RECORD_$(1)) ECO_CHANGE=eco/metal1/$(1).txt \
+                     ECO_START=$(M1_START) ECO_VARIANT=$(M1_VARIANT)
+
+# Change files from the starts (their generator; commit what it writes)
+m1_spares = python3 scripts/eco_spares.py change --description eco/metal1/logic.txt --def $(call m1_start,$(1)) \
+            --lef $(CELL_LEFS) --chains $(M1_START)/$(call m1_key,$(1),chains) --start-name "$(M1_TITLE_$(1))" \
+            --out $(2) --table $(BUILD)/eco/metal1_$(1)_spares.txt
+
+metal1-starts:
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-start $(call m1_stage_args,$(revision)) &&) true
+
+metal1-changes: metal1-starts
+	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),eco/metal1/$(revision).txt) &&) true
+
+# The committed change files are those that the generator writes today.
+metal1-change-check: metal1-starts
+	@mkdir -p $(BUILD)/eco
+	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),$(BUILD)/eco/metal1_$(revision).txt) && \
+	    cmp $(BUILD)/eco/metal1_$(revision).txt eco/metal1/$(revision).txt &&) true
+
+# Both layouts, their chain files, and the patched copy's synthesis
+metal1-layouts: metal1-starts
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-change $(call m1_stage_args,$(revision)) && \
+	    python3 scripts/eco_spares.py chains --chains $(M1_START)/$(call m1_key,$(revision),chains) \
+	        --change eco/metal1/$(revision).txt --out $(call m1_results,$(revision))/scan_chains.txt &&) true
+
+# The patched copy's build holds what its sign-off reads: each start and
+# result, the chain files and the views, copied from where they were made.
+M1_COPIED        = 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_final.odb scan_chains.txt
+M1_FOLDER_first  = flow
+M1_FOLDER_second = east
+M1_VIEW_FILES    = ctb.lef ctb_SS.lib ctb_TT.lib ctb_FF.lib spare_clusters.txt spare_clock_leaves.txt
+
+metal1-results:
+	$(foreach revision,$(M1_REVISIONS), \
+	    mkdir -p $(METAL1_COPY)/build/$(M1_FOLDER_$(revision))/results/asap7/ctb/base \
+	             $(METAL1_COPY)/build/$(M1_FOLDER_$(revision))/results/asap7/ctb/$(M1_VARIANT) \
+	             $(METAL1_COPY)/build/views/$(M1_VIEWS_$(revision)) $(METAL1_COPY)/views/$(M1_VIEWS_$(revision)) && \
+	    cp $(call m1_start,$(revision)) $(METAL1_COPY)/build/$(M1_FOLDER_$(revision))/results/asap7/ctb/base/ && \
+	    cp $(addprefix $(call m1_results,$(revision))/,$(M1_COPIED)) \
+	        $(METAL1_COPY)/build/$(M1_FOLDER_$(revision))/results/asap7/ctb/$(M1_VARIANT)/ && \
+	    cp $(addprefix $(BUILD)/views/$(M1_VIEWS_$(revision))/,$(M1_VIEW_FILES)) $(METAL1_COPY)/build/views/$(M1_VIEWS_$(revision))/ && \
+	    cp $(addprefix views/$(M1_VIEWS_$(revision))/,$(M1_VIEW_FILES)) $(METAL1_COPY)/views/$(M1_VIEWS_$(revision))/ &&) \
+	cp signoff/ctb_metal1.toml signoff/ctb_east_metal1.toml $(METAL1_COPY)/signoff/
+	cp tests/faults/add_shape.py $(METAL1_COPY)/tests/faults/
+
+# The patched RTL at metal revision 1, synthesized in the copy
+metal1-synth:
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) synth \
+	    DESIGN_JSON=designs/ctb_metal1.json SYNTH_DIR=build/synth_metal1 THREADS=$(THREADS)
+
+# Own checks of both metal revisions: insertion and skew of both clocks over
+# every sink, since the change joins flops to the ring clock; SLVT share and
+# utilization; the scan shift through every chain of the new chain files;
+# spare figures and cluster map; every revision bit's net on M1 to M3; pins
+# as in release 1.1; and views whose abstract equals the base revision's.
+M1_CHECKS_first   = $(BUILD)/checks_metal1
+M1_CHECKS_second  = $(BUILD)/checks_east_metal1
+M1_VIEWS_first    = metal1
+M1_VIEWS_second   = east_metal1
+M1_BASE_first     = first
+M1_BASE_second    = east
+M1_PINS_first     = first_pins.def
+M1_PINS_second    = east_pins.def
+
+metal1-checks:
+	@status=0; $(foreach revision,$(M1_REVISIONS), \
+	    echo "== metal revision 1 of the $(M1_TITLE_$(revision))"; \
+	    $(MAKE) --no-print-directory metal1-clock-check M1_REVISION=$(revision) || status=1; \
+	    mkdir -p $(M1_CHECKS_$(revision)); \
+	    python3 scripts/layout_figures.py utilization $(call m1_results,$(revision))/6_final.def --lef $(CELL_LEFS) || status=1; \
+	    python3 scripts/layout_figures.py vt-share $(call m1_results,$(revision))/6_final.def --max 32 || status=1; \
+	    python3 scripts/layout_figures.py pins $(call m1_results,$(revision))/6_final.def \
+	        --out $(M1_CHECKS_$(revision))/pins.tsv || status=1; \
+	    python3 scripts/pin_compare.py --same $(RELEASE_PINS)/$(M1_PINS_$(revision)) \
+	        $(call m1_results,$(revision))/6_final.def || status=1; \
+	    python3 scripts/net_layers.py $(call m1_results,$(revision))/6_final.def --tech-lef $(ECO_TECH_LEF) \
+	        --top M3 || status=1; \
+	    $(call scan_final,$(abspath $(call m1_results,$(revision))),$(call m1_results,$(revision))/scan_chains.txt,$(BUILD)/scan/metal1_$(revision)) \
+	        || status=1; \
+	    mkdir -p $(BUILD)/views/$(M1_VIEWS_$(revision)); \
+	    python3 scripts/spare_figures.py $(call m1_results,$(revision))/6_final.def --lef $(CELL_LEFS) \
+	        --settings $(M1_SETTINGS_$(revision)) --changed --by-function \
+	        --map $(BUILD)/views/$(M1_VIEWS_$(revision))/spare_clusters.txt \
+	        --leaves $(BUILD)/views/$(M1_VIEWS_$(revision))/spare_clock_leaves.txt || status=1;) exit $$status
+
+metal1-clock-check: CLOCK_NAMES := clk ring_clk
+metal1-clock-check:
+	$(call clock_check,$(call m1_results,$(M1_REVISION)),6_final,extract,$(M1_CHECKS_$(M1_REVISION)))
+
+# Setup and hold of every path through the change's spares, at SS, TT and FF
+# in both modes (scripts/eco_paths.tcl)
+m1_used = $(shell sed -n 's/^spare *//p' eco/metal1/$(1).txt)
+
+metal1-paths:
+	@status=0; $(foreach revision,$(M1_REVISIONS),$(foreach corner,SS TT FF,$(foreach mode,func shift, \
+	    CTB_PATHS_DB=$(call m1_results,$(revision))/6_final.odb CTB_PATHS_LIBS='$(call corner_libs,$(corner))' \
+	    CTB_PATHS_SDC=constraints/ctb_$(mode).sdc CTB_PATHS_CORNER=$(corner) CTB_PATHS_MODE=$(mode) \
+	    CTB_PATHS_SPARES='$(call m1_used,$(revision))' CTB_PATHS_WORK=$(M1_CHECKS_$(revision)) \
+	    CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl \
+	    > $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log 2>&1 || status=1; \
+	    echo "$(M1_TITLE_$(revision)): $$(grep -E '^(worst|FAIL)' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log)";))) \
+	exit $$status
+
+metal1-views:
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory views VIEW_RESULTS=$(call m1_results,$(revision)) \
+	    VIEW_OUT=$(BUILD)/views/$(M1_VIEWS_$(revision)) VIEW_NAME='$(M1_TITLE_$(revision)) at metal revision 1' && \
+	    python3 scripts/lef_equal.py $(BUILD)/views/$(M1_VIEWS_$(revision))/ctb.lef views/$(M1_BASE_$(revision))/ctb.lef &&) true
 
 # ------------------------------------------------------------------------------
 # Picture and sign-off

@@ -656,9 +656,9 @@ W6    Joined to clknet_leaf_4_ring_clk (first     minor      The request flops g
       ring chain grows from 382 to 388 flops,
       still below the core chains' 659 to 662.
 W7    The held set's gated clock                  note       Any leaf under the held gate serves. The  Hold at FF of every
-      (``u_cfg_sync._0415_``) is three leaves in             change names it by the clock pin of a     sink under the held
-      the first revision (17, 16 and 17 flops)               held-set flop, and plan 21.4 gives the    gate in both modes,
-      and five in the second (11, 12, 3, 11 and              layers.                                   both metal runs
+      (``u_cfg_sync._0415_``) is three leaves in             change takes the one nearest each held    sink under the held
+      the first revision (17, 16 and 17 flops)               copy, traced from the gate's output, and  gate in both modes,
+      and five in the second (11, 12, 3, 11 and              plan 21.4 gives the layers.               both metal runs
       13), named
       ``clknet_leaf_N_u_cfg_sync__0415_`` in
       both with other flops. Leaf 0 of the first
@@ -672,9 +672,9 @@ W7    The held set's gated clock                  note       Any leaf under the 
       unchanged.
 W8    The stage routes every changed net again    minor      Plan 21.2: every endpoint of a changed    The stage's route log;
       in full, since its routing session                     net is timed again at FF and SS in both   hold at FF and setup
-      destroys the wiring of each. A net that                modes, and where several nets carry a     at SS of both metal
-      gains one load therefore moves as a whole:             term the one with the fewest loads is     runs
-      the joined held leaf (up to 17 flops), the             taken.
+      destroys the wiring of each. A net that                modes. The ring reset term keeps its      at SS of both metal
+      gains one load therefore moves as a whole:             synthesized driver, since the copies      runs
+      the joined held leaf (up to 17 flops), the             with fewer loads are the repair's.
       request gate's ring leaf (8), the sticky
       outputs with their core scan links, the
       take term into the snapshot and pending
@@ -693,9 +693,9 @@ W9    The clock script measures the core clock    minor      The clock script me
       the second, and is 38.8 and 40.4 ps at SS,
       with insertion up to 161 ps.
 W10   The claim of plan 21.2 holds in the two     note       The generator stops on a named driver     Change-file generator
-      routed netlists. All 48,070 synthesized                missing from a start and names clock      on both starts, and on
-      cells of the first revision are in the                 leaves by a flop's clock pin (plan        a description that
-      second with the same function and output               21.2).                                    names a driver only
+      routed netlists. All 48,070 synthesized                missing from a start and finds clock      on both starts, and on
+      cells of the first revision are in the                 leaves by tracing the tree from a named   a description that
+      second with the same function and output               point (plan 21.2).                        names a driver only
       net, the drivers of plan 21.3 among them.                                                        the second has
       Repair nets differ: the status OR's reset
       input is net4579 in the first and net3674
@@ -759,4 +759,23 @@ W15   The 1 GHz grade reads the same ID and base  note       The metal revisions
       another change, software that reads metal              interface states it.
       revision 1 could not tell which change it
       has.
+M1    The six new flops are ring-clock flops,     serious    Answered. The new flops join the ring     Scan shift check of
+      and the nearest chain link is likely a                 chain only, as two runs, each after a     both metal revisions
+      core one. Breaking it gives two scan hops              flop of its own leaf                      (ring chain of 388
+      between clk and ring_clk with no lockup                (scripts/eco_spares.py). The chain file   flops); shift hold at
+      latch, and no check sees it.                           of each metal revision is written from    FF in both whole runs
+                                                             its start's file, the scan shift check
+                                                             runs through every chain, and the shift
+                                                             mode is timed at FF.
+M2    The second revision has no start record,    serious    Answered. Its record comes from two       Digests of both
+      and the stage runs the first revision's                clean rebuilds of release 1.4 that agree  rebuilds; the second
+      settings in its final steps; a record from             and reproduce the committed views; the    revision's stage and
+      one rebuild checked against itself can                 record names the revision's flow, whose   whole run
+      never refuse.                                          own call in the checkout runs the final
+                                                             steps.
+M3    Spare figures, the cluster map, power by    minor      Answered. A spare is free only while      Spare figures of both
+      part and the SLVT share find spares by                 every input is on its cluster's tie nets  metal revisions; power
+      name and would report used spares as free.             and its output drives nothing; the used   by part
+                                                             spares are marked in the map and counted
+                                                             as logic.
 ====  ==========================================  =========  ========================================  ======================

@@ -519,6 +519,19 @@ Share of cell area         2.61%        2.57%        2.59%        2.45%
 Farthest site (x plus y)   19.90 um     19.90 um     19.90 um     18.17 um
 =========================  ===========  ===========  ===========  ===========
 
+A spare is free while each of its inputs is on its own cluster's tie nets
+(``spare_CC_RR_low`` and ``spare_CC_RR_high``) and its output drives
+nothing. A tie cell is free while its net reaches the free spares of its own
+cluster alone. A cluster is whole while it holds every cell of the mix and
+each of them is free. ``make spare-figures`` judges every spare from the
+connections of the DEF, so after a metal-only change the count, share and
+area above cover free spares alone, the farthest site is measured to whole
+clusters only, and each used spare is listed with the nets on its pins. The
+cluster map then names the used spares of a cluster after its cell count.
+Power by part counts a used spare in the part of its cell (logic, registers
+or clock gates), the SLVT share and the utilization count it with the
+logic, and each of them gives the number of spares counted as used.
+
 A change that uses a spare gate breaks the gate's inputs from the tie net and
 joins them to their new nets, and joins the output. A short change of this
 kind routes on M2 and M3. A net that already runs above M3 is routed again
@@ -527,13 +540,32 @@ in full, so a change that joins one touches the upper masks too.
 Joining a spare flop to the clock is a change of more masks. The leaf nets
 of the tree run mostly on M4 and above, with stubs on M2 and M3, and a new
 sink moves the arrival of every sink on its leaf, so hold must be checked
-again at FF for the whole leaf before the masks are chosen. In release 1.3's
-first revision 442 of the 735 leaf nets that clock flops lie behind the
-register clock gates, and at 50 of the 88 cluster centres the nearest sink is
-on such a gated leaf. A spare flop must join a leaf that no clock gate of
-unrelated logic controls. The nearest such leaf is on average 8.9 um from a
-cluster and 47.9 um at most. Release 1.4's hold at FF stands at about 15 ps
-in the first revision, which a join must keep.
+again at FF for the whole leaf before the masks are chosen. A spare flop
+must join a leaf that no clock gate of unrelated logic controls. For each
+cluster, ``views/CONFIGURATION/spare_clock_leaves.txt`` names the nearest
+leaf of ``clk`` and of ``ring_clk`` that a tree buffer drives with no clock
+gate above it, with the driver, the sink count and the distance (x plus y
+from the cluster centre to the nearest cell on the leaf). The file is written
+from the routed DEF by ``make spare-figures``. The leaves of each
+configuration are counted below (figures from the routed DEFs of run r17).
+
+====================================  ==========  ==========  ===========  ==========
+Figure                                First       Second      1 GHz grade  Four lanes
+====================================  ==========  ==========  ===========  ==========
+``clk`` leaves behind a clock gate    418         426         422          558
+``clk`` leaves free of gates          166         286         257          373
+Nearest free leaf, mean               8.12 um     7.81 um     7.26 um      7.72 um
+Nearest free leaf, farthest           43.58 um    40.04 um    42.52 um     47.09 um
+``ring_clk`` leaves free of gates     8           4           6            7
+Nearest free leaf, mean               87.96 um    87.62 um    88.14 um     103.98 um
+Nearest free leaf, farthest           202.69 um   200.85 um   201.28 um    227.91 um
+====================================  ==========  ==========  ===========  ==========
+
+The south-east cluster (``spare_10_00``, and ``spare_11_00`` at four lanes)
+is the farthest from a free ``clk`` leaf. The few free leaves of
+``ring_clk`` lie together: the nearest cluster is 2.0 to 3.2 um from one of
+them and the farthest about 200 um. Release 1.4's hold at FF stands at about
+15 ps in the first revision, which a join must keep.
 
 11.2 Revision register and revision cells
 -----------------------------------------
@@ -583,9 +615,12 @@ A change is signed off from the root of the release checkout, so that its
 RTL, cases, constraints and settings are the release's. A later metal
 revision needs its design file and its revision case in the checkout, the
 case written by the checkout's own reference model
-(``model/gen_cases.py --metal-rev N``). The stage covers the first revision and the grade, which
-are built by the checkout's flow stages; the second revision's scripted
-start is not covered.
+(``model/gen_cases.py --metal-rev N``). Each record names the revision whose
+flow settings and work folder the final steps take (``flow``) and its scan
+chain file, so the stage serves the second revision's scripted start as well
+as the first revision (records ``flow/eco/release_1.4_first.toml`` and
+``release_1.4_second.toml``), and ``make eco-change`` runs any change named by
+its record, change file, checkout and variant.
 
 11.4 Trial
 ----------
@@ -605,3 +640,72 @@ which reads REVISION as 0x00000101. Its frozen check found the base layers,
 pins, outline and every mask from V3 up unchanged, and the run ended in
 SIGNOFF PASS (run r17). A cell of the result moved by one site fails the
 frozen check.
+
+12. Metal revision 1
+====================
+
+Release 1.5 adds metal revision 1 of the first and second revisions, in
+which ``ERROR`` is write-one-to-clear. It is a metal-only change of release
+1.4's routed layouts made from their spare cells, with the same cells in the
+same places, the same pins, outline and pin order, and M8, M9, V7 and V8 as
+released. The 1 GHz grade and the four-lane derivative stay at metal
+revision 0, and their layouts and views are release 1.4's.
+
+12.1 Software and ports
+-----------------------
+
+No port, pin or timing budget changes, and the abstract of each metal
+revision equals its base revision's pin for pin. Software tells the metal
+revisions apart by ``REVISION``, which reads 0x00000101 at metal revision 1
+and 0x00000100 at metal revision 0. At metal revision 1 a write of 1 to bit
+l of ``ERROR`` clears lane l's sticky error bit, and a bit written 0 is left
+alone. ``ERROR_COUNT`` and ``CU_COUNT`` are not cleared. The clear travels
+with the configuration transfer, so a read shows it only after the bound
+that the interface specification gives, and a write to ``ERROR`` is ignored
+at metal revision 0. The interface specification gives the outcome of a
+write in the capture cycle, of a new error in the take cycle and of either
+reset with a clear pending.
+
+12.2 Spares used and left
+-------------------------
+
+Each metal revision uses 21 spares of the first revision's 1,672: 6 flops,
+1 clock gate, 5 NAND2, 2 NOR2, 3 OAI21, 3 AO32 and 1 inverter, in four
+clusters near the ring node and the status transfer (five in the second
+revision). The change file of each
+revision (``eco/metal1/first.txt`` and ``second.txt``) names them. 1,651
+spares are left, and 84 of the 88 clusters in the first revision (83 in the
+second) are still whole. The farthest row site from a whole cluster grows to
+31.94 um, in the north middle where the used clusters lie, and the farthest
+site from a free spare of each function is given by ``make metal1-checks``.
+The cluster maps of the metal revisions (``views/metal1`` and
+``views/east_metal1``) mark the used spares.
+
+12.3 How it is built
+--------------------
+
+=============================  ==============================================
+Command                        Result
+=============================  ==============================================
+``make metal1-starts``         Release 1.4 rebuilt in ``build/eco/release_1.4``
+                               and held to both records
+``make metal1-changes``        The change files written again from the starts
+                               (``make metal1-change-check`` compares them)
+``make metal1-layouts``        Both changes routed, to GDS, with their chain
+                               files
+``make metal1-copy``           The patched copy of the release in
+                               ``build/eco/metal1``
+``make metal1-synth``          The patched RTL synthesized at metal revision 1
+``make metal1-checks``         Clocks, figures, pins, revision nets, scan and
+                               spare figures of both metal revisions
+``make metal1-views``          Their hand-off views
+``make metal1-results``        Everything that their sign-off reads, into the
+                               patched copy
+=============================  ==============================================
+
+``signoff/ctb_metal1.toml`` and ``signoff/ctb_east_metal1.toml`` are run from
+the root of the patched copy. The hand-off views of each metal revision are
+in ``views/metal1`` and ``views/east_metal1``; the GDS, netlist and
+parasitics are those of ``build/eco/release_1.4/build/flow`` (or ``east``)
+``/results/asap7/ctb/eco_metal1``.
+

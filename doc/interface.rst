@@ -359,7 +359,7 @@ mtt_split_cu_vertical_flag              15      4 if more vertical than horizont
                                                 dA = w / above CU width and dL = h / left CU height
                                                 in integer division
 mtt_split_cu_binary_flag                20      2 * vertical + (mttDepth <= 1)
-intra_mip_flag                          24      3 if |log2 w - log2 h| > 1, else condL + condA,
+intra_mip_flag                          24      3 if abs(log2 w - log2 h) > 1, else condL + condA,
                                                 condL, condA: the neighbour is a MIP CU
 intra_luma_ref_idx                      28      bin index (0 or 1)
 intra_subpartitions_mode_flag           30      0
@@ -562,7 +562,9 @@ Address  Name            Mode  Fields                        Reset value
                                committed, [1] refused
 0x06     REVISION        RO    [7:0] metal revision,         0x00000100
                                [15:8] base revision
-0x08     ERROR           RO    [LANES-1:0] sticky errors     0
+0x08     ERROR           W1C   [LANES-1:0] sticky errors     0
+                               (RO at metal revision 0,
+                               section 7.3)
 0x10+l   ERROR_COUNT_l   RO    [15:0] errors of lane l,      0
                                saturating
 0x18+l   CU_COUNT_l      RO    CUs binarized by lane l       0
@@ -589,12 +591,72 @@ base revision, and is 0 in release 1.4. Each of its bits is driven by one of a
 pair of tie cells, one high and one low, both of which are kept in the layout,
 so that a metal-only change can set the bit by moving one connection. The
 metal revision is built from the define ``CTB_METAL_REV`` (0 when it is not
-set). Bits 31:16 read 0.
+set). Bits 31:16 read 0. Metal revision 1 (REVISION 0x00000101) makes ERROR
+write-one-to-clear (section 7.3).
 
 Software should compare the base revision first. A block that reads 0 there
 is older than release 1.4. Address 0x06 was unlisted before that release and
 read 0, so the metal revision of such a block has no meaning. Within one base
-revision, a higher metal revision is a later metal-only change.
+revision, a higher metal revision is a later metal-only change. Metal
+revisions are numbered once over every configuration that shares an ID and
+base revision, so a later change of the 1 GHz grade, which stays at metal
+revision 0, would take metal revision 2.
+
+7.3 Clearing ERROR
+------------------
+
+From metal revision 1 on, a write to ERROR clears the sticky error of every
+lane whose bit is written 1 and leaves every lane whose bit is written 0 as it
+is. ERROR_COUNT and CU_COUNT are not cleared. At metal revision 0 ERROR is
+read-only, and a write to it is acknowledged and has no effect.
+
+The clear reaches the core with the configuration transfer of section 8. The
+ring side collects the lanes written since the last transfer, so writes before
+one transfer add up. The transfer takes them over when it takes the committed
+set, and the core clears the sticky bits when it takes the set. ERROR is a copy
+of the counters held at the core's previous take, so the cleared bits are read
+back two transfers later. A transfer takes 8 ring cycles at the nominal
+clocks. The delay from the cycle in which the node accepts the write to the
+first read that the node accepts and answers with the lane cleared is listed
+below.
+
+==============================================  ===========================
+Write accepted                                  First read with the clear
+==============================================  ===========================
+In the cycle in which a transfer takes the      25 ring cycles
+ring side over
+1 to 7 ring cycles after that cycle             24 to 18 ring cycles
+==============================================  ===========================
+
+A read accepted 25 ring cycles or more after the write therefore returns the
+lane cleared, and a read accepted 17 cycles or fewer after it still returns
+the lane set. A clear also clears each error of its lane that arrives before
+the core takes it, and an error within the delay reads like the delay
+itself. Software that must not lose an error reads ERROR_COUNT before the
+write and again after the delay, and takes a count that grew as a new error. These figures hold while the clk period is at most 3 ns, so that
+the core answers each half of the handshake within one 10 ns ring cycle. With
+a slower clk a transfer can take longer and the delay grows.
+
+The cases at the edges of a transfer and at the resets are listed below.
+
+=========================================  =================================================
+Event                                      Effect
+=========================================  =================================================
+Write in the cycle in which a transfer     The write is kept for the next transfer
+takes the ring side over
+New error on a lane in the cycle in        The lane's bit stays set
+which the core takes the clear
+Error after the core has taken the clear   The lane's bit is set again
+Core reset alone with a clear pending      The clear is dropped, and so is a clear written
+                                           during the reset or before the first transfer
+                                           after it. The reset clears every sticky error, and
+                                           an error raised after it is never cleared by a
+                                           clear written before it.
+Ring reset alone with a clear pending      A clear that no transfer has taken over is
+                                           dropped. One that a transfer took over before the
+                                           reset is still applied by the core. ERROR reads 0
+                                           from the reset until the first transfer after it.
+=========================================  =================================================
 
 8. Configuration transfer and copies
 ====================================
@@ -635,6 +697,9 @@ A ring reset alone (ring_rst_n low) returns the ring registers, the committed
 set and the committed flag to their reset values, and discards a frame held in
 the node. The core keeps its pending copy and the lanes carry on. While the
 ring reset is asserted, ring_in_ready and ring_out_valid are low.
+
+From metal revision 1 on, each reset alone can drop a clear of ERROR that is
+still pending (section 7.3).
 
 A core reset leaves the contents of the SRAM macros as they are. In
 functional operation a macro reads or writes in the first clock edge after

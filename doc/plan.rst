@@ -1232,8 +1232,10 @@ A script chooses the spares from the routed DEF and writes each revision's
 change file, which is committed with its generator. It reads a description of
 the change that names signals by the pins that drive or load them, never by
 the repair's net names, since those differ between the revisions. A clock leaf
-is named by the clock pin of a flop on it, because the tree builder's leaf
-names recur in both revisions with other flops. The script stops when a named
+is found by tracing the tree from a named point (the ring clock port, or the
+held gate's output) through its buffers and taking the leaf nearest the new
+flop, because the tree builder's leaf names recur in both revisions with
+other flops. The script stops when a named
 driver is missing from a start: the first revision's later repair removed 745
 synthesized cells that the second revision keeps. It takes an existing net
 wherever one already carries a term, places each new cell on the nearest free
@@ -1242,9 +1244,10 @@ with their cluster, function and distance. The ring chain's file is written
 again with the six new flops. The stage routes only the changed nets on M1 to
 M7 with every other net held, never removes fill and legalizes nothing. A
 changed net is routed again in full, so a net that gains one load moves as a
-whole. Where several nets carry a term, the one with the fewest loads is
-taken, and every endpoint of a changed net is timed again at FF and SS in
-both modes.
+whole. The ring reset term is taken from its synthesized inverter, with 42
+loads in the first revision and 9 in the second, since its copies with fewer
+loads are the repair's and differ between the revisions, and every endpoint
+of a changed net is timed again at FF and SS in both modes.
 
 21.3 Cells
 ----------
@@ -1308,8 +1311,8 @@ gate's test enable joins the scan enable net, like that of every other clock
 gate. Left on its tie, the gate would pass a shift edge only when the shifted
 state or the ports happen to open it, and the ring chain would not shift.
 
-The three held copies join a leaf below the held gate, named by the clock pin
-of a held-set flop on it. The tree builder split the held set into three leaves
+The three held copies join the leaf below the held gate that is nearest to
+each of them. The tree builder split the held set into three leaves
 in the first revision and five in the second, under names that recur in both
 with other flops. These leaves run on M2 to M5, one of the first revision's on
 M1 to M3 only, and the stage routes a joined leaf again in full, so the change

@@ -746,3 +746,193 @@ since a row never finishes before the row above it. The case generator's
 check of each lane's share looks at lane totals and cannot foresee the
 effect. About 100 of lane 3's idle cycles are restart bubbles after waits,
 counted but not traced one by one.
+
+7. Metal revision 1
+===================
+
+Metal revision 1 makes ERROR write-one-to-clear (*Coding-tree binarizer
+(ctb): interface specification*, section 7.3). It is built as a metal-only
+change on the released layouts, so its RTL is kept as one patch on release 1.4
+(commit 4fd068f) and not in the main RTL. The patch
+(``eco/metal1/ctb_metal1.patch``) also holds the model's ERROR register, the
+generator's clear steps, their unit tests, the case ``errors_clear`` and the
+design file ``designs/ctb_metal1.json``, whose twelve runs take
+``errors_clear`` in place of ``errors`` and keep ``ring_reset_rev1`` in place
+of ``ring_reset``. The targets of ``eco/metal1/metal1.mk`` are listed below.
+Each works in a copy of the release commit in ``build/eco/metal1``, so the
+main RTL, the testbench and every released case stay as they are.
+
+===================  =========================================================
+Target               Checks
+===================  =========================================================
+``metal1-copy``      The release commit unpacked and the patch applied. Fails
+                     when the commit is not in the clone, when the patch does
+                     not apply, or when it changes the testbench or a released
+                     case.
+``metal1-bench``     The copy's model tests, its cases of metal revision 1
+                     against those that its model writes again, then the runs
+                     and defines of its ``designs/ctb_metal1.json``
+                     (``CTB_METAL_REV`` = 1). CI runs it.
+``metal1-released``  The 14 released three-lane cases at metal revision 1. All
+                     pass except ``ring_reset_rev0``, which must fail with
+                     exactly its REVISION read (0x00000101 where it expects
+                     0x00000100).
+``metal1-mutants``   Each mutant patch of ``eco/metal1/mutants/`` applied to the
+                     copy's RTL must fail ``errors_clear``. A survivor, or a
+                     mutant that does not apply or build, fails the target.
+===================  =========================================================
+
+The released ``errors`` run writes 0 to ERROR and passes at metal revision 1.
+The copy's four-state bench (``errors_clear``, ``errors`` and
+``ring_reset_rev1``) and its reset check also pass. On the released RTL,
+``errors_clear`` fails at its first read that expects a clear.
+
+7.1 Model and bound
+-------------------
+
+The model's ``ErrorRegister`` follows the clear through the transfer as a
+sequence of events: a write on the ring side, the capture that takes the ring
+side over, the take that clears the core's sticky bits and holds the counters,
+and the two resets. It has no notion of time. The generator adds the bench's
+ring timing, which follows from the RTL at the bench's clocks. A transfer
+takes 8 ring cycles, four on each half of the handshake (two synchronizer
+stages, the steady check and the idle flop). The first capture comes 6 ring
+cycles after ring_rst_n rises with the core's request waiting, and a frame is
+accepted as many ring cycles after the one before it as the script waits
+between them, two at least. For each read the generator replays the events at
+each of the eight phases of the transfer and expects the lanes on which every
+phase agrees. A ring reset fixes the phase, so reads after it expect every
+lane.
+
+The bound follows from these figures. A write waits 1 to 8 ring cycles for its
+capture, 8 when it falls in the capture cycle itself. The take just after the
+capture clears the sticky bit but holds the counters from before the clear.
+The next take holds the cleared bit, and the capture after it copies the bit
+to the ring, 16 cycles after the first capture. A read returns it from the
+next cycle on, so the first read with the clear comes 18 to 25 ring cycles
+after the write. ``errors_clear`` checks this at each phase. After a ring reset
+it writes a lane at each of the eight positions in the transfer and reads it
+one cycle before and one cycle after the first cycle that can show the clear.
+The results are listed below.
+
+==================================  ============  ============
+Write accepted                      Still set at  Clear at
+==================================  ============  ============
+In the capture cycle                24            26
+1 cycle after it                    23            25
+2 cycles after it                   22            24
+3 cycles after it                   21            23
+4 cycles after it                   20            22
+5 cycles after it                   19            21
+6 cycles after it                   18            20
+1 cycle before the next capture     17            19
+==================================  ============  ============
+
+A sweep outside the project's bench, with the ring node and the transfer
+alone in the simulator, one write at each phase and one read at each delay
+from 2 to 32 ring cycles, gave a first clear at exactly 25 minus the write's
+position, for clk periods of 1.0, 1.176 and 3.0 ns. At 3.5 ns some transfers
+take 9 ring cycles and a read 25 cycles after the write could still return the
+bit, and at 5 ns one 30 cycles after it could.
+
+7.2 The clear case
+------------------
+
+``errors_clear`` carries the script, records and bins of ``errors`` with the
+steps below added. Each ERROR read expects the model's value, masked where it
+depends on the transfer's phase, and the counter reads expect the segment's
+ERROR_COUNT and CU_COUNT.
+
+=================================  ===========================================================
+After                              Added steps
+=================================  ===========================================================
+Start of the first segment         Once lane 2 starts row 5, every lane written 1 while
+                                   errors are still to come on lanes 1 and 2. The clean lane
+                                   reads 0, and at the segment's end lanes 1 and 2 read set
+                                   again.
+End of the first segment           A ring reset, after which ERROR reads 0. Ones written to ID
+                                   and to 0x09, with ERROR unchanged 25 cycles later. Lane 2
+                                   written 1 and lanes 0 and 1 written 0 a cycle before a
+                                   capture, read 2, 17, 19 and 25 cycles later. The counters
+                                   read. Every lane written 1 just before the core reset, and
+                                   again in the reset before the first capture. The second
+                                   segment's errors on lanes 0 and 2 then read set.
+End of the second segment          Lane 0 written 1, lane 2 two cycles later and 0 two cycles
+                                   after that, at a phase left free. Lane 2 still set 17
+                                   cycles after its write, with lane 0 masked, and both clear
+                                   25 cycles after it.
+End of the third segment           After a ring reset, lane 0 written in the capture cycle
+                                   and read 24 and 26 cycles later. Lane 1 written two cycles
+                                   after a capture and a ring reset two cycles later, after
+                                   which lane 1 stays set. Lane 1 written a cycle before a
+                                   capture and a ring reset just after it, after which lane 1
+                                   reads set after the first capture and clear after the
+                                   second.
+End of the edge and last segments  After a ring reset, lanes 0 to 2 written 1 to 3 and 4 to 6
+                                   cycles after a capture.
+=================================  ===========================================================
+
+7.3 Mutants
+-----------
+
+The 15 mutants below cover the request bits on the ring side, the held bits,
+the clear term of the sticky bit and the request's clock gate enable. Each is
+killed by ``errors_clear``, and its first failure is listed.
+
+===============================  ===========================================  ==============================
+Mutant                           Change                                       First failing read
+===============================  ===========================================  ==============================
+request_replaced                 A write replaces the pending lanes           Both lanes clear after the
+                                                                              three writes
+request_write_lost_at_capture    A write in the capture cycle is lost         Lane 0 clear after its write
+                                                                              in the capture cycle
+request_never_dropped            The capture leaves the request pending       ERROR at the first segment's
+                                                                              end
+request_kept_in_ring_reset       The ring reset keeps the request             Lane 1 still set after the
+                                                                              ring reset
+request_lanes_shifted            Lanes taken from data bits 3 to 1            ERROR 19 cycles after the
+                                                                              write
+request_address_bit_0            Writes to 0x09 also clear                    ERROR unchanged after the
+                                                                              ones written to 0x09
+held_not_inverted                The held copy stored without inversion       ERROR at the first segment's
+                                                                              end
+held_stuck                       The held copy stuck at "keep"                ERROR 19 cycles after the
+                                                                              write
+held_lanes_rotated               The held copy rotated by one lane            ERROR 19 cycles after the
+                                                                              write
+clear_without_take               The held clear acts at every core cycle,     ERROR 17 cycles after the
+                                 not at the take                              write, clear a transfer early
+clear_inverted                   The clear acts on the lanes not written      ERROR at the first segment's
+                                                                              end
+clear_every_lane                 Any lane written clears every lane           ERROR 19 cycles after the
+                                                                              write
+enable_without_write             A write does not open the request's clock    ERROR 19 cycles after the
+                                 gate                                         write
+enable_without_capture           A capture does not open the request's clock  ERROR at the first segment's
+                                 gate                                         end
+enable_without_reset             The ring reset does not open the request's   Lane 1 still set after the
+                                 clock gate                                   ring reset
+===============================  ===========================================  ==============================
+
+7.4 Limits
+----------
+
+The clear case leaves the following unchecked.
+
+* The first take after a core reset clears nothing, but no case can show it.
+  The lanes are held until that take, so every sticky bit is 0 there and no
+  error can arrive in its cycle. A mutant without the ``taken`` term survives
+  ``errors_clear`` and is left out of the set.
+* A new error in the cycle of the take that clears its lane must stay set.
+  The error's cycle is set by the records and the take's by the clocks, so the
+  case cannot place the two together, and a mutant that lets the clear win
+  would survive.
+* The phase of the transfer is known only after a ring reset, through the
+  generator's figures of 8 and 6 ring cycles. A change of the synchronizers
+  would fail the case rather than the generator.
+* While errors still arrive, only the clean lane's bit is read. The other
+  lanes are judged at the segment's end.
+* ``errors_clear`` is written for three lanes, the lane count of the
+  revisions that the change is made on.
+* The bound at clk periods other than the bench's comes from the sweep
+  outside the bench.

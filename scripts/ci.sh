@@ -18,6 +18,7 @@ step bench          signoff run signoff/ctb.toml --only lock,design,bench,covera
 step bench_4state   make -f tools/bench.mk bench-4state
 step bench_4lane    signoff run signoff/ctb_4lane.toml --only design,bench --out build/signoff/ci_4lane
 step bench_metal1   make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_rev1
+step metal1_bench   make metal1-bench
 step reset_xcheck   make -f tools/bench.mk reset-xcheck
 
 # Layout through global placement

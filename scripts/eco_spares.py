@@ -15,6 +15,7 @@ Description, one statement a line ('#' starts a comment):
     layers  M1 M7
     cell    NAME FUNCTION PIN=SIGNAL ...     a new cell on a spare of FUNCTION
     rewire  INSTANCE/PIN SIGNAL              an existing input moves to SIGNAL
+    revision BIT                             metal revision bit BIT set to 1
     scan    CLOCK CELL/PIN NAME ...          new flops into that clock's chain,
                                              after a flop on CELL/PIN's leaf
 
@@ -48,7 +49,7 @@ class Description:
     def __init__(self, path):
         self.path = path
         self.layers = None
-        self.cells, self.rewires, self.scans = {}, [], []
+        self.cells, self.rewires, self.scans, self.revisions = {}, [], [], []
         try:
             handle = open(path, encoding="utf-8")
         except OSError as error:
@@ -97,6 +98,10 @@ class Description:
             if len(words) != 3:
                 raise DefError(f"{where}: rewire INSTANCE/PIN SIGNAL")
             self.rewires.append((words[1], words[2], where))
+        elif key == "revision":
+            if len(words) != 2 or not words[1].isdigit() or int(words[1]) > 7:
+                raise DefError(f"{where}: revision BIT, a bit of 0 to 7")
+            self.revisions.append(int(words[1]))
         elif key == "scan":
             if len(words) < 4 or "/" not in words[2]:
                 raise DefError(f"{where}: scan CLOCK CELL/PIN NAME ...")
@@ -392,6 +397,13 @@ class Mapping:
         for name in self.description.cells:
             lines.append(f"spare   {self.spare[name]}")
         lines.append("")
+        for bit in self.description.revisions:
+            cell = f"*[{bit}].u_revision_cell"
+            lines.append(f"# metal revision bit {bit}: its load moves from the tie-low to the tie-high")
+            lines.append(f"revision {cell}.u_tie_low")
+            lines.append(f"revision {cell}.u_tie_high")
+            lines.append(f"move    {cell}.u_tie_low/L  {cell}.u_tie_high/H")
+            lines.append("")
         scanned = {name for link in self.links for name in link[4]}
         for name, cell in self.description.cells.items():
             spare = self.spare[name]

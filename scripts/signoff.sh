@@ -50,22 +50,23 @@ whole_run() {
     grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$2.log"
 }
 
-# trial_run runs the trial metal revision's sign-off from the root of the
-# release checkout, whose RTL, cases, constraints and settings it judges. The
-# checkout's record of figures predates the trial, so the trial's rows are
-# copied into it from this project's record, and with --record they are
-# copied back.
-TRIAL_ROOT=build/eco/start
-trial_run() {
-    if grep -q "^ctb_eco_trial," runs/signoff.csv; then
-        { grep -v "^ctb_eco_trial," "$TRIAL_ROOT/runs/signoff.csv"; grep "^ctb_eco_trial," runs/signoff.csv; } \
-            > "$TRIAL_ROOT/runs/signoff.csv.new" && mv "$TRIAL_ROOT/runs/signoff.csv.new" "$TRIAL_ROOT/runs/signoff.csv"
+# eco_run NAME ROOT OUT runs a metal revision's sign-off from the root of the
+# patched copy of its release, whose RTL, cases, design file, constraints and
+# settings it judges. The copy's record of figures predates the metal
+# revision, so NAME's rows are copied into it from this project's record, and
+# with --record they are copied back.
+eco_run() {
+    local name=$1 root=$2 out=$3
+    shift 3
+    if grep -q "^$name," runs/signoff.csv; then
+        { grep -v "^$name," "$root/runs/signoff.csv"; grep "^$name," runs/signoff.csv; } \
+            > "$root/runs/signoff.csv.new" && mv "$root/runs/signoff.csv.new" "$root/runs/signoff.csv"
     elif [[ " $* " != *" --record "* ]]; then
-        echo "runs/signoff.csv holds no figures of ctb_eco_trial: run make signoff with --record once"
+        echo "runs/signoff.csv holds no figures of $name: run make signoff with --record once"
         return 1
     fi
-    (cd "$TRIAL_ROOT" && exec signoff run signoff/ctb_eco_trial.toml -j "$WHOLE_RUN_CORES" \
-        --out "$OLDPWD/build/signoff/trial" "$@") &
+    (cd "$root" && exec signoff run "signoff/$name.toml" -j "$WHOLE_RUN_CORES" \
+        --out "$OLDPWD/build/signoff/$out" "$@") &
     local run=$!
     peak_memory "$run" &
     local sampler=$!
@@ -73,11 +74,12 @@ trial_run() {
     local status=$?
     wait "$sampler"
     if [[ " $* " == *" --record "* ]]; then
-        { grep -v "^ctb_eco_trial," runs/signoff.csv; grep "^ctb_eco_trial," "$TRIAL_ROOT/runs/signoff.csv"; } \
+        { grep -v "^$name," runs/signoff.csv; grep "^$name," "$root/runs/signoff.csv"; } \
             > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv
     fi
-    [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_trial.log"
+    [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$out.log"
 }
+METAL1_ROOT=build/eco/metal1
 
 # First revision
 step build_first     make final
@@ -122,22 +124,37 @@ step views_4lane     make GRADE=4lane views
 collect signoff_east
 start signoff_4lane  whole_run ctb_4lane 4lane "$@"
 
-# Trial metal revision: the release commit of flow/eco/start_ctb.toml rebuilt
-# in a checkout of its own and held to its digests, the release's own first
-# revision held to them too, the change made, and every configuration's
-# revision nets on M1 to M3
-step eco_start       make eco-start
-step eco_release     python3 scripts/eco_digest.py check --record flow/eco/start_ctb.toml \
+# The release's own revisions equal the records that the metal revisions
+# start from, and every base configuration's revision nets lie on M1 to M3.
+step release_first   python3 scripts/eco_digest.py check --record flow/eco/release_1.4_first.toml \
                          --def build/flow/results/asap7/ctb/base/6_final.def \
                          --gds build/flow/results/asap7/ctb/base/6_final.gds
-step eco_trial       make eco-trial
-step revision_nets   make eco-check
+step release_second  python3 scripts/eco_digest.py check --record flow/eco/release_1.4_second.toml \
+                         --def build/east/results/asap7/ctb/base/6_final.def \
+                         --gds build/east/results/asap7/ctb/base/6_final.gds
+step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4lane}/results/asap7/ctb/base/6_final.def)"
 
-# The whole sign-off runs only read what the builds have written, so each
-# starts once its configuration is built and memory allows.
+# Metal revision 1 of both revisions, built while the grade and the derivative
+# are judged: the release checkout built and held to its records, the
+# committed change files as their generator writes them, both changes made,
+# the patched copy's synthesis, bench cases and mutants, each own check, and
+# the views
+step metal1_starts   make metal1-starts
+step metal1_changes  make metal1-change-check
+step metal1_layouts  make metal1-layouts
+step metal1_copy     make metal1-copy
+step metal1_synth    make metal1-synth
+step metal1_released make metal1-released
+step metal1_mutants  make metal1-mutants
+step metal1_checks   make metal1-checks
+step metal1_paths    make metal1-paths
+step metal1_views    make metal1-views
+step metal1_results  make metal1-results
 collect signoff_1ghz
-start signoff_trial  trial_run "$@"
+start signoff_metal1 eco_run ctb_metal1 "$METAL1_ROOT" metal1 "$@"
 collect signoff_4lane
-collect signoff_trial
+start signoff_east_metal1 eco_run ctb_east_metal1 "$METAL1_ROOT" east_metal1 "$@"
+collect signoff_metal1
+collect signoff_east_metal1
 
 summary

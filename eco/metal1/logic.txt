@@ -7,6 +7,9 @@
 
 layers  M1 M7
 
+# REVISION reads metal revision 1.
+revision  0
+
 # ------------------------------------------------------------------------------
 # Write to 0x08
 # ------------------------------------------------------------------------------

@@ -1,0 +1,13 @@
+diff --git a/rtl/ctb_ring_node.sv b/rtl/ctb_ring_node.sv
+index 493b792..11c8093 100644
+--- a/rtl/ctb_ring_node.sv
++++ b/rtl/ctb_ring_node.sv
+@@ -216,7 +216,7 @@ module ctb_ring_node
+ 
+   ctb_clock_gate u_clear_gate (
+     .clk         (ring_clk),
+-    .enable      (!ring_rst_n || capture || error_write),
++    .enable      (!ring_rst_n || error_write),
+     .test_enable (scan_en),
+     .clk_gated   (clear_clk)
+   );
