@@ -779,3 +779,18 @@ M3    Spare figures, the cluster map, power by    minor      Answered. A spare i
                                                              spares are marked in the map and counted
                                                              as logic.
 ====  ==========================================  =========  ========================================  ======================
+
+The runs of r19 covered the rows as their last column gives. Both metal
+revisions' whole sign-off runs ended in SIGNOFF PASS, with the equivalence
+and RTL comparison proving every register against the patched RTL (W3, W4,
+W14), the three held copies taken under the held set's scheme (W13), and
+hold positive at SS, TT and FF in both modes on every endpoint, the changed
+nets' among them (W7, W8). The scan shift check passed through every chain
+of both, with the ring chain at 388 flops (M1, W6, W11), and a change made
+with the request gate's test enable left on its tie failed it on the ring
+chain (W5). The clock script measured both clocks of both metal revisions:
+the ring clock's skew is at most 41.3 ps at SS (W9). The change-file
+generator stopped on a missing driver (W10), both records came from two
+rebuilds that agree (W12, M2), and the bench of the patched copy ran the case
+``errors_clear``, whose clears and resets the verification plan lists in its
+section 7.2 (W1, W2).
