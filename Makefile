@@ -383,6 +383,13 @@ metal1-layouts: metal1-starts
 	    python3 scripts/eco_spares.py chains --chains $(M1_START)/$(call m1_key,$(revision),chains) \
 	        --change eco/metal1/$(revision).txt --out $(call m1_results,$(revision))/scan_chains.txt &&) true
 
+# The copy's four-state bench with the RTL assertions on the runs that the
+# change touches, and its reset check from all-X
+metal1-4state:
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk reset-xcheck
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk bench-4state \
+	    BENCH_RUNS="errors_clear errors ring_reset_rev1" BENCH_DEFINES=CTB_METAL_REV=1
+
 # The patched copy's build holds what its sign-off reads: each start and
 # result, the chain files and the views, copied from where they were made.
 M1_COPIED        = 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_final.odb scan_chains.txt
@@ -492,11 +499,10 @@ doc/ctb_1ghz_layout.png: $(GRADE_1GHZ_RESULTS)/6_final.def scripts/layout_pictur
 doc/ctb_4lane_layout.png: $(GRADE_4LANE_RESULTS)/6_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$@,860)
 
-# Both revisions from synthesis to GDS, each own check and each whole sign-off
-# run, one line a step and a closing count. SIGNOFF_ARGS go to both runs
-# (--record, --release). From a clean clone this took 62 minutes in run r07:
-# 4 and 2.5 minutes to build the two revisions, and 22 and 30 minutes for the
-# two whole sign-off runs.
+# Every configuration from synthesis to GDS, both metal revisions, each own
+# check and each whole sign-off run, one line a step and a closing count.
+# SIGNOFF_ARGS go to every run (--record, --release). From a clean clone this
+# took 128 minutes in run r20, six whole runs of 35 to 46 minutes among them.
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 

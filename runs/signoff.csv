@@ -170,39 +170,6 @@ ctb_eco_trial,synth_cells,48951
 ctb_eco_trial,throughput_margin_cus_per_kcycle,432
 ctb_eco_trial,timed_endpoints,45286
 ctb_eco_trial,wire_length_um,331048
-ctb_east_metal1,bench_bank_conflicts,3
-ctb_east_metal1,bench_banks_cus_per_kcycle,909
-ctb_east_metal1,bench_banks_lane0_cus_per_kcycle,307
-ctb_east_metal1,bench_banks_lane1_cus_per_kcycle,301
-ctb_east_metal1,bench_banks_lane2_cus_per_kcycle,302
-ctb_east_metal1,bench_cus_per_kcycle,807
-ctb_east_metal1,bench_dense_row_bank_conflicts,34
-ctb_east_metal1,bench_lane0_cus_per_kcycle,269
-ctb_east_metal1,bench_lane1_cus_per_kcycle,270
-ctb_east_metal1,bench_lane2_cus_per_kcycle,269
-ctb_east_metal1,bench_lanes,3
-ctb_east_metal1,bench_latency_max_cycles,8
-ctb_east_metal1,bench_one_cu_cus_per_kcycle,969
-ctb_east_metal1,bench_one_cu_lane0_cus_per_kcycle,322
-ctb_east_metal1,bench_one_cu_lane1_cus_per_kcycle,323
-ctb_east_metal1,bench_one_cu_lane2_cus_per_kcycle,322
-ctb_east_metal1,bench_row_end_bank_conflicts,54
-ctb_east_metal1,bench_workload_bank_conflicts,159
-ctb_east_metal1,cell_area_um2,8479.86
-ctb_east_metal1,core_area_um2,22066
-ctb_east_metal1,die_area_um2,23383.8
-ctb_east_metal1,excepted_endpoints,3608
-ctb_east_metal1,exceptions,12
-ctb_east_metal1,hold_slack_ns,0.012678
-ctb_east_metal1,line_buffer_macro_area_um2,2808.96
-ctb_east_metal1,max_delays_ns,11.176
-ctb_east_metal1,period_ns,1.176
-ctb_east_metal1,power_mw,34.6846
-ctb_east_metal1,setup_slack_ns,0.129771
-ctb_east_metal1,synth_cells,48885
-ctb_east_metal1,throughput_margin_cus_per_kcycle,432
-ctb_east_metal1,timed_endpoints,45312
-ctb_east_metal1,wire_length_um,343575
 ctb_metal1,bench_bank_conflicts,3
 ctb_metal1,bench_banks_cus_per_kcycle,909
 ctb_metal1,bench_banks_lane0_cus_per_kcycle,307
@@ -236,3 +203,36 @@ ctb_metal1,synth_cells,48885
 ctb_metal1,throughput_margin_cus_per_kcycle,432
 ctb_metal1,timed_endpoints,45312
 ctb_metal1,wire_length_um,331471
+ctb_east_metal1,bench_bank_conflicts,3
+ctb_east_metal1,bench_banks_cus_per_kcycle,909
+ctb_east_metal1,bench_banks_lane0_cus_per_kcycle,307
+ctb_east_metal1,bench_banks_lane1_cus_per_kcycle,301
+ctb_east_metal1,bench_banks_lane2_cus_per_kcycle,302
+ctb_east_metal1,bench_cus_per_kcycle,807
+ctb_east_metal1,bench_dense_row_bank_conflicts,34
+ctb_east_metal1,bench_lane0_cus_per_kcycle,269
+ctb_east_metal1,bench_lane1_cus_per_kcycle,270
+ctb_east_metal1,bench_lane2_cus_per_kcycle,269
+ctb_east_metal1,bench_lanes,3
+ctb_east_metal1,bench_latency_max_cycles,8
+ctb_east_metal1,bench_one_cu_cus_per_kcycle,969
+ctb_east_metal1,bench_one_cu_lane0_cus_per_kcycle,322
+ctb_east_metal1,bench_one_cu_lane1_cus_per_kcycle,323
+ctb_east_metal1,bench_one_cu_lane2_cus_per_kcycle,322
+ctb_east_metal1,bench_row_end_bank_conflicts,54
+ctb_east_metal1,bench_workload_bank_conflicts,159
+ctb_east_metal1,cell_area_um2,8479.86
+ctb_east_metal1,core_area_um2,22066
+ctb_east_metal1,die_area_um2,23383.8
+ctb_east_metal1,excepted_endpoints,3608
+ctb_east_metal1,exceptions,12
+ctb_east_metal1,hold_slack_ns,0.012678
+ctb_east_metal1,line_buffer_macro_area_um2,2808.96
+ctb_east_metal1,max_delays_ns,11.176
+ctb_east_metal1,period_ns,1.176
+ctb_east_metal1,power_mw,34.6846
+ctb_east_metal1,setup_slack_ns,0.129771
+ctb_east_metal1,synth_cells,48885
+ctb_east_metal1,throughput_margin_cus_per_kcycle,432
+ctb_east_metal1,timed_endpoints,45312
+ctb_east_metal1,wire_length_um,343575

@@ -145,6 +145,7 @@ step metal1_layouts  make metal1-layouts
 step metal1_copy     make metal1-copy
 step metal1_synth    make metal1-synth
 step metal1_released make metal1-released
+step metal1_4state  make metal1-4state
 step metal1_mutants  make metal1-mutants
 step metal1_checks   make metal1-checks
 step metal1_paths    make metal1-paths
