@@ -130,6 +130,16 @@ eco-check:
 	done; exit $$status
 
 # ------------------------------------------------------------------------------
+# Paths through a change's spares
+# ------------------------------------------------------------------------------
+# $(call eco_paths,DB,CORNER,MODE,SPARES,WORK) times every path through the
+# spares of a change in one corner and mode (scripts/eco_paths.tcl).
+eco_paths = CTB_PATHS_DB=$(1) CTB_PATHS_LIBS='$(call corner_libs,$(2))' CTB_PATHS_SDC=constraints/ctb_$(3).sdc \
+            CTB_PATHS_CORNER=$(2) CTB_PATHS_MODE=$(3) CTB_PATHS_SPARES='$(4)' CTB_PATHS_WORK=$(5) \
+            CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
+            $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl
+
+# ------------------------------------------------------------------------------
 # Record
 # ------------------------------------------------------------------------------
 # Run at a release, on a build of the release commit: the first revision by
