@@ -460,11 +460,7 @@ m1_used = $(shell sed -n 's/^spare *//p' eco/metal1/$(1).txt)
 
 metal1-paths:
 	@status=0; $(foreach revision,$(M1_REVISIONS),$(foreach corner,SS TT FF,$(foreach mode,func shift, \
-	    CTB_PATHS_DB=$(call m1_results,$(revision))/6_final.odb CTB_PATHS_LIBS='$(call corner_libs,$(corner))' \
-	    CTB_PATHS_SDC=constraints/ctb_$(mode).sdc CTB_PATHS_CORNER=$(corner) CTB_PATHS_MODE=$(mode) \
-	    CTB_PATHS_SPARES='$(call m1_used,$(revision))' CTB_PATHS_WORK=$(M1_CHECKS_$(revision)) \
-	    CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
-	    $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl \
+	    $(call eco_paths,$(call m1_results,$(revision))/6_final.odb,$(corner),$(mode),$(call m1_used,$(revision)),$(M1_CHECKS_$(revision))) \
 	    > $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log 2>&1 || status=1; \
 	    echo "$(M1_TITLE_$(revision)): $$(grep -E '^(worst|FAIL)' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log)";))) \
 	exit $$status

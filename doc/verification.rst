@@ -734,7 +734,7 @@ Measurement window         239 over the block's window (238 over its own)  None
 =========================  ==============================================  ==============
 
 The figures come from a trace of every lane's walker, prefetch and output
-handshakes, bound into the lane in Verilator outside the project's bench
+handshakes, bound into the lane in the simulator outside the project's bench
 (which stays as released). The trace's lane rates equal the bench's printed
 figures. Which lane falls short depends on the case. With the workload drawn
 from seeds 2 and 3 (scratch cases, not released ones), lanes 2 and 3 fall to
