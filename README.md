@@ -13,7 +13,10 @@ is a drop-in replacement for it. A four-lane derivative, the same RTL at the
 planned four lanes with twelve SRAM macros in an outline of its own, serves a
 chip that needs 500 CUs in 1000 cycles. From release 1.4 every configuration
 holds spare cells and a metal revision that software can read, and a flow
-stage makes metal-only changes on a released layout.
+stage makes metal-only changes on a released layout. Release 1.5 adds metal
+revision 1 of the first and second revisions, a metal-only change made from
+their spare cells, in which software clears a lane's sticky error by writing
+1 to its bit of `ERROR`.
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -23,57 +26,61 @@ stage makes metal-only changes on a released layout.
 | --- |
 | ![Layout of the four-lane derivative](doc/ctb_4lane_layout.png) |
 
-All four configurations are signed off in release 1.4: the whole sign-off
-runs of run r17 ended in SIGNOFF PASS for `signoff/ctb.toml`,
-`signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml` and `signoff/ctb_4lane.toml`,
-on the sources of commit 10bb6b6, and so did the trial metal revision
-(`signoff/ctb_eco_trial.toml`). One `make signoff` from a clean clone of
-commit 4fd068f passed all 38 steps, with the same five verdicts and the same
-recorded figures (run r18). Release 1.4 adds spare cells, the REVISION
-register with its revision cells, and the metal-only change stage to every
-configuration as a full-layer change. The figures below come from run r17.
-Four hold-buffer classes grew by more than the 10% that release 1.4 holds,
-and `signoff/pending` lists them (see Open). The releases are described
-under Releases.
+The metal revisions' layouts are those of the first and second revisions
+above but for the wiring of about 50 nets on M1 to M7.
+
+Six configurations are signed off in release 1.5: the four base
+configurations (`signoff/ctb.toml`, `signoff/ctb_east.toml`,
+`signoff/ctb_1ghz.toml`, `signoff/ctb_4lane.toml`), whose sources and
+layouts are release 1.4's, and metal revision 1 of the first and second
+revisions (`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`), each
+ending in SIGNOFF PASS. The metal revisions keep every cell, place, fill
+cell, pin and the layers M8, M9, V7 and V8 of release 1.4 and read REVISION
+0x00000101 (runs r19 and r20). The figures of the base configurations come
+from run r17, those of the metal revisions from run r19. Four hold-buffer
+classes of release 1.4 and three bench weaknesses of the change stand in
+`signoff/pending` (see Open). The releases are described under Releases.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured in each configuration, from run r17 (sources of commit 10bb6b6).
+measured in each configuration, from run r17 (sources of commit 10bb6b6) for
+the four base configurations and from run r19 for the metal revisions (m1).
 Figures marked (est.) rest on the typical-only SRAM views and are estimates.
 Cell counts, utilization and power include the spare cells unless a row says
 otherwise, and the SLVT share leaves them out.
 
-| Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +108.7 SS, +260.1 TT, +338.8 FF | +130.3 SS, +272.2 TT, +345.8 FF | +81.0 SS, +190.5 TT, +246.0 FF | +92.6 SS, +268.0 TT, +338.0 FF |
-| Hold slack (ps), every corner | at least 0 | +43.1 SS, +25.9 TT, +15.8 FF | +29.1 SS, +19.7 TT, +12.5 FF | +36.9 SS, +26.7 TT, +15.0 FF | +31.9 SS, +22.2 TT, +14.2 FF |
-| Scan shift, slack (ps) | 100 MHz | setup +666.0 SS, hold +15.8 FF | setup +650.8 SS, hold +12.5 FF | setup +661.5 SS, hold +15.0 FF | setup +751.3 SS, hold +14.2 FF |
-| Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same |
-| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 12.4 ps | met, port-register skew 15.9 ps | met, port-register skew 19.0 ps | met, port-register skew 9.2 ps |
-| Clock insertion, every sink | at most 350 ps | 261.5 SS, 192.1 TT, 154.1 FF (ps) | 267.6 SS, 199.2 TT, 160.5 FF (ps) | 277.9 SS, 204.5 TT, 163.5 FF (ps) | 272.5 SS, 201.0 TT, 161.7 FF (ps) |
-| Clock skew, every sink | at most 80 ps | 28.0 SS, 23.6 TT, 22.6 FF (ps) | 40.8 SS, 30.6 TT, 26.6 FF (ps) | 62.7 SS, 48.2 TT, 40.7 FF (ps) | 26.3 SS, 21.3 TT, 19.6 FF (ps) |
-| SLVT share | at most 32% of cells | 3.68% (spares left out) | 4.16% | 4.99% | 2.57% |
-| Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same |
-| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) |
-| Utilization (own script) | 50% at the start; about 55% in the second | 50.6% placed, 51.7% final | 54.0% placed, 55.6% final | 50.7% placed, 51.9% final | 51.7% placed, 52.9% final |
-| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 52.3%, goals pass |
-| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table |
-| Size | about 48,000 cells | 48,905 cells synthesized, 56,511 placed | same netlist, 58,671 placed | 49,029 cells synthesized, 57,178 placed | 64,206 cells synthesized, 73,024 placed |
-| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.61% of area, 19.90 um | 1,672, 2.85%, 2.57%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.81%, 2.45%, 18.17 um |
-| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000100 (base 1, metal 0); 8 bit nets on M1 to M3 | same | same | same |
-| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs |
-| Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 |
-| Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same |
-| Power on the workload | none set | 34.66 mW at TT (est.), spares 0.6 uW | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) |
-| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.87 ps of flat timing | built; models within 0.55 ps of flat timing | built; models within 0.95 ps of flat timing | built; models within 1.00 ps of flat timing |
-| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,232, every class lower | 3,647; SRAM inputs +19%, scan links +20% (pending) | 1,393; SRAM inputs +57% (pending) | 1,595; scan links +13% (pending) |
+| Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes | First, m1 | Second, m1 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +108.7 SS, +260.1 TT, +338.8 FF | +130.3 SS, +272.2 TT, +345.8 FF | +81.0 SS, +190.5 TT, +246.0 FF | +92.6 SS, +268.0 TT, +338.0 FF | +108.6 SS, +260.9 TT, +339.0 FF | +129.8 SS, +272.7 TT, +345.9 FF |
+| Hold slack (ps), every corner | at least 0 | +43.1 SS, +25.9 TT, +15.8 FF | +29.1 SS, +19.7 TT, +12.5 FF | +36.9 SS, +26.7 TT, +15.0 FF | +31.9 SS, +22.2 TT, +14.2 FF | +43.1 SS, +26.2 TT, +14.0 FF | +28.6 SS, +20.2 TT, +12.7 FF |
+| Scan shift, slack (ps) | 100 MHz | setup +666.0 SS, hold +15.8 FF | setup +650.8 SS, hold +12.5 FF | setup +661.5 SS, hold +15.0 FF | setup +751.3 SS, hold +14.2 FF | setup +664.6 SS, hold +14.0 FF | setup +649.5 SS, hold +12.7 FF |
+| Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same | same | same |
+| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 12.4 ps | met, port-register skew 15.9 ps | met, port-register skew 19.0 ps | met, port-register skew 9.2 ps | met, port-register skew 28.5 ps | met, port-register skew 19.5 ps |
+| Clock insertion, every sink | at most 350 ps | 261.5 SS, 192.1 TT, 154.1 FF (ps) | 267.6 SS, 199.2 TT, 160.5 FF (ps) | 277.9 SS, 204.5 TT, 163.5 FF (ps) | 272.5 SS, 201.0 TT, 161.7 FF (ps) | core clock as the first revision; ring clock 163.2 SS, 119.1 TT, 93.6 FF (ps) | core clock as the second revision; ring clock 148.1 SS, 108.0 TT, 85.2 FF (ps) |
+| Clock skew, every sink | at most 80 ps | 28.0 SS, 23.6 TT, 22.6 FF (ps) | 40.8 SS, 30.6 TT, 26.6 FF (ps) | 62.7 SS, 48.2 TT, 40.7 FF (ps) | 26.3 SS, 21.3 TT, 19.6 FF (ps) | core clock as the first revision; ring clock 41.3 SS, 30.3 TT, 23.7 FF (ps) | core clock as the second revision; ring clock 38.9 SS, 27.5 TT, 21.2 FF (ps) |
+| SLVT share | at most 32% of cells | 3.68% (spares left out) | 4.16% | 4.99% | 2.57% | 3.68% (free spares left out) | 4.16% |
+| Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same | same; the change routes on M2 to M7 | same |
+| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) |
+| Utilization (own script) | 50% at the start; about 55% in the second | 50.6% placed, 51.7% final | 54.0% placed, 55.6% final | 50.7% placed, 51.9% final | 51.7% placed, 52.9% final | 51.7% final | 55.6% final |
+| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 52.3%, goals pass | as the first revision, goal passes | as the second revision, goal passes |
+| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table | frozen check against release 1.4 passes (base layers, pins, pin order, outline; M8, M9, V7, V8); 487 pins identical to release 1.1 | same against the second revision; 487 pins identical to release 1.1 |
+| Size | about 48,000 cells | 48,905 cells synthesized, 56,511 placed | same netlist, 58,671 placed | 49,029 cells synthesized, 57,178 placed | 64,206 cells synthesized, 73,024 placed | 48,885 cells synthesized from the patched RTL, 56,511 placed | 48,885, 58,671 placed |
+| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.61% of area, 19.90 um | 1,672, 2.85%, 2.57%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.81%, 2.45%, 18.17 um | 1,651 free, 21 used, 84 of 88 clusters whole, 31.94 um from a whole cluster (not judged after a change) | 1,651 free, 21 used, 83 whole, 31.94 um |
+| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000100 (base 1, metal 0); 8 bit nets on M1 to M3 | same | same | same | REVISION 0x00000101 (metal 1); 8 bit nets on M1 to M3 | same |
+| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs | 807, bench of the patched copy | same |
+| Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 | 8 | 8 |
+| Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access | as the first revision | as the second revision |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same | same | same |
+| Power on the workload | none set | 34.66 mW at TT (est.), spares 0.6 uW | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) | 34.66 mW at TT (est.) | 34.68 mW at TT (est.) |
+| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.87 ps of flat timing | built; models within 0.55 ps of flat timing | built; models within 0.95 ps of flat timing | built; models within 1.00 ps of flat timing | built; abstract equal to the first revision's; models within 0.87 ps of flat timing | built; abstract equal to the second revision's; models within 0.55 ps |
+| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,232, every class lower | 3,647; SRAM inputs +19%, scan links +20% (pending) | 1,393; SRAM inputs +57% (pending) | 1,595; scan links +13% (pending) | 1,232, as release 1.4 (no delay spare used) | 3,647, as release 1.4 |
 
 The insertion and skew come from the project's clock script
 (`make clock-check`, `make east-clock-check`, `make GRADE=1ghz clock-check`,
-`make GRADE=4lane clock-check`), because the sign-off command's own clock
-figures count registers only. The bench figures are the same in the three
+`make GRADE=4lane clock-check`, and `make metal1-checks` with the ring clock
+as well), because the sign-off command's own clock figures count registers
+only. The bench figures are the same in the three
 three-lane configurations, since they share the RTL and bench. At four lanes
 the bench runs the four-lane cases (`doc/verification.rst`, section 6).
 
@@ -101,6 +108,29 @@ the differences are given in run r17, sections 5 and 6.
 | Hold at FF (ps) | +14.9 | +15.8 | +11.3 | +12.5 | +13.7 | +15.0 | +11.9 | +14.2 |
 | Standard-cell area (um2), spares in 1.4 | 8,175.1 | 8,351.7 | 8,255.2 | 8,479.9 | 8,229.5 | 8,409.4 | 10,680.4 | 10,945.8 |
 | Cells synthesized, placed | 49,592, 55,647 | 48,905, 56,511 | 49,592, 56,985 | 48,905, 58,671 | 48,873, 55,224 | 49,029, 57,178 | 64,149, 71,276 | 64,206, 73,024 |
+
+### Release 1.5 against release 1.4
+
+Metal revision 1 changes the base layouts by 21 spare cells and about 50
+routed nets. The table compares each metal revision with its base revision
+of release 1.4, from the whole sign-off runs of r18 and r19, the clock script
+and power by part (`scripts/power_parts.py`, mW at TT on the workload). The
+causes are given in run r19.
+
+| Figure | First 1.4 | First m1 | Second 1.4 | Second m1 |
+| --- | --- | --- | --- | --- |
+| Power, total (est.) | 34.659 | 34.660 | 34.684 | 34.685 |
+| Clock tree, gates and SRAM clock buffers | 2.793 | 2.794 | 2.766 | 2.767 |
+| Registers | 5.475 (10,960 cells) | 5.475 (10,966) | 5.476 (10,960) | 5.476 (10,966) |
+| Rest of the logic and hold buffers | 1.892 | 1.893 | 1.940 | 1.940 |
+| Free spare cells | 1,672 | 1,651 | 1,672 | 1,651 |
+| Setup at SS (ps) | +108.7 | +108.6 | +130.3 | +129.8 |
+| Hold at FF (ps) | +15.8 | +14.0 (changed scan link) | +12.5 | +12.7 |
+| Ring clock insertion, skew at SS (ps) | 144.6, 22.6 | 163.2, 41.3 | 134.4, 25.8 | 148.1, 38.9 |
+| Core clock insertion, skew at SS (ps) | 261.5, 28.0 | same | 267.6, 40.8 | same |
+| Port-register skew (ps) | 12.4 | 28.5 | 15.9 | 19.5 |
+| Hold buffers | 1,232 | same | 3,647 | same |
+| Ring chain (flops) | 382 | 388 | 382 | 388 |
 
 ## Status
 
@@ -160,6 +190,29 @@ Closed:
 * The cause of lane 3's lower rate in the four-lane workload is the
   wavefront order acting on the case, not the design
   (`doc/verification.rst`, section 6.1).
+* Release 1.5: metal revision 1 of the first and second revisions makes
+  `ERROR` write-one-to-clear (plan section 21, interface section 7.3). The
+  RTL, model and case changes stand as a patch on release 1.4
+  (`eco/metal1/`), whose copy runs the new case `errors_clear` in the
+  errors run and kills 15 mutants of the change. The change takes 21 spares
+  and REVISION bit 0's tie-high in each revision, chosen by
+  `scripts/eco_spares.py` from the routed starts, which are rebuilt from
+  release 1.4 and held to records taken from two clean rebuilds. The stage
+  routed about 50 nets on M2 to M7 in 100 s, and each metal revision's whole
+  sign-off, with a frozen check of the base layers, pins, pin order, outline,
+  M8, M9, V7 and V8, equivalence and RTL comparison with the patched RTL, and
+  two faults that the frozen check catches, ended in SIGNOFF PASS (run r19).
+* The stage now serves the second revision's scripted start too: a record
+  names its revision's flow, and the final steps run the release checkout's
+  own flow call of that revision.
+* The spare figures, the cluster maps, power by part and the SLVT share count
+  a spare as free only while every input is on its cluster's tie nets, and
+  `views/*/spare_clock_leaves.txt` gives each cluster's nearest clock leaf
+  with no clock gate above it (integration section 11.1).
+* The grade's extra SRAM-input hold buffers (572 against 365) were traced to
+  the release 1.4 tree, which feeds 9 of the 14 SRAM clock copies from one
+  second-level net that the launching registers of four macros do not share;
+  the pending row gives the figures (run r19, section 8).
 
 Open:
 
@@ -181,7 +234,7 @@ Open:
   holds: the second revision's SRAM inputs (802 against 675) and scan links
   (2,361 against 1,972), the grade's SRAM inputs (572 against 365) and the
   derivative's scan links (420 against 373). `signoff/pending` lists them
-  with their causes, as far as they were traced. The first revision's
+  with their causes. Release 1.5 changes no base layout, so they stay. The first revision's
   classes fell by 25 to 39%.
 * The second revision keeps the first stitch, since its frozen check allows
   no rewiring of scan inputs, so its scan links take 2,361 of its 3,647 hold
@@ -193,10 +246,15 @@ Open:
   survive (20, 23, 24, 95, 102, 109; reasons in `doc/verification.rst`,
   section 6), and the errors case's alignment of two errors in one cycle
   rests on a gap found in simulation.
-* No spare cell has been used in a change, and no spare flop has been joined
-  to the tree; such a join touches M4 and above and needs hold checked again
-  (`doc/integration.rst`, section 11). The metal-only change stage covers the
-  first revision and the grade, not the second revision's scripted start.
+* Metal revision 1 is made for the first and second revisions only; the
+  grade and the derivative stay at metal revision 0. In the metal revisions
+  the farthest site from a whole spare cluster is 31.94 um (the base bar is
+  20 um), the ring clock's skew is 41.3 ps at SS and the port-register skew
+  28.5 ps, both from the request flops behind their spare clock gate.
+* Three weaknesses of the change's bench stand in `signoff/pending`: no case
+  writes ones to `ERROR` at metal revision 0, none forces a new error into
+  the take cycle, and the term that drops a clear at the first take after a
+  core reset cannot be seen at the ports (the comparisons prove the gates).
 * Global routing ended with M6 edges over their adjusted capacity by one
   track each: 7 in the derivative and 1 in the second revision (run r17),
   against 1 in the derivative of release 1.3. Detailed routing is clean in
@@ -210,32 +268,56 @@ FF, the utilization, SLVT and pin figures, the spare-cell figures, the scan
 shift through every chain of the routed netlist, the hand-off views with
 their check against flat timing, and the whole sign-off run
 (`signoff/ctb.toml`, `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`,
-`signoff/ctb_4lane.toml`). It then rebuilds the trial metal revision: the
-release commit named in `flow/eco/start_ctb.toml` in `build/eco/start`, held
-to its digests, the release's own first revision held to the same digests,
-the change, and every revision bit's net on M1 to M3, and runs the trial's
-whole sign-off (`signoff/ctb_eco_trial.toml`) from the root of that checkout.
-It also runs the four-state reset check, the pin comparison of the two
-revisions, the comparison of every pin of the grade with the first revision,
-that of every three-lane configuration with release 1.1 and that of the
-derivative with its committed pin table. Only a step that ends in SIGNOFF
-PASS counts as signed off. `SIGNOFF_ARGS=--record` or `--release` go to every
-sign-off run. Each whole run takes five cores and prints its peak memory, and
-at most two go side by side: the grade's starts when the first revision's has
-ended, the derivative's when the second revision's has, and the trial's when
-the grade's has. The trial's run takes its figures from this project's
-`runs/signoff.csv`, copied into the checkout, whose record predates it. Started together
-on every core, three three-lane runs ran out of memory (run r13). On this
-machine (15 cores, 48 GB, 8 threads a stage) a whole `make signoff` from a
-clean clone took 97 minutes in run r18, with 38 steps. The whole runs peaked
-at 14.9, 15.7, 14.3, 18.6 and 17.0 GB of memory (first revision, second,
-grade, derivative, trial). The machine should run nothing else meanwhile.
+`signoff/ctb_4lane.toml`). It holds the release's own first and second
+revisions to the records of release 1.4 (`flow/eco/release_1.4_*.toml`) and
+every revision bit's net to M1 to M3. For metal revision 1 it rebuilds
+release 1.4 in `build/eco/release_1.4`, held to the same records, compares
+the committed change files with their generator, makes both changes, the
+patched copy, its synthesis, the released runs at metal revision 1 and the
+change's mutants, the copy's four-state bench on the changed runs and its
+reset check (added after release 1.5's run), the own checks (both clocks,
+figures, pins, revision nets, scan, spares, the paths through the spares)
+and the views, and runs the two
+metal revisions' whole sign-off (`signoff/ctb_metal1.toml`,
+`signoff/ctb_east_metal1.toml`) from the root of the patched copy, which
+takes their figures from this project's `runs/signoff.csv`. It also runs the
+four-state reset check and every pin comparison. The trial metal revision of
+release 1.4 is no longer run there (`make eco-trial` still makes it, and its
+record stays). Only a step that ends in SIGNOFF PASS counts as signed off.
+`SIGNOFF_ARGS=--record` or `--release` go to every sign-off run. Each whole
+run takes five cores and prints its peak memory, and at most two go side by
+side. Started together on every core, three three-lane runs ran out of
+memory (run r13). On this machine (15 cores, 48 GB, 8 threads a stage) a
+whole `make signoff` from a clean clone took 128 minutes in run r20, with 49
+steps. The whole runs peaked at 14.3, 14.5, 14.5, 18.1, 15.4 and 14.2 GB of
+memory (first revision, second, grade, derivative, first and second metal
+revisions). The machine should run nothing else meanwhile.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 `tools/README.rst` names.
 
 ## Releases
+
+Release 1.5 is commit d2ef79d (d2ef79d5869d6cc1d37fd2e547fbfc7e07b7193b).
+It adds metal revision 1 of the first and second revisions, a metal-only change of release 1.4's routed
+layouts made from their spare cells, in which a write of 1 to a bit of
+`ERROR` clears that lane's sticky error (interface section 7.3) and REVISION
+reads 0x00000101. The four base configurations are release 1.4's: their
+sources and layouts are unchanged, their records and the release's own first
+and second revisions equal those of release 1.4. The change's RTL, model and
+case stand as a patch on release 1.4 (`eco/metal1/`), the main RTL, the
+testbench and every released case are unchanged, and every pin, pin order,
+outline, base layer and the masks M8, M9, V7 and V8 of both revisions are as
+released. Against release 1.4 the metal-only change stage serves the second
+revision, the spare figures count used spares as logic, and each cluster's
+nearest ungated clock leaf is listed. `make signoff` from a clean clone of it
+passed all 49 steps in 128 minutes, with SIGNOFF PASS for all six
+configurations, and the six then passed their release runs, one at a time
+(run r20). The commits after it add a make target and sign-off step for the
+patched copy's four-state bench and reset check (run by hand on the release,
+run r20), move the layout tool's call of the path timing into `tools/`, and
+add the documents that give its figures; they change no source of a build.
 
 Release 1.4 is commit 4fd068f (4fd068f882053c3c6e872eb118dcfd39e993f313). It adds, as a
 full-layer change of all four configurations, spare cells in clusters over
@@ -325,7 +407,7 @@ figures that rest on the typical-only SRAM views.
 | `doc/interface.rst` | Ports, records, bins, contexts, registers, resets, wavefront rules |
 | `doc/verification.rst` | Test plan: the bench runs, what each checks, surviving mutants |
 | `doc/design_review.rst` | Review findings with their fixes and covering runs |
-| `doc/integration.rst` | Notes for chip integration: views, pins, clocks, power, both revisions, the grade, the derivative and the ECO provisions |
+| `doc/integration.rst` | Notes for chip integration: views, pins, clocks, power, both revisions, the grade, the derivative, the ECO provisions and metal revision 1 |
 | `runs/` | Run table and the records of runs that decided something |
 | `tools/README.rst` | The tools behind each step, with their versions |
 
@@ -343,11 +425,14 @@ the early sign-off run on the placed design of each revision and of the
 grade, and the own cases of the pin comparison in both of its modes. At four
 lanes it runs sign-off's design and bench groups (24 s) and the derivative's
 early sign-off run (4 min). It runs the revision case at metal revision 1 on
-the RTL of that revision, and the spare-cell figures of the first revision
-and the derivative at global placement. It prints one line per step and
-closes with `N passed, N failed`. A CI run from a clean clone of commit
-d84b62b, with an empty HOME, passed 17 of 17 steps in 21 minutes on this
-machine with nothing else running.
+the RTL of that revision, the bench of metal revision 1 in the patched copy
+of release 1.4 (its model tests, its cases as its model writes them, and its
+twelve runs), and the spare-cell figures of the first revision and the
+derivative at global placement. It prints one line per step and closes with
+`N passed, N failed`. A CI run from a clean clone of commit ff7bba9, with an
+empty HOME, passed 18 of 18 steps in 23 minutes on this machine, with two
+whole sign-off runs beside it; the later commits change records and
+documents only.
 
 Other targets:
 
@@ -366,7 +451,11 @@ Other targets:
 | `make path-classes`, `make hold-classes` | Setup endpoints and hold buffers of a saved stage by class |
 | `make spare-figures`, `make east-spare-figures` | Spare cells of a routed layout by function, their share and reach, and the cluster map (`GRADE=` selects the grade or the derivative) |
 | `make eco-start`, `make eco-trial`, `make eco-check` | The release checkout rebuilt and held to `flow/eco/start_ctb.toml`, the metal-only change of `flow/eco/ECO_NAME.txt`, and every revision bit's net on M1 to M3 |
-| `make eco-record ECO_COMMIT=C` | The digests of a release's first revision, into the record |
+| `make eco-record ECO_COMMIT=C` | The digests of a release's revision, into the record (`ECO_RECORD_FLOW=second` for the second revision) |
+| `make metal1-starts`, `make metal1-changes`, `make metal1-change-check` | Release 1.4 rebuilt and held to `flow/eco/release_1.4_*.toml`; the change files written again, or compared with the committed ones |
+| `make metal1-layouts` | Metal revision 1 of both revisions, to GDS, with their chain files |
+| `make metal1-copy`, `make metal1-synth`, `make metal1-bench`, `make metal1-released`, `make metal1-mutants` | The patched copy of release 1.4, its synthesis at metal revision 1, its bench, the released runs and the change's mutants in it |
+| `make metal1-checks`, `make metal1-paths`, `make metal1-views`, `make metal1-results` | Own checks, timing of the paths through the spares and views of both metal revisions, and what their sign-off reads, into the copy |
 | `make picture` | Layout pictures of every configuration |
 | `make signoff` | Every configuration, every own check and every whole sign-off run |
 | `make model` | The Murphi models of the wavefront rules (outside CI) |
