@@ -219,7 +219,9 @@ only on a write, a capture or the ring reset. The spares left draw 0.6 uW.
 FF, an SDC per mode and the pin table of each metal revision. Each abstract
 equals its base revision's pin by pin (``scripts/lef_equal.py``; the files
 differ only in their title line and in pin order), and the models agree with
-flat timing within the view check's tolerance (arcs pass). The views are
+flat timing on all 32 compared arcs within 0.87 ps (first revision) and
+0.55 ps (second), as the base revisions' do. The GDS, routed netlist and
+parasitics are built in ``build/eco/release_1.4`` and not committed. The views are
 committed under ``views/metal1`` and ``views/east_metal1`` and held by
 ``[[rebuilt]]``.
 
