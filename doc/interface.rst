@@ -597,10 +597,16 @@ write-one-to-clear (section 7.3).
 Software should compare the base revision first. A block that reads 0 there
 is older than release 1.4. Address 0x06 was unlisted before that release and
 read 0, so the metal revision of such a block has no meaning. Within one base
-revision, a higher metal revision is a later metal-only change. Metal
-revisions are numbered once over every configuration that shares an ID and
-base revision, so a later change of the 1 GHz grade, which stays at metal
-revision 0, would take metal revision 2.
+revision, a higher metal revision is a later metal-only change. A metal
+revision number names one change of function: the same change takes the same
+number in every configuration, and a different change takes the next number
+that no configuration sharing the ID and base revision has used. The first
+and second revisions, the 1 GHz grade and the four-lane derivative therefore
+all read metal revision 1 (REVISION 0x00000101) once ERROR is
+write-one-to-clear, and the next different change, in any of them, takes
+metal revision 2. The number names the function, not the layout: two blocks
+of one ID, base revision and metal revision answer software alike, whatever
+their grade.
 
 7.3 Clearing ERROR
 ------------------
