@@ -1378,3 +1378,160 @@ bit's feedback, about 20 ps on a path that is not near the critical ones.
 Power rises by the six flops and one gate on the ring clock, well under
 0.01 mW at 100 MHz. The stage should take a few minutes a revision, and each
 whole sign-off run about 15 to 20 minutes.
+
+22. Metal revision 1 of the grade and the four-lane derivative
+==============================================================
+
+Release 1.5 made ``ERROR`` write-one-to-clear in the first and second
+revisions only. The 1 GHz grade, a drop-in replacement for the first revision,
+and the four-lane derivative still read metal revision 0. Release 1.6 makes
+the same change on both, as metal-only changes of their release 1.4 routed
+layouts from their own spare cells, and signs them off beside the six
+configurations of release 1.5, which do not change.
+
+22.1 Function and numbering
+---------------------------
+
+The function is that of section 21.1, and the patch's RTL is release 1.5's
+unchanged: it already follows ``LANES``, so at four lanes it gives four
+request bits, four held copies and four clear terms, and ``ERROR`` bits 0 to
+3. A metal revision number names one change of function, and the same change
+takes the same number in every configuration, so both new metal revisions
+read ``REVISION`` 0x00000101. The interface specification's rule on
+numbering (section 7.2) is restated so before any change file is written: a
+different change takes the next number unused by every configuration of the
+same ID and base revision, so the next one is metal revision 2 wherever it is
+made first.
+
+22.2 Model, cases and bench
+---------------------------
+
+The patch gains a four-lane form, and leaves every file of the three-lane copy
+as release 1.5 made it; ``make`` compares their digests with a list committed
+beside the patch (``eco/metal1/copy_3lane.sha256``), written once from the
+copy of release 1.5.
+
+* The generator writes ``errors_clear_4lane``: the four-lane errors case's
+  script with clears added (bits written 1 and 0, a clear while errors keep
+  coming, reads until the bit clears, lane 3 included), a core reset and a
+  ring reset while a clear is pending. It writes ``ring_reset_rev1_4lane``,
+  the four-lane revision case at metal revision 1.
+* ``designs/ctb_4lane_metal1.json`` in the copy is the four-lane design file
+  at metal revision 1; the two cases take the runs of ``errors_4lane`` and
+  ``ring_reset_rev0_4lane``, so it keeps twelve runs.
+* Every released four-lane case runs at metal revision 1 and passes, or fails
+  with exactly its listed difference (``ring_reset_rev0_4lane`` reads metal
+  revision 1).
+* Mutants of the change are run at four lanes as well: the 15 of release 1.5,
+  and mutants on lane 3 (its request bit, its held copy, its clear term).
+* Two mutants that no case of release 1.5 kills join the set: the clear term
+  without ``taken``, and a clear that wins over a new error in the take
+  cycle. A unit bench of the core's error register in the copy
+  (``ctb_cfg_sync``), which drives the handshake, the held requests and the
+  error counts directly, kills them, or a survivor is listed.
+* A case at metal revision 0, ``errors_write_rev0``, carries the errors
+  case's script with ones written to ``ERROR`` and reads it back unchanged.
+  It runs in CI on the main RTL, beside ``ring_reset_rev1``.
+* CI runs the two new four-lane cases at metal revision 1 and the check that
+  the committed cases equal the generator's. The twelve four-lane runs of the
+  metal revision's design file and the released four-lane cases at metal
+  revision 1 go to ``make signoff``. CI runs its independent steps side by
+  side, within the machine's cores, to come back to about 20 minutes without
+  dropping a check.
+
+22.3 The stage for every configuration
+--------------------------------------
+
+The stage of section 21.2 knew two flows, ``first`` and ``second``. A record
+now names one of four: ``first``, ``second``, ``1ghz`` and ``4lane``, each
+with its make arguments (``GRADE=1ghz``, ``GRADE=4lane``), target and work
+folder (``build/flow``, ``build/east``, ``build/1ghz``, ``build/4lane``).
+The record script refuses a record whose flow, make arguments and routed DEF
+folder do not belong together, and the release checkout's flow call refuses
+a flow that the make arguments do not select. The stage passes the record's
+make arguments to every call in the checkout, so that its final report and
+GDS steps run with the configuration's settings, constraints and work folder,
+and its result folder is ``results/asap7/ctb/eco_metal1`` under that work
+folder, apart from the first and second revisions' results.
+
+The patched copy synthesizes each metal revision with its base
+configuration's settings: the grade with ``GRADE=1ghz`` (its period and
+constraints) into ``build/synth_1ghz_metal1``, the derivative with
+``GRADE=4lane`` and the four-lane metal revision's design file into
+``build/synth_4lane_metal1``.
+
+Each start is its release 1.4 layout rebuilt from the release commit in the
+checkout that the first and second revisions use. Each record
+(``flow/eco/release_1.4_1ghz.toml`` and ``release_1.4_4lane.toml``) is taken
+from two clean rebuilds of that commit, at four threads like the stage, that
+agree with each other and whose views equal the views committed at the
+release.
+
+Release 1.5's two metal revisions are recorded the same way from a rebuild
+of the release 1.5 commit (``flow/eco/release_1.5_first.toml`` and
+``release_1.5_second.toml``: cells, places and fill of the routed DEF, and
+every GDS layer), before any stage script changes, and ``make signoff``
+checks both results against them. A wire added to one of them fails that
+check.
+
+22.4 Change files
+-----------------
+
+The grade and the derivative were synthesized and repaired on their own, so
+their instance and net names differ from the first revision's. Each gets a
+description of its own (``eco/metal1/logic_1ghz.txt`` and
+``logic_4lane.txt``) naming the same terms by the drivers and loads of its own
+routed netlist, and ``scripts/eco_spares.py`` writes the change files
+``eco/metal1/1ghz.txt`` and ``4lane.txt`` from them, as it wrote release
+1.5's. Existing nets carry every term that they can: the write strobe, the
+read decode's two ORs, the status gate's enable, the take or reset, the
+taken flag, the sticky flops' outputs, the data input buffers and the scan
+enable. At four lanes the change takes 26 spares: two NOR2, six NAND2, one
+INV, four OAI21, four AO32, eight SDFH and one ICG.
+
+The new flops go on the ring chain only, as two runs each after a flop of its
+own leaf (the request bits after the flop nearest the request gate on its
+ring leaf, the held copies in the held set's run), and each metal revision's
+ring chain file is written again. Each changed link's shift hold is read at
+FF; a link or a functional path below the hold aim at FF takes a spare delay
+cell. Only the changed nets are routed, on M1 to M7, with every other net
+held; fill is never removed and nothing is legalized again.
+
+22.5 Sign-off
+-------------
+
+``signoff/ctb_1ghz_metal1.toml`` and ``signoff/ctb_4lane_metal1.toml`` take
+the limits and goals of their base configurations and run from the root of
+the patched copy. Each has a ``[frozen]`` table against its release 1.4
+start (base layers, pins, pin order and outline kept; M8, M9, V7 and V8
+held), its own held copies under the held set's crossing scheme, and the
+moved-cell and held-layer faults. The grade's pins are compared with release
+1.1's, the derivative's with its committed pin table. The change's path
+timing reads each configuration's own functional constraints, so the grade's
+new core paths are timed at 1.000 ns, and its figures at the sticky
+endpoints are compared with the whole run's.
+
+``make signoff`` builds the four base configurations and both release 1.5
+metal revisions as released, holds them to their records, builds the two new
+metal revisions and runs eight whole sign-off runs, at most two side by side
+and never two four-lane runs together. The hand-off views of both new metal
+revisions are built, committed under ``views/1ghz_metal1`` and
+``views/4lane_metal1``, and each LEF must equal its base configuration's.
+
+22.6 Estimates
+--------------
+
+================================  ===================  ===================
+Figure                            Grade, m1            Four lanes, m1
+================================  ===================  ===================
+Spares used                       21                   26
+New ring-clock flops              6                    8
+Ring chain                        release 1.4's + 6    release 1.4's + 8
+Period of the new core paths      1.000 ns             1.176 ns
+Crossing bound of held copies     1.176 ns             1.176 ns
+Worst setup of new core paths SS  about +700 ps        about +880 ps
+Changed nets                      about 50             about 60
+================================  ===================  ===================
+
+The stage should take about two minutes a configuration, each whole sign-off
+run 15 to 25 minutes, and ``make signoff`` about 175 minutes with eight runs.
