@@ -794,3 +794,237 @@ generator stopped on a missing driver (W10), both records came from two
 rebuilds that agree (W12, M2), and the bench of the patched copy ran the case
 ``errors_clear``, whose clears and resets the verification plan lists in its
 section 7.2 (W1, W2).
+
+Metal revision 1 of the grade and the four-lane derivative
+==========================================================
+
+Plan section 22 (metal revision 1 of the grade and the four-lane derivative)
+was reviewed before its build, independently of the plan, against plan
+section 21, interface sections 1, 7.2, 7.3, 8 and 9, release 1.5's patch,
+description and change files, the stage's make rules, scripts and records,
+the constraints, the sign-off configurations and design files, the flow
+settings and spare views of the grade and the derivative, and runs r17, r19
+and r20. The patched copy of release 1.4 was made, and release 1.5's
+generator, unchanged, wrote ``errors_clear_4lane`` and
+``ring_reset_rev1_4lane``. On the patched RTL at four lanes both passed, 12
+released four-lane cases passed, and ``ring_reset_rev0_4lane`` failed with
+exactly its listed difference (ring frame 0x810600000101, expected
+0x810600000100). With the core clock at 1.000 ns ``errors_clear`` and
+``ring_reset_rev1`` passed. At four lanes the 15 mutants of release 1.5 and
+three mutants of lane 3 were all killed by ``errors_clear_4lane``, and the
+clear term without ``taken`` and the clear that wins in the take cycle
+survived, as plan 22.2 expects. Several points held. The crossing bound is
+1,176 ps in every mode and grade, since every mode file takes it from the
+same port constraints, and a held copy is read at a take at least two periods
+of 1.000 ns after its capture, so the bound serves the grade. The new core
+endpoints are the three sticky flops' D pins, which the grade's whole run
+times at 1.000 ns. At four lanes bit 3 of ``ERROR`` is ``ring_in_data[3]``
+through its input buffer, ``ERROR_COUNT_3`` and ``CU_COUNT_3`` read at 0x13
+and 0x1B, and lane 3 still reads set 17 ring cycles after a write made a
+cycle before a capture and reads clear at 19, within the bound of interface
+7.3. ``errors_clear_4lane`` carries the records and bins of ``errors_4lane``
+byte for byte, so the released traffic keeps its gate-level runs within the
+twelve. The grade and the derivative stitch their chains again by leaf after
+the tree, so each start's chain file is its own ``scan_chains_cts.txt``, and
+the new flops are all ring-clock flops on the ring chain, with no link
+between the clocks and no lockup latch needed. The cases are listed below.
+
+====  ==========================================  =========  ========================================  ======================
+#     Failing case                                Severity   Fix or reason                             Test or run
+====  ==========================================  =========  ========================================  ======================
+N1    The grade's new core paths would be timed   serious    The path timing takes the constraint      ``metal1-paths`` on
+      at 1.176 ns. ``eco_paths`` in                          file of each configuration and mode,      the grade, its log
+      ``tools/eco.mk`` reads                                 ``ctb_1ghz_func.sdc`` for the grade,      giving the period
+      ``constraints/ctb_$(3).sdc``, and                      ``ctb_func.sdc`` for the derivative and   read. The same call
+      ``metal1-paths`` passes the modes func and             ``ctb_shift.sdc`` for shift in both, in   with ``ctb_func.sdc``
+      shift, so every configuration gets                     a commit of ``tools/``. The crossing      must fail the
+      ``ctb_func.sdc`` (core period 1176 ps).                bound needs no change.                    comparison at the
+      The paths into the three                                                                         sticky endpoints.
+      ``u_cfg_sync.error_sticky[l]`` flops
+      through the new AO32, from the sticky
+      output, the take or reset AO21 and the
+      taken inverter, would show 176 ps more
+      slack than under ``ctb_1ghz_func.sdc``
+      (1000 ps), which the whole run reads, and
+      the comparison of plan 22.5 would not
+      agree.
+N2    No design file is planned for the grade at  serious    ``designs/ctb_1ghz_metal1.json`` in the   ``errors_clear``,
+      metal revision 1.                                      copy, as ``ctb_1ghz.json`` with           ``ring_reset_rev1``,
+      ``designs/ctb_1ghz.json`` (clk 1.0 ns) has             ``errors_clear`` and ``ring_reset_rev1``  ``errors``,
+      no ``CTB_METAL_REV`` and runs ``errors``               in place of ``errors`` and                ``core_reset``,
+      and ``ring_reset_rev0``.                               ``ring_reset_rev0`` and                   ``ring_reset`` and
+      ``designs/ctb_metal1.json`` sets                       ``CTB_METAL_REV=1``, given to the         ``workload`` pass at
+      ``CTB_METAL_REV=1`` but clk 1.176 ns.                  grade's synthesis with ``GRADE=1ghz``.    1.0 ns on the patched
+      Sign-off runs the bench at the first                   Both new design files set their defines   RTL. The grade's whole
+      clock's period, so a grade judged with it              at the top, which synthesis reads, and    run gives period_ns 1.
+      would run its twelve runs at RTL and on                in the bench, which the copy's bench
+      both netlists at 1.176 ns and take 1.176               target reads (``CTB_LANES=4`` too at
+      ns as its target. Synthesis with                       four lanes).
+      ``GRADE=1ghz`` alone reads ``design.json``
+      at metal revision 0, and the equivalence
+      then fails on the REVISION read, as in the
+      first attempt of run r19.
+N3    ``make eco-record`` cannot write the        minor      Make arguments and a result folder for    A grade record with
+      planned records. It passes no                          ``eco-record``, the flows 1ghz and 4lane  flow first or no make
+      ``--make-args``, so every record it writes             in the record script, and steps that      arguments must be
+      holds an empty make_args. It reads only                hold the grade's and the derivative's     refused by the record
+      ``results/asap7/ctb/base`` and its layer               builds to ``release_1.4_1ghz.toml`` and   script.
+      map, so release 1.5's ``eco_metal1``                   ``release_1.4_4lane.toml``.
+      results cannot be recorded, and
+      ``scripts/eco_digest.py`` takes only first
+      and second for ``--flow``. ``make
+      signoff`` holds only the first and second
+      revisions' own builds to release 1.4's
+      records (steps release_first and
+      release_second).
+N4    A record of the wrong flow misdirects the   minor      The two refusals of plan 22.3, with       The grade's stage with
+      stage today. The flow call                             eco-flow-first and eco-flow-second        a flow-first record
+      (``eco_checkout_flow``) passes none of the             refusing a set ``GRADE``, eco-flow-1ghz   stops before the flow
+      record's make arguments, and                           and eco-flow-4lane refusing any other,    call, and the first
+      ``flow/eco/checkout.mk`` has only                      and the make arguments passed to the      revision's results
+      eco-flow-first and eco-flow-second. A                  flow call.                                keep their digests.
+      grade record with flow first would run the
+      first revision's report and GDS steps in
+      ``build/flow`` with the variant
+      ``eco_metal1``, which rewrites the first
+      revision's metal revision results from its
+      own database where they exist, and then
+      fail on the grade's missing
+      ``6_final.def``. A record with flow 1ghz
+      fails at once for want of a rule. Neither
+      passes, but the first overwrites another
+      configuration's results.
+N5    Plan 22.4's hold rule calls for delay       minor      A scan run that can name a delay cell as  A description with an
+      cells that neither the counts nor the                  the driver of a link, and counts of up    HB1 on the link into a
+      generator allow for. A changed link or                 to one HB1 a changed link (8 links at     request flop gives
+      path below the hold aim of 18 ps at FF                 three lanes, 10 at four). Otherwise the   change and chain files
+      takes a spare delay cell. Release 1.5's                rule of plan 21.3, a delay cell only      through it. Scan shift
+      first revision had +14.1 ps at FF on the               where hold fails at FF, is restated.      check.
+      changed link into its last request flop
+      and took none (run r19), so the same link
+      in the grade or the derivative would take
+      one. The counts of 21 and 26 spares leave
+      it out, and the scan statement of
+      ``scripts/eco_spares.py`` wires each new
+      link straight from QN to SI, with no place
+      for an HB1xp67.
+N6    The grade's most exposed core endpoints     minor      The path timing also reports every        Whole run of the
+      are not in the change's path timing. The               endpoint of the other loads of each       grade, gating slack of
+      take or reset net, the taken inverter's                changed net, and the comparison of plan   both gates at SS
+      net and each sticky output are routed                  22.5 names them.                          before and after.
+      again in full with the AO32 loads, so the
+      gating checks of
+      ``u_cfg_sync.u_snapshot_gate`` and
+      ``u_pending_gate`` and the snapshot's
+      sticky bits move at 1.000 ns.
+      ``scripts/eco_paths.tcl`` reports only
+      paths through a used spare's output or
+      into a new flop, so the +700 ps of plan
+      22.6 does not cover them. The grade's
+      worst setup at SS is +81.0 ps against the
+      repair's margin of 60 ps (run r17).
+N7    The metal revision rules of the Makefile    minor      Settings of each configuration for its    Each rule for both.
+      serve the two three-lane revisions only.               grade, design file, functional            Released four-lane
+      ``metal1-synth`` passes no ``GRADE``.                  constraints and pin table, as the         cases at metal
+      ``metal1-views`` and                                   existing ``M1_*_first`` and               revision 1 (12 pass,
+      ``metal1-clock-check`` take the main                   ``M1_*_second`` ones, and a four-lane     the revision case
+      ``FUNC_SDC`` (``ctb_func.sdc``), so the                pass of the bench, released, four-state   gives exactly its
+      grade's models and their flat-timing                   and mutant targets with                   listed failure).
+      comparison would be made at 1.176 ns.                  ``BENCH_LANES=4``.
+      ``metal1-checks`` puts every pin table
+      under ``$(RELEASE_PINS)``, though the
+      derivative's is
+      ``views/4lane/ctb_pins.def``.
+      ``metal1-released`` drops every ``_4lane``
+      case and runs three lanes, and
+      ``metal1-bench`` and ``metal1-4state``
+      read ``designs/ctb_metal1.json`` and
+      three-lane runs.
+N8    ``ring_reset_4lane`` runs in no list.       minor      CI runs ``ring_reset_4lane`` on the main  That CI step. It
+      ``designs/ctb_4lane.json`` runs                        RTL at metal revision 0, beside           passes at metal
+      ``ring_reset_rev0_4lane`` in its place,                ``errors_write_rev0``.                    revisions 0 and 1 on
+      and neither ``scripts/ci.sh`` nor                                                                the main and patched
+      ``scripts/signoff.sh`` runs the bench at                                                         RTL.
+      four lanes (the only such calls are two
+      faults of ``signoff/ctb_4lane.toml``, on
+      ``workload_4lane``). Release 1.4 kept
+      ``ring_reset`` in CI at three lanes (plan
+      20.2) but not its four-lane twin, and
+      under plan 22.2 it runs only at metal
+      revision 1, in ``make signoff``.
+N9    ``errors_clear_4lane`` clears lane 3 at     minor      None for the function, since the request  Lane 3 mutants (held
+      one phase only. Release 1.5's generator,               bits, held copies and clear terms are     copy stuck, request
+      unchanged, writes the case. Lane 3 is                  one vector in the RTL and the             never set, clear
+      cleared by the stretch that writes it a                equivalence proves the gates lane by      dropped) fail at the
+      cycle before a capture and reads it 2, 17,             lane. Plan 22.2 says which lane 3 events  read after 19 cycles.
+      19 and 25 ring cycles later, and by the                the case holds.
+      writes of 0xf. The phase sweeps clear
+      lanes 0 to 2 at offsets 1 to 6, and the
+      writes that add up and the ring-reset
+      stretches use lanes 0 to 2. Lane 3 is
+      written at a known phase only a cycle
+      before a capture, and never with a ring
+      reset pending.
+N10   Release 1.5's metal revision records would  minor      Two clean rebuilds of d2ef79d at four     Digests of both
+      come from one rebuild. Plan 22.3 takes                 threads that agree in every digest and    rebuilds. The check of
+      ``release_1.5_first.toml`` and                         rebuild ``views/metal1`` and              both results in ``make
+      ``release_1.5_second.toml`` from a rebuild             ``views/east_metal1`` byte for byte,      signoff``.
+      of commit d2ef79d. The GDS, routed                     before any stage script changes.
+      netlists and parasitics of those layouts
+      were never committed (run r19), and runs
+      r19 and r20 show only equal views and
+      figures, so one rebuild cannot show that
+      the stage reproduces its result, which
+      case M2 asked of the starts.
+N11   The numbering rule of interface 7.2 is      minor      Each change is numbered over every        None (interface 7.2).
+      scoped by ID, and the derivative's ID                  configuration of the same base revision,
+      (0x43544204) is its own. A change made                 whatever its ID (interface 7.2, plan
+      first on the derivative takes metal                    22.1).
+      revision 2, and a different change made
+      next on the three-lane configurations may
+      also take 2, since none with ID 0x43544203
+      has used it. If the first change later
+      comes to them, it cannot keep the number
+      2, against the rule that the same change
+      takes the same number in every
+      configuration.
+N12   The time figures of plan 22.6 are not       minor      Plan 22.6 gives 35 to 46 minutes a run    Step lines of ``make
+      those of run r20. Inside ``make signoff``,             inside ``make signoff``, and each step    signoff`` and CI.
+      on five cores beside another run, each                 that CI runs side by side takes a pinned
+      whole run took 2,079 to 2,775 s (35 to 46              thread count, within 15 cores with the
+      minutes), and only alone on 14 cores did               sign-off runs.
+      the release runs take 15.0 to 19.5
+      minutes. The total of about 175 minutes
+      agrees with 128 minutes for six runs
+      scaled to eight. CI is to run steps side
+      by side within the machine's cores with no
+      count given, while the layout steps
+      default to 8 threads and CI was timed with
+      two whole runs beside it.
+N13   The 21 and 26 cells rest on netlists that   minor      None before the netlists are read.        Change-file generator
+      were not read. At three lanes the decode               ``scripts/eco_spares.py`` stops on a      on each start,
+      takes the read decode's OR of address bits             driver that a start lacks, and the        equivalence and RTL
+      [7:4] and its OR that is low only for a                equivalence proves the result. A missing  comparison of both
+      low nibble of 8, and each lane's clear                 OR costs an INV and up to three NOR2 or   runs.
+      joins the input of a feedback gate whose               NAND2, within the mix.
+      other inputs carry the core reset
+      (``u_cfg_sync._2338_``, ``_2340_`` and
+      ``_1771_``). The derivative's read decode
+      also covers 0x13 and 0x1B, and the grade
+      was synthesized at 1.000 ns, so either may
+      lack those ORs or build a sticky bit's
+      feedback in another form.
+====  ==========================================  =========  ========================================  ======================
+
+No netlist, routed database or layout of the grade or the derivative was
+built for this review, so their instance and net names, the held gate's
+leaves, the request gate's leaf, the new flops' links, hold and setup
+figures, port-register skew and changed-net counts were not checked, and the
+estimates of plan 22.6 were not measured. The four-state bench was not run at
+four lanes, and no synthesis, equivalence or sign-off run was made. The
+committed leaf lists show that at four lanes only clusters ``spare_03_08``,
+``spare_04_08`` and ``spare_05_08`` lie within 10 um of an ungated ring-clock
+leaf (9.10, 3.02 and 5.86 um), with ``spare_04_07`` next at 16.01 um, against
+five clusters within 6.2 um in the first revision, so the request gate's
+clock join stays short only if its spare comes from one of those three. The
+reach from a whole cluster after the change was not estimated.

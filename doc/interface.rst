@@ -600,7 +600,8 @@ read 0, so the metal revision of such a block has no meaning. Within one base
 revision, a higher metal revision is a later metal-only change. A metal
 revision number names one change of function: the same change takes the same
 number in every configuration, and a different change takes the next number
-that no configuration sharing the ID and base revision has used. The first
+that no configuration of the same base revision has used, whatever its ID, so
+that no number names two changes. The first
 and second revisions, the 1 GHz grade and the four-lane derivative therefore
 all read metal revision 1 (REVISION 0x00000101) once ERROR is
 write-one-to-clear, and the next different change, in any of them, takes

@@ -1399,9 +1399,9 @@ request bits, four held copies and four clear terms, and ``ERROR`` bits 0 to
 takes the same number in every configuration, so both new metal revisions
 read ``REVISION`` 0x00000101. The interface specification's rule on
 numbering (section 7.2) is restated so before any change file is written: a
-different change takes the next number unused by every configuration of the
-same ID and base revision, so the next one is metal revision 2 wherever it is
-made first.
+different change takes the next number that no configuration of the same base
+revision has used, whatever its ID, so the next one is metal revision 2
+wherever it is made first, and no number can name two changes.
 
 22.2 Model, cases and bench
 ---------------------------
@@ -1414,8 +1414,13 @@ copy of release 1.5.
 * The generator writes ``errors_clear_4lane``: the four-lane errors case's
   script with clears added (bits written 1 and 0, a clear while errors keep
   coming, reads until the bit clears, lane 3 included), a core reset and a
-  ring reset while a clear is pending. It writes ``ring_reset_rev1_4lane``,
-  the four-lane revision case at metal revision 1.
+  ring reset while a clear is pending. Each sweep over the phases of a
+  transfer clears lane l at phase (start + l) mod 8, so lane 3 is cleared at
+  phases 4 and 0 and the two sweeps cover all eight, and the ring reset
+  stretch leaves the last two lanes' clears pending, lane 3 among them. At
+  three lanes both rules give release 1.5's case byte for byte. The generator
+  also writes ``ring_reset_rev1_4lane``, the four-lane revision case at metal
+  revision 1.
 * ``designs/ctb_4lane_metal1.json`` in the copy is the four-lane design file
   at metal revision 1; the two cases take the runs of ``errors_4lane`` and
   ``ring_reset_rev0_4lane``, so it keeps twelve runs.
@@ -1486,15 +1491,30 @@ routed netlist, and ``scripts/eco_spares.py`` writes the change files
 1.5's. Existing nets carry every term that they can: the write strobe, the
 read decode's two ORs, the status gate's enable, the take or reset, the
 taken flag, the sticky flops' outputs, the data input buffers and the scan
-enable. At four lanes the change takes 26 spares: two NOR2, six NAND2, one
-INV, four OAI21, four AO32, eight SDFH and one ICG.
+enable. The two netlists differ from the first revision's in two places,
+found by comparing the Boolean function of every net's cone with the first
+revision's terms. Neither has the read decode's OR of a low nibble other
+than 8, but each has an OR that is low only for address 0x08
+(``u_ring_node._0717_`` in the grade, ``_0851_`` in the derivative), so the
+address takes an INV in place of the NOR2. In the derivative each sticky
+bit's hold term is a NOR2 of its flop and the core reset that also feeds the
+status snapshot, which must still see the bit at the take, so the clear
+cannot join that gate. Each lane takes one more NOR2, of its clear term and
+the core reset, into the sticky bit's AO221 alone. The grade takes 21 spares
+(two INV, one NOR2, five NAND2, three OAI21, three AO32, six SDFH, one ICG)
+and the derivative 30 (two INV, five NOR2, six NAND2, four OAI21, four AO32,
+eight SDFH, one ICG). A clock leaf that drives only clock gates has no flop
+for a scan run to enter from, so the generator takes the nearest leaf that
+clocks a flop; release 1.5's change files come out of it unchanged.
 
 The new flops go on the ring chain only, as two runs each after a flop of its
 own leaf (the request bits after the flop nearest the request gate on its
 ring leaf, the held copies in the held set's run), and each metal revision's
 ring chain file is written again. Each changed link's shift hold is read at
-FF; a link or a functional path below the hold aim at FF takes a spare delay
-cell. Only the changed nets are routed, on M1 to M7, with every other net
+FF. As in section 21.3, a spare delay cell goes in only where a new link or
+path fails hold at FF; a link that passes below the flow's hold aim of 18 ps
+is listed with its slack, since the aim covers the estimate of the flow's
+wires, and these links are timed on extracted parasitics. Only the changed nets are routed, on M1 to M7, with every other net
 held; fill is never removed and nothing is legalized again.
 
 22.5 Sign-off
@@ -1509,7 +1529,10 @@ moved-cell and held-layer faults. The grade's pins are compared with release
 1.1's, the derivative's with its committed pin table. The change's path
 timing reads each configuration's own functional constraints, so the grade's
 new core paths are timed at 1.000 ns, and its figures at the sticky
-endpoints are compared with the whole run's.
+endpoints are compared with the whole run's. It reports paths through the
+used spares and into the new flops only. The changed nets' other loads, the
+gating checks of the snapshot and pending gates among them, are timed by the
+whole run, which covers every endpoint.
 
 ``make signoff`` builds the four base configurations and both release 1.5
 metal revisions as released, holds them to their records, builds the two new
@@ -1524,7 +1547,7 @@ revisions are built, committed under ``views/1ghz_metal1`` and
 ================================  ===================  ===================
 Figure                            Grade, m1            Four lanes, m1
 ================================  ===================  ===================
-Spares used                       21                   26
+Spares used                       21                   30
 New ring-clock flops              6                    8
 Ring chain                        release 1.4's + 6    release 1.4's + 8
 Period of the new core paths      1.000 ns             1.176 ns
@@ -1533,5 +1556,9 @@ Worst setup of new core paths SS  about +700 ps        about +880 ps
 Changed nets                      about 50             about 60
 ================================  ===================  ===================
 
-The stage should take about two minutes a configuration, each whole sign-off
-run 15 to 25 minutes, and ``make signoff`` about 175 minutes with eight runs.
+The stage should take about two minutes a configuration. A whole sign-off run
+took 35 to 46 minutes inside ``make signoff`` of release 1.5 (run r20), on
+five cores beside another run, and 15 to 20 minutes alone on 14 cores, so
+``make signoff`` should take about 175 minutes with eight runs. The spare
+counts above are the generator's from the two netlists, against the plan's
+estimate of 26 at four lanes.
