@@ -10,6 +10,11 @@ layer/datatype. check compares a layout with such a record and exits 1 on
 any difference. A GDS layer's digest covers its shapes in the cell that holds
 them and every placement of that cell, so a moved cell changes the layers
 that the cell draws on, and a changed wire the layers that the wire is on.
+
+A record names the flow of the release checkout that built the layout, and a
+record whose flow, make arguments, target and folder do not belong together is
+refused. A metal revision's result is recorded with --routing, which adds a
+digest of every net's wiring; its target is the stage's, not the flow's.
 """
 
 import argparse
@@ -23,6 +28,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_def import FILL_MASTERS, Def, DefError, Tech, is_fill  # noqa: E402
 
 DEF_PARTS = ("cells", "places", "fill")
+
+# Flows of a release checkout: make arguments, target and work folder of each
+FLOWS = {
+    "first":  ("", "final", "build/flow"),
+    "second": ("", "east", "build/east"),
+    "1ghz":   ("GRADE=1ghz", "final", "build/1ghz"),
+    "4lane":  ("GRADE=4lane", "final", "build/4lane"),
+}
 
 
 def digest(items):
@@ -52,6 +65,31 @@ def def_digests(path, fill_masters):
         fill.append(" ".join(tokens))
     return ({"cells": digest(cells), "places": digest(places), "fill": digest(fill)},
             {"cells": len(cells), "fill": len(fill)})
+
+
+def routing_digest(path):
+    """Digest of every net's statement, wiring included, in NETS and SPECIALNETS."""
+    layout = Def(path)
+    if not layout.has("NETS"):
+        raise DefError(f"{path}: no NETS section")
+    nets = [" ".join(tokens) for section in ("NETS", "SPECIALNETS")
+            for _, _, tokens in layout.statements(section)]
+    return digest(nets), len(nets)
+
+
+def flow_problems(flow, make_args, target, routed_def, result=False):
+    """Reasons why a record's flow, make arguments, target and DEF do not belong together."""
+    if flow not in FLOWS:
+        return [f"flow {flow!r} is none of {', '.join(FLOWS)}"]
+    wanted_args, wanted_target, folder = FLOWS[flow]
+    problems = []
+    if " ".join(make_args.split()) != wanted_args:
+        problems.append(f"flow {flow} takes make arguments {wanted_args!r}, the record gives {make_args!r}")
+    if not result and target != wanted_target:
+        problems.append(f"flow {flow} is built by target {wanted_target!r}, the record gives {target!r}")
+    if not routed_def.startswith(folder + "/"):
+        problems.append(f"flow {flow} works in {folder}, the record's routed DEF is {routed_def}")
+    return problems
 
 
 # -----------------------------------------------------------------------------
@@ -132,7 +170,13 @@ def layer_names(lyt):
 # Record file
 # -----------------------------------------------------------------------------
 def write_record(arguments):
+    problems = flow_problems(arguments.flow, arguments.make_args, arguments.target,
+                             arguments.def_name or arguments.def_file, arguments.routing)
+    if problems:
+        raise DefError("; ".join(problems))
     def_part, counts = def_digests(arguments.def_file, arguments.fill)
+    if arguments.routing:
+        def_part["routing"], counts["nets"] = routing_digest(arguments.def_file)
     gds_part = gds_digests(arguments.gds)
     names = layer_names(arguments.lyt)
     title = os.path.basename(arguments.out)
@@ -154,8 +198,8 @@ def write_record(arguments):
         "",
         "[def]",
     ]
-    width = max(len(part) for part in DEF_PARTS)
-    for part in DEF_PARTS:
+    width = max(len(part) for part in def_part)
+    for part in def_part:
         lines.append(f'{part.ljust(width)} = "{def_part[part]}"')
     lines += ["", "[count]"]
     for part, count in counts.items():
@@ -185,6 +229,11 @@ def read_record(path):
         raise DefError(f"{path}: the DEF digests are incomplete")
     if not isinstance(record["gds"], dict) or not record["gds"]:
         raise DefError(f"{path}: no GDS digests")
+    problems = flow_problems(record.get("flow", "first"), record.get("make_args", ""),
+                             record.get("target", "final"), record.get("routed_def", ""),
+                             "routing" in record["def"])
+    if problems:
+        raise DefError(f"{path}: " + "; ".join(problems))
     return record
 
 
@@ -199,12 +248,19 @@ def check(arguments):
         failures.append(f"commit {arguments.commit} is not the release {record['release']}")
 
     parts = arguments.parts or list(DEF_PARTS) + ["gds"]
+    if not arguments.parts and "routing" in record["def"]:
+        parts.insert(len(DEF_PARTS), "routing")
     def_parts = [part for part in parts if part in DEF_PARTS]
     if def_parts:
         def_part, _ = def_digests(arguments.def_file, record["fill_masters"])
         for part in def_parts:
             if def_part[part] != record["def"][part]:
                 failures.append(f"DEF {part} differ")
+    if "routing" in parts:
+        if "routing" not in record["def"]:
+            failures.append("the record holds no routing digest")
+        elif routing_digest(arguments.def_file)[0] != record["def"]["routing"]:
+            failures.append("DEF routing differs")
 
     if "gds" in parts:
         gds_part = gds_digests(arguments.gds)
@@ -245,8 +301,10 @@ def main():
     record.add_argument("--configuration", required=True, help="configuration's name, for the reader")
     record.add_argument("--target", default="final", help="make target that builds the layout (default %(default)s)")
     record.add_argument("--make-args", default="", help="make variables of the configuration, such as GRADE=1ghz")
-    record.add_argument("--flow", choices=["first", "second"], default="first",
-                        help="revision whose flow settings and folders the final steps take (default %(default)s)")
+    record.add_argument("--flow", choices=list(FLOWS), default="first",
+                        help="configuration whose flow settings and folders the final steps take (default %(default)s)")
+    record.add_argument("--routing", action="store_true",
+                        help="record a digest of every net's wiring as well (a metal revision's result)")
     record.add_argument("--chains", default="", help="scan chain file of the routed layout, as named in the checkout")
     record.add_argument("--lyt", help="KLayout technology whose layer map names the GDS layers")
     record.add_argument("--def-name", help="DEF path to write into the record (default --def)")
@@ -259,7 +317,7 @@ def main():
     compare.add_argument("--def", dest="def_file", help="routed DEF")
     compare.add_argument("--gds", help="final GDS")
     compare.add_argument("--commit", help="commit that the layout was built from")
-    compare.add_argument("--parts", nargs="+", choices=list(DEF_PARTS) + ["gds"],
+    compare.add_argument("--parts", nargs="+", choices=list(DEF_PARTS) + ["routing", "gds"],
                          help="parts to compare (default all)")
     compare.add_argument("--free", nargs="+", default=[],
                          help="GDS layers, by number or LEF name, that may differ (a metal-only change)")
@@ -272,7 +330,7 @@ def main():
         if arguments.command == "record":
             return write_record(arguments)
         parts = arguments.parts or list(DEF_PARTS) + ["gds"]
-        if any(part in DEF_PARTS for part in parts) and not arguments.def_file:
+        if any(part in DEF_PARTS + ("routing",) for part in parts) and not arguments.def_file:
             parser.error("check needs --def")
         if "gds" in parts and not arguments.gds:
             parser.error("check needs --gds")
