@@ -43,9 +43,10 @@ ECO_MIN_LAYER    = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(ECO_ST
 # The checkout is built by its own Makefile, with none of this call's variables.
 eco_checkout_make = unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(ECO_START) $(ECO_MAKE_ARGS)
 
-# The final report and GDS steps run with the settings and folders of the
-# start's own revision, as the release defines them (flow/eco/checkout.mk).
-eco_checkout_flow = unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(ECO_START) \
+# The final report and GDS steps run with the make arguments, settings and
+# folders of the start's own configuration, as the release defines them
+# (flow/eco/checkout.mk).
+eco_checkout_flow = unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(ECO_START) $(ECO_MAKE_ARGS) \
                     -f Makefile -f $(CURDIR)/flow/eco/checkout.mk eco-flow-$(ECO_FLOW)
 
 .PHONY: eco-start eco-trial eco-change eco-check eco-record
@@ -132,9 +133,10 @@ eco-check:
 # ------------------------------------------------------------------------------
 # Paths through a change's spares
 # ------------------------------------------------------------------------------
-# $(call eco_paths,DB,CORNER,MODE,SPARES,WORK) times every path through the
-# spares of a change in one corner and mode (scripts/eco_paths.tcl).
-eco_paths = CTB_PATHS_DB=$(1) CTB_PATHS_LIBS='$(call corner_libs,$(2))' CTB_PATHS_SDC=constraints/ctb_$(3).sdc \
+# $(call eco_paths,DB,CORNER,MODE,SPARES,WORK[,SDC]) times every path through
+# the spares of a change in one corner and mode (scripts/eco_paths.tcl), with
+# the mode's constraints or the configuration's own SDC.
+eco_paths = CTB_PATHS_DB=$(1) CTB_PATHS_LIBS='$(call corner_libs,$(2))' CTB_PATHS_SDC=$(or $(6),constraints/ctb_$(3).sdc) \
             CTB_PATHS_CORNER=$(2) CTB_PATHS_MODE=$(3) CTB_PATHS_SPARES='$(4)' CTB_PATHS_WORK=$(5) \
             CTB_SET_RC=$(ASAP7)/setRC.tcl CTB_RC_RULES=$(ASAP7)/rcx_patterns.rules \
             $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl
@@ -143,7 +145,8 @@ eco_paths = CTB_PATHS_DB=$(1) CTB_PATHS_LIBS='$(call corner_libs,$(2))' CTB_PATH
 # Record
 # ------------------------------------------------------------------------------
 # Run at a release, on a build of the release commit: the first revision by
-# default, the second with ECO_RECORD_FLOW=second and its own folder and target.
+# default, another configuration with its ECO_RECORD_FLOW, ECO_RECORD_ARGS,
+# folder and target.
 ECO_COMMIT        ?= HEAD
 ECO_RECORD_FROM   ?= $(FLOW_WORK)
 ECO_RECORD_NAME   ?= $(FLOW_WORK)
@@ -151,12 +154,18 @@ ECO_RECORD_FLOW   ?= first
 ECO_RECORD_TARGET ?= final
 ECO_RECORD_TITLE  ?= first revision
 ECO_RECORD_CHAINS ?= $(FLOW_WORK)/results/asap7/ctb/base/scan_chains_cts.txt
+ECO_RECORD_ARGS   ?=
+# base for a start; a metal revision's result is its variant, recorded with
+# its wiring (ECO_RECORD_EXTRA=--routing)
+ECO_RECORD_VARIANT ?= base
+ECO_RECORD_EXTRA  ?=
 
 eco-record:
 	python3 scripts/eco_digest.py record --commit $$(git rev-parse $(ECO_COMMIT)) --configuration "$(ECO_RECORD_TITLE)" \
-	    --target $(ECO_RECORD_TARGET) --flow $(ECO_RECORD_FLOW) --chains $(ECO_RECORD_CHAINS) \
-	    --def $(ECO_RECORD_FROM)/results/asap7/ctb/base/6_final.def \
-	    --gds $(ECO_RECORD_FROM)/results/asap7/ctb/base/6_final.gds \
+	    --target $(ECO_RECORD_TARGET) --make-args "$(ECO_RECORD_ARGS)" --flow $(ECO_RECORD_FLOW) \
+	    --chains $(ECO_RECORD_CHAINS) $(ECO_RECORD_EXTRA) \
+	    --def $(ECO_RECORD_FROM)/results/asap7/ctb/$(ECO_RECORD_VARIANT)/6_final.def \
+	    --gds $(ECO_RECORD_FROM)/results/asap7/ctb/$(ECO_RECORD_VARIANT)/6_final.gds \
 	    --lyt $(ECO_RECORD_FROM)/objects/asap7/ctb/base/klayout.lyt \
-	    --def-name $(ECO_RECORD_NAME)/results/asap7/ctb/base/6_final.def \
-	    --gds-name $(ECO_RECORD_NAME)/results/asap7/ctb/base/6_final.gds --out $(ECO_RECORD)
+	    --def-name $(ECO_RECORD_NAME)/results/asap7/ctb/$(ECO_RECORD_VARIANT)/6_final.def \
+	    --gds-name $(ECO_RECORD_NAME)/results/asap7/ctb/$(ECO_RECORD_VARIANT)/6_final.gds --out $(ECO_RECORD)
