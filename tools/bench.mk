@@ -50,13 +50,15 @@ BENCH_BIN    := $(BENCH_BUILD)/ctb_tb
 # Cases and model
 # ------------------------------------------------------------------------------
 # The three-lane contexts case was written by a call of its own, whose
-# arguments its header records, so it is written again the same way. So is
-# ring_reset_rev1, the revision case at metal revision 1.
+# arguments its header records, so it is written again the same way. So are
+# ring_reset_rev1, the revision case at metal revision 1, and
+# errors_write_rev0, which the generator writes only when named.
 bench-cases:
 ifeq ($(BENCH_SUFFIX),)
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py contexts
 	$(PYTHON) model/gen_cases.py --metal-rev 1
+	$(PYTHON) model/gen_cases.py errors_write_rev0
 else
 	$(PYTHON) model/gen_cases.py --lanes $(BENCH_LANES)
 endif

@@ -147,10 +147,16 @@ $(EQ_DIR)/in/ref.v: $(RTL_FILES) $(SYNTH_DIR)/files.txt
 	    $(addprefix -D,$(RTL_DEFINES)) --findings $(EQ_DIR)/in/ref.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 
-$(EQ_DIR)/job.yml: tools/eqcheck.yml $(SYNTH_DIR)/ctb.v
+# The thread count is kept in a file that changes only with it, so that the
+# job file is written again when it does.
+$(EQ_DIR)/threads.txt: FORCE
+	@mkdir -p $(EQ_DIR)
+	@echo '$(THREADS)' | cmp -s - $@ || echo '$(THREADS)' > $@
+
+$(EQ_DIR)/job.yml: tools/eqcheck.yml $(SYNTH_DIR)/ctb.v $(EQ_DIR)/threads.txt
 	@mkdir -p $(EQ_DIR)/in
 	rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' $< > $@
+	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' $< > $@
 
 empty :=
 space := $(empty) $(empty)
