@@ -515,13 +515,13 @@ ci-equiv: check-design flow-$(CI_STAGE) equiv-run
 
 ci-early: ci-place
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/$(EARLY_NAME) \
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CI_STAGE).def -j $(THREADS) --out $(SIGNOFF_DIR)/$(EARLY_NAME) \
 	    > $(SIGNOFF_DIR)/$(EARLY_NAME).log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/$(EARLY_NAME).log; exit $$status
 
 # The second revision's scripted start and placement, judged early
 ci-east-early: check-design $(EAST_RESULTS)/$(CI_STAGE).def
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/ctb_east.toml --early $(EAST_RESULTS)/$(CI_STAGE).def --out $(SIGNOFF_DIR)/east_early \
+	signoff run signoff/ctb_east.toml --early $(EAST_RESULTS)/$(CI_STAGE).def -j $(THREADS) --out $(SIGNOFF_DIR)/east_early \
 	    > $(SIGNOFF_DIR)/east_early.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/east_early.log; exit $$status
 
 # Scan chains of the placed netlist, flushed in simulation
