@@ -450,6 +450,18 @@ revision, and six mutants of the register (another address, the decode left
 out, bit 16 set, base revision 2, the tie choice inverted, the metal bits
 reversed) are caught by the revision case and not by ring_reset.
 
+The write case ``errors_write_rev0`` carries the script, records and bins of
+errors with ones written to ERROR after each of its five segments, in turn
+every bit (0xFFFFFFFF), the three lane bits, the lanes set, every bit and
+lane 2. Each write is followed by 40 ring cycles and a read that must return
+ERROR as it was read before the write, then by a write of 0 and a second such
+read. At metal revision 1 a read 25 ring cycles after a write already returns
+the lanes cleared, so the case passes on the main RTL and fails on the RTL of
+metal revision 1, where all 10 reads after the writes return the written
+lanes cleared. The generator writes the case only when it is named. It is not
+one of the twelve runs of the design files and runs on its own
+(``make -f tools/bench.mk bench BENCH_RUNS=errors_write_rev0``).
+
 3.3.1 Refused commits
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -777,9 +789,17 @@ Target               Checks
                      pass except ``ring_reset_rev0``, which must fail with
                      exactly its REVISION read (0x00000101 where it expects
                      0x00000100).
+``metal1-unit``      The unit bench of section 7.5 on the copy's RTL at three
+                     and at four lanes.
 ``metal1-mutants``   Each mutant patch of ``eco/metal1/mutants/`` applied to the
-                     copy's RTL must fail ``errors_clear``. A survivor, or a
-                     mutant that does not apply or build, fails the target.
+                     copy's RTL and judged by ``errors_clear`` at three lanes,
+                     the unit bench at three and four lanes, and
+                     ``errors_clear_4lane`` and ``ring_reset_rev1_4lane`` at
+                     four lanes (``CTB_LANES`` = 4). A mutant is killed when
+                     any of them fails. A survivor, a mutant that does not
+                     apply or build, and a run without a verdict fail the
+                     target, and so does any of the runs failing without a
+                     mutant.
 ===================  =========================================================
 
 The released ``errors`` run writes 0 to ERROR and passes at metal revision 1.
@@ -914,19 +934,81 @@ enable_without_reset             The ring reset does not open the request's   La
                                  clock gate                                   ring reset
 ===============================  ===========================================  ==============================
 
+The seven mutants below join them. The first two are the clear term's cases
+that no run at the ports can place (section 7.4). The other five change lane 3
+only, so that each is the RTL at three lanes and differs at four. An
+equivalence proof of each mutated module against the copy's, made once outside
+the targets, passes at three lanes and fails at four.
+
+===============================  ====================================================
+Mutant                           Change
+===============================  ====================================================
+clear_without_taken              The clear term without ``taken``, so the first take
+                                 after a core reset clears
+clear_wins_over_error            The clear wins over a new error in the take cycle
+request_lane_3_lost              A write sets request bits 0 to 2 only
+request_lane_3_kept_at_capture   The capture drops request bits 0 to 2 only
+held_lane_3_stuck                The held copy takes bits 0 to 2, and lane 3 keeps
+clear_lane_3_from_lane_0         Lane 3's clear term reads lane 0's held copy
+clear_lane_3_without_taken       Lane 3's clear term without ``taken``
+===============================  ====================================================
+
+Each mutant is judged by every check of ``metal1-mutants``, and the table below
+lists which fail. The four-lane column was taken with ``errors_clear_4lane``
+and ``ring_reset_rev1_4lane`` as the generator of the patched copy writes them
+at four lanes (``--lanes 4 --metal-rev 1``). Every mutant is killed. The unit
+bench kills the clear and held mutants, and only the bench runs see the
+request bits and the request's clock gate, which the unit bench drives
+directly.
+
+===============================  ============  ===========  ===========  ==========
+Mutant                           errors_clear  Unit bench,  Unit bench,  Four-lane
+                                               3 lanes      4 lanes      runs
+===============================  ============  ===========  ===========  ==========
+request_replaced                 killed        pass         pass         killed
+request_write_lost_at_capture    killed        pass         pass         killed
+request_never_dropped            killed        pass         pass         killed
+request_kept_in_ring_reset       killed        pass         pass         killed
+request_lanes_shifted            killed        pass         pass         killed
+request_address_bit_0            killed        pass         pass         killed
+held_not_inverted                killed        killed       killed       killed
+held_stuck                       killed        killed       killed       killed
+held_lanes_rotated               killed        killed       killed       killed
+clear_without_take               killed        killed       killed       killed
+clear_inverted                   killed        killed       killed       killed
+clear_every_lane                 killed        killed       killed       killed
+enable_without_write             killed        pass         pass         killed
+enable_without_capture           killed        pass         pass         killed
+enable_without_reset             killed        pass         pass         killed
+clear_without_taken              pass          killed       killed       pass
+clear_wins_over_error            pass          killed       killed       pass
+request_lane_3_lost              pass          pass         pass         killed
+request_lane_3_kept_at_capture   pass          pass         pass         killed
+held_lane_3_stuck                pass          pass         killed       killed
+clear_lane_3_from_lane_0         pass          pass         killed       killed
+clear_lane_3_without_taken       pass          pass         killed       pass
+===============================  ============  ===========  ===========  ==========
+
+The two lane-3 mutants of the request bits survive ``errors_4lane``, the
+released four-lane case, which writes 0 to ERROR only, and are killed by the
+clear case at four lanes alone. The whole target took 18 and 24 minutes in
+two runs, about one minute a mutant for its two bench builds and two unit
+bench builds and their runs.
+
 7.4 Limits
 ----------
 
-The clear case leaves the following unchecked.
+The clear case leaves the following unchecked. The unit bench of section 7.5
+covers the first two and has a limit of its own, the last.
 
 * The first take after a core reset clears nothing, but no case can show it.
   The lanes are held until that take, so every sticky bit is 0 there and no
-  error can arrive in its cycle. A mutant without the ``taken`` term survives
-  ``errors_clear`` and is left out of the set.
+  error can arrive in its cycle. The unit bench of section 7.5 shows it, and
+  kills ``clear_without_taken``.
 * A new error in the cycle of the take that clears its lane must stay set.
   The error's cycle is set by the records and the take's by the clocks, so the
-  case cannot place the two together, and a mutant that lets the clear win
-  would survive.
+  case cannot place the two together. The unit bench places errors in the
+  take cycle and kills ``clear_wins_over_error``.
 * The phase of the transfer is known only after a ring reset, through the
   generator's figures of 8 and 6 ring cycles. A change of the synchronizers
   would fail the case rather than the generator.
@@ -936,3 +1018,57 @@ The clear case leaves the following unchecked.
   revisions that the change is made on.
 * The bound at clk periods other than the bench's comes from the sweep
   outside the bench.
+* The unit bench reads the take inside ``ctb_cfg_sync`` rather than model
+  the handshake, and drives the request bits directly. A change of the
+  handshake or of the ring node is judged by the bench runs alone.
+
+7.5 Unit bench of the error register
+------------------------------------
+
+``eco/metal1/unit/error_register_tb.sv`` holds ``ctb_cfg_sync`` of the copy
+alone, at three or four lanes (``CTB_LANES``), with clk at 1.176 ns and
+ring_clk at 10 ns as in the project's bench. It drives the error counts, rst_n,
+the request bits and ring_rst_n, and the handshake runs between the two
+clocks by itself. Every flop starts random, since the held copy has no reset.
+A reference follows the function of metal revision 1 from the ports and the
+take. Each capture holds the request bits. Each take after the first since a
+core reset clears the set bits whose request is held, except where a new error
+of the lane comes in that cycle. A core reset clears every bit and the taken
+flag. The snapshot is taken at each take and copied to the ring at each
+capture. Each lane's sticky bit and ``taken`` are compared every clk cycle, and
+the ERROR copy every ring cycle.
+
+The stimulus is listed below.
+
+=================================  ============================================
+Input                              Drive
+=================================  ============================================
+Error counts                       Each lane in 0, 0.5%, 3% or 20% of cycles,
+                                   the rate drawn again every 100 to 700
+                                   cycles, and 10% from a core reset's release
+                                   to the first take. In half the takes, errors
+                                   on a drawn set of lanes in the take cycle.
+rst_n                              Low for 1 to 40 cycles, on average once in
+                                   2,000 cycles
+Request bits                       Drawn again in a quarter of the ring cycles:
+                                   every lane, none, or a random set
+ring_rst_n                         Low for 1 to 8 ring cycles, on average once
+                                   in 500 ring cycles
+=================================  ============================================
+
+A run lasts 40,000 ring cycles (400 us) and fails when it sees fewer than 20
+events of any kind in the table below, which lists seed 1, the seed of
+``metal1-unit`` and ``metal1-mutants``. Each run takes about 0.3 s and its
+build about 6 s. Seeds 2 to 5 at clk periods of 1.0, 1.176 and 3.0 ns also
+pass at both lane counts.
+
+================================================  ========  ========
+Event                                             3 lanes   4 lanes
+================================================  ========  ========
+First take after a core reset, a set bit held     91        122
+Take with a held clear and a new error            1,304     1,379
+Take that clears a set bit                        2,105     2,354
+Take that keeps a set bit not requested           2,794     2,965
+Core reset with a set bit                         133       149
+Ring reset                                        61        61
+================================================  ========  ========

@@ -1417,9 +1417,21 @@ def error_segment(rng, config, clean, walked):
     return segment
 
 
-def run_errors(rng, case):
+def write_ones(case, segment, data, note):
+    """Ones written to ERROR, read back unchanged after a clear's longest delay, then 0 written."""
+    flags = sum(result.error_flag << lane for lane, result in enumerate(segment.results))
+    case.write(m.REG_ERROR, data, f"ones written to ERROR: {note}")
+    case.op("WAIT_RING", b=TRANSFER_WAIT, note="a clear of metal revision 1 would read back by now")
+    case.read(m.REG_ERROR, flags, note="ERROR unchanged at metal revision 0")
+    case.write(m.REG_ERROR, 0, "ERROR written 0")
+    case.read(m.REG_ERROR, flags, note="ERROR unchanged")
+    case.op("RING_SYNC", c=2000)
+
+
+def run_errors(rng, case, ones=False):
     # Each lane takes each part in turn: clean, every kind of error, and the
-    # recovery cases with the same-cycle sweep
+    # recovery cases with the same-cycle sweep. ones adds writes of ones to
+    # ERROR after each segment and leaves the rest as it is.
     config = m.Config(width=1512, height=8 * LANES * m.CTU_SIZE, log2_max_bt=7)
     walked = [set() for _ in range(LANES)]
     for clean in range(LANES):
@@ -1441,6 +1453,10 @@ def run_errors(rng, case):
         case.write(m.REG_ERROR, 0, "write to the read-only ERROR")
         case.read(m.REG_ERROR, flags, note=f"ERROR still sticky on every lane but lane {clean}")
         case.op("RING_SYNC", c=2000)
+        if ones:
+            data, note = [(FULL, "every bit"), ((1 << LANES) - 1, "every lane"),
+                          (flags, "the lanes set")][clean % 3]
+            write_ones(case, segment, data, note)
 
     # Errors across the picture edges, the last in the picture's last CTU
     edge = m.Config(width=1000, height=1000, log2_min_qt=6, log2_max_bt=6, log2_max_tt=6, max_mtt=2)
@@ -1460,6 +1476,8 @@ def run_errors(rng, case):
             raise AssertionError(f"lane {lane} misses the error cases {sorted(every - walked[lane])}")
     restart(case, edge, segment, "two pictures with errors across the edges")
     finish(case, segment)
+    if ones:
+        write_ones(case, segment, FULL, "every bit")
 
     # The same-cycle sweep twice on every lane, with records four cycles
     # apart, or seven at four lanes. Back to back, no distance brought the
@@ -1486,6 +1504,8 @@ def run_errors(rng, case):
     case.op("CU_GAPS", ALL_LANES, 0, cu_gaps(0, 0, spacing), f"records {words} cycles apart")
     restart(case, tall, segment, "errors in the same cycle on every lane")
     finish(case, segment)
+    if ones:
+        write_ones(case, segment, 1 << (LANES - 1), f"lane {LANES - 1}")
     return segment
 
 
@@ -1680,6 +1700,11 @@ REVISION_RUN = "ring_reset_rev"
 REVISION_BASE_RUN = "ring_reset"
 METAL_REV = 0
 
+# Written only when named. The write case carries the errors run, whose seed
+# it takes, with ones written to ERROR, which is read-only at metal revision 0.
+WRITE_RUN = "errors_write_rev0"
+WRITE_BASE_RUN = "errors"
+
 
 def set_lanes(lanes):
     global LANES, MIN_RATE
@@ -1699,7 +1724,7 @@ def case_name(name):
 
 
 def build(name, seed, argv, workload_rows):
-    source = REVISION_BASE_RUN if name == REVISION_RUN else name
+    source = {REVISION_RUN: REVISION_BASE_RUN, WRITE_RUN: WRITE_BASE_RUN}.get(name, name)
     rng = random.Random(f"{seed}:{source}")
     case = Case(case_name(name), seed, argv)
     if name == "workload":
@@ -1707,6 +1732,8 @@ def build(name, seed, argv, workload_rows):
     elif name == "contexts":
         segment, closed = run_contexts(rng, case)
         print(f"  contexts: {closed} nodes read the CU just closed above them")
+    elif name == WRITE_RUN:
+        segment = run_errors(rng, case, ones=True)
     else:
         segment = globals()[f"run_{name}"](rng, case)
     return case, segment
@@ -1722,10 +1749,10 @@ def main(argv):
     parser.add_argument("--metal-rev", type=int, default=0,
                         help=f"metal revision that REVISION reads in the {REVISION_RUN} run, whose case "
                              f"goes to {REVISION_RUN}N; other than 0, only that run is written")
-    parser.add_argument("runs", nargs="*")
+    parser.add_argument("runs", nargs="*", help=f"runs to write, every one but {WRITE_RUN} by default")
     args = parser.parse_args(argv)
     runs = args.runs or ([REVISION_RUN] if args.metal_rev else RUNS + [REVISION_RUN])
-    unknown = [name for name in runs if name not in RUNS + [REVISION_RUN]]
+    unknown = [name for name in runs if name not in RUNS + [REVISION_RUN, WRITE_RUN]]
     if unknown:
         parser.error(f"no run named {', '.join(unknown)}")
     if args.lanes < 3:

@@ -49,7 +49,8 @@ def metal_rev():
 
 @pytest.mark.parametrize("argv", [["--lanes", "2"], ["no_such_run"], ["--metal-rev", "256"],
                                   ["--metal-rev", "1", "ring_reset"],
-                                  ["--metal-rev", "1", "ring_reset_rev", "workload"]])
+                                  ["--metal-rev", "1", "ring_reset_rev", "workload"],
+                                  ["--metal-rev", "1", "errors_write_rev0"]])
 def test_bad_arguments_are_refused(argv):
     with pytest.raises(SystemExit):
         g.main(argv)
@@ -99,3 +100,62 @@ def test_released_cases_leave_revision_unread():
                 assert a != m.REG_REVISION, f"{folder.name}: {line}"
             if op == g.OPS["RING_FRAME"] and (c >> 40) & 0x3F == m.RING_NODE:
                 assert (c >> 32) & 0xFF != m.REG_REVISION, f"{folder.name}: {line}"
+
+
+# -----------------------------------------------------------------------------
+# Ones written to ERROR at metal revision 0
+# -----------------------------------------------------------------------------
+# Ring cycles from a write of ERROR to the first read that can show its clear
+# at metal revision 1
+CLEAR_SHOWN = 25
+
+
+def script_ops(path):
+    return [(int(line[0:2], 16), int(line[2:8], 16), int(line[8:16], 16), int(line[16:32], 16))
+            for line in path.read_text().splitlines()[1:]]
+
+
+def test_write_case_carries_the_errors_run():
+    case, _ = g.build("errors_write_rev0", 1, ["errors_write_rev0"], 12)
+    assert case.name == "errors_write_rev0"
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases" / "errors"
+    for name, lanes in (("records", case.records), ("bins", case.bins)):
+        lines = [line for line in (cases / f"{name}.hex").read_text().splitlines()[1:] if line[0] not in "/@"]
+        if name == "records":
+            assert lines == [f"{flag:01x}{record:016x}" for lane in lanes for flag, record in lane]
+        else:
+            assert lines == [f"{word:04x}" for lane in lanes for word in lane]
+
+    # The released operations in order, and the writes between them
+    released = script_ops(cases / "script.hex")[:-1]
+    new = []
+    for operation in ((op, a, b, c) for op, a, b, c, _ in case.script):
+        if released and operation == released[0]:
+            released.pop(0)
+        else:
+            new.append(operation)
+    assert not released
+    ring = {g.OPS[name] for name in ("RING_WRITE", "RING_READ", "WAIT_RING", "RING_SYNC")}
+    assert {op for op, *_ in new} <= ring
+    writes = [b for op, a, b, c in new if op == g.OPS["RING_WRITE"]]
+    assert {b for b in writes if b} == {g.FULL, 0b111, 0b011, 0b100}
+    assert writes.count(0) == 5
+
+    # The read after each write of ones expects ERROR as it read before the
+    # write, and comes after a clear of metal revision 1 would show
+    expected = None
+    waited = None
+    checked = 0
+    for op, a, b, c, _ in case.script:
+        if op == g.OPS["RING_WRITE"] and a == m.REG_ERROR and b:
+            waited = 0
+        elif op == g.OPS["WAIT_RING"] and waited is not None:
+            waited += b
+        elif op == g.OPS["RING_READ"] and a == m.REG_ERROR:
+            if waited is not None:
+                assert (b, c) == (expected, g.FULL)
+                assert waited > CLEAR_SHOWN
+                checked += 1
+                waited = None
+            expected = b
+    assert checked == 5

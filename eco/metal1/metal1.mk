@@ -93,7 +93,7 @@ metal1_judge = status=0; count=0; \
                echo "$$count released $(3)runs at metal revision 1, $(words $(1)) changed as listed"; \
                exit $$status
 
-.PHONY: metal1-copy metal1-bench metal1-released metal1-mutants
+.PHONY: metal1-copy metal1-bench metal1-released
 .PHONY: metal1-bench-4lane metal1-bench-4lane-all metal1-released-4lane
 
 # ------------------------------------------------------------------------------
@@ -198,45 +198,4 @@ metal1-released-4lane: metal1-copy
 	    BENCH_DEFINES="$(METAL1_DEFINES_4LANE)") > $(METAL1_COPY)/released_4lane.log 2>&1; \
 	$(call metal1_judge,$(METAL1_CHANGED_4LANE),$$logs,four-lane )
 
-# ------------------------------------------------------------------------------
-# Mutants
-# ------------------------------------------------------------------------------
-# Each mutant patch applies to the copy's RTL and must fail a new run. A
-# mutant that cannot be applied or built fails the target like a survivor.
-metal1-mutants: metal1-copy
-	@test -n "$(METAL1_MUTANTS)" || (echo "FAIL: no mutants in eco/metal1/mutants"; exit 1)
-	@$(call metal1_bench,$(METAL1_COPY),bench BENCH_RUNS="$(METAL1_NEW_RUNS)" BENCH_DEFINES=CTB_METAL_REV=1) \
-	    > $(METAL1_COPY)/mutants_base.log 2>&1 \
-	    || (cat $(METAL1_COPY)/mutants_base.log; echo "FAIL: the new runs fail without a mutant"; exit 1)
-	@status=0; killed=0; survivors=; \
-	for patch in $(METAL1_MUTANTS); do \
-	    name=$$(basename $$patch .patch); dir=$(METAL1_MUTANT_DIR)/$$name; \
-	    rm -rf $$dir; mkdir -p $$dir; cp -r $(METAL1_COPY)/rtl $$dir/rtl; \
-	    for item in design.json models tb tests tools; do ln -s $(abspath $(METAL1_COPY))/$$item $$dir/$$item; done; \
-	    if ! patch -p1 -s -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
-	        echo "FAIL     $$name: the patch does not apply"; status=1; continue; \
-	    fi; \
-	    if ! $(call metal1_bench,$$dir,bench-build BENCH_DEFINES=CTB_METAL_REV=1) > $$dir/build.log 2>&1; then \
-	        echo "FAIL     $$name: does not build"; status=1; continue; \
-	    fi; \
-	    $(call metal1_bench,$$dir,bench BENCH_RUNS="$(METAL1_NEW_RUNS)" BENCH_DEFINES=CTB_METAL_REV=1) \
-	        > $$dir/bench.log 2>&1; \
-	    by=; broken=; \
-	    for run in $(METAL1_NEW_RUNS); do \
-	        verdict=$$($(call metal1_verdict,$$dir/build/bench/logs/$$run.log)); \
-	        if [ "$$verdict" = "BENCH FAIL" ]; then \
-	            by="$$run: $$($(call metal1_failures,$$dir/build/bench/logs/$$run.log) | head -1)"; break; \
-	        elif [ "$$verdict" != "BENCH PASS" ]; then \
-	            broken=$$run; \
-	        fi; \
-	    done; \
-	    if [ -n "$$by" ]; then \
-	        killed=$$((killed + 1)); echo "killed   $$name by $$by"; \
-	    elif [ -n "$$broken" ]; then \
-	        echo "FAIL     $$name: run $$broken ended without a verdict"; status=1; \
-	    else \
-	        survivors="$$survivors $$name"; echo "SURVIVED $$name"; status=1; \
-	    fi; \
-	done; \
-	echo "$$killed of $(words $(METAL1_MUTANTS)) mutants killed$${survivors:+, survivors:$$survivors}"; \
-	exit $$status
+include eco/metal1/mutants.mk
