@@ -337,31 +337,49 @@ views-east:
 # Metal revision 1
 # ------------------------------------------------------------------------------
 # ERROR cleared by a write of 1, made from spare cells on release 1.4's routed
-# first and second revisions. Both start from one checkout of the release
-# commit, held to its records. eco/metal1/logic.txt is the change in gates;
-# scripts/eco_spares.py maps it onto each start's spares as the committed
-# change files eco/metal1/first.txt and second.txt. The patched copy of the
-# release (eco/metal1/metal1.mk) holds the RTL, cases and design file that the
-# metal revisions' sign-off judges, and their synthesis.
+# first and second revisions (release 1.5), the 1 GHz grade and the four-lane
+# derivative (release 1.6). Every start is built in one checkout of the release
+# commit and held to its record. A description of the change in gates for each
+# netlist (eco/metal1/logic*.txt) is mapped onto that start's spares by
+# scripts/eco_spares.py as the committed change file eco/metal1/NAME.txt. The
+# patched copy of the release (eco/metal1/metal1.mk) holds the RTL, cases and
+# design files that the metal revisions' sign-off judges, and their synthesis.
+# M1_REVISIONS may name a subset, such as M1_REVISIONS="1ghz 4lane".
+.PHONY: metal1-starts metal1-changes metal1-change-check metal1-layouts metal1-released-layouts metal1-4state \
+        metal1-results metal1-synth metal1-synth-one metal1-checks metal1-clock-check metal1-paths metal1-views
 M1_START          := $(BUILD)/eco/release_1.4
-M1_REVISIONS      := first second
+M1_REVISIONS      ?= first second 1ghz 4lane
 M1_VARIANT        := eco_metal1
-M1_RECORD_first   := flow/eco/release_1.4_first.toml
-M1_RECORD_second  := flow/eco/release_1.4_second.toml
-M1_WORK_first     := $(M1_START)/build/flow
-M1_WORK_second    := $(M1_START)/build/east
 M1_TITLE_first    := first revision
 M1_TITLE_second   := second revision
+M1_TITLE_1ghz     := 1 GHz grade
+M1_TITLE_4lane    := four-lane derivative
+M1_FOLDER_first   := flow
+M1_FOLDER_second  := east
+M1_FOLDER_1ghz    := 1ghz
+M1_FOLDER_4lane   := 4lane
+M1_LOGIC_first    := eco/metal1/logic.txt
+M1_LOGIC_second   := eco/metal1/logic.txt
+M1_LOGIC_1ghz     := eco/metal1/logic_1ghz.txt
+M1_LOGIC_4lane    := eco/metal1/logic_4lane.txt
 M1_SETTINGS_first := flow/config.mk
 M1_SETTINGS_second := flow/config_east.mk
-m1_key             = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(M1_RECORD_$(1)))
+M1_SETTINGS_1ghz  := flow/config_1ghz.mk
+M1_SETTINGS_4lane := flow/config_4lane.mk
+M1_SDC_first      := constraints/ctb_func.sdc
+M1_SDC_second     := constraints/ctb_func.sdc
+M1_SDC_1ghz       := constraints/ctb_1ghz_func.sdc
+M1_SDC_4lane      := constraints/ctb_func.sdc
+m1_record          = flow/eco/release_1.4_$(1).toml
+m1_key             = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(call m1_record,$(1)))
 m1_start           = $(M1_START)/$(call m1_key,$(1),routed_def)
-m1_results         = $(M1_WORK_$(1))/results/asap7/ctb/$(M1_VARIANT)
-m1_stage_args      = ECO_NAME=metal1_$(1) ECO_RECORD=$(M1_RECORD_$(1)) ECO_CHANGE=eco/metal1/$(1).txt \
+m1_work            = $(M1_START)/build/$(M1_FOLDER_$(1))
+m1_results         = $(call m1_work,$(1))/results/asap7/ctb/$(M1_VARIANT)
+m1_stage_args      = ECO_NAME=metal1_$(1) ECO_RECORD=$(call m1_record,$(1)) ECO_CHANGE=eco/metal1/$(1).txt \
                      ECO_START=$(M1_START) ECO_VARIANT=$(M1_VARIANT)
 
 # Change files from the starts (their generator; commit what it writes)
-m1_spares = python3 scripts/eco_spares.py change --description eco/metal1/logic.txt --def $(call m1_start,$(1)) \
+m1_spares = python3 scripts/eco_spares.py change --description $(M1_LOGIC_$(1)) --def $(call m1_start,$(1)) \
             --lef $(CELL_LEFS) --chains $(M1_START)/$(call m1_key,$(1),chains) --start-name "$(M1_TITLE_$(1))" \
             --out $(2) --table $(BUILD)/eco/metal1_$(1)_spares.txt
 
@@ -377,25 +395,43 @@ metal1-change-check: metal1-starts
 	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),$(BUILD)/eco/metal1_$(revision).txt) && \
 	    cmp $(BUILD)/eco/metal1_$(revision).txt eco/metal1/$(revision).txt &&) true
 
-# Both layouts, their chain files, and the patched copy's synthesis
+# The layouts and their chain files
 metal1-layouts: metal1-starts
 	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-change $(call m1_stage_args,$(revision)) && \
 	    python3 scripts/eco_spares.py chains --chains $(M1_START)/$(call m1_key,$(revision),chains) \
 	        --change eco/metal1/$(revision).txt --out $(call m1_results,$(revision))/scan_chains.txt &&) true
 
+# Release 1.5's two metal revisions are held to the records of their rebuild
+# from the release 1.5 commit (flow/eco/release_1.5_*.toml), and a result with
+# one wire more on a routing layer must fail that check.
+M1_RELEASED       := first second
+m1_result_check    = python3 scripts/eco_digest.py check --record flow/eco/release_1.5_$(1).toml \
+                     --def $(2) --gds $(call m1_results,$(1))/6_final.gds
+
+metal1-released-layouts:
+	@status=0; $(foreach revision,$(M1_RELEASED), \
+	    $(call m1_result_check,$(revision),$(call m1_results,$(revision))/6_final.def) || status=1; \
+	    mkdir -p $(BUILD)/eco/faults && cp $(call m1_results,$(revision))/6_final.def $(BUILD)/eco/faults/$(revision).def && \
+	    python3 tests/faults/add_shape.py --layer M4 $(BUILD)/eco/faults/$(revision).def && \
+	    if $(call m1_result_check,$(revision),$(BUILD)/eco/faults/$(revision).def) > $(BUILD)/eco/faults/$(revision).log; then \
+	        echo "FAIL: a wire added on M4 of the $(M1_TITLE_$(revision))'s result passes its record"; status=1; \
+	    else echo "fault: $$(grep -m1 FAIL $(BUILD)/eco/faults/$(revision).log)"; fi;) exit $$status
+
 # The copy's four-state bench with the RTL assertions on the runs that the
-# change touches, and its reset check from all-X
+# change touches, and its reset check from all-X, at three and four lanes
 metal1-4state:
 	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk reset-xcheck
 	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk bench-4state \
 	    BENCH_RUNS="errors_clear errors ring_reset_rev1" BENCH_DEFINES=CTB_METAL_REV=1
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk bench-4state \
+	    BENCH_LANES=4 BENCH_RUNS="errors_clear_4lane errors_4lane ring_reset_rev1_4lane" \
+	    BENCH_DEFINES="CTB_LANES=4 CTB_METAL_REV=1"
 
 # The patched copy's build holds what its sign-off reads: each start and
 # result, the chain files and the views, copied from where they were made.
 M1_COPIED        = 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_final.odb scan_chains.txt
-M1_FOLDER_first  = flow
-M1_FOLDER_second = east
 M1_VIEW_FILES    = ctb.lef ctb_SS.lib ctb_TT.lib ctb_FF.lib spare_clusters.txt spare_clock_leaves.txt
+M1_TOMLS         = $(foreach revision,$(M1_REVISIONS),signoff/$(M1_CONFIG_$(revision)).toml)
 
 metal1-results:
 	$(foreach revision,$(M1_REVISIONS), \
@@ -407,27 +443,56 @@ metal1-results:
 	        $(METAL1_COPY)/build/$(M1_FOLDER_$(revision))/results/asap7/ctb/$(M1_VARIANT)/ && \
 	    cp $(addprefix $(BUILD)/views/$(M1_VIEWS_$(revision))/,$(M1_VIEW_FILES)) $(METAL1_COPY)/build/views/$(M1_VIEWS_$(revision))/ && \
 	    cp $(addprefix views/$(M1_VIEWS_$(revision))/,$(M1_VIEW_FILES)) $(METAL1_COPY)/views/$(M1_VIEWS_$(revision))/ &&) \
-	cp signoff/ctb_metal1.toml signoff/ctb_east_metal1.toml $(METAL1_COPY)/signoff/
+	cp $(M1_TOMLS) $(METAL1_COPY)/signoff/
 	cp tests/faults/add_shape.py $(METAL1_COPY)/tests/faults/
 
-# The patched RTL at metal revision 1, synthesized in the copy
-metal1-synth:
-	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) synth \
-	    DESIGN_JSON=designs/ctb_metal1.json SYNTH_DIR=build/synth_metal1 THREADS=$(THREADS)
+# The patched RTL at metal revision 1, synthesized in the copy with each base
+# configuration's make arguments (the grade's period and constraints, the
+# derivative's lane count) and design file. The two revisions share one
+# netlist, which the second call finds up to date.
+M1_DESIGN_first  := designs/ctb_metal1.json
+M1_DESIGN_second := designs/ctb_metal1.json
+M1_DESIGN_1ghz   := designs/ctb_1ghz_metal1.json
+M1_DESIGN_4lane  := designs/ctb_4lane_metal1.json
+M1_SYNTH_first   := build/synth_metal1
+M1_SYNTH_second  := build/synth_metal1
+M1_SYNTH_1ghz    := build/synth_1ghz_metal1
+M1_SYNTH_4lane   := build/synth_4lane_metal1
 
-# Own checks of both metal revisions: insertion and skew of both clocks over
+metal1-synth:
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory metal1-synth-one M1_REVISION=$(revision) &&) true
+
+metal1-synth-one:
+	@test -f $(call m1_record,$(M1_REVISION)) || (echo "FAIL: no record $(call m1_record,$(M1_REVISION))"; exit 1)
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) synth \
+	    $(call m1_key,$(M1_REVISION),make_args) DESIGN_JSON=$(M1_DESIGN_$(M1_REVISION)) \
+	    SYNTH_DIR=$(M1_SYNTH_$(M1_REVISION)) THREADS=$(THREADS)
+
+# Own checks of each metal revision: insertion and skew of both clocks over
 # every sink, since the change joins flops to the ring clock; SLVT share and
 # utilization; the scan shift through every chain of the new chain files;
 # spare figures and cluster map; every revision bit's net on M1 to M3; pins
-# as in release 1.1; and views whose abstract equals the base revision's.
+# as in the base configuration; and views whose abstract equals the base's.
+M1_CONFIG_first   = ctb_metal1
+M1_CONFIG_second  = ctb_east_metal1
+M1_CONFIG_1ghz    = ctb_1ghz_metal1
+M1_CONFIG_4lane   = ctb_4lane_metal1
 M1_CHECKS_first   = $(BUILD)/checks_metal1
 M1_CHECKS_second  = $(BUILD)/checks_east_metal1
+M1_CHECKS_1ghz    = $(BUILD)/checks_1ghz_metal1
+M1_CHECKS_4lane   = $(BUILD)/checks_4lane_metal1
 M1_VIEWS_first    = metal1
 M1_VIEWS_second   = east_metal1
+M1_VIEWS_1ghz     = 1ghz_metal1
+M1_VIEWS_4lane    = 4lane_metal1
 M1_BASE_first     = first
 M1_BASE_second    = east
-M1_PINS_first     = first_pins.def
-M1_PINS_second    = east_pins.def
+M1_BASE_1ghz      = 1ghz
+M1_BASE_4lane     = 4lane
+M1_PINS_first     = $(RELEASE_PINS)/first_pins.def
+M1_PINS_second    = $(RELEASE_PINS)/east_pins.def
+M1_PINS_1ghz      = $(RELEASE_PINS)/1ghz_pins.def
+M1_PINS_4lane     = views/4lane/ctb_pins.def
 
 metal1-checks:
 	@status=0; $(foreach revision,$(M1_REVISIONS), \
@@ -438,8 +503,7 @@ metal1-checks:
 	    python3 scripts/layout_figures.py vt-share $(call m1_results,$(revision))/6_final.def --max 32 || status=1; \
 	    python3 scripts/layout_figures.py pins $(call m1_results,$(revision))/6_final.def \
 	        --out $(M1_CHECKS_$(revision))/pins.tsv || status=1; \
-	    python3 scripts/pin_compare.py --same $(RELEASE_PINS)/$(M1_PINS_$(revision)) \
-	        $(call m1_results,$(revision))/6_final.def || status=1; \
+	    python3 scripts/pin_compare.py --same $(M1_PINS_$(revision)) $(call m1_results,$(revision))/6_final.def || status=1; \
 	    python3 scripts/net_layers.py $(call m1_results,$(revision))/6_final.def --tech-lef $(ECO_TECH_LEF) \
 	        --top M3 || status=1; \
 	    $(call scan_final,$(abspath $(call m1_results,$(revision))),$(call m1_results,$(revision))/scan_chains.txt,$(BUILD)/scan/metal1_$(revision)) \
@@ -451,23 +515,29 @@ metal1-checks:
 	        --leaves $(BUILD)/views/$(M1_VIEWS_$(revision))/spare_clock_leaves.txt || status=1;) exit $$status
 
 metal1-clock-check: CLOCK_NAMES := clk ring_clk
+metal1-clock-check: FUNC_SDC = $(M1_SDC_$(M1_REVISION))
 metal1-clock-check:
 	$(call clock_check,$(call m1_results,$(M1_REVISION)),6_final,extract,$(M1_CHECKS_$(M1_REVISION)))
 
 # Setup and hold of every path through the change's spares, at SS, TT and FF
-# in both modes (scripts/eco_paths.tcl)
+# in both modes (scripts/eco_paths.tcl), with each configuration's own
+# functional constraints, so the grade's core paths are timed at 1.000 ns
 m1_used = $(shell sed -n 's/^spare *//p' eco/metal1/$(1).txt)
+m1_mode_sdc = $(if $(filter func,$(2)),$(M1_SDC_$(1)),constraints/ctb_$(2).sdc)
 
 metal1-paths:
 	@status=0; $(foreach revision,$(M1_REVISIONS),$(foreach corner,SS TT FF,$(foreach mode,func shift, \
-	    $(call eco_paths,$(call m1_results,$(revision))/6_final.odb,$(corner),$(mode),$(call m1_used,$(revision)),$(M1_CHECKS_$(revision))) \
+	    $(call eco_paths,$(call m1_results,$(revision))/6_final.odb,$(corner),$(mode),$(call m1_used,$(revision)),$(M1_CHECKS_$(revision)),$(call m1_mode_sdc,$(revision),$(mode))) \
 	    > $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log 2>&1 || status=1; \
 	    echo "$(M1_TITLE_$(revision)): $$(grep -E '^(worst|FAIL)' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log)";))) \
 	exit $$status
 
 metal1-views:
-	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory views VIEW_RESULTS=$(call m1_results,$(revision)) \
-	    VIEW_OUT=$(BUILD)/views/$(M1_VIEWS_$(revision)) VIEW_NAME='$(M1_TITLE_$(revision)) at metal revision 1' && \
+	@$(foreach revision,$(M1_REVISIONS),test -f $(call m1_record,$(revision)) \
+	    || (echo "FAIL: no record $(call m1_record,$(revision))"; exit 1) &&) true
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory views $(call m1_key,$(revision),make_args) \
+	    VIEW_RESULTS=$(call m1_results,$(revision)) VIEW_OUT=$(BUILD)/views/$(M1_VIEWS_$(revision)) \
+	    VIEW_NAME='$(M1_TITLE_$(revision)) at metal revision 1' && \
 	    python3 scripts/lef_equal.py $(BUILD)/views/$(M1_VIEWS_$(revision))/ctb.lef views/$(M1_BASE_$(revision))/ctb.lef &&) true
 
 # ------------------------------------------------------------------------------

@@ -285,7 +285,7 @@ def check(arguments):
             print(f"FAIL: {failure}")
         print(f"FAIL: {len(failures)} differences from {arguments.record}; checked {checked}")
         return 1
-    print(f"start agrees with {arguments.record} (release {record['release'][:12]}); checked {checked}")
+    print(f"layout agrees with {arguments.record} (release {record['release'][:12]}); checked {checked}")
     return 0
 
 

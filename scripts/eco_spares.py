@@ -16,8 +16,12 @@ Description, one statement a line ('#' starts a comment):
     cell    NAME FUNCTION PIN=SIGNAL ...     a new cell on a spare of FUNCTION
     rewire  INSTANCE/PIN SIGNAL              an existing input moves to SIGNAL
     revision BIT                             metal revision bit BIT set to 1
-    scan    CLOCK CELL/PIN NAME ...          new flops into that clock's chain,
-                                             after a flop on CELL/PIN's leaf
+    scan    CLOCK CELL/PIN NAME ... [delay=NAME]
+                                             new flops into that clock's chain,
+                                             after a flop on CELL/PIN's leaf,
+                                             the link into the first of them
+                                             through the delay cell NAME, a
+                                             cell of function hold without pins
 
 A SIGNAL is driver:INSTANCE/PIN (the net that the pin drives in the start),
 load:INSTANCE/PIN (the net on that input), NAME/PIN (a new cell's output),
@@ -38,6 +42,7 @@ from eco_def import Def, DefError, cell_pins, is_fill, unescape  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+[0-9]*)_(\d+)$")
 TREE_BUFFER = re.compile(r"^(BUF|CKBUF)")
+CLOCK_GATE = re.compile(r"^ICG")
 OUTPUTS = ("OUTPUT", "INOUT")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG)")
 
@@ -50,6 +55,7 @@ class Description:
         self.path = path
         self.layers = None
         self.cells, self.rewires, self.scans, self.revisions = {}, [], [], []
+        self.delays = []
         try:
             handle = open(path, encoding="utf-8")
         except OSError as error:
@@ -74,6 +80,13 @@ class Description:
             for name in names:
                 if name not in self.cells:
                     raise DefError(f"{where}: scan names no cell {name}")
+        for (_, _, _, where), delay in zip(self.scans, self.delays):
+            if delay is not None and (delay not in self.cells or self.cells[delay]["function"] != "hold"
+                                      or self.cells[delay]["pins"]):
+                raise DefError(f"{where}: delay {delay} is no cell of function hold without pins")
+        for name, cell in self.cells.items():
+            if not cell["pins"] and name not in self.delays:
+                raise DefError(f"{cell['where']}: cell {name} has no pins and is no scan's delay")
 
     def statement(self, words, where):
         key = words[0]
@@ -82,7 +95,7 @@ class Description:
                 raise DefError(f"{where}: one 'layers LOW HIGH' line")
             self.layers = (words[1], words[2])
         elif key == "cell":
-            if len(words) < 4:
+            if len(words) < 3:
                 raise DefError(f"{where}: cell NAME FUNCTION PIN=SIGNAL ...")
             name, function = words[1], words[2]
             if name in self.cells:
@@ -105,7 +118,12 @@ class Description:
         elif key == "scan":
             if len(words) < 4 or "/" not in words[2]:
                 raise DefError(f"{where}: scan CLOCK CELL/PIN NAME ...")
-            self.scans.append((words[1], words[2], words[3:], where))
+            names = [word for word in words[3:] if not word.startswith("delay=")]
+            delays = [word[len("delay="):] for word in words[3:] if word.startswith("delay=")]
+            if not names or len(delays) > 1:
+                raise DefError(f"{where}: scan CLOCK CELL/PIN NAME ... [delay=NAME]")
+            self.scans.append((words[1], words[2], names, where))
+            self.delays.append(delays[0] if delays else None)
         else:
             raise DefError(f"{where}: unknown statement '{key}'")
 
@@ -247,7 +265,9 @@ class Mapping:
                 anchors[signal.split("/", 1)[0]].append(layout.centre(instance))
 
         # Cells with fixed anchors first, the rest from their neighbours
-        order = sorted(description.cells, key=lambda n: (not anchors[n], description.cells[n]["where"]))
+        delays = [delay for delay in description.delays if delay is not None]
+        order = sorted((n for n in description.cells if n not in delays),
+                       key=lambda n: (not anchors[n], description.cells[n]["where"]))
         positions = {}
         for sweep in range(3):
             for name in order:
@@ -271,6 +291,15 @@ class Mapping:
                 if signal.startswith("tree:"):
                     self.resolved[(name, pin)] = self.leaf(signal, positions[name], cell["where"])
         self.links = [self.link(clock, leaf, names, where) for clock, leaf, names, where in description.scans]
+
+        # Each delay cell goes between the link's first flop and the first new flop
+        for link, delay in zip(self.links, description.delays):
+            if delay is None:
+                continue
+            before, first = layout.centre(link[2]), positions[link[4][0]]
+            anchors[delay] = [before, first]
+            self.place(delay, ((before[0] + first[0]) / 2, (before[1] + first[1]) / 2))
+            positions[delay] = layout.centre(self.spare[delay])
         broken = [(link[1], link[2]) for link in self.links]
         if len(set(broken)) != len(broken):
             raise DefError("two runs of new flops would break the same link")
@@ -320,8 +349,11 @@ class Mapping:
             start = self.net(root, where)
         best = None
         for leaf in self.layout.tree_leaves(start):
-            reach = min(distance(position, self.layout.centre(i)) for i, _ in self.layout.sinks(leaf)
-                        if not TREE_BUFFER.match(self.layout.components[i][0]))
+            sinks = [i for i, _ in self.layout.sinks(leaf) if not TREE_BUFFER.match(self.layout.components[i][0])]
+            # A leaf that clocks only clock gates has no flop for a scan run to enter from.
+            if all(CLOCK_GATE.match(self.layout.components[i][0]) for i in sinks):
+                continue
+            reach = min(distance(position, self.layout.centre(i)) for i in sinks)
             if best is None or reach < best[1]:
                 best = (leaf, reach)
         if best is None:
@@ -420,14 +452,20 @@ class Mapping:
                 else ("net", self.net(signal, where))
             lines.append(f"break   {target}")
             lines.append(f"make    {target} {kind} {net}")
-        for _, chain, before, after, order in self.links:
+        for (_, chain, before, after, order), delay in zip(self.links, self.description.delays):
             lines.append("")
-            lines.append(f"# scan chain {chain}: {before} -> {' -> '.join(order)} -> {after}")
+            through = f" -> {delay}" if delay else ""
+            lines.append(f"# scan chain {chain}: {before}{through} -> {' -> '.join(order)} -> {after}")
             link_net = self.layout.net_of.get((after, "SI"))
             if link_net is None:
                 raise DefError(f"{after}/SI is on no net")
             first = self.spare[order[0]]
-            lines.append(f"make    {first}/SI net {link_net}")
+            if delay:
+                lines.append(f"break   {self.spare[delay]}/A")
+                lines.append(f"make    {self.spare[delay]}/A net {link_net}")
+                lines.append(f"make    {first}/SI driver {self.spare[delay]}/Y")
+            else:
+                lines.append(f"make    {first}/SI net {link_net}")
             for previous, name in zip(order, order[1:]):
                 lines.append(f"make    {self.spare[name]}/SI driver {self.spare[previous]}/QN")
             lines.append(f"break   {after}/SI")
@@ -441,7 +479,7 @@ class Mapping:
             spare = self.spare[name]
             column, row = SPARE.match(spare).groups()[:2]
             here = self.layout.centre(spare)
-            points = self.anchors[name] + [self.positions[o] for o in self.neighbours(name)]
+            points = self.anchors[name] + [self.positions[o] for o in self.neighbours(name) if o in self.positions]
             mean = sum(distance(here, p) for p in points) / len(points)
             far = max(distance(here, p) for p in points)
             rows.append(f"{name:12s} {cell['function']:8s} {spare:24s} {column}_{row:5s} {mean:10.1f} {far:11.1f}")

@@ -124,38 +124,51 @@ step views_4lane     make GRADE=4lane views
 collect signoff_east
 start signoff_4lane  whole_run ctb_4lane 4lane "$@"
 
-# The release's own revisions equal the records that the metal revisions
-# start from, and every base configuration's revision nets lie on M1 to M3.
-step release_first   python3 scripts/eco_digest.py check --record flow/eco/release_1.4_first.toml \
-                         --def build/flow/results/asap7/ctb/base/6_final.def \
-                         --gds build/flow/results/asap7/ctb/base/6_final.gds
-step release_second  python3 scripts/eco_digest.py check --record flow/eco/release_1.4_second.toml \
-                         --def build/east/results/asap7/ctb/base/6_final.def \
-                         --gds build/east/results/asap7/ctb/base/6_final.gds
+# The release's own configurations equal the records that the metal
+# revisions start from, and every base configuration's revision nets lie on
+# M1 to M3.
+release_check() {
+    python3 scripts/eco_digest.py check --record "flow/eco/release_1.4_$1.toml" \
+        --def "build/$2/results/asap7/ctb/base/6_final.def" --gds "build/$2/results/asap7/ctb/base/6_final.gds"
+}
+step release_first   release_check first flow
+step release_second  release_check second east
+step release_1ghz    release_check 1ghz 1ghz
+step release_4lane   release_check 4lane 4lane
 step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4lane}/results/asap7/ctb/base/6_final.def)"
 
-# Metal revision 1 of both revisions, built while the grade and the derivative
-# are judged: the release checkout built and held to its records, the
-# committed change files as their generator writes them, both changes made,
-# the patched copy's synthesis, bench cases and mutants, each own check, and
-# the views
+# Metal revision 1 of all four configurations, built while the base
+# configurations are judged: the release checkout built and held to its
+# records, the committed change files as their generator writes them, the
+# changes made, release 1.5's two results held to their records, the patched
+# copy's synthesis, bench cases and mutants at three and four lanes, each own
+# check, and the views
 step metal1_starts   make metal1-starts
 step metal1_changes  make metal1-change-check
 step metal1_layouts  make metal1-layouts
+step metal1_released_layouts make metal1-released-layouts
 step metal1_copy     make metal1-copy
 step metal1_synth    make metal1-synth
 step metal1_released make metal1-released
-step metal1_4state  make metal1-4state
+step metal1_bench_4lane make metal1-bench-4lane-all
+step metal1_released_4lane make metal1-released-4lane
+step metal1_4state   make metal1-4state
 step metal1_mutants  make metal1-mutants
 step metal1_checks   make metal1-checks
 step metal1_paths    make metal1-paths
 step metal1_views    make metal1-views
 step metal1_results  make metal1-results
+
+# Two whole runs at a time, and never two four-lane runs together
 collect signoff_1ghz
 start signoff_metal1 eco_run ctb_metal1 "$METAL1_ROOT" metal1 "$@"
 collect signoff_4lane
 start signoff_east_metal1 eco_run ctb_east_metal1 "$METAL1_ROOT" east_metal1 "$@"
 collect signoff_metal1
+start signoff_1ghz_metal1 eco_run ctb_1ghz_metal1 "$METAL1_ROOT" 1ghz_metal1 "$@"
 collect signoff_east_metal1
+start signoff_4lane_metal1 eco_run ctb_4lane_metal1 "$METAL1_ROOT" 4lane_metal1 "$@"
+collect signoff_1ghz_metal1
+collect signoff_4lane_metal1
 
 summary
