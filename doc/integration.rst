@@ -644,12 +644,13 @@ frozen check.
 12. Metal revision 1
 ====================
 
-Release 1.5 adds metal revision 1 of the first and second revisions, in
-which ``ERROR`` is write-one-to-clear. It is a metal-only change of release
-1.4's routed layouts made from their spare cells, with the same cells in the
-same places, the same pins, outline and pin order, and M8, M9, V7 and V8 as
-released. The 1 GHz grade and the four-lane derivative stay at metal
-revision 0, and their layouts and views are release 1.4's.
+Metal revision 1 makes ``ERROR`` write-one-to-clear. It is a metal-only
+change of release 1.4's routed layouts made from their spare cells, with the
+same cells in the same places, the same pins, outline and pin order, and M8,
+M9, V7 and V8 as released. Release 1.5 makes it on the first and second
+revisions, and release 1.6 on the 1 GHz grade and the four-lane derivative.
+Each configuration's layout at metal revision 0 is release 1.4's and stays
+released beside it.
 
 12.1 Software and ports
 -----------------------
@@ -669,17 +670,33 @@ reset with a clear pending.
 12.2 Spares used and left
 -------------------------
 
-Each metal revision uses 21 spares of the first revision's 1,672: 6 flops,
-1 clock gate, 5 NAND2, 2 NOR2, 3 OAI21, 3 AO32 and 1 inverter, in four
-clusters near the ring node and the status transfer (five in the second
-revision). The change file of each
-revision (``eco/metal1/first.txt`` and ``second.txt``) names them. 1,651
-spares are left, and 84 of the 88 clusters in the first revision (83 in the
-second) are still whole. The farthest row site from a whole cluster grows to
-31.94 um, in the north middle where the used clusters lie, and the farthest
-site from a free spare of each function is given by ``make metal1-checks``.
-The cluster maps of the metal revisions (``views/metal1`` and
-``views/east_metal1``) mark the used spares.
+Each metal revision uses the spares below, named by its change file
+(``eco/metal1/first.txt``, ``second.txt``, ``1ghz.txt`` and ``4lane.txt``).
+The grade and the first revision share the cluster grid and the placement of
+their clusters, and at four lanes the change takes a fourth request bit, held
+copy and clear term, a NOR2 a lane for the sticky bit's hold term and a delay
+cell in the scan link into the request bits. The figures come from
+``make metal1-checks`` (runs r19 and r21).
+
+==========================  ===========  ===========  ===========  ===========
+Figure                      First        Second       Grade        Four lanes
+==========================  ===========  ===========  ===========  ===========
+Spares used                 21           21           21           31
+Flops, clock gates          6, 1         6, 1         6, 1         8, 1
+NAND2, NOR2, INV            5, 2, 1      5, 2, 1      5, 1, 2      6, 5, 2
+OAI21, AO32, delay cells    3, 3, 0      3, 3, 0      3, 3, 0      4, 4, 1
+Spares left                 1,651        1,651        1,651        2,021
+Whole clusters              84 of 88     83 of 88     83 of 88     104 of 108
+Farthest site from a whole  31.94 um     31.94 um     31.94 um     32.75 um
+cluster
+==========================  ===========  ===========  ===========  ===========
+
+The farthest site grows where the used clusters lie, near the ring node and
+the status transfer in the north middle, against 20 um in the base layouts;
+it is not judged after a change. The farthest site from a free spare of each
+function is given by ``make metal1-checks``, and the cluster maps of the
+metal revisions (``views/metal1``, ``views/east_metal1``,
+``views/1ghz_metal1`` and ``views/4lane_metal1``) mark the used spares.
 
 12.3 How it is built
 --------------------
@@ -688,24 +705,30 @@ The cluster maps of the metal revisions (``views/metal1`` and
 Command                        Result
 =============================  ==============================================
 ``make metal1-starts``         Release 1.4 rebuilt in ``build/eco/release_1.4``
-                               and held to both records
+                               and held to the four records
 ``make metal1-changes``        The change files written again from the starts
                                (``make metal1-change-check`` compares them)
-``make metal1-layouts``        Both changes routed, to GDS, with their chain
-                               files
+``make metal1-layouts``        The four changes routed, to GDS, with their
+                               chain files
+``make metal1-released-``      Release 1.5's two results held to their records
+``layouts``
 ``make metal1-copy``           The patched copy of the release in
                                ``build/eco/metal1``
 ``make metal1-synth``          The patched RTL synthesized at metal revision 1
+                               with each base configuration's settings
 ``make metal1-checks``         Clocks, figures, pins, revision nets, scan and
-                               spare figures of both metal revisions
+                               spare figures of the four metal revisions
 ``make metal1-views``          Their hand-off views
 ``make metal1-results``        Everything that their sign-off reads, into the
                                patched copy
 =============================  ==============================================
 
-``signoff/ctb_metal1.toml`` and ``signoff/ctb_east_metal1.toml`` are run from
-the root of the patched copy. The hand-off views of each metal revision are
-in ``views/metal1`` and ``views/east_metal1``; the GDS, netlist and
-parasitics are those of ``build/eco/release_1.4/build/flow`` (or ``east``)
-``/results/asap7/ctb/eco_metal1``.
-
+``M1_REVISIONS`` names a subset (``first``, ``second``, ``1ghz``, ``4lane``).
+``signoff/ctb_metal1.toml``, ``ctb_east_metal1.toml``,
+``ctb_1ghz_metal1.toml`` and ``ctb_4lane_metal1.toml`` are run from the root
+of the patched copy. The hand-off views of each metal revision are in
+``views/metal1``, ``views/east_metal1``, ``views/1ghz_metal1`` and
+``views/4lane_metal1``, and each abstract equals its base configuration's pin
+for pin. The GDS, netlist and parasitics are those of
+``build/eco/release_1.4/build/FOLDER/results/asap7/ctb/eco_metal1``, where
+FOLDER is ``flow``, ``east``, ``1ghz`` or ``4lane``.

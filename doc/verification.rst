@@ -774,33 +774,45 @@ of ``ring_reset``. The targets of ``eco/metal1/metal1.mk`` are listed below.
 Each works in a copy of the release commit in ``build/eco/metal1``, so the
 main RTL, the testbench and every released case stay as they are.
 
-===================  =========================================================
-Target               Checks
-===================  =========================================================
-``metal1-copy``      The release commit unpacked and the patch applied. Fails
-                     when the commit is not in the clone, when the patch does
-                     not apply, or when it changes the testbench or a released
-                     case.
-``metal1-bench``     The copy's model tests, its cases of metal revision 1
-                     against those that its model writes again, then the runs
-                     and defines of its ``designs/ctb_metal1.json``
-                     (``CTB_METAL_REV`` = 1). CI runs it.
-``metal1-released``  The 14 released three-lane cases at metal revision 1. All
-                     pass except ``ring_reset_rev0``, which must fail with
-                     exactly its REVISION read (0x00000101 where it expects
-                     0x00000100).
-``metal1-unit``      The unit bench of section 7.5 on the copy's RTL at three
-                     and at four lanes.
-``metal1-mutants``   Each mutant patch of ``eco/metal1/mutants/`` applied to the
-                     copy's RTL and judged by ``errors_clear`` at three lanes,
-                     the unit bench at three and four lanes, and
-                     ``errors_clear_4lane`` and ``ring_reset_rev1_4lane`` at
-                     four lanes (``CTB_LANES`` = 4). A mutant is killed when
-                     any of them fails. A survivor, a mutant that does not
-                     apply or build, and a run without a verdict fail the
-                     target, and so does any of the runs failing without a
-                     mutant.
-===================  =========================================================
+==========================  =========================================================
+Target                      Checks
+==========================  =========================================================
+``metal1-copy``             The release commit unpacked and the patch applied. Fails
+                            when the commit is not in the clone, when the patch does
+                            not apply, when it changes the testbench or a released
+                            case, or when a file of release 1.5's three-lane copy
+                            differs from its digest in
+                            ``eco/metal1/copy_3lane.sha256``.
+``metal1-bench``            The copy's model tests, its cases of metal revision 1
+                            against those that its model writes again, then the runs
+                            and defines of its ``designs/ctb_metal1.json``
+                            (``CTB_METAL_REV`` = 1). CI runs it.
+``metal1-released``         The 14 released three-lane cases at metal revision 1. All
+                            pass except ``ring_reset_rev0``, which must fail with
+                            exactly its REVISION read (0x00000101 where it expects
+                            0x00000100).
+``metal1-bench-4lane``      The copy's model tests, its two four-lane cases of metal
+                            revision 1 against those that its model writes again, and
+                            those two runs at ``CTB_LANES`` = 4 and ``CTB_METAL_REV`` =
+                            1. CI runs it.
+``metal1-bench-4lane-all``  The twelve runs of ``designs/ctb_4lane_metal1.json`` at its
+                            defines. ``make signoff`` runs it.
+``metal1-released-4lane``   The 13 released four-lane cases at metal revision 1 and
+                            four lanes, judged as ``metal1-released`` judges the
+                            three-lane ones, ``ring_reset_rev0_4lane`` being the one
+                            listed difference. ``make signoff`` runs it.
+``metal1-unit``             The unit bench of section 7.5 on the copy's RTL at three
+                            and at four lanes.
+``metal1-mutants``          Each mutant patch of ``eco/metal1/mutants/`` applied to the
+                            copy's RTL and judged by ``errors_clear`` at three lanes,
+                            the unit bench at three and four lanes, and
+                            ``errors_clear_4lane`` and ``ring_reset_rev1_4lane`` at
+                            four lanes (``CTB_LANES`` = 4). A mutant is killed when
+                            any of them fails. A survivor, a mutant that does not
+                            apply or build, and a run without a verdict fail the
+                            target, and so does any of the runs failing without a
+                            mutant.
+==========================  =========================================================
 
 The released ``errors`` run writes 0 to ERROR and passes at metal revision 1.
 The copy's four-state bench (``errors_clear``, ``errors`` and
@@ -1014,8 +1026,9 @@ covers the first two and has a limit of its own, the last.
   would fail the case rather than the generator.
 * While errors still arrive, only the clean lane's bit is read. The other
   lanes are judged at the segment's end.
-* ``errors_clear`` is written for three lanes, the lane count of the
-  revisions that the change is made on.
+* ``errors_clear`` is written for three lanes and ``errors_clear_4lane``
+  for four (section 7.6). Lane 3 is cleared at two phases of the transfer
+  in the four-lane sweeps, not at all eight.
 * The bound at clk periods other than the bench's comes from the sweep
   outside the bench.
 * The unit bench reads the take inside ``ctb_cfg_sync`` rather than model
@@ -1072,3 +1085,32 @@ Take that keeps a set bit not requested           2,794     2,965
 Core reset with a set bit                         133       149
 Ring reset                                        61        61
 ================================================  ========  ========
+
+7.6 Four lanes
+--------------
+
+The 1 GHz grade and the four-lane derivative take the same change (release
+1.6). The grade runs the three-lane cases at its own clock period, 1.000 ns,
+in ``designs/ctb_1ghz_metal1.json``. The derivative has a four-lane form of
+the change's cases, which the patch's generator writes with
+``--lanes 4 --metal-rev 1``.
+
+* ``errors_clear_4lane`` carries the script, records and bins of
+  ``errors_4lane`` with the steps of section 7.2 at four lanes. Each sweep
+  over the phases of a transfer clears lane l at phase (start + l) mod 8,
+  from starts 1 and 1 + LANES, so at four lanes the two sweeps cover all
+  eight phases and lane 3 is cleared at phases 4 and 0. The ring reset
+  stretch leaves the clears of the last two lanes with errors pending, lane 3
+  among them. At three lanes both rules give ``errors_clear`` byte for byte.
+* ``ring_reset_rev1_4lane`` is ``ring_reset_rev0_4lane`` with the REVISION
+  read at metal revision 1.
+* ``designs/ctb_4lane_metal1.json`` runs the two in place of ``errors_4lane``
+  and ``ring_reset_rev0_4lane`` and keeps twelve runs.
+
+The released four-lane cases and the twelve runs of the design file go to
+``make signoff``. CI runs the two new cases and the check that the
+committed cases equal the generator's (``metal1-bench-4lane``), and, on the
+main RTL at metal revision 0, ``ring_reset_4lane``, which no design file
+runs, and ``errors_write_rev0`` (section 3.3). The mutants of section 7.3 are
+judged by these cases at four lanes.
+
