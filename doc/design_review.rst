@@ -1028,3 +1028,22 @@ leaf (9.10, 3.02 and 5.86 um), with ``spare_04_07`` next at 16.01 um, against
 five clusters within 6.2 um in the first revision, so the request gate's
 clock join stays short only if its spare comes from one of those three. The
 reach from a whole cluster after the change was not estimated.
+
+The plan was corrected as the table gives before the change files were
+written, and the build answered the rest. The change's path timing and the
+clock check read each configuration's own constraints, and the grade's
+figures at its sticky endpoints agree with its whole run within 2.6 ps (N1,
+run r21). The grade has its own design file at metal revision 1, and its
+netlist proved equal to the patched RTL at 1.000 ns (N2). The record script
+knows four flows and refuses a record whose flow, make arguments, target and
+folder disagree, the release checkout's flow call refuses a GRADE that is not
+its flow's, and ``make signoff`` holds all four starts to their records (N3,
+N4). The derivative's entry link into the request bits failed hold at FF
+(-5.2 ps), so the generator now puts a spare delay cell into a link, as plan
+section 22.4 gives the rule (N5). The four-lane case clears lane 3 at two
+phases and with a ring reset pending (N9), CI runs ``ring_reset_4lane`` (N8),
+release 1.5's results were recorded from two agreeing rebuilds (N10), and the
+numbering rule counts every configuration of the base revision (N11). Reading
+the two netlists confirmed N13 in both ways it allowed: neither has the
+nibble OR, and the derivative's sticky hold term also feeds the snapshot, so
+the derivative takes 31 spares, not 26.
