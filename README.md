@@ -16,7 +16,8 @@ holds spare cells and a metal revision that software can read, and a flow
 stage makes metal-only changes on a released layout. Release 1.5 adds metal
 revision 1 of the first and second revisions, a metal-only change made from
 their spare cells, in which software clears a lane's sticky error by writing
-1 to its bit of `ERROR`.
+1 to its bit of `ERROR`. Release 1.6 makes the same change on the 1 GHz
+grade and the four-lane derivative.
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -26,55 +27,58 @@ their spare cells, in which software clears a lane's sticky error by writing
 | --- |
 | ![Layout of the four-lane derivative](doc/ctb_4lane_layout.png) |
 
-The metal revisions' layouts are those of the first and second revisions
-above but for the wiring of about 50 nets on M1 to M7.
+The metal revisions' layouts are those of the configurations above but for
+the wiring of 50 to 70 nets on M1 to M7.
 
-Six configurations are signed off in release 1.5: the four base
+Eight configurations are signed off in release 1.6: the four base
 configurations (`signoff/ctb.toml`, `signoff/ctb_east.toml`,
 `signoff/ctb_1ghz.toml`, `signoff/ctb_4lane.toml`), whose sources and
-layouts are release 1.4's, and metal revision 1 of the first and second
-revisions (`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`), each
+layouts are release 1.4's, and metal revision 1 of each of them
+(`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`,
+`signoff/ctb_1ghz_metal1.toml`, `signoff/ctb_4lane_metal1.toml`), each
 ending in SIGNOFF PASS. The metal revisions keep every cell, place, fill
 cell, pin and the layers M8, M9, V7 and V8 of release 1.4 and read REVISION
-0x00000101 (runs r19 and r20). The figures of the base configurations come
-from run r17, those of the metal revisions from run r19. Four hold-buffer
-classes of release 1.4 and three bench weaknesses of the change stand in
-`signoff/pending` (see Open). The releases are described under Releases.
+0x00000101. The first and second revisions' metal revisions are release
+1.5's and equal its recorded layouts. The figures of the base configurations
+come from run r17, those of the metal revisions from runs r19 and r21. Four
+hold-buffer classes of release 1.4 stand in `signoff/pending` (see Open). The
+releases are described under Releases.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured in each configuration, from run r17 (sources of commit 10bb6b6) for
-the four base configurations and from run r19 for the metal revisions (m1).
+the four base configurations and from runs r19 and r21 for the metal
+revisions (m1).
 Figures marked (est.) rest on the typical-only SRAM views and are estimates.
 Cell counts, utilization and power include the spare cells unless a row says
 otherwise, and the SLVT share leaves them out.
 
-| Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes | First, m1 | Second, m1 |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +108.7 SS, +260.1 TT, +338.8 FF | +130.3 SS, +272.2 TT, +345.8 FF | +81.0 SS, +190.5 TT, +246.0 FF | +92.6 SS, +268.0 TT, +338.0 FF | +108.6 SS, +260.9 TT, +339.0 FF | +129.8 SS, +272.7 TT, +345.9 FF |
-| Hold slack (ps), every corner | at least 0 | +43.1 SS, +25.9 TT, +15.8 FF | +29.1 SS, +19.7 TT, +12.5 FF | +36.9 SS, +26.7 TT, +15.0 FF | +31.9 SS, +22.2 TT, +14.2 FF | +43.1 SS, +26.2 TT, +14.0 FF | +28.6 SS, +20.2 TT, +12.7 FF |
-| Scan shift, slack (ps) | 100 MHz | setup +666.0 SS, hold +15.8 FF | setup +650.8 SS, hold +12.5 FF | setup +661.5 SS, hold +15.0 FF | setup +751.3 SS, hold +14.2 FF | setup +664.6 SS, hold +14.0 FF | setup +649.5 SS, hold +12.7 FF |
-| Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same | same | same |
-| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 12.4 ps | met, port-register skew 15.9 ps | met, port-register skew 19.0 ps | met, port-register skew 9.2 ps | met, port-register skew 28.5 ps | met, port-register skew 19.5 ps |
-| Clock insertion, every sink | at most 350 ps | 261.5 SS, 192.1 TT, 154.1 FF (ps) | 267.6 SS, 199.2 TT, 160.5 FF (ps) | 277.9 SS, 204.5 TT, 163.5 FF (ps) | 272.5 SS, 201.0 TT, 161.7 FF (ps) | core clock as the first revision; ring clock 163.2 SS, 119.1 TT, 93.6 FF (ps) | core clock as the second revision; ring clock 148.1 SS, 108.0 TT, 85.2 FF (ps) |
-| Clock skew, every sink | at most 80 ps | 28.0 SS, 23.6 TT, 22.6 FF (ps) | 40.8 SS, 30.6 TT, 26.6 FF (ps) | 62.7 SS, 48.2 TT, 40.7 FF (ps) | 26.3 SS, 21.3 TT, 19.6 FF (ps) | core clock as the first revision; ring clock 41.3 SS, 30.3 TT, 23.7 FF (ps) | core clock as the second revision; ring clock 38.9 SS, 27.5 TT, 21.2 FF (ps) |
-| SLVT share | at most 32% of cells | 3.68% (spares left out) | 4.16% | 4.99% | 2.57% | 3.68% (free spares left out) | 4.16% |
-| Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same | same; the change routes on M2 to M7 | same |
-| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) |
-| Utilization (own script) | 50% at the start; about 55% in the second | 50.6% placed, 51.7% final | 54.0% placed, 55.6% final | 50.7% placed, 51.9% final | 51.7% placed, 52.9% final | 51.7% final | 55.6% final |
-| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 52.3%, goals pass | as the first revision, goal passes | as the second revision, goal passes |
-| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table | frozen check against release 1.4 passes (base layers, pins, pin order, outline; M8, M9, V7, V8); 487 pins identical to release 1.1 | same against the second revision; 487 pins identical to release 1.1 |
-| Size | about 48,000 cells | 48,905 cells synthesized, 56,511 placed | same netlist, 58,671 placed | 49,029 cells synthesized, 57,178 placed | 64,206 cells synthesized, 73,024 placed | 48,885 cells synthesized from the patched RTL, 56,511 placed | 48,885, 58,671 placed |
-| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.61% of area, 19.90 um | 1,672, 2.85%, 2.57%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.81%, 2.45%, 18.17 um | 1,651 free, 21 used, 84 of 88 clusters whole, 31.94 um from a whole cluster (not judged after a change) | 1,651 free, 21 used, 83 whole, 31.94 um |
-| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000100 (base 1, metal 0); 8 bit nets on M1 to M3 | same | same | same | REVISION 0x00000101 (metal 1); 8 bit nets on M1 to M3 | same |
-| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs | 807, bench of the patched copy | same |
-| Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 | 8 | 8 |
-| Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access | as the first revision | as the second revision |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same | same | same |
-| Power on the workload | none set | 34.66 mW at TT (est.), spares 0.6 uW | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) | 34.66 mW at TT (est.) | 34.68 mW at TT (est.) |
-| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.87 ps of flat timing | built; models within 0.55 ps of flat timing | built; models within 0.95 ps of flat timing | built; models within 1.00 ps of flat timing | built; abstract equal to the first revision's; models within 0.87 ps of flat timing | built; abstract equal to the second revision's; models within 0.55 ps |
-| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,232, every class lower | 3,647; SRAM inputs +19%, scan links +20% (pending) | 1,393; SRAM inputs +57% (pending) | 1,595; scan links +13% (pending) | 1,232, as release 1.4 (no delay spare used) | 3,647, as release 1.4 |
+| Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes | First, m1 | Second, m1 | Grade, m1 | Four lanes, m1 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +108.7 SS, +260.1 TT, +338.8 FF | +130.3 SS, +272.2 TT, +345.8 FF | +81.0 SS, +190.5 TT, +246.0 FF | +92.6 SS, +268.0 TT, +338.0 FF | +108.6 SS, +260.9 TT, +339.0 FF | +129.8 SS, +272.7 TT, +345.9 FF | +81.0 SS, +189.3 TT, +247.0 FF | +92.6 SS, +268.4 TT, +338.4 FF |
+| Hold slack (ps), every corner | at least 0 | +43.1 SS, +25.9 TT, +15.8 FF | +29.1 SS, +19.7 TT, +12.5 FF | +36.9 SS, +26.7 TT, +15.0 FF | +31.9 SS, +22.2 TT, +14.2 FF | +43.1 SS, +26.2 TT, +14.0 FF | +28.6 SS, +20.2 TT, +12.7 FF | +37.0 SS, +25.8 TT, +15.0 FF | +31.9 SS, +22.2 TT, +8.2 FF |
+| Scan shift, slack (ps) | 100 MHz | setup +666.0 SS, hold +15.8 FF | setup +650.8 SS, hold +12.5 FF | setup +661.5 SS, hold +15.0 FF | setup +751.3 SS, hold +14.2 FF | setup +664.6 SS, hold +14.0 FF | setup +649.5 SS, hold +12.7 FF | setup +660.5 SS, hold +15.0 FF | setup +750.9 SS, hold +8.2 FF |
+| Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same | same | same | same | same |
+| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 12.4 ps | met, port-register skew 15.9 ps | met, port-register skew 19.0 ps | met, port-register skew 9.2 ps | met, port-register skew 28.5 ps | met, port-register skew 19.5 ps | met, port-register skew 29.8 ps | met, port-register skew 45.7 ps |
+| Clock insertion, every sink | at most 350 ps | 261.5 SS, 192.1 TT, 154.1 FF (ps) | 267.6 SS, 199.2 TT, 160.5 FF (ps) | 277.9 SS, 204.5 TT, 163.5 FF (ps) | 272.5 SS, 201.0 TT, 161.7 FF (ps) | core clock as the first revision; ring clock 163.2 SS, 119.1 TT, 93.6 FF (ps) | core clock as the second revision; ring clock 148.1 SS, 108.0 TT, 85.2 FF (ps) | core clock as the grade; ring clock 173.8 SS, 126.4 TT, 99.3 FF (ps) | core clock as the derivative; ring clock 189.5 SS, 137.0 TT, 107.1 FF (ps) |
+| Clock skew, every sink | at most 80 ps | 28.0 SS, 23.6 TT, 22.6 FF (ps) | 40.8 SS, 30.6 TT, 26.6 FF (ps) | 62.7 SS, 48.2 TT, 40.7 FF (ps) | 26.3 SS, 21.3 TT, 19.6 FF (ps) | core clock as the first revision; ring clock 41.3 SS, 30.3 TT, 23.7 FF (ps) | core clock as the second revision; ring clock 38.9 SS, 27.5 TT, 21.2 FF (ps) | core clock as the grade; ring clock 39.4 SS, 27.8 TT, 21.4 FF (ps) | core clock as the derivative; ring clock 51.1 SS, 37.1 TT, 29.7 FF (ps) |
+| SLVT share | at most 32% of cells | 3.68% (spares left out) | 4.16% | 4.99% | 2.57% | 3.68% (free spares left out) | 4.16% | 4.98% | 2.57% |
+| Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same | same; the change routes on M2 to M7 | same | same; the change routes on M2 to M7 | same |
+| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) | VDD 0.67%, VSS 0.79% (est.) | VDD 0.77%, VSS 0.91% (est.) | VDD 0.80%, VSS 0.85% (est.) | VDD 0.64%, VSS 0.71% (est.) |
+| Utilization (own script) | 50% at the start; about 55% in the second | 50.6% placed, 51.7% final | 54.0% placed, 55.6% final | 50.7% placed, 51.9% final | 51.7% placed, 52.9% final | 51.7% final | 55.6% final | 51.9% final | 52.9% final |
+| Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, fill 52.3%, goals pass | as the first revision, goal passes | as the second revision, goal passes | as the grade, goal passes | as the derivative, goals pass |
+| Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table | frozen check against release 1.4 passes (base layers, pins, pin order, outline; M8, M9, V7, V8); 487 pins identical to release 1.1 | same against the second revision; 487 pins identical to release 1.1 | frozen check against release 1.4 passes; 487 pins identical to release 1.1 | frozen check against release 1.4 passes; 602 pins identical to its pin table |
+| Size | about 48,000 cells | 48,905 cells synthesized, 56,511 placed | same netlist, 58,671 placed | 49,029 cells synthesized, 57,178 placed | 64,206 cells synthesized, 73,024 placed | 48,885 cells synthesized from the patched RTL, 56,511 placed | 48,885, 58,671 placed | 49,302 cells synthesized from the patched RTL at 1.000 ns, 57,178 placed | 64,187 synthesized from the patched RTL at four lanes, 73,024 placed |
+| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.61% of area, 19.90 um | 1,672, 2.85%, 2.57%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.81%, 2.45%, 18.17 um | 1,651 free, 21 used, 84 of 88 clusters whole, 31.94 um from a whole cluster (not judged after a change) | 1,651 free, 21 used, 83 whole, 31.94 um | 1,651 free, 21 used, 83 of 88 whole, 31.94 um | 2,021 free, 31 used, 104 of 108 whole, 32.75 um |
+| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000100 (base 1, metal 0); 8 bit nets on M1 to M3 | same | same | same | REVISION 0x00000101 (metal 1); 8 bit nets on M1 to M3 | same | same | same |
+| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs | 807, bench of the patched copy | same | 807, bench of the patched copy at 1.000 ns | 1,047, bench of the patched copy at four lanes |
+| Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 | 8 | 8 | 8 | 8 |
+| Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access | as the first revision | as the second revision | as the grade | as the derivative |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same | same | same | same | same |
+| Power on the workload | none set | 34.66 mW at TT (est.), spares 0.6 uW | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) | 34.66 mW at TT (est.) | 34.68 mW at TT (est.) | 37.48 mW at TT (est.) | 40.93 mW at TT (est.) |
+| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.87 ps of flat timing | built; models within 0.55 ps of flat timing | built; models within 0.95 ps of flat timing | built; models within 1.00 ps of flat timing | built; abstract equal to the first revision's; models within 0.87 ps of flat timing | built; abstract equal to the second revision's; models within 0.55 ps | built; abstract equal to the grade's; models within 0.96 ps of flat timing | built; abstract equal to the derivative's; models within 1.00 ps |
+| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,232, every class lower | 3,647; SRAM inputs +19%, scan links +20% (pending) | 1,393; SRAM inputs +57% (pending) | 1,595; scan links +13% (pending) | 1,232, as release 1.4 (no delay spare used) | 3,647, as release 1.4 | 1,393, as release 1.4 | 1,595, as release 1.4, and one spare delay cell |
 
 The insertion and skew come from the project's clock script
 (`make clock-check`, `make east-clock-check`, `make GRADE=1ghz clock-check`,
@@ -131,6 +135,29 @@ causes are given in run r19.
 | Port-register skew (ps) | 12.4 | 28.5 | 15.9 | 19.5 |
 | Hold buffers | 1,232 | same | 3,647 | same |
 | Ring chain (flops) | 382 | 388 | 382 | 388 |
+
+### Release 1.6 against release 1.4
+
+Metal revision 1 of the grade and the derivative changes the base layouts by
+21 and 31 spare cells and 51 and 67 routed nets. The table compares each
+with its configuration of release 1.4, from the whole sign-off runs of r17
+and r21, the clock script and power by part; the causes are given in run
+r21.
+
+| Figure | Grade 1.4 | Grade m1 | Four lanes 1.4 | Four lanes m1 |
+| --- | --- | --- | --- | --- |
+| Power, total (est.) | 37.48 | 37.480 | 40.93 | 40.928 |
+| Clock tree, gates and SRAM clock buffers | 3.34 | 3.338 | 3.59 | 3.592 |
+| Registers | 6.42 | 6.424 | 7.00 | 7.003 |
+| Rest of the logic and hold buffers | 2.26 | 2.261 | 2.35 | 2.352 |
+| Free spare cells | 1,672 | 1,651 | 2,052 | 2,021 |
+| Setup at SS (ps) | +81.0 | +81.0 | +92.6 | +92.6 |
+| Hold at FF (ps) | +15.0 | +15.0 | +14.2 | +8.2 (request bit 3 from its ring input) |
+| Ring clock insertion, skew at SS (ps) | 150.9, 18.3 | 173.8, 39.4 | 146.5, 8.8 | 189.5, 51.1 |
+| Core clock insertion, skew at SS (ps) | 277.9, 62.7 | same | 272.5, 26.3 | same |
+| Port-register skew (ps) | 19.0 | 29.8 | 9.2 | 45.7 |
+| Hold buffers | 1,393 | same | 1,595 | same, and one spare delay cell |
+| Ring chain (flops) | 382 | 388 | 431 | 439 |
 
 ## Status
 
@@ -213,6 +240,29 @@ Closed:
   the release 1.4 tree, which feeds 9 of the 14 SRAM clock copies from one
   second-level net that the launching registers of four macros do not share;
   the pending row gives the figures (run r19, section 8).
+* Release 1.6: metal revision 1 of the 1 GHz grade and the four-lane
+  derivative (plan section 22), made from their own spares by descriptions
+  of their own netlists (`eco/metal1/logic_1ghz.txt`, `logic_4lane.txt`),
+  whose terms were found by the Boolean function of each net's cone. The
+  grade takes 21 spares, the derivative 31, among them a NOR2 a lane for a
+  sticky hold term that also feeds the snapshot and a spare delay cell in the
+  scan link into the request bits. Both whole runs ended in SIGNOFF PASS
+  (run r21), with the grade's new core paths timed at 1.000 ns.
+* The stage knows four flows: a record names one with its make arguments,
+  target and folder, and one that disagrees is refused. The starts of the
+  grade and the derivative come from two agreeing rebuilds of release 1.4,
+  and release 1.5's two results are recorded from two agreeing rebuilds of
+  its commit, with a digest of every net's wiring, and held to that record
+  in `make signoff`. The three-lane copy of release 1.5 is held file by file
+  to its digests (`eco/metal1/copy_3lane.sha256`).
+* The change's bench at four lanes (`errors_clear_4lane`,
+  `ring_reset_rev1_4lane`), a unit bench of the core's error register that
+  kills the two clear-term mutants no case reached, five mutants on lane 3
+  (22 of 22 killed), and `errors_write_rev0`, a write of ones to `ERROR` at
+  metal revision 0 that CI runs on the main RTL. Release 1.5's three bench
+  weaknesses are closed by them.
+* CI runs its independent steps side by side and took 11 and 14 minutes in
+  dry runs from a clean clone, against 20 to 23 one step after another.
 
 Open:
 
@@ -234,7 +284,7 @@ Open:
   holds: the second revision's SRAM inputs (802 against 675) and scan links
   (2,361 against 1,972), the grade's SRAM inputs (572 against 365) and the
   derivative's scan links (420 against 373). `signoff/pending` lists them
-  with their causes. Release 1.5 changes no base layout, so they stay. The first revision's
+  with their causes. Releases 1.5 and 1.6 change no base layout, so they stay. The first revision's
   classes fell by 25 to 39%.
 * The second revision keeps the first stitch, since its frozen check allows
   no rewiring of scan inputs, so its scan links take 2,361 of its 3,647 hold
@@ -246,15 +296,22 @@ Open:
   survive (20, 23, 24, 95, 102, 109; reasons in `doc/verification.rst`,
   section 6), and the errors case's alignment of two errors in one cycle
   rests on a gap found in simulation.
-* Metal revision 1 is made for the first and second revisions only; the
-  grade and the derivative stay at metal revision 0. In the metal revisions
-  the farthest site from a whole spare cluster is 31.94 um (the base bar is
-  20 um), the ring clock's skew is 41.3 ps at SS and the port-register skew
-  28.5 ps, both from the request flops behind their spare clock gate.
-* Three weaknesses of the change's bench stand in `signoff/pending`: no case
-  writes ones to `ERROR` at metal revision 0, none forces a new error into
-  the take cycle, and the term that drops a clear at the first take after a
-  core reset cannot be seen at the ports (the comparisons prove the gates).
+* In the metal revisions the farthest site from a whole spare cluster is
+  31.94 um (32.75 um at four lanes; the base bar is 20 um, not judged after
+  a change). The ring clock's skew rises to 41.3 ps (first revision) and
+  51.1 ps (derivative) at SS, and the port-register skew to 28.5, 29.8 and
+  45.7 ps (first revision, grade, derivative), all from the request flops
+  behind their spare clock gate, which take ring input data. The largest
+  clock slew at TT rises to 27.5 ps (second revision) and 29.5 ps (grade) on
+  the request gate's rerouted ring leaf.
+* The derivative's hold at FF falls to +8.2 ps, at request bit 3's D pin from
+  `ring_in_data[3]`; no delay cell was added, since the rule takes one only
+  where hold fails.
+* The metal revisions' whole runs have no lock check. They run from the root
+  of the patched copy of release 1.4 under `build/eco/metal1`, which has no
+  lock beside it, so the sign-off command reports lock as not applicable
+  there; their limits are those of the base configurations, whose runs
+  compare the lock from a clone beside it.
 * Global routing ended with M6 edges over their adjusted capacity by one
   track each: 7 in the derivative and 1 in the second revision (run r17),
   against 1 in the derivative of release 1.3. Detailed routing is clean in
@@ -268,30 +325,34 @@ FF, the utilization, SLVT and pin figures, the spare-cell figures, the scan
 shift through every chain of the routed netlist, the hand-off views with
 their check against flat timing, and the whole sign-off run
 (`signoff/ctb.toml`, `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`,
-`signoff/ctb_4lane.toml`). It holds the release's own first and second
-revisions to the records of release 1.4 (`flow/eco/release_1.4_*.toml`) and
-every revision bit's net to M1 to M3. For metal revision 1 it rebuilds
-release 1.4 in `build/eco/release_1.4`, held to the same records, compares
-the committed change files with their generator, makes both changes, the
-patched copy, its synthesis, the released runs at metal revision 1 and the
-change's mutants, the copy's four-state bench on the changed runs and its
-reset check (added after release 1.5's run), the own checks (both clocks,
-figures, pins, revision nets, scan, spares, the paths through the spares)
-and the views, and runs the two
-metal revisions' whole sign-off (`signoff/ctb_metal1.toml`,
-`signoff/ctb_east_metal1.toml`) from the root of the patched copy, which
-takes their figures from this project's `runs/signoff.csv`. It also runs the
-four-state reset check and every pin comparison. The trial metal revision of
-release 1.4 is no longer run there (`make eco-trial` still makes it, and its
-record stays). Only a step that ends in SIGNOFF PASS counts as signed off.
+`signoff/ctb_4lane.toml`). It holds each base configuration's own layout to
+its record of release 1.4 (`flow/eco/release_1.4_*.toml`) and every revision
+bit's net to M1 to M3. For metal revision 1 it rebuilds release 1.4 in
+`build/eco/release_1.4`, held to the same four records, compares the
+committed change files with their generator, makes the four changes, holds
+release 1.5's two results to their records (`flow/eco/release_1.5_*.toml`,
+with a wire added as a fault), and makes the patched copy, its synthesis
+with each configuration's settings, the released runs at metal revision 1 at
+three and four lanes, the four-lane design file's twelve runs, the copy's
+four-state bench and reset check, the change's mutants, the own checks (both
+clocks, figures, pins, revision nets, scan, spares, the paths through the
+spares) and the views. It then runs the four metal revisions' whole sign-off
+(`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`,
+`signoff/ctb_1ghz_metal1.toml`, `signoff/ctb_4lane_metal1.toml`) from the
+root of the patched copy, which takes their figures from this project's
+`runs/signoff.csv`. It also runs the four-state reset check and every pin
+comparison. Only a step that ends in SIGNOFF PASS counts as signed off.
 `SIGNOFF_ARGS=--record` or `--release` go to every sign-off run. Each whole
-run takes five cores and prints its peak memory, and at most two go side by
-side. Started together on every core, three three-lane runs ran out of
-memory (run r13). On this machine (15 cores, 48 GB, 8 threads a stage) a
-whole `make signoff` from a clean clone took 128 minutes in run r20, with 49
-steps. The whole runs peaked at 14.3, 14.5, 14.5, 18.1, 15.4 and 14.2 GB of
-memory (first revision, second, grade, derivative, first and second metal
-revisions). The machine should run nothing else meanwhile.
+run takes `WHOLE_RUN_CORES` cores (5 unless set) and prints its peak memory.
+At most two go side by side and never two four-lane runs together; started
+together on every core, three three-lane runs ran out of memory (run r13).
+The machine should run nothing else meanwhile. The time and peak memory of
+`make signoff` from a clean clone are given under Releases.
+
+The metal revisions' whole runs have no lock check, since the patched copy
+that they run from stands inside the build folder, with no lock beside it.
+Their limits and goals are their base configurations', and the base
+configurations' release runs compare the lock.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off. Synthesis, layout, simulation and equivalence run on the tools that
@@ -423,16 +484,28 @@ and SRAM model assertions, the four-state reset check, synthesis and the flow th
 floorplan and scan checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed design of each revision and of the
 grade, and the own cases of the pin comparison in both of its modes. At four
-lanes it runs sign-off's design and bench groups (24 s) and the derivative's
-early sign-off run (4 min). It runs the revision case at metal revision 1 on
-the RTL of that revision, the bench of metal revision 1 in the patched copy
-of release 1.4 (its model tests, its cases as its model writes them, and its
-twelve runs), and the spare-cell figures of the first revision and the
-derivative at global placement. It prints one line per step and closes with
-`N passed, N failed`. A CI run from a clean clone of commit ff7bba9, with an
-empty HOME, passed 18 of 18 steps in 23 minutes on this machine, with two
-whole sign-off runs beside it; the later commits change records and
-documents only.
+lanes it runs sign-off's design and bench groups and the derivative's early
+sign-off run. It runs the revision case at metal revision 1 on the RTL of
+that revision, the bench of metal revision 1 in the patched copy of release
+1.4 (its model tests, its cases as its model writes them, and its twelve
+runs), the copy's two four-lane cases with the check that they are what its
+model writes (`make metal1-bench-4lane`), and on the main RTL at metal
+revision 0 the write of ones to `ERROR` (`errors_write_rev0`) and the
+four-lane ring reset, which no design file runs. It also runs the spare-cell
+figures of the first revision and the derivative at global placement.
+
+Steps run side by side. Each step holds a share of the cores that `nproc`
+gives when CI starts, and is started once the steps that it follows have
+ended and its share is free. Every layout step and its early sign-off run are
+pinned to a fifth of the cores (`THREADS` and the sign-off command's `-j`),
+the sign-off bench step to two fifths, and every other step to one or two.
+The first revision is synthesized and placed once, by the step `place`, and
+its spare figures, equivalence, scan check and both revisions' early runs
+read that placement. The grade and the derivative each build their own. A
+step that follows a failed one runs alone, because it may build again what
+that one left unbuilt. CI prints a line as each step starts and ends, keeps
+each step's output in `build/ci/NAME.log`, and closes with
+`N passed, N failed`. Its time on this machine is given under Releases.
 
 Other targets:
 
@@ -451,11 +524,12 @@ Other targets:
 | `make path-classes`, `make hold-classes` | Setup endpoints and hold buffers of a saved stage by class |
 | `make spare-figures`, `make east-spare-figures` | Spare cells of a routed layout by function, their share and reach, and the cluster map (`GRADE=` selects the grade or the derivative) |
 | `make eco-start`, `make eco-trial`, `make eco-check` | The release checkout rebuilt and held to `flow/eco/start_ctb.toml`, the metal-only change of `flow/eco/ECO_NAME.txt`, and every revision bit's net on M1 to M3 |
-| `make eco-record ECO_COMMIT=C` | The digests of a release's revision, into the record (`ECO_RECORD_FLOW=second` for the second revision) |
-| `make metal1-starts`, `make metal1-changes`, `make metal1-change-check` | Release 1.4 rebuilt and held to `flow/eco/release_1.4_*.toml`; the change files written again, or compared with the committed ones |
-| `make metal1-layouts` | Metal revision 1 of both revisions, to GDS, with their chain files |
-| `make metal1-copy`, `make metal1-synth`, `make metal1-bench`, `make metal1-released`, `make metal1-mutants` | The patched copy of release 1.4, its synthesis at metal revision 1, its bench, the released runs and the change's mutants in it |
-| `make metal1-checks`, `make metal1-paths`, `make metal1-views`, `make metal1-results` | Own checks, timing of the paths through the spares and views of both metal revisions, and what their sign-off reads, into the copy |
+| `make eco-record ECO_COMMIT=C` | The digests of a release's configuration, into the record (`ECO_RECORD_FLOW` and `ECO_RECORD_ARGS` name another configuration's flow and make arguments, `ECO_RECORD_VARIANT` and `ECO_RECORD_EXTRA=--routing` a metal revision's result) |
+| `make metal1-starts`, `make metal1-changes`, `make metal1-change-check` | Release 1.4 rebuilt and held to `flow/eco/release_1.4_*.toml`; the change files written again, or compared with the committed ones (`M1_REVISIONS` names a subset of `first second 1ghz 4lane`) |
+| `make metal1-layouts`, `make metal1-released-layouts` | Metal revision 1 of each configuration, to GDS, with its chain file; release 1.5's two results held to `flow/eco/release_1.5_*.toml`, with a wire added as a fault |
+| `make metal1-copy`, `make metal1-synth`, `make metal1-bench`, `make metal1-released`, `make metal1-unit`, `make metal1-mutants` | The patched copy of release 1.4, its synthesis at metal revision 1 with each configuration's settings, its bench, the released runs, the unit bench of its error register and the change's mutants in it |
+| `make metal1-bench-4lane`, `make metal1-bench-4lane-all`, `make metal1-released-4lane`, `make metal1-4state` | The copy's four-lane cases, its four-lane design file's twelve runs and the released four-lane cases at metal revision 1, and its four-state bench and reset check |
+| `make metal1-checks`, `make metal1-paths`, `make metal1-views`, `make metal1-results` | Own checks, timing of the paths through the spares and views of each metal revision, and what their sign-off reads, into the copy |
 | `make picture` | Layout pictures of every configuration |
 | `make signoff` | Every configuration, every own check and every whole sign-off run |
 | `make model` | The Murphi models of the wavefront rules (outside CI) |
