@@ -55,12 +55,19 @@ whole_run() {
 # settings it judges. The copy's record of figures predates the metal
 # revision, so NAME's rows are copied into it from this project's record, and
 # with --record they are copied back.
+# Two runs of a pair can start in the same second, and both rewrite the
+# copy's record, so each copy is made under a lock (run r22 lost rows without it).
+copy_rows() {
+    local name=$1 from=$2 to=$3
+    flock "$STEP_LOGS/rows.lock" bash -c '{ grep -v "^$1," "$3"; grep "^$1," "$2"; } > "$3.$1" && mv "$3.$1" "$3"' \
+        copy_rows "$name" "$from" "$to"
+}
+
 eco_run() {
     local name=$1 root=$2 out=$3
     shift 3
     if grep -q "^$name," runs/signoff.csv; then
-        { grep -v "^$name," "$root/runs/signoff.csv"; grep "^$name," runs/signoff.csv; } \
-            > "$root/runs/signoff.csv.new" && mv "$root/runs/signoff.csv.new" "$root/runs/signoff.csv"
+        copy_rows "$name" runs/signoff.csv "$root/runs/signoff.csv" || return 1
     elif [[ " $* " != *" --record "* ]]; then
         echo "runs/signoff.csv holds no figures of $name: run make signoff with --record once"
         return 1
@@ -74,8 +81,7 @@ eco_run() {
     local status=$?
     wait "$sampler"
     if [[ " $* " == *" --record "* ]]; then
-        { grep -v "^$name," runs/signoff.csv; grep "^$name," "$root/runs/signoff.csv"; } \
-            > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv
+        copy_rows "$name" "$root/runs/signoff.csv" runs/signoff.csv || return 1
     fi
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$out.log"
 }
