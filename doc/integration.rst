@@ -648,7 +648,8 @@ Metal revision 1 makes ``ERROR`` write-one-to-clear. It is a metal-only
 change of release 1.4's routed layouts made from their spare cells, with the
 same cells in the same places, the same pins, outline and pin order, and M8,
 M9, V7 and V8 as released. Release 1.5 makes it on the first and second
-revisions, and release 1.6 on the 1 GHz grade and the four-lane derivative.
+revisions, and it is made for release 1.6 on the 1 GHz grade and the
+four-lane derivative.
 Each configuration's layout at metal revision 0 is release 1.4's and stays
 released beside it.
 
