@@ -50,3 +50,9 @@ r20,metal1 first,48885,eco,+108.6,0,+14.0,0,0,0,0,8351.7,51.7,261.5,28.0,23.8,0.
 r20,metal1 second,48885,eco,+129.8,0,+12.7,0,0,0,0,8479.9,55.6,267.6,40.8,27.5,0.91,PASS (and release)
 r21,metal1 1ghz,49302,eco,+81.0,0,+15.0,0,0,0,0,8409.4,51.9,277.9,62.7,29.5,0.85,PASS
 r21,metal1 4lane,64187,eco,+92.6,0,+8.2,0,0,0,0,10945.8,52.9,272.5,26.3,27.4,0.71,PASS
+r22,first,48905,final,+108.7,0,+15.8,0,0,0,0,8351.7,51.7,261.5,28.0,23.8,0.79,PASS
+r22,second,48905,final,+130.3,0,+12.5,0,0,0,0,8479.9,55.6,267.6,40.8,24.9,0.91,PASS
+r22,1ghz,49029,final,+81.0,0,+15.0,0,0,0,0,8409.4,51.9,277.9,62.7,23.9,0.85,PASS
+r22,4lane,64206,final,+92.6,0,+14.2,0,0,0,0,10945.8,52.9,272.5,26.3,26.7,0.71,PASS
+r22,metal1 first,48885,eco,+108.6,0,+14.0,0,0,0,0,8351.7,51.7,261.5,28.0,23.8,0.79,FAIL (record)
+r22,metal1 second,48885,eco,+129.8,0,+12.7,0,0,0,0,8479.9,55.6,267.6,40.8,27.5,0.91,FAIL (record)

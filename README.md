@@ -30,19 +30,20 @@ grade and the four-lane derivative.
 The metal revisions' layouts are those of the configurations above but for
 the wiring of 50 to 70 nets on M1 to M7.
 
-Eight configurations are signed off in release 1.6: the four base
+Six configurations are signed off in release 1.5: the four base
 configurations (`signoff/ctb.toml`, `signoff/ctb_east.toml`,
 `signoff/ctb_1ghz.toml`, `signoff/ctb_4lane.toml`), whose sources and
-layouts are release 1.4's, and metal revision 1 of each of them
-(`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`,
-`signoff/ctb_1ghz_metal1.toml`, `signoff/ctb_4lane_metal1.toml`), each
-ending in SIGNOFF PASS. The metal revisions keep every cell, place, fill
-cell, pin and the layers M8, M9, V7 and V8 of release 1.4 and read REVISION
-0x00000101. The first and second revisions' metal revisions are release
-1.5's and equal its recorded layouts. The figures of the base configurations
-come from run r17, those of the metal revisions from runs r19 and r21. Four
-hold-buffer classes of release 1.4 stand in `signoff/pending` (see Open). The
-releases are described under Releases.
+layouts are release 1.4's, and metal revision 1 of the first and second
+revisions (`signoff/ctb_metal1.toml`, `signoff/ctb_east_metal1.toml`).
+Metal revision 1 of the grade and the derivative
+(`signoff/ctb_1ghz_metal1.toml`, `signoff/ctb_4lane_metal1.toml`) ended in
+SIGNOFF PASS in its own whole runs (run r21), and release 1.6, which is to
+carry all eight, is not yet named (see Releases). The metal revisions keep
+every cell, place, fill cell, pin and the layers M8, M9, V7 and V8 of release
+1.4 and read REVISION 0x00000101. The figures of the base configurations come
+from run r17, those of the metal revisions from runs r19 and r21. Four
+hold-buffer classes of release 1.4 and the open steps of release 1.6 stand in
+`signoff/pending` (see Open). The releases are described under Releases.
 
 ## Targets and results
 
@@ -266,6 +267,11 @@ Closed:
 
 Open:
 
+* Release 1.6 is not yet named: `make signoff` of its candidate (run r22)
+  failed the record check of the four metal revisions' whole runs through a
+  race in the project's sign-off script, since fixed, and the release runs
+  of the two new configurations wait for a `make signoff` that passes as a
+  whole (`signoff/pending`).
 * Timing, power and IR drop through the SRAMs rest on typical-only views and
   are estimates. Sign-off adds the specification's 1.5 and 1.8 mW a macro to
   the views' own macro power, so the drop is counted against more macro power
@@ -359,6 +365,31 @@ sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 `tools/README.rst` names.
 
 ## Releases
+
+Release 1.6 is not yet named. Its candidate, commit 24122aa
+(24122aa96d316552a7c731ae61457899a1ac068a), adds metal revision 1 of the
+1 GHz grade and the four-lane derivative, metal-only changes of their release
+1.4 routed layouts made from their own spare cells, with the function of
+release 1.5 (interface section 7.3) and REVISION 0x00000101. The four base
+configurations are release 1.4's and the first and second revisions' metal
+revisions are release 1.5's. Against release 1.5 the stage knows four flows
+and refuses a record of the wrong one, the change-file generator takes a
+delay cell into a scan link and skips a clock leaf without flops, the patch
+has a four-lane form of the model, generator and cases, a unit bench of the
+error register and 22 mutants, CI runs its steps side by side, and the
+interface specification numbers metal revisions over every configuration of
+a base revision. Both new metal revisions ended in SIGNOFF PASS in their own
+whole runs (run r21). `make signoff` of the candidate from a clean clone
+(run r22) built every configuration, held every start and both release 1.5
+results to their records and passed every own check, and the four base
+configurations' whole runs ended in SIGNOFF PASS with their records
+unchanged. The metal revisions' runs of release 1.5 passed 30 checks each and
+failed the record check alone, because the project's sign-off script copied
+their record rows into the patched copy from both runs of a pair at once;
+the last pair was stopped when that was read. The script now makes the copy
+under a lock (`signoff/pending`, run r22). The release
+is named once `make signoff` of a commit with the fix passes as a whole and
+the release runs of the two new configurations follow.
 
 Release 1.5 is commit d2ef79d (d2ef79d5869d6cc1d37fd2e547fbfc7e07b7193b).
 It adds metal revision 1 of the first and second revisions, a metal-only change of release 1.4's routed
