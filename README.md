@@ -389,7 +389,12 @@ their record rows into the patched copy from both runs of a pair at once;
 the last pair was stopped when that was read. The script now makes the copy
 under a lock (`signoff/pending`, run r22). The release
 is named once `make signoff` of a commit with the fix passes as a whole and
-the release runs of the two new configurations follow.
+the release runs of the two new configurations follow. A CI dry run of
+commit 35bbc28 from a clean clone with an empty HOME passed all 21 steps in
+21 minutes on 6 of the 15 cores (`STEP_CORES=6`), beside `make signoff`;
+dry runs of the same schedule on all 15 cores took 11 and 14 minutes with
+other jobs on the machine, against 20 minutes with the steps one after
+another.
 
 Release 1.5 is commit d2ef79d (d2ef79d5869d6cc1d37fd2e547fbfc7e07b7193b).
 It adds metal revision 1 of the first and second revisions, a metal-only change of release 1.4's routed
