@@ -94,7 +94,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMP) $(ECO_CHANGE) flow/eco/checkout.mk scri
 	    CTB_ECO_MIN_LAYER=$(ECO_MIN_LAYER) CTB_ECO_DRC=$(ECO_WORK)/route_drc.rpt \
 	    $(ECO_SESSION) flow/scripts/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 \
 	    || (tail -20 $(ECO_WORK)/route.log; exit 1)
-	@grep -E "^(break|make|held|changed|router)" $(ECO_WORK)/route.log
+	@grep -E "^(break|make|held|changed|router|revision)" $(ECO_WORK)/route.log
 	python3 scripts/eco_splice.py splice --change $(ECO_CHANGE) --def $(ECO_START_DEF) $(ECO_LEF_ARGS) \
 	    --routed $(ECO_WORK)/routed.def --out $(ECO_WORK)/eco.def
 	CTB_ECO_DEF=$(ECO_WORK)/eco.def CTB_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
