@@ -336,18 +336,19 @@ views-east:
 # ------------------------------------------------------------------------------
 # Metal revision 1
 # ------------------------------------------------------------------------------
-# ERROR cleared by a write of 1, made from spare cells on release 1.4's routed
-# first and second revisions (release 1.5), the 1 GHz grade and the four-lane
-# derivative (release 1.6). Every start is built in one checkout of the release
-# commit and held to its record. A description of the change in gates for each
-# netlist (eco/metal1/logic*.txt) is mapped onto that start's spares by
-# scripts/eco_spares.py as the committed change file eco/metal1/NAME.txt. The
-# patched copy of the release (eco/metal1/metal1.mk) holds the RTL, cases and
-# design files that the metal revisions' sign-off judges, and their synthesis.
+# ERROR cleared by a write of 1, made from spare cells on the routed layouts of
+# base revision 2: the first and second revisions, the 1 GHz grade and the
+# four-lane derivative. Every start is built in one checkout of the commit of
+# base revision 2's layouts (flow/eco/base2_*.toml) and held to its record. A
+# description of the change in gates for each netlist (eco/metal1/logic*.txt)
+# is mapped onto that start's spares by scripts/eco_spares.py as the committed
+# change file eco/metal1/NAME.txt. The patched copy of that commit
+# (eco/metal1/metal1.mk) holds the RTL, cases and design files that the metal
+# revisions' sign-off judges, and their synthesis.
 # M1_REVISIONS may name a subset, such as M1_REVISIONS="1ghz 4lane".
-.PHONY: metal1-starts metal1-changes metal1-change-check metal1-layouts metal1-released-layouts metal1-4state \
+.PHONY: metal1-starts metal1-changes metal1-change-check metal1-layouts metal1-layout-records metal1-record metal1-4state \
         metal1-results metal1-synth metal1-synth-one metal1-checks metal1-clock-check metal1-paths metal1-views
-M1_START          := $(BUILD)/eco/release_1.4
+M1_START          := $(BUILD)/eco/base2
 M1_REVISIONS      ?= first second 1ghz 4lane
 M1_VARIANT        := eco_metal1
 M1_TITLE_first    := first revision
@@ -370,7 +371,7 @@ M1_SDC_first      := constraints/ctb_func.sdc
 M1_SDC_second     := constraints/ctb_func.sdc
 M1_SDC_1ghz       := constraints/ctb_1ghz_func.sdc
 M1_SDC_4lane      := constraints/ctb_func.sdc
-m1_record          = flow/eco/release_1.4_$(1).toml
+m1_record          = flow/eco/base2_$(1).toml
 m1_key             = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(call m1_record,$(1)))
 m1_start           = $(M1_START)/$(call m1_key,$(1),routed_def)
 m1_work            = $(M1_START)/build/$(M1_FOLDER_$(1))
@@ -401,21 +402,31 @@ metal1-layouts: metal1-starts
 	    python3 scripts/eco_spares.py chains --chains $(M1_START)/$(call m1_key,$(revision),chains) \
 	        --change eco/metal1/$(revision).txt --out $(call m1_results,$(revision))/scan_chains.txt &&) true
 
-# Release 1.5's two metal revisions are held to the records of their rebuild
-# from the release 1.5 commit (flow/eco/release_1.5_*.toml), and a result with
-# one wire more on a routing layer must fail that check.
-M1_RELEASED       := first second
-m1_result_check    = python3 scripts/eco_digest.py check --record flow/eco/release_1.5_$(1).toml \
+# Each metal revision is held to the record of its first build (flow/eco/
+# base2_metal1_*.toml, wiring included), and a result with one wire more on a
+# routing layer must fail that check.
+m1_layout_record   = flow/eco/base2_metal1_$(1).toml
+m1_result_check    = python3 scripts/eco_digest.py check --record $(call m1_layout_record,$(1)) \
                      --def $(2) --gds $(call m1_results,$(1))/6_final.gds
 
-metal1-released-layouts:
-	@status=0; $(foreach revision,$(M1_RELEASED), \
+metal1-layout-records:
+	@status=0; $(foreach revision,$(M1_REVISIONS), \
 	    $(call m1_result_check,$(revision),$(call m1_results,$(revision))/6_final.def) || status=1; \
 	    mkdir -p $(BUILD)/eco/faults && cp $(call m1_results,$(revision))/6_final.def $(BUILD)/eco/faults/$(revision).def && \
 	    python3 tests/faults/add_shape.py --layer M4 $(BUILD)/eco/faults/$(revision).def && \
 	    if $(call m1_result_check,$(revision),$(BUILD)/eco/faults/$(revision).def) > $(BUILD)/eco/faults/$(revision).log; then \
 	        echo "FAIL: a wire added on M4 of the $(M1_TITLE_$(revision))'s result passes its record"; status=1; \
 	    else echo "fault: $$(grep -m1 FAIL $(BUILD)/eco/faults/$(revision).log)"; fi;) exit $$status
+
+# The record of a metal revision's result, written from its first build
+metal1-record:
+	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-record ECO_COMMIT=$(ECO_COMMIT) \
+	    ECO_RECORD=$(call m1_layout_record,$(revision)) ECO_RECORD_FROM=$(call m1_work,$(revision)) \
+	    ECO_RECORD_NAME=build/$(M1_FOLDER_$(revision)) ECO_RECORD_VARIANT=$(M1_VARIANT) ECO_RECORD_EXTRA=--routing \
+	    ECO_RECORD_FLOW=$(call m1_key,$(revision),flow) ECO_RECORD_TARGET=metal1-layouts \
+	    ECO_RECORD_ARGS='$(call m1_key,$(revision),make_args)' \
+	    ECO_RECORD_TITLE='$(M1_TITLE_$(revision)) at metal revision 1' \
+	    ECO_RECORD_CHAINS=build/$(M1_FOLDER_$(revision))/results/asap7/ctb/$(M1_VARIANT)/scan_chains.txt &&) true
 
 # The copy's four-state bench with the RTL assertions on the runs that the
 # change touches, and its reset check from all-X, at three and four lanes
@@ -526,6 +537,7 @@ m1_used = $(shell sed -n 's/^spare *//p' eco/metal1/$(1).txt)
 m1_mode_sdc = $(if $(filter func,$(2)),$(M1_SDC_$(1)),constraints/ctb_$(2).sdc)
 
 metal1-paths:
+	@mkdir -p $(foreach revision,$(M1_REVISIONS),$(M1_CHECKS_$(revision)))
 	@status=0; $(foreach revision,$(M1_REVISIONS),$(foreach corner,SS TT FF,$(foreach mode,func shift, \
 	    $(call eco_paths,$(call m1_results,$(revision))/6_final.odb,$(corner),$(mode),$(call m1_used,$(revision)),$(M1_CHECKS_$(revision)),$(call m1_mode_sdc,$(revision),$(mode))) \
 	    > $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log 2>&1 || status=1; \

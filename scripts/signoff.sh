@@ -50,6 +50,42 @@ whole_run() {
     grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$2.log"
 }
 
+# eco_run NAME ROOT OUT runs a metal revision's sign-off from the root of the
+# patched copy of base revision 2, whose RTL, cases, design file, constraints
+# and settings it judges. The copy's record of figures predates the metal
+# revision, so NAME's rows are copied into it from this project's record, and
+# with --record they are copied back. Two runs of a pair can start in the same
+# second, and both rewrite the copy's record, so each copy is made under a lock.
+copy_rows() {
+    local name=$1 from=$2 to=$3
+    flock "$STEP_LOGS/rows.lock" bash -c '{ grep -v "^$1," "$3"; grep "^$1," "$2"; } > "$3.$1" && mv "$3.$1" "$3"' \
+        copy_rows "$name" "$from" "$to"
+}
+
+eco_run() {
+    local name=$1 root=$2 out=$3
+    shift 3
+    if grep -q "^$name," runs/signoff.csv; then
+        copy_rows "$name" runs/signoff.csv "$root/runs/signoff.csv" || return 1
+    elif [[ " $* " != *" --record "* ]]; then
+        echo "runs/signoff.csv holds no figures of $name: run make signoff with --record once"
+        return 1
+    fi
+    (cd "$root" && exec signoff run "signoff/$name.toml" -j "$WHOLE_RUN_CORES" \
+        --out "$OLDPWD/build/signoff/$out" "$@") &
+    local run=$!
+    peak_memory "$run" &
+    local sampler=$!
+    wait "$run"
+    local status=$?
+    wait "$sampler"
+    if [[ " $* " == *" --record "* ]]; then
+        copy_rows "$name" "$root/runs/signoff.csv" runs/signoff.csv || return 1
+    fi
+    [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" "$STEP_LOGS/signoff_$out.log"
+}
+METAL1_ROOT=build/eco/metal1
+
 # First revision
 step build_first     make final
 step clock_first     make clock-check
@@ -97,7 +133,16 @@ step models_4lane    make GRADE=4lane views-check
 collect signoff_east
 start signoff_4lane  whole_run ctb_4lane 4lane "$@"
 
-# Every base configuration's revision nets lie on M1 to M3
+# The base configurations equal the records that the metal revisions start
+# from, and every base configuration's revision nets lie on M1 to M3.
+base2_check() {
+    python3 scripts/eco_digest.py check --record "flow/eco/base2_$1.toml" \
+        --def "build/$2/results/asap7/ctb/base/6_final.def" --gds "build/$2/results/asap7/ctb/base/6_final.gds"
+}
+step base2_first     base2_check first flow
+step base2_second    base2_check second east
+step base2_1ghz      base2_check 1ghz 1ghz
+step base2_4lane     base2_check 4lane 4lane
 step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4lane}/results/asap7/ctb/base/6_final.def)"
 
 # Cases beside the twelve runs of each design file: the set hand-over and
@@ -108,7 +153,37 @@ step wavefront_4lane make -f tools/bench.mk bench BENCH_LANES=4 BENCH_RUNS="comm
 step revision_metal1 make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_base2_rev1 \
                          BENCH_DIR=build/bench/revision_metal1
 
+# Metal revision 1 of all four configurations, built while the base
+# configurations are judged: the checkout of base revision 2 built and held to
+# its records, the committed change files as their generator writes them, the
+# changes made and held to their records, the patched copy's synthesis, bench
+# cases and mutants at three and four lanes, each own check, and the views
+step metal1_starts   make metal1-starts
+step metal1_changes  make metal1-change-check
+step metal1_layouts  make metal1-layouts
+step metal1_layout_records make metal1-layout-records
+step metal1_copy     make metal1-copy
+step metal1_synth    make metal1-synth
+step metal1_released make metal1-released
+step metal1_bench_4lane make metal1-bench-4lane-all
+step metal1_released_4lane make metal1-released-4lane
+step metal1_4state   make metal1-4state
+step metal1_mutants  make metal1-mutants
+step metal1_checks   make metal1-checks
+step metal1_paths    make metal1-paths
+step metal1_views    make metal1-views
+step metal1_results  make metal1-results
+
+# Two whole runs at a time, and never two four-lane runs together
 collect signoff_1ghz
+start signoff_metal1 eco_run ctb_metal1 "$METAL1_ROOT" metal1 "$@"
 collect signoff_4lane
+start signoff_east_metal1 eco_run ctb_east_metal1 "$METAL1_ROOT" east_metal1 "$@"
+collect signoff_metal1
+start signoff_1ghz_metal1 eco_run ctb_1ghz_metal1 "$METAL1_ROOT" 1ghz_metal1 "$@"
+collect signoff_east_metal1
+start signoff_4lane_metal1 eco_run ctb_4lane_metal1 "$METAL1_ROOT" 4lane_metal1 "$@"
+collect signoff_1ghz_metal1
+collect signoff_4lane_metal1
 
 summary

@@ -1,7 +1,7 @@
 90ee4ebb52ad0dd8f5fea21a2ac4c4f668ba72ee7bb6001556f865e53c3babd5  .ci/run
 a04ce84b001bfe4d361d1d0ea1f1051dfdb6ef94e9407759e1e55338f18a6c16  .gitignore
-7f17aabc1a3626dba131c5b698ca9de18d2f6976743535cc7568168c91f7e413  Makefile
-b5a57dea3080be2c55ea5a98020d4d0212701ed888ad658f52cac0262655ce28  README.md
+88dd90f435ef828b7b329723317755851ebaf6b9436a6c345d2f41061fbd4061  Makefile
+88ac9118b99c4200e96dde95af3774b62a84d674b190d11cee0e9ff95cfe1b58  README.md
 8f2c245a6630799a394efdb1b239f95a76e921fdc58dc8117566aa6a8cfaca7f  constraints/ctb_1ghz_flow.sdc
 fcc33db214bddae9108df2e031199d9a798b10129a64b717fc406ca87b6242b7  constraints/ctb_1ghz_func.sdc
 824d15b028bebe812c82def11b464fb6b1f7854be6cf3a02a2e1c5da62bcbf20  constraints/ctb_clocks.sdc
@@ -19,45 +19,45 @@ fed0c110cbb66a29ebeac390f93d02ecf35e4eb48a0d1a2c538f43611858d458  designs/ctb_1g
 96d1c99bce392b027595534d3a9c157e2ff34e554e0c6d2cb2fd0bf2b65e2869  doc/ctb_east_layout.png
 65a220c97f5cda2369ff285eef4b1bfc96506ec4ffbfc3e57944d875f3017613  doc/ctb_layout.png
 4165e03eff586539a21ae172177d5667f7f39b72c94d47f3e5c2f5690fac9e33  doc/design_review.rst
-25c18c907244638b82a520f55111816ef78ad015e3b159ff6f4e33083f613411  doc/integration.rst
-d02c35fd00c41f1b8bff87dbe1a114b368b60730c3e17c3664a73805d5c78c01  doc/interface.rst
-695e98d4bb26e73b293aa43d1c69784568c8d637c1b5e78376f7309d203b0ace  doc/plan.rst
-04434d0e0ffef2594b6947d345355ba959874bf3a2d3e2a33bb53eadce9a6477  doc/verification.rst
+61b84681f90e1e667809c7cc5de0950d21f637382f1e38b0f2c39b552ee46342  doc/integration.rst
+7ef0a56b740b00ae73ec7fff50a07ff8a6ad69b876614a58c6f73a70c6b868b7  doc/interface.rst
+440b442a6b8b7b5925a4ee470b7f82ea2538789b6d8b47ff65565fd2b0b6f0f8  doc/plan.rst
+29927e4889bb4f70f42687365d85b5b34b1fbf69f4e83c50d09bba7dae4a84c0  doc/verification.rst
 e7428057b7674ef6c728cf4ddcf002309d0a2b3fc5d370752a615b47469867d7  eco/metal1/1ghz.txt
 b726ace3beb9ac5cfed7de102a04e20dbbfb8310a84ddec29bce9ac7f8f02a77  eco/metal1/4lane.txt
-100f9a066bff14045553addc9b80b701b618419909bc2641023f4d384cb30c74  eco/metal1/copy_3lane.sha256
-fa049ad3db8aa93eaff4c4650ec8cadc1327051085762b486f47da0f36e3de36  eco/metal1/ctb_metal1.patch
+a0939554c32e8aa17e3ee88e912b025fac266b13853bede0616ac5f1d020491b  eco/metal1/copy_3lane_base2.sha256
+c1f81f9606b486e1c110097647614109382a166b858a3c789bc43bd65f453b63  eco/metal1/ctb_metal1.patch
 5f9fe3c5123f8c5c21c0ef50834b86cc833c736706852798d942c1f8a4303d69  eco/metal1/first.txt
 fa4be15a7f867b70e516e3fdc5ddc4c29c26b8af42fc91ece5285138d95029be  eco/metal1/logic.txt
 f337ea2c924ee30dc7343dd6d0adf5562cf5e793856087fec4fec7add5274d14  eco/metal1/logic_1ghz.txt
 100a6229c4b1391363fb2435bd796c88fd91bddb6645f2db0ab43c6ea11e0a17  eco/metal1/logic_4lane.txt
-3f5a29998e15bdc4625ce0a778b756cbf93a255c0e96a4946eee1499410517bb  eco/metal1/metal1.mk
-3c338c4183328a0ac0085764dade4df668201eb5a0c3c2ac3de602a54d34dce7  eco/metal1/mutants.mk
-ed5b23a20c9f10a917aa68e7b2c175aca7226e9cdc47fdeaec20c6c5494d870b  eco/metal1/mutants/clear_every_lane.patch
-71962d00b5222aafd4a979d669c73749c3ff588b6c2e9737fef71e6b077b9b07  eco/metal1/mutants/clear_inverted.patch
-b418b664e46eb1d02388c30ed5a92acc4405fd9deedecaa3b2539c3b3471a8ad  eco/metal1/mutants/clear_lane_3_from_lane_0.patch
-69f46910361c06589b32ee3bfc2bc283e3152bedea5f5e08df645279b76bc0a4  eco/metal1/mutants/clear_lane_3_without_taken.patch
-a0e2c7861c8ccf5ec3efedf8a305d89a776d0d0cb2cdb8fe76cd1fc24e078272  eco/metal1/mutants/clear_wins_over_error.patch
-cf999a40dca78891fb49447ae762f69e97541de4a2c3fab3e979026690746167  eco/metal1/mutants/clear_without_take.patch
-225f945db6291e0de8e76fa6138f2956919a8a6617950c5b7b2c60e9edf9a8f1  eco/metal1/mutants/clear_without_taken.patch
-528ceda0b4243931ff824a6b804645448031a40471d6b2dc294b9cf526c0b9c8  eco/metal1/mutants/enable_without_capture.patch
-6f92cd66ecf3dc4eae9355012d79800b6d5826e0238bb6b71d12a0036cd704c5  eco/metal1/mutants/enable_without_reset.patch
-1c7e00b1ca3dcd9503d43f52ac1da0df58ed9860de78ed88998b7b057a7303f4  eco/metal1/mutants/enable_without_write.patch
-14c939f8db5a11c08a2b704050c09ded90942db4bf1fab866a05bcd9f350158b  eco/metal1/mutants/held_lane_3_stuck.patch
-79ee06d3003b139621a3c90fbf727770b6ebae80398d15782b772a8292499d3e  eco/metal1/mutants/held_lanes_rotated.patch
-6bafa8708611d402700cc48b89714cbc4e1c456e55e0991fb9f91617f161ae2e  eco/metal1/mutants/held_not_inverted.patch
-c9f81c37f858391f5bf60a5b5f8ca873b9b756b4466212727a8b4ab3dac4b005  eco/metal1/mutants/held_stuck.patch
-c5f336aca9eda6cc466b0cbd08da9133679a0ccfceb83478746207825fe546c5  eco/metal1/mutants/request_address_bit_0.patch
-6713ab1677b4635444a2ffbb5abb3167b9b11754f38215e1358381a9330e8958  eco/metal1/mutants/request_kept_in_ring_reset.patch
-61599903e85132dbb6277f31546e85cee32390b9ef01d947dc011722b49abf3c  eco/metal1/mutants/request_lane_3_kept_at_capture.patch
-2a6b2c4dc916f5bb14bc31576f7e81824600f704be0703b5f5d51ec7f56211a3  eco/metal1/mutants/request_lane_3_lost.patch
-4ac308dc8b3385779c4f376894ca60b1c255ca785c1c2d7db199fd07be2be612  eco/metal1/mutants/request_lanes_shifted.patch
-8a163f64ed877acfa69a265e4268798ef8a13ce2c90dee07a3abfd7b5f3b8247  eco/metal1/mutants/request_never_dropped.patch
-ed07c748335322e47e9826a39d049548ff0919bbb53f61ea096eca3d5d867552  eco/metal1/mutants/request_replaced.patch
-b2dfc02d1202fc5bdc29102fb1014849299e7586b88cc6affd763fb37f20a7f1  eco/metal1/mutants/request_write_lost_at_capture.patch
+c7d47b6b9e81a757b713b3d36688896bef1419db49a565ef14e7de4db75d9161  eco/metal1/metal1.mk
+e857e4865f26afa57ec0b7e3d474c9d2ba790232d3c0ea17e6a48e83503169f8  eco/metal1/mutants.mk
+d05c06cfe0c7ed74ea476ff9a2f30381eba61357c57eb45bd0ba05bf980e4ee3  eco/metal1/mutants/clear_every_lane.patch
+0b15c2f7ca37d04fdb182a61ea79d2e49f81a470791b036ad1eb9920052b8430  eco/metal1/mutants/clear_inverted.patch
+40d5072a8b5c8073ef55252855e3d268d578d50eefc6b271e865b0cca7d6587d  eco/metal1/mutants/clear_lane_3_from_lane_0.patch
+e414f57eed2cd8c37267241c719d73f260492eec40d3ad66570aff26b6719602  eco/metal1/mutants/clear_lane_3_without_taken.patch
+b36a207f2bef79272e246e69b123aebe6bfa73ad5653a71ad60e1a9405a435e4  eco/metal1/mutants/clear_wins_over_error.patch
+27e87bf37feecacae2e4b9ebb166524b37c5dede654b2bc49d099785852793d3  eco/metal1/mutants/clear_without_take.patch
+0a6fc8b6bcca5c1f20caae1b44ad5e2386cec47c5c183a7ca333e715f350daef  eco/metal1/mutants/clear_without_taken.patch
+6aa9dff34d1e2f4c4d8902b55245d5a265e1c15103880fe5b4187cab463a1828  eco/metal1/mutants/enable_without_capture.patch
+d17906c694f124b228bd75919d78466ad30ad4e9594b7413160066ac163b4293  eco/metal1/mutants/enable_without_reset.patch
+3c3f316283471bccce584fcb9b5abc50e14633e0373f98ae4380a9a336a5aa1d  eco/metal1/mutants/enable_without_write.patch
+8f0a775556efd103c5a4bdef580d7d787a85a4f3f1db3c8690a5b66a69c1a33c  eco/metal1/mutants/held_lane_3_stuck.patch
+6850f6e4ec18cc0370d6b0d5ed4f8c76febb0b82f2df80d2c072531c5058c9b4  eco/metal1/mutants/held_lanes_rotated.patch
+0bbc636f8bbff236d375005f8ce21abecb73f092cb28324d0c98a0dfe48e1208  eco/metal1/mutants/held_not_inverted.patch
+9726d06d80213d19549b5c5b8500ae7d06fc01f58bc2dcdad21663891ab2e8ea  eco/metal1/mutants/held_stuck.patch
+7c77dc52849c79af6257fee56cbffe09975a2361af332cf7c3a7d39c57ff5389  eco/metal1/mutants/request_address_bit_0.patch
+6a8b8643d68d73771b8f9b8e43f537af319110d55c64fedb5cad4d68fb9654c7  eco/metal1/mutants/request_kept_in_ring_reset.patch
+e22a22994286eb3f43cf65ad36e47fe71e81fa654456095f55d5b9f1ba177a0f  eco/metal1/mutants/request_lane_3_kept_at_capture.patch
+9e86ee4ecd132ae3e0e5b5b1cda39d51ee953bdfb373dcc1f78a05957334e792  eco/metal1/mutants/request_lane_3_lost.patch
+dfacd02cb4b4b4ac9a45b20abbea085413b4b556a23c137a8f41582bcd6ff469  eco/metal1/mutants/request_lanes_shifted.patch
+d6dfb057ed59310a6e2d334e48cdb543291eb1f44d93ce1ac7b669bdc55637e1  eco/metal1/mutants/request_never_dropped.patch
+472b51d4dba415b91c3e7cf3abbea3be3514eb2a1c340d0b89de9dce56bf291b  eco/metal1/mutants/request_replaced.patch
+d3d6f9ea1feea0e33de16759e4153e0369f0f2f332bc315db6f6e62a4825c0bd  eco/metal1/mutants/request_write_lost_at_capture.patch
 5609b3f0938e3a913e97db0f2543164ae472eb675287be2022b427db39c2a700  eco/metal1/second.txt
-ab6eb4a9f34f590f9af40521448ae038f6d2a2b6ea246d20fb601d3ef67c0145  eco/metal1/unit/error_register_tb.sv
-8917bc8d4939298625b040e9f6f7f984b2fdd51acc4f12f71e90c10890b3123b  flow/config.mk
+a45cea0d20a071f2c8f629e9ae7b8273b630dfdfcf29241962dd663d0a5340e5  eco/metal1/unit/error_register_tb.sv
+5c4a0a8245514e302fae16983f288b3d195698a1bc0fa8e629865d09476f9ed6  flow/config.mk
 ca45938d97d64d4b9e0adb21a4068bb67243b376f1e660eaaee3baa3efa9b7e1  flow/config_1ghz.mk
 1cea33feb3eee267142d74b1c26ee107bf858df3acf89f53f677af072c4ad40b  flow/config_4lane.mk
 2c26606d0d70a0913deac31bc672d61c7b2794bff13b2d52c9619462582e160a  flow/config_east.mk
@@ -89,6 +89,7 @@ def33bcb61d0857ccd2c4e15e6b8fb7e15a38a639ef6e58a32ef07ba338f91bb  flow/scripts/p
 9384b473db9d6c6194b57c84533a332fc65c6751f83e356f336fbf92445576d2  flow/scripts/pdn.tcl
 d7a2057cb2307d878fcabd17d281eda21d3d2aaa260aad994d33453fbe100828  flow/scripts/pins.tcl
 c5d2dd480aec2f37a4cdbef850d4151cdb39b8f5813a0c737d94e6609b70e881  flow/scripts/report_timing.tcl
+57a993c59c6aad2b69289a9a8df3b73b9dedee488a787c124305206290ba4d65  flow/scripts/revision_route.tcl
 129bc57b13aff58eb61f94d9aa22a22d20e81d7ecba5e329285c3d3455b130be  flow/scripts/scan_restitch.tcl
 44aaaae5d53694f935bbe4fb43bf6edec2dd7bf324f5358293bff17f01ff1f9b  flow/scripts/scan_stitch.tcl
 5227ed998e5eafa100e408ec93750d99feb6aecea80f57c5ea17570145065faa  flow/scripts/scan_swap.tcl
@@ -151,8 +152,9 @@ da1bfb574e91b387ff718625690017594da0db2bbb096db2f051519dfb266c0f  runs/r16_signo
 e23434e94e5eb3492e603a062467ce3f903b16c73af79a08f7e28e0922af9d30  runs/r20_signoff_release_1_5.rst
 5bdfc7fcfaa3292781b89885b9274c840f93666d506d86744ba8135bf98a345c  runs/r21_metal_revision_1_grade_four_lanes.rst
 a4ff06c4cd59bdb82909e63901153b41efa6c85cf04d18ebba12f3a0d9ee7282  runs/r22_signoff_release_1_6_candidate.rst
-d68c48c86829b3fc737504b4966e0a362a59f7354a6cd5d18c503ec40c1e84b6  runs/runs.csv
-5aca071c6589fa7217828ec9d57ae562bccc404380ddc840533d66416e46aed5  runs/signoff.csv
+9491b4d04839635c8c7a8d3815397b3b949f645f36bb0105ae541e4b63f4627f  runs/r23_base_revision_2.rst
+4a6abdf2bdd1a5bf256279be2d275836a1ac1cc6590ac90b9b1f9ceb63151311  runs/runs.csv
+963c53562ca5b77e5491cec2a34c0de694d6dc5a63b2f78885754a319344ca0c  runs/signoff.csv
 3329bbbe80b620bde6248a82771518f00e74353df2e7cc1d820b411b6a8f650b  scripts/ci.sh
 5c84fc1cc61239547c95095004cd2b17d37cd74c4e50c1c9a75754afa60a318d  scripts/clock_tree.tcl
 41084b95a3eadf04c319166488d7fc70890b013342c46f7ac38353ccba7bf6d7  scripts/compare_views.py
@@ -191,7 +193,7 @@ f864e519b59b55400f21f1e9a583d02cc1b8632ae102580010b25db660d7901d  signoff/ctb_ec
 309dcfcba25371f5da1f73c06c360cbd40a798a97fecac0a00fc226b35742a6d  signoff/ctb_lanes4.toml
 2853a43d4d8d73bb50a2275b1a3b2e8e969e52b63038c155b1392acb8a256f77  signoff/ctb_metal1.toml
 a83f79bac2fb5970b2038ecec54cef95ae54bb95862254e15b931f74c5d4c09d  signoff/ctb_modes.toml
-e8b48e5504d41ba13f0a94cfd6a2aabb6d6737b1c3b6bef074dc0e61c7197037  signoff/pending
+763718a555ffc3a8461df89847113772c54af7ca85083e06a8f7a0e1589fa07c  signoff/pending
 c656ab81c5bf0dc1a9c1cbad57faad8293fcbe53ea32a3d670510a42d8d71040  tb/ctb_tb.sv
 1bb19230b18241a03bfb31bbbc75bd1cbf9627eabb7d1f1488fd59ff932ea774  tests/cases/banks/bins.hex
 a855d945bc044babb2c5334adf67f2a342f91aea16334f0f6e92c05bff71a51d  tests/cases/banks/records.hex
@@ -328,9 +330,9 @@ bf7773626be9c5c9d2b71202fc7afcafd6f4db3cd9abbb9d9faa20823e62ef2e  tools/scan.mk
 c88cb6e5d76a7298741c29243f85c3a55914348a8c3b0753cd0addaa10083faa  tools/tools.mk
 741834d057fbe6a08a4e97cd3c6bdac833a9c9f55ba1d1b9eb6f07c21b903589  tools/views.mk
 40dbeafa0391dde21bf19215da68e038b659c15e96634824f904763b4744ac1d  views/1ghz/ctb.lef
-c8e7b562cee7a03522ee58e747dd234753e1917993642c76fec156c8c4681b5a  views/1ghz/ctb_FF.lib
-71aa19b68d653e92e3b5a1a235c3917b3cdc96ee4b93662488c3286ded8b0b35  views/1ghz/ctb_SS.lib
-ff3ebe91b3c0d49364d042c64ff740b837d2c912e28a89650006a3e3bb04f2b4  views/1ghz/ctb_TT.lib
+ed113db0cdd7493e6e82e0c353d59a833420bb85ca1384cf39f9536c280e918e  views/1ghz/ctb_FF.lib
+1f763205c96e7398488e5c711cacdc9dca9280b1acc86f4fbbad8e42e285019c  views/1ghz/ctb_SS.lib
+eef5ea379796e27391daf437ae21d80fcfed8024d2eabb8deabda0baf978be73  views/1ghz/ctb_TT.lib
 fdd05081692537b18af1ab99317fbe341ee9fe0e78af1159e5786f46d261f3c3  views/1ghz/spare_clock_leaves.txt
 006e50f3c62453545368f73dc5cc2e191c053b3e98a8a315f1dfa7c367171269  views/1ghz/spare_clusters.txt
 a75d769dd0381ee68504258705662bcc62508342d1e7720b1cae154450ab7dc8  views/1ghz_metal1/ctb.lef

@@ -2,8 +2,9 @@
 # logic_1ghz.txt  -  metal revision 1 of the 1 GHz grade
 # ==============================================================================
 # Gate-level form of the patched RTL at three lanes, on spare cells. Signals
-# are named by the pins that drive or load them in the grade's release 1.4
-# routed netlist, which synthesis named apart from the first revision's.
+# are named by the pins that drive or load them in the grade's routed netlist
+# of base revision 2, which synthesis named apart from the first revision's.
+# Each was chosen by the Boolean function of its cone over flops and ports.
 
 layers  M1 M7
 
@@ -13,10 +14,13 @@ revision  0
 # ------------------------------------------------------------------------------
 # Write to 0x08
 # ------------------------------------------------------------------------------
-# The read decode has an OR that is low only for address 0x08.
-cell  address      inv    A=driver:u_ring_node._0717_/Y
-cell  write_n      nand2  A=address/Y  B=driver:u_ring_node._0606_/Y
-cell  write_live   nor2   A=write_n/Y  B=driver:rebuffer3153/Y
+# The read decode's two ORs are low only for address bits [7:4] zero and for
+# bits [3:0] equal to 8; the write strobe is the one that the configuration
+# registers' gates take; the write is dropped while the ring reset's
+# synchronizer holds the ring side in reset (its inverted output is high).
+cell  address      nor2   A=driver:u_ring_node._0690_/Y  B=driver:u_ring_node._0755_/Y
+cell  write_n      nand2  A=address/Y  B=driver:u_ring_node._0700_/Y
+cell  write_live   nor2   A=write_n/Y  B=driver:u_ring_reset.stages[1]$_DFF_PN0_/QN
 
 # ------------------------------------------------------------------------------
 # Request gate
@@ -32,26 +36,26 @@ cell  gate         icg    CLK=tree:port:ring_clk  ENA=enable/Y  SE=load:u_cfg_sy
 # next = !status_enable & request | write_live & data; the held copy stores the
 # inverted request, and its inverted output is the clear term of the AO32,
 # which ORs the take into the sticky flop's feedback.
-cell  data_0       nand2  A=write_live/Y  B=driver:input627/Y
+cell  data_0       nand2  A=write_live/Y  B=driver:input639/Y
 cell  next_0       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_0/QN  B=data_0/Y
 cell  request_0    flop   CLK=gate/GCLK  D=next_0/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_0       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_0/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_0      ao32   A1=driver:u_cfg_sync._2334_/Y  A2=driver:_3177_/Y  A3=keep_0/QN  B1=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN
-rewire  u_cfg_sync._1798_/A1  clear_0/Y
+cell  clear_0      ao32   A1=driver:u_cfg_sync._2085_/Y  A2=driver:_3521_/Y  A3=keep_0/QN  B1=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN
+rewire  u_cfg_sync._2063_/A1  clear_0/Y
 
-cell  data_1       nand2  A=write_live/Y  B=driver:input638/Y
+cell  data_1       nand2  A=write_live/Y  B=driver:input650/Y
 cell  next_1       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_1/QN  B=data_1/Y
 cell  request_1    flop   CLK=gate/GCLK  D=next_1/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_1       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_1/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_1      ao32   A1=driver:u_cfg_sync._2334_/Y  A2=driver:_3177_/Y  A3=keep_1/QN  B1=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN
-rewire  u_cfg_sync._2330_/A1  clear_1/Y
+cell  clear_1      ao32   A1=driver:u_cfg_sync._2085_/Y  A2=driver:_3521_/Y  A3=keep_1/QN  B1=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN
+rewire  u_cfg_sync._2065_/A1  clear_1/Y
 
-cell  data_2       nand2  A=write_live/Y  B=driver:input649/Y
+cell  data_2       nand2  A=write_live/Y  B=driver:input661/Y
 cell  next_2       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_2/QN  B=data_2/Y
 cell  request_2    flop   CLK=gate/GCLK  D=next_2/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_2       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_2/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_2      ao32   A1=driver:u_cfg_sync._2334_/Y  A2=driver:_3177_/Y  A3=keep_2/QN  B1=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN
-rewire  u_cfg_sync._2332_/A1  clear_2/Y
+cell  clear_2      ao32   A1=driver:u_cfg_sync._2085_/Y  A2=driver:_3521_/Y  A3=keep_2/QN  B1=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN
+rewire  u_cfg_sync._2120_/A1  clear_2/Y
 
 # ------------------------------------------------------------------------------
 # Scan

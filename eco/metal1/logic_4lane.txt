@@ -2,8 +2,10 @@
 # logic_4lane.txt  -  metal revision 1 of the four-lane derivative
 # ==============================================================================
 # Gate-level form of the patched RTL at four lanes, on spare cells. Signals
-# are named by the pins that drive or load them in the derivative's release
-# 1.4 routed netlist, which synthesis named apart from the first revision's.
+# are named by the pins that drive or load them in the derivative's routed
+# netlist of base revision 2, which synthesis named apart from the first
+# revision's. Each was chosen by the Boolean function of its cone over flops
+# and ports.
 
 layers  M1 M7
 
@@ -13,10 +15,13 @@ revision  0
 # ------------------------------------------------------------------------------
 # Write to 0x08
 # ------------------------------------------------------------------------------
-# The read decode has an OR that is low only for address 0x08.
-cell  address      inv    A=driver:u_ring_node._0851_/Y
-cell  write_n      nand2  A=address/Y  B=driver:u_ring_node._0611_/Y
-cell  write_live   nor2   A=write_n/Y  B=driver:rebuffer509/Y
+# The read decode has an OR that is low only for address 0x08; the write
+# strobe is the one that the configuration registers' gates take; the write is
+# dropped while the ring reset's synchronizer holds the ring side in reset (its
+# inverted output is high).
+cell  address      inv    A=driver:u_ring_node._0873_/Y
+cell  write_n      nand2  A=address/Y  B=driver:u_ring_node._0614_/Y
+cell  write_live   nor2   A=write_n/Y  B=driver:u_ring_reset.stages[1]$_DFF_PN0_/QN
 
 # ------------------------------------------------------------------------------
 # Request gate
@@ -31,40 +36,40 @@ cell  gate         icg    CLK=tree:port:ring_clk  ENA=enable/Y  SE=load:u_cfg_sy
 # ------------------------------------------------------------------------------
 # next = !status_enable & request | write_live & data; the held copy stores the
 # inverted request, and its inverted output is the clear term of the AO32.
-# The sticky bit's hold term, a NOR2 of its flop and the core reset, also
-# feeds the snapshot, which must still see the bit at the take, so a NOR2 of
-# the clear term and the reset takes over the sticky bit's own input only.
-cell  data_0       nand2  A=write_live/Y  B=driver:input894/Y
+# The sticky bit's true value, an inverter of its flop's output, also feeds
+# the snapshot, which must still see the bit at the take, so an inverter of
+# the clear term takes over the sticky bit's own input only.
+cell  data_0       nand2  A=write_live/Y  B=driver:input826/Y
 cell  next_0       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_0/QN  B=data_0/Y
 cell  request_0    flop   CLK=gate/GCLK  D=next_0/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_0       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_0/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_0      ao32   A1=driver:u_cfg_sync._1781_/Y  A2=driver:_3030_/Y  A3=keep_0/QN  B1=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN
-cell  hold_0       nor2   A=clear_0/Y  B=driver:rebuffer4055/Y
-rewire  u_cfg_sync._2951_/C  hold_0/Y
+cell  clear_0      ao32   A1=driver:u_cfg_sync._1731_/Y  A2=driver:_2867_/Y  A3=keep_0/QN  B1=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[0]$_SDFF_PP0_/QN
+cell  hold_0       inv    A=clear_0/Y
+rewire  u_cfg_sync._2928_/B2  hold_0/Y
 
-cell  data_1       nand2  A=write_live/Y  B=driver:input905/Y
+cell  data_1       nand2  A=write_live/Y  B=driver:input837/Y
 cell  next_1       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_1/QN  B=data_1/Y
 cell  request_1    flop   CLK=gate/GCLK  D=next_1/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_1       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_1/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_1      ao32   A1=driver:u_cfg_sync._1781_/Y  A2=driver:_3030_/Y  A3=keep_1/QN  B1=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN
-cell  hold_1       nor2   A=clear_1/Y  B=driver:rebuffer4430/Y
-rewire  u_cfg_sync._2952_/C  hold_1/Y
+cell  clear_1      ao32   A1=driver:u_cfg_sync._1731_/Y  A2=driver:_2867_/Y  A3=keep_1/QN  B1=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[1]$_SDFF_PP0_/QN
+cell  hold_1       inv    A=clear_1/Y
+rewire  u_cfg_sync._2929_/B2  hold_1/Y
 
-cell  data_2       nand2  A=write_live/Y  B=driver:input916/Y
+cell  data_2       nand2  A=write_live/Y  B=driver:input848/Y
 cell  next_2       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_2/QN  B=data_2/Y
 cell  request_2    flop   CLK=gate/GCLK  D=next_2/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_2       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_2/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_2      ao32   A1=driver:u_cfg_sync._1781_/Y  A2=driver:_3030_/Y  A3=keep_2/QN  B1=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN
-cell  hold_2       nor2   A=clear_2/Y  B=driver:rebuffer4055/Y
-rewire  u_cfg_sync._2953_/C  hold_2/Y
+cell  clear_2      ao32   A1=driver:u_cfg_sync._1731_/Y  A2=driver:_2867_/Y  A3=keep_2/QN  B1=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[2]$_SDFF_PP0_/QN
+cell  hold_2       inv    A=clear_2/Y
+rewire  u_cfg_sync._2930_/B3  hold_2/Y
 
-cell  data_3       nand2  A=write_live/Y  B=driver:input927/Y
+cell  data_3       nand2  A=write_live/Y  B=driver:input859/Y
 cell  next_3       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_3/QN  B=data_3/Y
 cell  request_3    flop   CLK=gate/GCLK  D=next_3/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_3       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_3/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
-cell  clear_3      ao32   A1=driver:u_cfg_sync._1781_/Y  A2=driver:_3030_/Y  A3=keep_3/QN  B1=driver:u_cfg_sync.error_sticky[3]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[3]$_SDFF_PP0_/QN
-cell  hold_3       nor2   A=clear_3/Y  B=driver:rebuffer4430/Y
-rewire  u_cfg_sync._2954_/C  hold_3/Y
+cell  clear_3      ao32   A1=driver:u_cfg_sync._1731_/Y  A2=driver:_2867_/Y  A3=keep_3/QN  B1=driver:u_cfg_sync.error_sticky[3]$_SDFF_PP0_/QN  B2=driver:u_cfg_sync.error_sticky[3]$_SDFF_PP0_/QN
+cell  hold_3       inv    A=clear_3/Y
+rewire  u_cfg_sync._2931_/B2  hold_3/Y
 
 # ------------------------------------------------------------------------------
 # Scan

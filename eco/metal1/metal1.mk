@@ -6,7 +6,7 @@
 # main RTL and the released cases stay as they are.
 
 # Commit of base revision 2 that the patch applies to
-METAL1_RELEASE    := 3a11a5b6f2fbfd8a27b89a6117c6f8c090841bc2
+METAL1_RELEASE    := f44e8c14aeaea2a4a9a6bc0fc4c6a59ca75f3405
 METAL1_PATCH      ?= eco/metal1/ctb_metal1.patch
 METAL1_MUTANTS    ?= $(sort $(wildcard eco/metal1/mutants/*.patch))
 METAL1_COPY       := $(BUILD)/eco/metal1
