@@ -702,28 +702,28 @@ frozen check.
 ====================
 
 Metal revision 1 makes ``ERROR`` write-one-to-clear. It is a metal-only
-change of release 1.4's routed layouts made from their spare cells, with the
-same cells in the same places, the same pins, outline and pin order, and M8,
-M9, V7 and V8 as released. Release 1.5 makes it on the first and second
-revisions, and it was also made on the 1 GHz grade and the four-lane
-derivative (run r21), which no release names. Each configuration's layout at
-metal revision 0 is release 1.4's and stays released beside it. This section
-describes these layouts of base revision 1. Metal revision 1 of base
-revision 2 (section 13) has the same function and is not yet laid out.
+change of base revision 2's routed layouts (section 13) made from their spare
+cells, with the same cells in the same places, the same pins, outline and pin
+order, and M8, M9, V7 and V8 as in base revision 2. It is made on all four
+configurations: the first and second revisions, the 1 GHz grade and the
+four-lane derivative. Each configuration's layout at metal revision 0 stays
+delivered beside it. Release 1.5 made the same change on release 1.4's first
+and second revisions, and run r21 on the grade and the derivative of base
+revision 1; those layouts lack the repairs of base revision 2.
 
 12.1 Software and ports
 -----------------------
 
 No port, pin or timing budget changes, and the abstract of each metal
-revision equals its base revision's pin for pin. Software tells the metal
-revisions apart by ``REVISION``, which reads 0x00000101 at metal revision 1
-and 0x00000100 at metal revision 0. At metal revision 1 a write of 1 to bit
-l of ``ERROR`` clears lane l's sticky error bit, and a bit written 0 is left
-alone. ``ERROR_COUNT`` and ``CU_COUNT`` are not cleared. The clear travels
-with the configuration transfer, so a read shows it only after the bound
-that the interface specification gives, and a write to ``ERROR`` is ignored
-at metal revision 0. The interface specification gives the outcome of a
-write in the capture cycle, of a new error in the take cycle and of either
+revision equals its base configuration's pin for pin. Software tells the
+metal revisions apart by ``REVISION``, which reads 0x00000201 at metal
+revision 1 and 0x00000200 at metal revision 0. At metal revision 1 a write of
+1 to bit l of ``ERROR`` clears lane l's sticky error bit, and a bit written 0
+is left alone. ``ERROR_COUNT`` and ``CU_COUNT`` are not cleared. The clear
+travels with the configuration transfer, so a read shows it only after the
+bound that the interface specification gives, and a write to ``ERROR`` is
+ignored at metal revision 0. The interface specification gives the outcome of
+a write in the capture cycle, of a new error in the take cycle and of either
 reset with a clear pending.
 
 12.2 Spares used and left
@@ -731,22 +731,24 @@ reset with a clear pending.
 
 Each metal revision uses the spares below, named by its change file
 (``eco/metal1/first.txt``, ``second.txt``, ``1ghz.txt`` and ``4lane.txt``).
-The grade and the first revision share the cluster grid and the placement of
-their clusters, and at four lanes the change takes a fourth request bit, held
-copy and clear term, a NOR2 a lane for the sticky bit's hold term and a delay
-cell in the scan link into the request bits. The figures come from
-``make metal1-checks`` (runs r19 and r21).
+The first revision and the grade share the cluster grid and the placement of
+their clusters. The grade's address decode takes a NOR2 of two ORs where the
+other netlists have one OR that is low only for address 0x08, and at four
+lanes the change takes a fourth request bit, held copy and clear term, an
+inverter a lane that takes over the sticky bit's feedback input alone (its
+true value also feeds the snapshot) and a delay cell in the scan link into
+the request bits. The figures come from ``make metal1-checks`` (run r25).
 
 ==========================  ===========  ===========  ===========  ===========
 Figure                      First        Second       Grade        Four lanes
 ==========================  ===========  ===========  ===========  ===========
 Spares used                 21           21           21           31
 Flops, clock gates          6, 1         6, 1         6, 1         8, 1
-NAND2, NOR2, INV            5, 2, 1      5, 2, 1      5, 1, 2      6, 5, 2
+NAND2, NOR2, INV            5, 1, 2      5, 1, 2      5, 2, 1      6, 1, 6
 OAI21, AO32, delay cells    3, 3, 0      3, 3, 0      3, 3, 0      4, 4, 1
 Spares left                 1,651        1,651        1,651        2,021
-Whole clusters              84 of 88     83 of 88     83 of 88     104 of 108
-Farthest site from a whole  31.94 um     31.94 um     31.94 um     32.75 um
+Whole clusters              83 of 88     83 of 88     83 of 88     100 of 108
+Farthest site from a whole  31.94 um     31.94 um     31.94 um     32.37 um
 cluster
 ==========================  ===========  ===========  ===========  ===========
 
@@ -760,27 +762,30 @@ metal revisions (``views/metal1``, ``views/east_metal1``,
 12.3 How it is built
 --------------------
 
-=============================  ==============================================
-Command                        Result
-=============================  ==============================================
-``make metal1-starts``         Release 1.4 rebuilt in ``build/eco/release_1.4``
-                               and held to the four records
-``make metal1-changes``        The change files written again from the starts
-                               (``make metal1-change-check`` compares them)
-``make metal1-layouts``        The four changes routed, to GDS, with their
-                               chain files
-``make metal1-released-``      Release 1.5's two results held to their records
-``layouts``
-``make metal1-copy``           The patched copy of the release in
-                               ``build/eco/metal1``
-``make metal1-synth``          The patched RTL synthesized at metal revision 1
-                               with each base configuration's settings
-``make metal1-checks``         Clocks, figures, pins, revision nets, scan and
-                               spare figures of the four metal revisions
-``make metal1-views``          Their hand-off views
-``make metal1-results``        Everything that their sign-off reads, into the
-                               patched copy
-=============================  ==============================================
+===============================  ==============================================
+Command                          Result
+===============================  ==============================================
+``make metal1-starts``           Base revision 2 (commit f44e8c1) rebuilt in
+                                 ``build/eco/base2`` and held to the four
+                                 records ``flow/eco/base2_*.toml``
+``make metal1-changes``          The change files written again from the starts
+                                 (``make metal1-change-check`` compares them)
+``make metal1-layouts``          The four changes routed, to GDS, with their
+                                 chain files
+``make metal1-layout-records``   The four results held to their records
+                                 ``flow/eco/base2_metal1_*.toml``
+``make metal1-copy``             The patched copy of base revision 2 in
+                                 ``build/eco/metal1``
+``make metal1-synth``            The patched RTL synthesized at metal revision 1
+                                 with each base configuration's settings
+``make metal1-checks``           Clocks, figures, pins, revision nets, scan and
+                                 spare figures of the four metal revisions
+``make metal1-paths``            Setup and hold of every path through the
+                                 change's spares at SS, TT and FF in both modes
+``make metal1-views``            Their hand-off views
+``make metal1-results``          Everything that their sign-off reads, into the
+                                 patched copy
+===============================  ==============================================
 
 ``M1_REVISIONS`` names a subset (``first``, ``second``, ``1ghz``, ``4lane``).
 ``signoff/ctb_metal1.toml``, ``ctb_east_metal1.toml``,
@@ -789,8 +794,13 @@ of the patched copy. The hand-off views of each metal revision are in
 ``views/metal1``, ``views/east_metal1``, ``views/1ghz_metal1`` and
 ``views/4lane_metal1``, and each abstract equals its base configuration's pin
 for pin. The GDS, netlist and parasitics are those of
-``build/eco/release_1.4/build/FOLDER/results/asap7/ctb/eco_metal1``, where
-FOLDER is ``flow``, ``east``, ``1ghz`` or ``4lane``.
+``build/eco/base2/build/FOLDER/results/asap7/ctb/eco_metal1``, where FOLDER is
+``flow``, ``east``, ``1ghz`` or ``4lane``.
+
+A ``REVISION`` bit net that the change rewires stays on M1 to M3: where the
+router takes it above M3, the routing session routes it again with M4 and V3
+closed over its cells. In the second revision and the grade it did so for bit
+0's net.
 
 
 13. Base revision 2
@@ -839,9 +849,9 @@ Hold at FF                  +15.1 ps              +8.7 ps               +13.9 ps
 Cells synthesized, placed   49,209, 56,399        49,209, 59,032        49,199, 57,207        64,728, 73,786
 ==========================  ====================  ====================  ====================  ====================
 
-Metal revision 1 of base revision 2 (``REVISION`` 0x00000201) keeps the
-function of section 12 and is to be made from the spare cells of these
-layouts. Every ``REVISION`` bit net lies on M1 to M3 (``make eco-check``). A
-step after detailed routing routes a bit net that the router took above M3
-again, under a blockage on M4 and V3 over its cells, which in the 1 GHz grade
-moved the net of bit 2 and 9 neighbouring nets.
+Metal revision 1 of base revision 2 (``REVISION`` 0x00000201, section 12)
+is made from the spare cells of these layouts. Every ``REVISION`` bit net
+lies on M1 to M3 (``make eco-check``). A step after detailed routing routes a
+bit net that the router took above M3 again, under a blockage on M4 and V3
+over its cells, which in the 1 GHz grade moved the net of bit 2 and 9
+neighbouring nets.

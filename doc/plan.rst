@@ -1639,3 +1639,22 @@ routes it again and lifts the blockage. The whole session cannot be limited
 to M3, since the macro pins sit on M4, and the router moves the few nets
 whose M4 or V3 shapes lie in the closed box. The step fails on a router marker
 or on a bit net still above M3.
+
+23.6 Metal revision 1 of base revision 2
+----------------------------------------
+
+Metal revision 1 is made again on the four layouts of base revision 2 with
+the function of sections 21 and 22. The starts are rebuilt from the commit of
+those layouts (f44e8c1) and held to new records, and the patch follows that
+commit. Each netlist's description names its own terms, found again by the
+Boolean function of each net's cone over flops and ports, since synthesis
+names nets anew with every RTL change. Two terms change form: the ring reset
+that drops a write is the ring reset synchronizer's inverted output, and in
+the derivative the sticky bit's true value, which feeds both its feedback and
+the snapshot, is replaced at the feedback input alone by an inverter of the
+clear term. The metal-only stage applies the rule of section 23.5 to a bit
+net that the change rewires: the routing session routes such a net again
+under a blockage on M4 and V3 over its cells, where every other net is held
+metal, so the markers between held nets and the blockage are counted apart
+and any other marker fails. Each result is recorded with its wiring, so that
+a rebuild from the committed change files must reproduce it.

@@ -813,15 +813,17 @@ counted but not traced one by one.
 
 Metal revision 1 makes ERROR write-one-to-clear (*Coding-tree binarizer
 (ctb): interface specification*, section 7.3). It is built as a metal-only
-change on the released layouts, so its RTL is kept as one patch on a commit
-of base revision 2 (3a11a5b) and not in the main RTL. The patch
+change on the routed layouts of base revision 2, so its RTL is kept as one
+patch on the commit of those layouts (f44e8c1) and not in the main RTL. The patch
 (``eco/metal1/ctb_metal1.patch``) also holds the model's ERROR register, the
 generator's clear steps, their unit tests, the case ``errors_clear`` and the
 design file ``designs/ctb_metal1.json``, whose twelve runs take
 ``errors_clear`` in place of ``errors`` and keep ``ring_reset_base2_rev1`` in
 place of ``ring_reset``. Releases 1.5 and earlier built the same change as a
 patch on release 1.4 (commit 4fd068f); the figures of sections 7.1 to 7.6 up
-to run r22 are of that copy. The targets of ``eco/metal1/metal1.mk`` are listed below.
+to run r22 are of that copy; those from run r25 on are of the copy of
+f44e8c1, whose RTL, model and cases equal those of the copy of 3a11a5b in
+runs r23 and r24. The targets of ``eco/metal1/metal1.mk`` are listed below.
 Each works in a copy of the release commit in ``build/eco/metal1``, so the
 main RTL, the testbench and every released case stay as they are.
 

@@ -22,11 +22,12 @@ a picture after a narrower one waits for wider rows further up before it
 writes back, and the status copy for the ring is loaded only by a transfer
 (plan section 23). The four base configurations are laid out again from it,
 and `make signoff` passed as a whole, with SIGNOFF PASS in each whole run
-(run r24, commit f44e8c1). Metal revision
-1 of base revision 2, in which software clears a lane's sticky error by
-writing 1 to its bit of `ERROR`, is specified and its patch and bench pass,
-but it is not yet laid out. Base revision 2 is therefore not yet released;
-the last release is 1.5 (see Releases and Open).
+(run r24, commit f44e8c1). Metal revision 1 of base revision 2, in which
+software clears a lane's sticky error by writing 1 to its bit of `ERROR`, is
+laid out as a metal-only change of each of the four base layouts and passes
+the project's own checks (run r25), but its whole sign-off runs have not yet
+passed in `make signoff`. Base revision 2 is therefore not yet released; the
+last release is 1.5 (see Releases and Open).
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -36,8 +37,8 @@ the last release is 1.5 (see Releases and Open).
 | --- |
 | ![Layout of the four-lane derivative](doc/ctb_4lane_layout.png) |
 
-The metal revisions of release 1.5 are the first and second revisions of
-release 1.4 but for the wiring of about 50 nets on M1 to M7.
+The metal revisions of base revision 2 are its base layouts but for the
+wiring of 51 nets (73 at four lanes) on M2 to M7.
 
 ## Targets and results
 
@@ -237,13 +238,22 @@ Closed:
   judge of its released runs had judged nothing since the four-lane form was
   added, because a second macro of the same name replaced it; it judges
   again, and fails on each of three bad inputs.
+* Metal revision 1 of the four configurations of base revision 2 (plan
+  section 23.6). The starts are rebuilt from f44e8c1 and held to records
+  from two agreeing rebuilds; each netlist's description
+  (`eco/metal1/logic*.txt`) names the terms of base revision 2's netlists,
+  and the change takes 21 spares in each three-lane configuration and 31 at
+  four lanes (integration section 12). The stage routed 51 nets (73 at four
+  lanes) on M2 to M7 with no marker; in the second revision and the grade
+  the rewired REVISION bit 0 net is routed again below M4. Each result is
+  held to a record with its wiring, from two agreeing builds, and a wire
+  added on M4 fails it (run r25).
 
 Open:
 
-* Base revision 2 is not released. Metal revision 1 of its four
-  configurations is not yet laid out: the change stage's starts, records and
-  change files are still release 1.4's, and `make signoff` builds no
-  metal-only change (`signoff/pending`).
+* Base revision 2 is not released. The whole sign-off runs of its four
+  metal revisions have not yet passed in `make signoff` (`signoff/pending`),
+  and its release runs are not made.
 * Timing, power and IR drop through the SRAMs rest on typical-only views and
   are estimates. Sign-off adds the specification's 1.5 and 1.8 mW a macro to
   the views' own macro power, so the drop is counted against more macro power
@@ -269,9 +279,12 @@ Open:
 * At four lanes the errors case's alignment of two errors in one cycle rests
   on a gap found in simulation.
 * The metal revisions of base revision 1 (release 1.5, and the grade and the
-  derivative of run r21) lack the repairs of base revision 2. In them the
-  farthest site from a whole spare cluster is 31.94 um (32.75 um at four
-  lanes), and their whole runs, from the root of the patched copy under
+  derivative of run r21) lack the repairs of base revision 2, and are not
+  delivered again.
+* In the metal revisions of base revision 2 the farthest site from a whole
+  spare cluster is 31.94 um (32.37 um at four lanes), over the 20 um of
+  the base layouts, since the change uses spares of clusters near its
+  terms. Their whole runs, from the root of the patched copy under
   `build/`, have no lock beside them.
 * Global routing ended with M6 edges over their adjusted capacity by one
   track each: 3 in the second revision and 2 in the derivative (run r23).
@@ -291,9 +304,15 @@ their check against flat timing, and the whole sign-off run
 `signoff/ctb_4lane.toml`). It also holds every revision bit's net to M1 to
 M3, runs the four-state reset check and every pin comparison, and runs the
 cases of the set hand-over and of rule 2 at three and four lanes and the
-revision case at metal revision 1, which no design file runs. It builds no
-metal-only change until metal revision 1 of base revision 2 is laid out
-(`signoff/pending`). Only a step that ends in SIGNOFF PASS counts as signed
+revision case at metal revision 1, which no design file runs. For metal
+revision 1 it rebuilds base revision 2 in a checkout of commit f44e8c1 and
+holds each start to its record, compares the committed change files with
+what their generator writes, makes each change and holds its result to its
+record, and runs the patched copy's synthesis, bench, released runs, mutants
+and four-state bench, each metal revision's own checks, path timing and
+views, and its whole run from the root of the patched copy
+(`signoff/ctb_metal1.toml`, `ctb_east_metal1.toml`, `ctb_1ghz_metal1.toml`,
+`ctb_4lane_metal1.toml`). Only a step that ends in SIGNOFF PASS counts as signed
 off. `SIGNOFF_ARGS=--record` or `--release` go to every sign-off run. Each
 whole run takes `WHOLE_RUN_CORES` cores (5 unless set) and prints its peak
 memory. At most two go side by side and never two four-lane runs together;
@@ -311,8 +330,9 @@ Base revision 2 is not yet released. Its four base configurations passed
 `make signoff` from a clean clone of commit f44e8c1 beside the lock as a
 whole, 41 of 41 steps in 102 minutes with SIGNOFF PASS in every whole run
 (run r24), after run r23 of 82711cb had failed the revision-net check alone.
-The release waits for metal revision 1 of base revision 2 and for the
-release runs. A CI dry run of f44e8c1 from a clean clone with an empty HOME
+Metal revision 1 of its four configurations was laid out in run r25. The
+release waits for `make signoff` with all eight configurations to pass as a
+whole and for the release runs. A CI dry run of f44e8c1 from a clean clone with an empty HOME
 passed all 23 steps in 19 minutes on 6 cores (`STEP_CORES=6`) beside
 `make signoff`. The candidate of release 1.6 (commit 24122aa,
 runs r21 and r22), which added metal revision 1 of the grade and the
@@ -486,13 +506,13 @@ Other targets:
 | `make spare-figures`, `make east-spare-figures` | Spare cells of a routed layout by function, their share and reach, and the cluster map (`GRADE=` selects the grade or the derivative) |
 | `make eco-start`, `make eco-trial`, `make eco-check` | The release checkout rebuilt and held to `flow/eco/start_ctb.toml`, the metal-only change of `flow/eco/ECO_NAME.txt`, and every revision bit's net on M1 to M3 |
 | `make eco-record ECO_COMMIT=C` | The digests of a release's configuration, into the record (`ECO_RECORD_FLOW` and `ECO_RECORD_ARGS` name another configuration's flow and make arguments, `ECO_RECORD_VARIANT` and `ECO_RECORD_EXTRA=--routing` a metal revision's result) |
-| `make metal1-starts`, `make metal1-changes`, `make metal1-change-check` | Release 1.4 rebuilt and held to `flow/eco/release_1.4_*.toml`; the change files written again, or compared with the committed ones (`M1_REVISIONS` names a subset of `first second 1ghz 4lane`) |
-| `make metal1-layouts`, `make metal1-released-layouts` | Metal revision 1 of each configuration, to GDS, with its chain file; release 1.5's two results held to `flow/eco/release_1.5_*.toml`, with a wire added as a fault |
+| `make metal1-starts`, `make metal1-changes`, `make metal1-change-check` | Base revision 2 (commit f44e8c1) rebuilt and held to `flow/eco/base2_*.toml`; the change files written again, or compared with the committed ones (`M1_REVISIONS` names a subset of `first second 1ghz 4lane`) |
+| `make metal1-layouts`, `make metal1-layout-records`, `make metal1-record ECO_COMMIT=C` | Metal revision 1 of each configuration, to GDS, with its chain file; each result held to `flow/eco/base2_metal1_*.toml`, with a wire added as a fault; those records written again |
 | `make metal1-copy`, `make metal1-synth`, `make metal1-bench`, `make metal1-released`, `make metal1-unit`, `make metal1-mutants` | The patched copy of base revision 2, its synthesis at metal revision 1 with each configuration's settings, its bench, the released runs, the unit bench of its error register and the change's mutants in it |
 | `make metal1-bench-4lane`, `make metal1-bench-4lane-all`, `make metal1-released-4lane`, `make metal1-4state` | The copy's four-lane cases, its four-lane design file's twelve runs and the released four-lane cases at metal revision 1, and its four-state bench and reset check |
 | `make metal1-checks`, `make metal1-paths`, `make metal1-views`, `make metal1-results` | Own checks, timing of the paths through the spares and views of each metal revision, and what their sign-off reads, into the copy |
 | `make picture` | Layout pictures of every configuration |
-| `make signoff` | Every base configuration, every own check and every whole sign-off run |
+| `make signoff` | Every base configuration and metal revision, every own check and every whole sign-off run |
 | `make model` | The Murphi models of the wavefront rules (outside CI) |
 
 Make `build/` a link to a folder under /var/cache before building.
