@@ -137,39 +137,6 @@ ctb_east,synth_cells,49209
 ctb_east,throughput_margin_cus_per_kcycle,432
 ctb_east,timed_endpoints,45298
 ctb_east,wire_length_um,350420
-ctb_east_metal1,bench_bank_conflicts,3
-ctb_east_metal1,bench_banks_cus_per_kcycle,909
-ctb_east_metal1,bench_banks_lane0_cus_per_kcycle,307
-ctb_east_metal1,bench_banks_lane1_cus_per_kcycle,301
-ctb_east_metal1,bench_banks_lane2_cus_per_kcycle,302
-ctb_east_metal1,bench_cus_per_kcycle,807
-ctb_east_metal1,bench_dense_row_bank_conflicts,34
-ctb_east_metal1,bench_lane0_cus_per_kcycle,269
-ctb_east_metal1,bench_lane1_cus_per_kcycle,270
-ctb_east_metal1,bench_lane2_cus_per_kcycle,269
-ctb_east_metal1,bench_lanes,3
-ctb_east_metal1,bench_latency_max_cycles,8
-ctb_east_metal1,bench_one_cu_cus_per_kcycle,969
-ctb_east_metal1,bench_one_cu_lane0_cus_per_kcycle,322
-ctb_east_metal1,bench_one_cu_lane1_cus_per_kcycle,323
-ctb_east_metal1,bench_one_cu_lane2_cus_per_kcycle,322
-ctb_east_metal1,bench_row_end_bank_conflicts,54
-ctb_east_metal1,bench_workload_bank_conflicts,159
-ctb_east_metal1,cell_area_um2,8479.86
-ctb_east_metal1,core_area_um2,22066
-ctb_east_metal1,die_area_um2,23383.8
-ctb_east_metal1,excepted_endpoints,3608
-ctb_east_metal1,exceptions,12
-ctb_east_metal1,hold_slack_ns,0.012678
-ctb_east_metal1,line_buffer_macro_area_um2,2808.96
-ctb_east_metal1,max_delays_ns,11.176
-ctb_east_metal1,period_ns,1.176
-ctb_east_metal1,power_mw,34.6846
-ctb_east_metal1,setup_slack_ns,0.129771
-ctb_east_metal1,synth_cells,48885
-ctb_east_metal1,throughput_margin_cus_per_kcycle,432
-ctb_east_metal1,timed_endpoints,45312
-ctb_east_metal1,wire_length_um,343575
 ctb_eco_trial,bench_bank_conflicts,3
 ctb_eco_trial,bench_banks_cus_per_kcycle,909
 ctb_eco_trial,bench_banks_lane0_cus_per_kcycle,307
@@ -203,6 +170,39 @@ ctb_eco_trial,synth_cells,48951
 ctb_eco_trial,throughput_margin_cus_per_kcycle,432
 ctb_eco_trial,timed_endpoints,45286
 ctb_eco_trial,wire_length_um,331048
+ctb_east_metal1,bench_bank_conflicts,3
+ctb_east_metal1,bench_banks_cus_per_kcycle,909
+ctb_east_metal1,bench_banks_lane0_cus_per_kcycle,307
+ctb_east_metal1,bench_banks_lane1_cus_per_kcycle,301
+ctb_east_metal1,bench_banks_lane2_cus_per_kcycle,302
+ctb_east_metal1,bench_cus_per_kcycle,807
+ctb_east_metal1,bench_dense_row_bank_conflicts,34
+ctb_east_metal1,bench_lane0_cus_per_kcycle,269
+ctb_east_metal1,bench_lane1_cus_per_kcycle,270
+ctb_east_metal1,bench_lane2_cus_per_kcycle,269
+ctb_east_metal1,bench_lanes,3
+ctb_east_metal1,bench_latency_max_cycles,8
+ctb_east_metal1,bench_one_cu_cus_per_kcycle,969
+ctb_east_metal1,bench_one_cu_lane0_cus_per_kcycle,322
+ctb_east_metal1,bench_one_cu_lane1_cus_per_kcycle,323
+ctb_east_metal1,bench_one_cu_lane2_cus_per_kcycle,322
+ctb_east_metal1,bench_row_end_bank_conflicts,54
+ctb_east_metal1,bench_workload_bank_conflicts,159
+ctb_east_metal1,cell_area_um2,8518.35
+ctb_east_metal1,core_area_um2,22066
+ctb_east_metal1,die_area_um2,23383.8
+ctb_east_metal1,excepted_endpoints,3254
+ctb_east_metal1,exceptions,12
+ctb_east_metal1,hold_slack_ns,0.008876
+ctb_east_metal1,line_buffer_macro_area_um2,2808.96
+ctb_east_metal1,max_delays_ns,11.176
+ctb_east_metal1,period_ns,1.176
+ctb_east_metal1,power_mw,34.8085
+ctb_east_metal1,setup_slack_ns,0.101896
+ctb_east_metal1,synth_cells,49185
+ctb_east_metal1,throughput_margin_cus_per_kcycle,432
+ctb_east_metal1,timed_endpoints,45324
+ctb_east_metal1,wire_length_um,350863
 ctb_metal1,bench_bank_conflicts,3
 ctb_metal1,bench_banks_cus_per_kcycle,909
 ctb_metal1,bench_banks_lane0_cus_per_kcycle,307
@@ -221,18 +221,90 @@ ctb_metal1,bench_one_cu_lane1_cus_per_kcycle,323
 ctb_metal1,bench_one_cu_lane2_cus_per_kcycle,322
 ctb_metal1,bench_row_end_bank_conflicts,54
 ctb_metal1,bench_workload_bank_conflicts,159
-ctb_metal1,cell_area_um2,8351.74
+ctb_metal1,cell_area_um2,8373.79
 ctb_metal1,core_area_um2,23514.6
 ctb_metal1,die_area_um2,24877
-ctb_metal1,excepted_endpoints,3608
+ctb_metal1,excepted_endpoints,3254
 ctb_metal1,exceptions,12
-ctb_metal1,hold_slack_ns,0.013952
+ctb_metal1,hold_slack_ns,0.014941
 ctb_metal1,line_buffer_macro_area_um2,2808.96
 ctb_metal1,max_delays_ns,11.176
 ctb_metal1,period_ns,1.176
-ctb_metal1,power_mw,34.6604
-ctb_metal1,setup_slack_ns,0.108647
-ctb_metal1,synth_cells,48885
+ctb_metal1,power_mw,34.6735
+ctb_metal1,setup_slack_ns,0.103099
+ctb_metal1,synth_cells,49185
 ctb_metal1,throughput_margin_cus_per_kcycle,432
-ctb_metal1,timed_endpoints,45312
-ctb_metal1,wire_length_um,331471
+ctb_metal1,timed_endpoints,45324
+ctb_metal1,wire_length_um,339290
+ctb_1ghz_metal1,bench_bank_conflicts,3
+ctb_1ghz_metal1,bench_banks_cus_per_kcycle,909
+ctb_1ghz_metal1,bench_banks_lane0_cus_per_kcycle,307
+ctb_1ghz_metal1,bench_banks_lane1_cus_per_kcycle,301
+ctb_1ghz_metal1,bench_banks_lane2_cus_per_kcycle,302
+ctb_1ghz_metal1,bench_cus_per_kcycle,807
+ctb_1ghz_metal1,bench_dense_row_bank_conflicts,34
+ctb_1ghz_metal1,bench_lane0_cus_per_kcycle,269
+ctb_1ghz_metal1,bench_lane1_cus_per_kcycle,270
+ctb_1ghz_metal1,bench_lane2_cus_per_kcycle,269
+ctb_1ghz_metal1,bench_lanes,3
+ctb_1ghz_metal1,bench_latency_max_cycles,8
+ctb_1ghz_metal1,bench_one_cu_cus_per_kcycle,969
+ctb_1ghz_metal1,bench_one_cu_lane0_cus_per_kcycle,322
+ctb_1ghz_metal1,bench_one_cu_lane1_cus_per_kcycle,323
+ctb_1ghz_metal1,bench_one_cu_lane2_cus_per_kcycle,322
+ctb_1ghz_metal1,bench_row_end_bank_conflicts,54
+ctb_1ghz_metal1,bench_workload_bank_conflicts,159
+ctb_1ghz_metal1,cell_area_um2,8428.51
+ctb_1ghz_metal1,core_area_um2,23514.6
+ctb_1ghz_metal1,die_area_um2,24877
+ctb_1ghz_metal1,excepted_endpoints,3254
+ctb_1ghz_metal1,exceptions,12
+ctb_1ghz_metal1,hold_slack_ns,0.00868
+ctb_1ghz_metal1,line_buffer_macro_area_um2,2808.96
+ctb_1ghz_metal1,max_delays_ns,12.176
+ctb_1ghz_metal1,period_ns,1
+ctb_1ghz_metal1,power_mw,37.4781
+ctb_1ghz_metal1,setup_slack_ns,0.079276
+ctb_1ghz_metal1,synth_cells,49321
+ctb_1ghz_metal1,throughput_margin_cus_per_kcycle,432
+ctb_1ghz_metal1,timed_endpoints,45324
+ctb_1ghz_metal1,wire_length_um,336050
+ctb_4lane_metal1,bench_bank_conflicts,79
+ctb_4lane_metal1,bench_banks_cus_per_kcycle,1199
+ctb_4lane_metal1,bench_banks_lane0_cus_per_kcycle,306
+ctb_4lane_metal1,bench_banks_lane1_cus_per_kcycle,303
+ctb_4lane_metal1,bench_banks_lane2_cus_per_kcycle,294
+ctb_4lane_metal1,bench_banks_lane3_cus_per_kcycle,295
+ctb_4lane_metal1,bench_cus_per_kcycle,1047
+ctb_4lane_metal1,bench_dense_row_bank_conflicts,21
+ctb_4lane_metal1,bench_lane0_cus_per_kcycle,269
+ctb_4lane_metal1,bench_lane1_cus_per_kcycle,268
+ctb_4lane_metal1,bench_lane2_cus_per_kcycle,269
+ctb_4lane_metal1,bench_lane3_cus_per_kcycle,238
+ctb_4lane_metal1,bench_lanes,4
+ctb_4lane_metal1,bench_latency_max_cycles,8
+ctb_4lane_metal1,bench_one_cu_cus_per_kcycle,1292
+ctb_4lane_metal1,bench_one_cu_lane0_cus_per_kcycle,320
+ctb_4lane_metal1,bench_one_cu_lane1_cus_per_kcycle,321
+ctb_4lane_metal1,bench_one_cu_lane2_cus_per_kcycle,323
+ctb_4lane_metal1,bench_one_cu_lane3_cus_per_kcycle,323
+ctb_4lane_metal1,bench_row_end_bank_conflicts,93
+ctb_4lane_metal1,bench_workload_bank_conflicts,249
+ctb_4lane_metal1,cell_area_um2,11009.3
+ctb_4lane_metal1,core_area_um2,28452.7
+ctb_4lane_metal1,core_aspect,1.4
+ctb_4lane_metal1,die_area_um2,29949.4
+ctb_4lane_metal1,excepted_endpoints,4062
+ctb_4lane_metal1,exceptions,12
+ctb_4lane_metal1,final_fill,0.525146
+ctb_4lane_metal1,hold_slack_ns,0.00606
+ctb_4lane_metal1,lanes_built,4
+ctb_4lane_metal1,line_buffer_macro_area_um2,2808.96
+ctb_4lane_metal1,max_delays_ns,11.176
+ctb_4lane_metal1,period_ns,1.176
+ctb_4lane_metal1,power_mw,40.9761
+ctb_4lane_metal1,setup_slack_ns,0.089404
+ctb_4lane_metal1,synth_cells,64226
+ctb_4lane_metal1,throughput_margin_cus_per_kcycle,547
+ctb_4lane_metal1,timed_endpoints,59238
+ctb_4lane_metal1,wire_length_um,442457

@@ -24,10 +24,11 @@ writes back, and the status copy for the ring is loaded only by a transfer
 and `make signoff` passed as a whole, with SIGNOFF PASS in each whole run
 (run r24, commit f44e8c1). Metal revision 1 of base revision 2, in which
 software clears a lane's sticky error by writing 1 to its bit of `ERROR`, is
-laid out as a metal-only change of each of the four base layouts and passes
-the project's own checks (run r25), but its whole sign-off runs have not yet
-passed in `make signoff`. Base revision 2 is therefore not yet released; the
-last release is 1.5 (see Releases and Open).
+laid out as a metal-only change of each of the four base layouts (run r25),
+and `make signoff` of commit e5d218a, which builds and judges all eight
+configurations, passed all 64 steps with SIGNOFF PASS in each whole run (run
+r26). Base revision 2 is not yet released, since its release runs are not
+made; the last release is 1.5 (see Releases and Open).
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -247,13 +248,14 @@ Closed:
   lanes) on M2 to M7 with no marker; in the second revision and the grade
   the rewired REVISION bit 0 net is routed again below M4. Each result is
   held to a record with its wiring, from two agreeing builds, and a wire
-  added on M4 fails it (run r25).
+  added on M4 fails it (run r25). `make signoff` of e5d218a passed all 64
+  steps, with SIGNOFF PASS in all eight whole runs (run r26).
 
 Open:
 
-* Base revision 2 is not released. The whole sign-off runs of its four
-  metal revisions have not yet passed in `make signoff` (`signoff/pending`),
-  and its release runs are not made.
+* Base revision 2 is not released: its release runs are not made and no
+  release names it. The hold slack of the metal revisions is +6.1 ps at
+  four lanes and +8.7 ps in the grade (run r26).
 * Timing, power and IR drop through the SRAMs rest on typical-only views and
   are estimates. Sign-off adds the specification's 1.5 and 1.8 mW a macro to
   the views' own macro power, so the drop is counted against more macro power
@@ -330,9 +332,10 @@ Base revision 2 is not yet released. Its four base configurations passed
 `make signoff` from a clean clone of commit f44e8c1 beside the lock as a
 whole, 41 of 41 steps in 102 minutes with SIGNOFF PASS in every whole run
 (run r24), after run r23 of 82711cb had failed the revision-net check alone.
-Metal revision 1 of its four configurations was laid out in run r25. The
-release waits for `make signoff` with all eight configurations to pass as a
-whole and for the release runs. A CI dry run of f44e8c1 from a clean clone with an empty HOME
+Metal revision 1 of its four configurations was laid out in run r25, and
+`make signoff` of commit e5d218a beside the lock passed all 64 steps in 275
+minutes with all eight configurations (run r26). The release waits for the
+release runs. A CI dry run of f44e8c1 from a clean clone with an empty HOME
 passed all 23 steps in 19 minutes on 6 cores (`STEP_CORES=6`) beside
 `make signoff`. The candidate of release 1.6 (commit 24122aa,
 runs r21 and r22), which added metal revision 1 of the grade and the
