@@ -819,9 +819,11 @@ below.
 Fault of base revision 1    Base revision 2
 ==========================  ====================================================
 A set committed after one   A picture takes the set committed before its first
-picture can reach the next  record (interface specification, section 8), so a
-picture late                sender that commits between pictures gets the set
-                            in the next picture
+picture can reach the next  record, so a sender that commits between pictures
+picture late                gets the set in the next picture when that
+                            picture's first record follows the COMMIT write by
+                            at least 16 ring cycles (interface specification,
+                            section 8)
 Row 0 of a picture after a  The row waits for the nearest row above that has
 narrower picture can        not completed (section 6.3, rule 2). No bin changes
 overwrite line-buffer       where base revision 1 was right

@@ -43,7 +43,7 @@ ID reset value              0x43544203    0x43544204
 Per-lane registers          0x10 to 0x12  0x10 to 0x13
                             0x18 to 0x1A  0x18 to 0x1B
 Throughput (CUs/kcycle)     at least 375  at least 500
-for pictures at least       3 CTUs wide   6 CTUs wide
+for pictures at least       12 CTUs wide  12 CTUs wide
 First bin after a record    at most 10    at most 10
 ==========================  ============  ============
 
@@ -785,11 +785,12 @@ transfer.
 ==========================
 
 The block takes at least 375 CUs every 1000 cycles at three lanes and 500 at
-four, for pictures at least three CTUs wide at three lanes and six at four,
-in steady state. Rule 1 of section 6.3 serializes the rows of narrower
-pictures. The project's workload (records of 60% split density on pictures
-4096 samples high, measured from the first record to the last bin) gives the
-figures below in CUs per 1000 cycles.
+four for pictures at least 12 CTUs wide, in steady state, whatever the
+records. Rule 1 of section 6.3 serializes the rows of narrower pictures, so
+their rate depends on the records. The project's workload has records of 60%
+split density on pictures 4096 samples high. The table lists the workload's
+figures in CUs per 1000 cycles, measured from the first record to the last
+bin.
 
 ======================  =====  =====  =====  =====  =====  =====  =====
 Picture width in CTUs   1      2      3      4      5      6      8

@@ -1209,7 +1209,8 @@ travels with the configuration transfer.
   section says so. A request already in the held copy clears its bit at its
   take, or is overwritten by a new capture if the ring reset restarts the
   transfer.
-* ``REVISION`` reads 0x00000101.
+* ``REVISION`` reads metal revision 1 of its base revision (0x00000201 at base
+  revision 2).
 
 21.2 Where it is made
 ---------------------
@@ -1403,7 +1404,8 @@ unchanged: it already follows ``LANES``, so at four lanes it gives four
 request bits, four held copies and four clear terms, and ``ERROR`` bits 0 to
 3. A metal revision number names one change of function, and the same change
 takes the same number in every configuration, so both new metal revisions
-read ``REVISION`` 0x00000101. The interface specification's rule on
+read ``REVISION`` as metal revision 1 of their base revision (0x00000201 at
+base revision 2). The interface specification's rule on
 numbering (section 7.2) is restated so before any change file is written: a
 different change takes the next number that no configuration of the same base
 revision has used, whatever its ID, so the next one is metal revision 2
