@@ -65,7 +65,7 @@
       "+test=latency",
       "+test=stalls",
       "+test=core_reset",
-      "+test=ring_reset_base2_rev0",
+      "+test=ring_reset_base3_rev0",
       "+test=config_change",
       "+test=boundaries",
       "+test=errors",

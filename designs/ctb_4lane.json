@@ -65,7 +65,7 @@
       "+test=latency_4lane",
       "+test=stalls_4lane",
       "+test=core_reset_4lane",
-      "+test=ring_reset_base2_rev0_4lane",
+      "+test=ring_reset_base3_rev0_4lane",
       "+test=config_change_4lane",
       "+test=boundaries_4lane",
       "+test=errors_4lane",

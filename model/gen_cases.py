@@ -1916,8 +1916,68 @@ def run_wider_above(rng, case):
     return segment
 
 
+# -----------------------------------------------------------------------------
+# Commit after a CTU that ends in error
+# -----------------------------------------------------------------------------
+# Picture P, of one row a lane under set A, has CTUs of a QT split and four
+# 64x64 CUs. The first CU of the last CTU of row 0 has chroma_mode 7, so lane
+# 0 finishes that CTU with defaults, and its other three CU records are held
+# until every bin of P has left. Lane 0 has then been dealt row 0 of the
+# next picture Q, of one row under set B. The three records, which lane 0
+# discards, arrive before B is committed, and Q's records only after the
+# commit has crossed: Q is walked with B, and a record that the lane
+# discards is no record of Q.
+def run_commit_after_error(rng, case):
+    set_a = m.Config.from_registers(LANES * m.CTU_SIZE << 16 | 3 * m.CTU_SIZE, 0x00055333, 0x1f)
+    set_b = m.Config.from_registers(0x00300250, 0x00065154, 0x12)
+    configs = [set_a, set_b]
+    scripted = {(0, x, y): [m.QT, "cu", "cu", "cu", "cu"]
+                for x in range(set_a.ctu_columns) for y in range(set_a.ctu_rows)}
+    contents = [Content(rng, config, 0.2, 1.0) for config in configs]
+    lanes = generate_ctus(configs, Chooser(rng, Style(), contents, scripted))
+    faulty = [ctu for ctu in lanes[0] if ctu.picture == 0 and ctu.row == 0][-1]
+    if not faulty.last_in_row or len(faulty.records) != 5:
+        raise AssertionError("the last CTU of row 0 is not a QT split of four CUs")
+    modes = m.record_modes(faulty.records[1])
+    faulty.records[1] = m.cu_record(replace(modes, chroma_mode=7), m.record_ctu_start(faulty.records[1]))
+    segment = Segment(configs, flatten(lanes))
+    errors = [result.error_count for result in segment.results]
+    if errors != [1] + [0] * (LANES - 1):
+        raise AssertionError(f"errors a lane {errors}, expected one on lane 0")
+    check_stale(segment, 1, set_a)
+
+    row_p = picture_rows(segment, 0)[0]
+    row_q = picture_rows(segment, 1)[0]
+    if row_p.lane != 0 or row_q.lane != 0:
+        raise AssertionError(f"row 0 of P and Q dealt to lanes {row_p.lane}, {row_q.lane}")
+    # The model ends row 0 at the faulty record and counts the discarded
+    # records into the next row, ahead of its first CTU.
+    discarded = row_p.ctu_records[-1][0] + 2
+    first_q = row_q.ctu_records[0][0]
+    if (discarded, first_q) != (row_p.record_end, row_q.record_start + 3):
+        raise AssertionError(f"records of lane 0 at {row_p.record_end}, {row_q.record_start}, {first_q}")
+    preamble(case, set_a, 600_000)
+    offsets = case.start(segment, "picture with an error in row 0, then a picture of another set",
+                         holds=[(0, discarded, "discarded records"), (0, first_q, "picture Q")])
+    case.op("CORE_RESET", 0, note="release rst_n")
+    for span in picture_rows(segment, 0):
+        case.op("WAIT_BINS", span.lane, offsets[span.lane][1] + span.bin_end, 200000,
+                f"row {span.row_index} completed")
+    case.op("WAIT_CYCLES", b=150, note="lane 0 waits for row 0 of Q")
+    case.release(0, "discarded records")
+    case.op("WAIT_CYCLES", b=50, note="lane 0 discards the rest of the CTU")
+    case.configure(set_b)
+    case.op("RING_SYNC", c=2000)
+    case.op("WAIT_RING", b=TRANSFER_WAIT, note="commit crosses to the pending copy")
+    case.op("WAIT_CYCLES", b=425, note="about 500 ns more")
+    case.release(0, "picture Q")
+    finish(case, segment)
+    return segment
+
+
 RUNS = ["workload", "one_cu", "banks", "latency", "stalls", "core_reset", "ring_reset",
-        "config_change", "boundaries", "errors", "contexts", "random", "commit_timing", "wider_above"]
+        "config_change", "boundaries", "errors", "contexts", "random", "commit_timing", "wider_above",
+        "commit_after_error"]
 
 # The revision case takes the seed of the run that it extends, and its name
 # carries the metal revision (ring_reset_rev0), and the base revision where

@@ -97,25 +97,25 @@ def test_four_lane_revision_case_name(lanes):
     assert g.case_name("ring_reset_rev") == "ring_reset_rev0_4lane"
 
 
-@pytest.mark.parametrize("count, name", [(3, "ring_reset_base2_rev0"), (4, "ring_reset_base2_rev0_4lane")])
+@pytest.mark.parametrize("count, name", [(3, "ring_reset_base3_rev0"), (4, "ring_reset_base3_rev0_4lane")])
 def test_base_revision_case_extends_ring_reset(lanes, base_rev, count, name):
     lanes(count)
     released, _ = g.build("ring_reset", 1, [], 12)
-    base_rev(2)
+    base_rev(3)
     case, _ = g.build("ring_reset_rev", 1, [], 12)
     assert case.name == name
     assert case.records == released.records
     assert case.bins == released.bins
     assert case.script[:len(released.script)] == released.script
     added = [(op, a, b, c) for op, a, b, c, _ in case.script[len(released.script):]]
-    assert (g.OPS["RING_READ"], m.REG_REVISION, 0x200, g.FULL) in added
+    assert (g.OPS["RING_READ"], m.REG_REVISION, 0x300, g.FULL) in added
 
 
 def test_base_revision_alone_writes_its_revision_case(base_rev, tmp_path):
-    g.main(["--base-rev", "2", "--out", str(tmp_path)])
-    assert [folder.name for folder in tmp_path.iterdir()] == ["ring_reset_base2_rev0"]
-    header = (tmp_path / "ring_reset_base2_rev0" / "script.hex").read_text().splitlines()[0]
-    assert header.endswith("arguments: --base-rev 2 --out " + str(tmp_path))
+    g.main(["--base-rev", "3", "--out", str(tmp_path)])
+    assert [folder.name for folder in tmp_path.iterdir()] == ["ring_reset_base3_rev0"]
+    header = (tmp_path / "ring_reset_base3_rev0" / "script.hex").read_text().splitlines()[0]
+    assert header.endswith("arguments: --base-rev 3 --out " + str(tmp_path))
 
 
 def test_released_cases_leave_revision_unread():
@@ -285,3 +285,29 @@ def test_wider_above_holds_the_last_row_of_the_wide_picture(lanes, count):
     assert (g.OPS["WAIT_BINS"], 0) in between
     assert between[-1][0] == g.OPS["WAIT_CYCLES"]
     check_commit_windows(case.script)
+
+
+@pytest.mark.parametrize("count", [3, 4])
+def test_commit_after_error_sends_the_next_picture_after_the_commit(lanes, count):
+    lanes(count)
+    case, segment = g.build("commit_after_error", 1, [], 12)
+    assert [result.error_count for result in segment.results] == [1] + [0] * (count - 1)
+    row_p, row_q = g.picture_rows(segment, 0)[0], g.picture_rows(segment, 1)[0]
+    assert row_p.lane == row_q.lane == 0
+
+    # Lane 0 stops after the faulty record, then before Q's first record
+    holds = [(index, b, note) for index, (op, a, b, c, note) in enumerate(case.script)
+             if op == g.OPS["HOLD"] and a == 0]
+    assert [b for _, b, _ in holds] == [row_p.record_end, row_p.record_end, row_q.record_start + 3, g.NO_HOLD]
+    assert m.record_ctu_start(case.records[0][row_q.record_start + 3][1]) == 1
+    assert all(m.record_ctu_start(record) == 0 for _, record in case.records[0][row_p.record_end:row_q.record_start + 3])
+
+    # Every bin of P has left before the discarded records, and the commit
+    # of B lies between those and Q
+    released, freed = holds[2][0], holds[3][0]
+    waits = [(op, a, b) for op, a, b, *_ in case.script[:released] if op == g.OPS["WAIT_BINS"]]
+    assert {(a, b) for _, a, b in waits} == {(span.lane, span.bin_end) for span in g.picture_rows(segment, 0)}
+    commits = [index for index, (op, a, *_) in enumerate(case.script) if op == g.OPS["RING_WRITE"] and a == m.REG_COMMIT]
+    assert released < commits[-1] < freed
+    waited = sum(b for op, a, b, *_ in case.script[commits[-1]:freed] if op == g.OPS["WAIT_RING"])
+    assert waited >= COMMIT_SETTLED

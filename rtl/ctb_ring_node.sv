@@ -52,7 +52,7 @@ module ctb_ring_node
   localparam logic [7:0]  ADDR_CONFLICTS = 8'h20;
 
   localparam logic [31:0] ID_VALUE       = 32'h4354_4200 + 32'(LANES);
-  localparam logic [7:0]  BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  BASE_REVISION  = 8'h03;
   localparam logic [7:0]  METAL_REVISION = 8'(`CTB_METAL_REV);
 
   // ===========================================================================

@@ -521,7 +521,7 @@ module ctb_walker
     end else begin
       case (phase)
         REQUEST: if (row_grant) phase <= SETUP;
-        SETUP:   if (row != 6'd0 || record_valid) phase <= WALK;
+        SETUP:   if (row != 6'd0 || (record_valid && !drop)) phase <= WALK;
         WALK:    if (fire && ctu_end && ctu_final) phase <= DRAIN;
         default: if (node_count == 2'd0 && lookup_count == 3'd0 && staged_count == 2'd0
                      && !prefetch_pending) phase <= REQUEST;
@@ -531,9 +531,11 @@ module ctb_walker
 
   // Row 0 of a picture waits in SETUP for its first record and takes the
   // pending set then, so that a set committed before the picture's records
-  // reaches it.
+  // reaches it. A record discarded after an error belongs to the CTU before
+  // and is no record of the picture, so it neither settles the row nor ends
+  // SETUP.
   assign row_request = phase == REQUEST;
-  assign row_settle  = phase == SETUP && row == 6'd0 && record_valid;
+  assign row_settle  = phase == SETUP && row == 6'd0 && record_valid && !drop;
 
   always_ff @(posedge clk) begin
     if (phase == REQUEST && row_grant) begin

@@ -52,7 +52,7 @@ queue -c "$threads"              bench_4lane   signoff run signoff/ctb_4lane.tom
                                                    -j "$threads" --out build/signoff/ci_4lane
 queue -c 2                       metal1_bench  make metal1-bench METAL1_JOBS=2
 queue -c 2                       bench_metal1  make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 \
-                                                   BENCH_RUNS=ring_reset_base2_rev1 BENCH_JOBS=2
+                                                   BENCH_RUNS=ring_reset_base3_rev1 BENCH_JOBS=2
 queue -c 2                       bench_4state  make -f tools/bench.mk bench-4state BENCH_JOBS=2
 queue                            reset_xcheck  make -f tools/bench.mk reset-xcheck BENCH_JOBS=1
 queue                            model_test    make -f tools/bench.mk model-test
@@ -61,20 +61,20 @@ queue                            pin_same      python3 tests/cases/pins_same/run
 
 # Cases beside the twelve runs: the four-lane bench of metal revision 1 in
 # the patched copy, and on the main RTL a write of ones to ERROR at metal
-# revision 0, the set hand-over and rule 2 cases, the four-lane ring reset,
-# and the four-lane revision case at metal revision 1, which no design file
-# runs
+# revision 0, the set hand-over cases (one after a CTU in error) and rule 2,
+# the four-lane ring reset, and the four-lane revision case at metal revision
+# 1, which no design file runs
 queue -c 2 -a metal1_bench       metal1_bench_4lane  make metal1-bench-4lane METAL1_JOBS=2
 queue -c 2                       rev0_write    make -f tools/bench.mk bench BENCH_RUNS=errors_write_rev0 \
                                                    BENCH_DIR=build/bench/rev0_write BENCH_JOBS=2
-queue -c 2                       wavefront     make -f tools/bench.mk bench BENCH_RUNS="commit_timing wider_above" \
+queue -c 2                       wavefront     make -f tools/bench.mk bench BENCH_RUNS="commit_timing wider_above commit_after_error" \
                                                    BENCH_DIR=build/bench/wavefront BENCH_JOBS=2
 queue -c 2                       ring_reset_4lane  make -f tools/bench.mk bench BENCH_LANES=4 \
-                                                   BENCH_RUNS="ring_reset_4lane commit_timing_4lane wider_above_4lane" \
+                                                   BENCH_RUNS="ring_reset_4lane commit_timing_4lane wider_above_4lane commit_after_error_4lane" \
                                                    BENCH_DIR=build/bench/ring_reset_4lane BENCH_JOBS=2
 queue -c 2                       metal1_4lane  make -f tools/bench.mk bench BENCH_LANES=4 \
                                                    BENCH_DEFINES="CTB_LANES=4 CTB_METAL_REV=1" \
-                                                   BENCH_RUNS=ring_reset_base2_rev1_4lane \
+                                                   BENCH_RUNS=ring_reset_base3_rev1_4lane \
                                                    BENCH_DIR=build/bench/metal1_4lane BENCH_JOBS=2
 
 run_queue

@@ -147,8 +147,8 @@ step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4l
 
 # Cases beside the twelve runs of each design file: the set hand-over and
 # rule 2 at three and four lanes, and the revision case at metal revision 1
-step wavefront       make -f tools/bench.mk bench BENCH_RUNS="commit_timing wider_above" BENCH_DIR=build/bench/wavefront
-step wavefront_4lane make -f tools/bench.mk bench BENCH_LANES=4 BENCH_RUNS="commit_timing_4lane wider_above_4lane" \
+step wavefront       make -f tools/bench.mk bench BENCH_RUNS="commit_timing wider_above commit_after_error" BENCH_DIR=build/bench/wavefront
+step wavefront_4lane make -f tools/bench.mk bench BENCH_LANES=4 BENCH_RUNS="commit_timing_4lane wider_above_4lane commit_after_error_4lane" \
                          BENCH_DIR=build/bench/wavefront_4lane
 step revision_metal1 make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_base2_rev1 \
                          BENCH_DIR=build/bench/revision_metal1
