@@ -21,8 +21,8 @@ BENCH_DEFINES ?= CTB_LANES=$(BENCH_LANES)
 endif
 BENCH_DEFINES ?=
 BENCH_RUNS   ?= $(addsuffix $(BENCH_SUFFIX),workload one_cu banks latency stalls core_reset \
-                ring_reset config_change boundaries errors contexts random ring_reset_base2_rev0 \
-                commit_timing wider_above)
+                ring_reset config_change boundaries errors contexts random ring_reset_base3_rev0 \
+                commit_timing wider_above commit_after_error)
 
 # Each set of defines builds in a folder of its own, so that a binary of
 # another lane count is never taken as up to date
