@@ -337,18 +337,18 @@ views-east:
 # Metal revision 1
 # ------------------------------------------------------------------------------
 # ERROR cleared by a write of 1, made from spare cells on the routed layouts of
-# base revision 2: the first and second revisions, the 1 GHz grade and the
+# base revision 3: the first and second revisions, the 1 GHz grade and the
 # four-lane derivative. Every start is built in one checkout of the commit of
-# base revision 2's layouts (flow/eco/base2_*.toml) and held to its record. A
+# base revision 3's layouts (flow/eco/base3_*.toml) and held to its record. A
 # description of the change in gates for each netlist (eco/metal1/logic*.txt)
 # is mapped onto that start's spares by scripts/eco_spares.py as the committed
-# change file eco/metal1/NAME.txt. The patched copy of that commit
+# change file eco/metal1/base3_NAME.txt. The patched copy of that commit
 # (eco/metal1/metal1.mk) holds the RTL, cases and design files that the metal
 # revisions' sign-off judges, and their synthesis.
 # M1_REVISIONS may name a subset, such as M1_REVISIONS="1ghz 4lane".
 .PHONY: metal1-starts metal1-changes metal1-change-check metal1-layouts metal1-layout-records metal1-record metal1-4state \
         metal1-results metal1-synth metal1-synth-one metal1-checks metal1-clock-check metal1-paths metal1-views
-M1_START          := $(BUILD)/eco/base2
+M1_START          := $(BUILD)/eco/base3
 M1_REVISIONS      ?= first second 1ghz 4lane
 M1_VARIANT        := eco_metal1
 M1_TITLE_first    := first revision
@@ -359,10 +359,10 @@ M1_FOLDER_first   := flow
 M1_FOLDER_second  := east
 M1_FOLDER_1ghz    := 1ghz
 M1_FOLDER_4lane   := 4lane
-M1_LOGIC_first    := eco/metal1/logic.txt
-M1_LOGIC_second   := eco/metal1/logic.txt
-M1_LOGIC_1ghz     := eco/metal1/logic_1ghz.txt
-M1_LOGIC_4lane    := eco/metal1/logic_4lane.txt
+M1_LOGIC_first    := eco/metal1/base3_logic.txt
+M1_LOGIC_second   := eco/metal1/base3_logic.txt
+M1_LOGIC_1ghz     := eco/metal1/base3_logic_1ghz.txt
+M1_LOGIC_4lane    := eco/metal1/base3_logic_4lane.txt
 M1_SETTINGS_first := flow/config.mk
 M1_SETTINGS_second := flow/config_east.mk
 M1_SETTINGS_1ghz  := flow/config_1ghz.mk
@@ -371,12 +371,13 @@ M1_SDC_first      := constraints/ctb_func.sdc
 M1_SDC_second     := constraints/ctb_func.sdc
 M1_SDC_1ghz       := constraints/ctb_1ghz_func.sdc
 M1_SDC_4lane      := constraints/ctb_func.sdc
-m1_record          = flow/eco/base2_$(1).toml
+m1_record          = flow/eco/base3_$(1).toml
+m1_change          = eco/metal1/base3_$(1).txt
 m1_key             = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(call m1_record,$(1)))
 m1_start           = $(M1_START)/$(call m1_key,$(1),routed_def)
 m1_work            = $(M1_START)/build/$(M1_FOLDER_$(1))
 m1_results         = $(call m1_work,$(1))/results/asap7/ctb/$(M1_VARIANT)
-m1_stage_args      = ECO_NAME=metal1_$(1) ECO_RECORD=$(call m1_record,$(1)) ECO_CHANGE=eco/metal1/$(1).txt \
+m1_stage_args      = ECO_NAME=metal1_$(1) ECO_RECORD=$(call m1_record,$(1)) ECO_CHANGE=$(call m1_change,$(1)) \
                      ECO_START=$(M1_START) ECO_VARIANT=$(M1_VARIANT)
 
 # Change files from the starts (their generator; commit what it writes)
@@ -388,24 +389,24 @@ metal1-starts:
 	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-start $(call m1_stage_args,$(revision)) &&) true
 
 metal1-changes: metal1-starts
-	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),eco/metal1/$(revision).txt) &&) true
+	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),$(call m1_change,$(revision))) &&) true
 
 # The committed change files are those that the generator writes today.
 metal1-change-check: metal1-starts
 	@mkdir -p $(BUILD)/eco
 	$(foreach revision,$(M1_REVISIONS),$(call m1_spares,$(revision),$(BUILD)/eco/metal1_$(revision).txt) && \
-	    cmp $(BUILD)/eco/metal1_$(revision).txt eco/metal1/$(revision).txt &&) true
+	    cmp $(BUILD)/eco/metal1_$(revision).txt $(call m1_change,$(revision)) &&) true
 
 # The layouts and their chain files
 metal1-layouts: metal1-starts
 	$(foreach revision,$(M1_REVISIONS),$(MAKE) --no-print-directory eco-change $(call m1_stage_args,$(revision)) && \
 	    python3 scripts/eco_spares.py chains --chains $(M1_START)/$(call m1_key,$(revision),chains) \
-	        --change eco/metal1/$(revision).txt --out $(call m1_results,$(revision))/scan_chains.txt &&) true
+	        --change $(call m1_change,$(revision)) --out $(call m1_results,$(revision))/scan_chains.txt &&) true
 
 # Each metal revision is held to the record of its first build (flow/eco/
-# base2_metal1_*.toml, wiring included), and a result with one wire more on a
+# base3_metal1_*.toml, wiring included), and a result with one wire more on a
 # routing layer must fail that check.
-m1_layout_record   = flow/eco/base2_metal1_$(1).toml
+m1_layout_record   = flow/eco/base3_metal1_$(1).toml
 m1_result_check    = python3 scripts/eco_digest.py check --record $(call m1_layout_record,$(1)) \
                      --def $(2) --gds $(call m1_results,$(1))/6_final.gds
 
@@ -433,9 +434,9 @@ metal1-record:
 metal1-4state:
 	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk reset-xcheck
 	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk bench-4state \
-	    BENCH_RUNS="errors_clear errors ring_reset_base2_rev1" BENCH_DEFINES=CTB_METAL_REV=1
+	    BENCH_RUNS="errors_clear errors ring_reset_base3_rev1" BENCH_DEFINES=CTB_METAL_REV=1
 	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(METAL1_COPY) -f tools/bench.mk bench-4state \
-	    BENCH_LANES=4 BENCH_RUNS="errors_clear_4lane errors_4lane ring_reset_base2_rev1_4lane" \
+	    BENCH_LANES=4 BENCH_RUNS="errors_clear_4lane errors_4lane ring_reset_base3_rev1_4lane" \
 	    BENCH_DEFINES="CTB_LANES=4 CTB_METAL_REV=1"
 
 # The patched copy's build holds what its sign-off reads: each start and
@@ -533,7 +534,7 @@ metal1-clock-check:
 # Setup and hold of every path through the change's spares, at SS, TT and FF
 # in both modes (scripts/eco_paths.tcl), with each configuration's own
 # functional constraints, so the grade's core paths are timed at 1.000 ns
-m1_used = $(shell sed -n 's/^spare *//p' eco/metal1/$(1).txt)
+m1_used = $(shell sed -n 's/^spare *//p' $(call m1_change,$(1)))
 m1_mode_sdc = $(if $(filter func,$(2)),$(M1_SDC_$(1)),constraints/ctb_$(2).sdc)
 
 metal1-paths:

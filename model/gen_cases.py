@@ -1981,7 +1981,7 @@ RUNS = ["workload", "one_cu", "banks", "latency", "stalls", "core_reset", "ring_
 
 # The revision case takes the seed of the run that it extends, and its name
 # carries the metal revision (ring_reset_rev0), and the base revision where
-# it is not the released one (ring_reset_base2_rev0).
+# it is not the released one (ring_reset_base3_rev0).
 REVISION_RUN = "ring_reset_rev"
 REVISION_BASE_RUN = "ring_reset"
 METAL_REV = 0

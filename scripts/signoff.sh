@@ -51,7 +51,7 @@ whole_run() {
 }
 
 # eco_run NAME ROOT OUT runs a metal revision's sign-off from the root of the
-# patched copy of base revision 2, whose RTL, cases, design file, constraints
+# patched copy of base revision 3, whose RTL, cases, design file, constraints
 # and settings it judges. The copy's record of figures predates the metal
 # revision, so NAME's rows are copied into it from this project's record, and
 # with --record they are copied back. Two runs of a pair can start in the same
@@ -135,14 +135,14 @@ start signoff_4lane  whole_run ctb_4lane 4lane "$@"
 
 # The base configurations equal the records that the metal revisions start
 # from, and every base configuration's revision nets lie on M1 to M3.
-base2_check() {
-    python3 scripts/eco_digest.py check --record "flow/eco/base2_$1.toml" \
+base3_check() {
+    python3 scripts/eco_digest.py check --record "flow/eco/base3_$1.toml" \
         --def "build/$2/results/asap7/ctb/base/6_final.def" --gds "build/$2/results/asap7/ctb/base/6_final.gds"
 }
-step base2_first     base2_check first flow
-step base2_second    base2_check second east
-step base2_1ghz      base2_check 1ghz 1ghz
-step base2_4lane     base2_check 4lane 4lane
+step base3_first     base3_check first flow
+step base3_second    base3_check second east
+step base3_1ghz      base3_check 1ghz 1ghz
+step base3_4lane     base3_check 4lane 4lane
 step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4lane}/results/asap7/ctb/base/6_final.def)"
 
 # Cases beside the twelve runs of each design file: the set hand-over and
@@ -150,11 +150,11 @@ step revision_nets   make eco-check ECO_CHECKED="$(echo build/{flow,east,1ghz,4l
 step wavefront       make -f tools/bench.mk bench BENCH_RUNS="commit_timing wider_above commit_after_error" BENCH_DIR=build/bench/wavefront
 step wavefront_4lane make -f tools/bench.mk bench BENCH_LANES=4 BENCH_RUNS="commit_timing_4lane wider_above_4lane commit_after_error_4lane" \
                          BENCH_DIR=build/bench/wavefront_4lane
-step revision_metal1 make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_base2_rev1 \
+step revision_metal1 make -f tools/bench.mk bench BENCH_DEFINES=CTB_METAL_REV=1 BENCH_RUNS=ring_reset_base3_rev1 \
                          BENCH_DIR=build/bench/revision_metal1
 
 # Metal revision 1 of all four configurations, built while the base
-# configurations are judged: the checkout of base revision 2 built and held to
+# configurations are judged: the checkout of base revision 3 built and held to
 # its records, the committed change files as their generator writes them, the
 # changes made and held to their records, the patched copy's synthesis, bench
 # cases and mutants at three and four lanes, each own check, and the views

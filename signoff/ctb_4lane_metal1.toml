@@ -1,9 +1,9 @@
 # ==============================================================================
 # ctb_4lane_metal1.toml  -  sign-off of the four-lane derivative at metal revision 1
 # ==============================================================================
-# Run from the root of the patched copy of base revision 2 (make metal1-copy),
+# Run from the root of the patched copy of base revision 3 (make metal1-copy),
 # so that the RTL, cases, design file, constraints and settings are those of
-# base revision 2 with the metal revision's patch.
+# base revision 3 with the metal revision's patch.
 
 include = ["signoff/ctb_4lane.limits.toml", "signoff/ctb_design.toml", "signoff/ctb_lanes4.toml"]
 design  = "designs/ctb_4lane_metal1.json"
@@ -23,7 +23,7 @@ sdc  = ["constraints/ctb_shift.sdc"]
 # Built files
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL at metal revision 1, and the layout that the
-# metal-only stage made from base revision 2's routed four-lane derivative
+# metal-only stage made from base revision 3's routed four-lane derivative
 [vars]
 build = "build"
 
@@ -48,7 +48,7 @@ max    = 29949.92
 start  = "$build/4lane/results/asap7/ctb/base/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal revision rewires M1 to M7 and their vias only, since signals use M1 to M7, so the base layers, pins, outline and the grid's top masks are those of base revision 2"
+reason = "a metal revision rewires M1 to M7 and their vias only, since signals use M1 to M7, so the base layers, pins, outline and the grid's top masks are those of base revision 3"
 
 # ------------------------------------------------------------------------------
 # Crossings

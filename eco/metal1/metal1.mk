@@ -1,24 +1,24 @@
 # ==============================================================================
-# metal1.mk  -  metal revision 1 of base revision 2, ERROR write-one-to-clear
+# metal1.mk  -  metal revision 1 of base revision 3, ERROR write-one-to-clear
 # ==============================================================================
 # Included by the top Makefile after BUILD is set. The change is a patch on the
 # release commit, which is built and simulated in a copy of its own, so the
 # main RTL and the released cases stay as they are.
 
-# Commit of base revision 2 that the patch applies to
-METAL1_RELEASE    := f44e8c14aeaea2a4a9a6bc0fc4c6a59ca75f3405
-METAL1_PATCH      ?= eco/metal1/ctb_metal1.patch
+# Commit of base revision 3 that the patch applies to
+METAL1_RELEASE    := 230b37b5dc05b7723cbb088569dbb09f54055a91
+METAL1_PATCH      ?= eco/metal1/ctb_metal1_base3.patch
 METAL1_MUTANTS    ?= $(sort $(wildcard eco/metal1/mutants/*.patch))
 METAL1_COPY       := $(BUILD)/eco/metal1
 METAL1_MUTANT_DIR := $(BUILD)/eco/metal1_mutants
 METAL1_DESIGN     := designs/ctb_metal1.json
 METAL1_JOBS       ?= 4
-# Digests of every file of the three-lane copy of base revision 2
-METAL1_DIGESTS    ?= eco/metal1/copy_3lane_base2.sha256
+# Digests of every file of the three-lane copy of base revision 3
+METAL1_DIGESTS    ?= eco/metal1/copy_3lane_base3.sha256
 # Generator arguments of the cases of metal revision 1, and the revision case
 # that they write beside the clear case
-METAL1_GEN_ARGS   := --base-rev 2 --metal-rev 1
-METAL1_REVISION_RUN := ring_reset_base2_rev1
+METAL1_GEN_ARGS   := --base-rev 3 --metal-rev 1
+METAL1_REVISION_RUN := ring_reset_base3_rev1
 # Runs of the cases that the patch adds
 METAL1_NEW_RUNS   := errors_clear
 
@@ -26,17 +26,17 @@ METAL1_NEW_RUNS   := errors_clear
 # the three-lane and four-lane targets can run side by side. The clear case
 # runs with the revision case of metal revision 1.
 METAL1_DESIGN_4LANE   := designs/ctb_4lane_metal1.json
-METAL1_NEW_RUNS_4LANE := errors_clear_4lane ring_reset_base2_rev1_4lane
+METAL1_NEW_RUNS_4LANE := errors_clear_4lane ring_reset_base3_rev1_4lane
 METAL1_DEFINES_4LANE  := CTB_LANES=4 CTB_METAL_REV=1
 METAL1_BENCH_4LANE    := build/bench_4lane
 
 # Released runs that fail at metal revision 1, each with its cause and the
 # failures that its log must hold, in order and separated by semicolons. The
 # revision cases of base revision 1 stay in the release but read base
-# revision 2 here as on the main RTL.
-METAL1_CHANGED                          := ring_reset_base2_rev0 errors_write_rev0 ring_reset_rev0 ring_reset_rev1
-METAL1_CAUSE_ring_reset_base2_rev0      := REVISION reads 0x00000201, the case expects metal revision 0
-METAL1_FAILURE_ring_reset_base2_rev0    := ring frame 0x810600000201, expected 0x810600000200 under mask 0xffffffff
+# revision 3 here as on the main RTL.
+METAL1_CHANGED                          := ring_reset_base3_rev0 errors_write_rev0 ring_reset_rev0 ring_reset_rev1
+METAL1_CAUSE_ring_reset_base3_rev0      := REVISION reads 0x00000301, the case expects metal revision 0
+METAL1_FAILURE_ring_reset_base3_rev0    := ring frame 0x810600000301, expected 0x810600000300 under mask 0xffffffff
 METAL1_CAUSE_errors_write_rev0          := ERROR is write-one-to-clear, so every read after ones were written \
                                            returns the written lanes cleared
 METAL1_FAILURE_errors_write_rev0        := ring frame 0x810800000000, expected 0x810800000006 under mask 0xffffffff; \
@@ -49,16 +49,16 @@ METAL1_FAILURE_errors_write_rev0        := ring frame 0x810800000000, expected 0
                                            ring frame 0x810800000000, expected 0x810800000007 under mask 0xffffffff; \
                                            ring frame 0x810800000003, expected 0x810800000007 under mask 0xffffffff; \
                                            ring frame 0x810800000003, expected 0x810800000007 under mask 0xffffffff
-METAL1_CAUSE_ring_reset_rev0            := REVISION reads 0x00000201, the case expects base revision 1, metal revision 0
-METAL1_FAILURE_ring_reset_rev0          := ring frame 0x810600000201, expected 0x810600000100 under mask 0xffffffff
-METAL1_CAUSE_ring_reset_rev1            := REVISION reads 0x00000201, the case expects base revision 1, metal revision 1
-METAL1_FAILURE_ring_reset_rev1          := ring frame 0x810600000201, expected 0x810600000101 under mask 0xffffffff
+METAL1_CAUSE_ring_reset_rev0            := REVISION reads 0x00000301, the case expects base revision 1, metal revision 0
+METAL1_FAILURE_ring_reset_rev0          := ring frame 0x810600000301, expected 0x810600000100 under mask 0xffffffff
+METAL1_CAUSE_ring_reset_rev1            := REVISION reads 0x00000301, the case expects base revision 1, metal revision 1
+METAL1_FAILURE_ring_reset_rev1          := ring frame 0x810600000301, expected 0x810600000101 under mask 0xffffffff
 
-METAL1_CHANGED_4LANE                       := ring_reset_base2_rev0_4lane ring_reset_rev0_4lane
-METAL1_CAUSE_ring_reset_base2_rev0_4lane   := REVISION reads 0x00000201, the case expects metal revision 0
-METAL1_FAILURE_ring_reset_base2_rev0_4lane := ring frame 0x810600000201, expected 0x810600000200 under mask 0xffffffff
-METAL1_CAUSE_ring_reset_rev0_4lane         := REVISION reads 0x00000201, the case expects base revision 1, metal revision 0
-METAL1_FAILURE_ring_reset_rev0_4lane       := ring frame 0x810600000201, expected 0x810600000100 under mask 0xffffffff
+METAL1_CHANGED_4LANE                       := ring_reset_base3_rev0_4lane ring_reset_rev0_4lane
+METAL1_CAUSE_ring_reset_base3_rev0_4lane   := REVISION reads 0x00000301, the case expects metal revision 0
+METAL1_FAILURE_ring_reset_base3_rev0_4lane := ring frame 0x810600000301, expected 0x810600000300 under mask 0xffffffff
+METAL1_CAUSE_ring_reset_rev0_4lane         := REVISION reads 0x00000301, the case expects base revision 1, metal revision 0
+METAL1_FAILURE_ring_reset_rev0_4lane       := ring frame 0x810600000301, expected 0x810600000100 under mask 0xffffffff
 
 # $(call metal1_bench,DIR,ARGS) runs the bench rules of a copy, with none of
 # this call's variables
@@ -129,7 +129,7 @@ metal1_released_judge = status=0; count=0; \
 # Copy
 # ------------------------------------------------------------------------------
 # The testbench and every released case must come out of the patch unchanged,
-# and so must every file of the three-lane copy of base revision 2, whose
+# and so must every file of the three-lane copy of base revision 3, whose
 # digests are listed. Only the model's scripts and the files of the four-lane
 # form stay off the list.
 metal1-copy: $(BUILD)/eco/metal1.ok
