@@ -542,7 +542,9 @@ metal1-paths:
 	@status=0; $(foreach revision,$(M1_REVISIONS),$(foreach corner,SS TT FF,$(foreach mode,func shift, \
 	    $(call eco_paths,$(call m1_results,$(revision))/6_final.odb,$(corner),$(mode),$(call m1_used,$(revision)),$(M1_CHECKS_$(revision)),$(call m1_mode_sdc,$(revision),$(mode))) \
 	    > $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log 2>&1 || status=1; \
-	    echo "$(M1_TITLE_$(revision)): $$(grep -E '^(worst|FAIL)' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log)";))) \
+	    echo "$(M1_TITLE_$(revision)): $$(grep -E '^(worst|FAIL)' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log)"; \
+	    grep -qE '^worst .*(setup|hold) -[0-9]' $(M1_CHECKS_$(revision))/paths_$(corner)_$(mode).log \
+	        && echo "FAIL: a path through the change's spares misses setup or hold" && status=1;))) \
 	exit $$status
 
 metal1-views:

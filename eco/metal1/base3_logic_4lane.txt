@@ -48,7 +48,11 @@ cell  clear_0      ao32   A1=driver:u_cfg_sync._1715_/Y  A2=driver:_3129_/Y  A3=
 cell  hold_0       inv    A=clear_0/Y
 rewire  u_cfg_sync._2903_/B2  hold_0/Y
 
-cell  data_1       nand2  A=write_live/Y  B=driver:input974/Y
+# The request flops are clocked behind their gate, so the ring data inputs of
+# lanes 1 and 2 reach them through a delay cell: without it their hold at FF
+# was -5.0 and -0.1 ps (make metal1-paths).
+cell  delay_1      hold   A=driver:input974/Y
+cell  data_1       nand2  A=write_live/Y  B=delay_1/Y
 cell  next_1       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_1/QN  B=data_1/Y
 cell  request_1    flop   CLK=gate/GCLK  D=next_1/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_1       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_1/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
@@ -56,7 +60,8 @@ cell  clear_1      ao32   A1=driver:u_cfg_sync._1715_/Y  A2=driver:_3129_/Y  A3=
 cell  hold_1       inv    A=clear_1/Y
 rewire  u_cfg_sync._2904_/B2  hold_1/Y
 
-cell  data_2       nand2  A=write_live/Y  B=driver:input985/Y
+cell  delay_2      hold   A=driver:input985/Y
+cell  data_2       nand2  A=write_live/Y  B=delay_2/Y
 cell  next_2       oai21  A1=driver:u_cfg_sync.u_status_gate._02_/Y  A2=request_2/QN  B=data_2/Y
 cell  request_2    flop   CLK=gate/GCLK  D=next_2/Y  SE=load:u_cfg_sync.u_status_gate.u_cell/SE
 cell  keep_2       flop   CLK=tree:driver:u_cfg_sync.u_held_gate.u_cell/GCLK  D=request_2/QN  SE=load:u_cfg_sync.u_held_gate.u_cell/SE
