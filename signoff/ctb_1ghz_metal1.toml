@@ -45,7 +45,7 @@ reason = "a metal revision rewires M1 to M7 and their vias only, since signals u
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
-# The held copies of the clear requests, by their spare names (eco/metal1/1ghz.txt)
+# The held copies of the clear requests, by their spare names (eco/metal1/base3_1ghz.txt)
 [[crossing]]
 scheme = "qualified"
 from   = ["spare_04_06_flop_2", "spare_03_06_flop_2", "spare_04_06_flop_1"]

@@ -53,11 +53,11 @@ reason = "a metal revision rewires M1 to M7 and their vias only, since signals u
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
-# The held copies of the clear requests, by their spare names (eco/metal1/4lane.txt)
+# The held copies of the clear requests, by their spare names (eco/metal1/base3_4lane.txt)
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_06_06_flop_2", "spare_05_06_flop_1",
-          "spare_06_06_flop_1", "spare_06_05_flop_2"]
+from   = ["spare_06_06_flop_1", "spare_05_06_flop_1",
+          "spare_05_06_flop_2", "spare_06_05_flop_2"]
 reason = "clear requests held in the ring domain with the committed set, while the acknowledge is low; the core reads them only in the clear term of the take, which the synchronized acknowledge gives"
 
 # ------------------------------------------------------------------------------
