@@ -129,20 +129,20 @@ asynchronous assertion to the clock. The model is therefore written without
 the setting, and only the reset arcs are taken from a second model written
 with it. Flat timing of the first revision gives the reset paths below, in
 ps, with an ideal transition at the reset and the 4 fF output load of the
-constraints (run r23). The models hold them within 3 ps (section 2.5).
+constraints (run r27). The models hold them within 3 ps (section 2.5).
 
 ====================================  ======  ======  ======  ======  ======  ======
 Path                                  SS      SS      TT      TT      FF      FF
                                       late    early   late    early   late    early
 ====================================  ======  ======  ======  ======  ======  ======
-``rst_n`` to ``cu_ready[0]``           532.6   484.0   359.0   325.5   260.5   237.5
-``rst_n`` to ``cu_ready[1]``           526.0   477.7   354.2   321.3   256.9   234.1
-``rst_n`` to ``cu_ready[2]``           504.3   453.8   339.9   305.7   247.5   223.6
-``rst_n`` to ``bin_valid[0]``          572.3   520.2   400.5   363.6   301.6   274.3
-``rst_n`` to ``bin_valid[1]``          565.6   509.9   385.1   346.1   282.8   254.8
-``rst_n`` to ``bin_valid[2]``          594.3   542.1   413.8   377.9   309.3   283.3
-``ring_rst_n`` to ``ring_in_ready``    360.3   311.3   241.6   208.1   173.2   149.9
-``ring_rst_n`` to ``ring_out_valid``   349.0   299.7   234.3   200.8   168.5   145.2
+``rst_n`` to ``cu_ready[0]``           406.0   372.7   281.1   258.3   210.7   193.7
+``rst_n`` to ``cu_ready[1]``           391.3   359.5   270.4   248.3   202.5   186.3
+``rst_n`` to ``cu_ready[2]``           389.5   356.7   269.5   246.7   202.4   185.7
+``rst_n`` to ``bin_valid[0]``          469.6   434.5   332.6   308.1   256.6   238.0
+``rst_n`` to ``bin_valid[1]``          459.0   414.7   333.3   301.5   263.1   238.1
+``rst_n`` to ``bin_valid[2]``          471.7   421.3   338.3   302.5   263.3   235.6
+``ring_rst_n`` to ``ring_in_ready``    329.1   280.7   219.3   187.3   157.4   135.0
+``ring_rst_n`` to ``ring_out_valid``   320.3   271.6   213.7   181.6   154.4   131.8
 ====================================  ======  ======  ======  ======  ======  ======
 
 The SRAM macros have typical views only, so figures that rest on them are
@@ -283,26 +283,26 @@ balances its tree against the mean arrival at the port registers of the
 configuration that it takes. A metal revision keeps its base configuration's
 core clock tree.
 
-The figures below are those of the layouts delivered at base revision 2, in
-ps (run r23). Insertion and skew over every sink come from the project's
+The figures below are those of the layouts delivered at base revision 3, in
+ps (run r27). Insertion and skew over every sink come from the project's
 clock script with extracted wires, and the mean arrival at the port
 registers from the sign-off run's clock check.
 
 ===========  ======  =====================  =====================  ==========================
 Layout       Corner  Insertion, every sink  Skew, every sink       Mean arrival, port registers
 ===========  ======  =====================  =====================  ==========================
-First        SS      261.4                  29.2                   223.1
-             TT      192.5                  21.7                   165.4
-             FF      155.7                  20.5                   132.5
-Second       SS      292.6                  32.3                   248.3
-             TT      211.4                  22.8                   183.0
-             FF      166.5                  18.6                   146.1
-1 GHz grade  SS      275.1                  69.6                   231.6
-             TT      200.0                  52.1                   170.1
-             FF      159.2                  44.0                   135.8
-Four lanes   SS      300.7                  27.0                   264.0
-             TT      219.7                  19.9                   193.5
-             FF      173.9                  18.5                   153.6
+First        SS      274.0                  56.0                   223.5
+             TT      204.4                  46.5                   165.1
+             FF      165.5                  41.7                   131.9
+Second       SS      291.7                  31.0                   256.2
+             TT      213.9                  24.2                   187.8
+             FF      168.7                  20.5                   148.6
+1 GHz grade  SS      279.2                  70.4                   233.0
+             TT      206.1                  53.6                   172.1
+             FF      166.1                  45.3                   138.0
+Four lanes   SS      296.8                  25.1                   263.7
+             TT      216.3                  17.1                   194.2
+             FF      170.8                  13.6                   154.7
 ===========  ======  =====================  =====================  ==========================
 
 In the second revision ``clk`` enters 5.4 um east of the south edge's centre,
@@ -702,22 +702,23 @@ frozen check.
 ====================
 
 Metal revision 1 makes ``ERROR`` write-one-to-clear. It is a metal-only
-change of base revision 2's routed layouts (section 13) made from their spare
+change of base revision 3's routed layouts (section 13) made from their spare
 cells, with the same cells in the same places, the same pins, outline and pin
-order, and M8, M9, V7 and V8 as in base revision 2. It is made on all four
+order, and M8, M9, V7 and V8 as in base revision 3. It is made on all four
 configurations: the first and second revisions, the 1 GHz grade and the
 four-lane derivative. Each configuration's layout at metal revision 0 stays
 delivered beside it. Release 1.5 made the same change on release 1.4's first
-and second revisions, and run r21 on the grade and the derivative of base
-revision 1; those layouts lack the repairs of base revision 2.
+and second revisions, run r21 on the grade and the derivative of base
+revision 1, and run r25 on the four configurations of base revision 2; those
+layouts lack the repairs of base revision 3.
 
 12.1 Software and ports
 -----------------------
 
 No port, pin or timing budget changes, and the abstract of each metal
 revision equals its base configuration's pin for pin. Software tells the
-metal revisions apart by ``REVISION``, which reads 0x00000201 at metal
-revision 1 and 0x00000200 at metal revision 0. At metal revision 1 a write of
+metal revisions apart by ``REVISION``, which reads 0x00000301 at metal
+revision 1 and 0x00000300 at metal revision 0. At metal revision 1 a write of
 1 to bit l of ``ERROR`` clears lane l's sticky error bit, and a bit written 0
 is left alone. ``ERROR_COUNT`` and ``CU_COUNT`` are not cleared. The clear
 travels with the configuration transfer, so a read shows it only after the
@@ -730,25 +731,25 @@ reset with a clear pending.
 -------------------------
 
 Each metal revision uses the spares below, named by its change file
-(``eco/metal1/first.txt``, ``second.txt``, ``1ghz.txt`` and ``4lane.txt``).
-The first revision and the grade share the cluster grid and the placement of
-their clusters. The grade's address decode takes a NOR2 of two ORs where the
-other netlists have one OR that is low only for address 0x08, and at four
-lanes the change takes a fourth request bit, held copy and clear term, an
+(``eco/metal1/base3_first.txt``, ``base3_second.txt``, ``base3_1ghz.txt`` and
+``base3_4lane.txt``). The first revision and the grade share the cluster grid
+and the placement of their clusters. Every netlist has one OR that is low
+only for address 0x08, and at four lanes the change takes a fourth request bit, held copy and clear term, an
 inverter a lane that takes over the sticky bit's feedback input alone (its
-true value also feeds the snapshot) and a delay cell in the scan link into
-the request bits. The figures come from ``make metal1-checks`` (run r25).
+true value also feeds the snapshot), a delay cell in the scan link into the
+request bits, and a delay cell in the ring data input of the request bits of
+lanes 1 and 2, whose hold at FF was -5.0 and -0.1 ps without it. The figures come from ``make metal1-checks`` (run r27).
 
 ==========================  ===========  ===========  ===========  ===========
 Figure                      First        Second       Grade        Four lanes
 ==========================  ===========  ===========  ===========  ===========
-Spares used                 21           21           21           31
+Spares used                 21           21           21           33
 Flops, clock gates          6, 1         6, 1         6, 1         8, 1
-NAND2, NOR2, INV            5, 1, 2      5, 1, 2      5, 2, 1      6, 1, 6
-OAI21, AO32, delay cells    3, 3, 0      3, 3, 0      3, 3, 0      4, 4, 1
-Spares left                 1,651        1,651        1,651        2,021
-Whole clusters              83 of 88     83 of 88     83 of 88     100 of 108
-Farthest site from a whole  31.94 um     31.94 um     31.94 um     32.37 um
+NAND2, NOR2, INV            5, 1, 2      5, 1, 2      5, 1, 2      6, 1, 6
+OAI21, AO32, delay cells    3, 3, 0      3, 3, 0      3, 3, 0      4, 4, 3
+Spares left                 1,651        1,651        1,651        2,019
+Whole clusters              82 of 88     83 of 88     82 of 88     100 of 108
+Farthest site from a whole  31.94 um     31.94 um     31.94 um     32.91 um
 cluster
 ==========================  ===========  ===========  ===========  ===========
 
@@ -765,16 +766,16 @@ metal revisions (``views/metal1``, ``views/east_metal1``,
 ===============================  ==============================================
 Command                          Result
 ===============================  ==============================================
-``make metal1-starts``           Base revision 2 (commit f44e8c1) rebuilt in
-                                 ``build/eco/base2`` and held to the four
-                                 records ``flow/eco/base2_*.toml``
+``make metal1-starts``           Base revision 3 (commit 230b37b) rebuilt in
+                                 ``build/eco/base3`` and held to the four
+                                 records ``flow/eco/base3_*.toml``
 ``make metal1-changes``          The change files written again from the starts
                                  (``make metal1-change-check`` compares them)
 ``make metal1-layouts``          The four changes routed, to GDS, with their
                                  chain files
 ``make metal1-layout-records``   The four results held to their records
-                                 ``flow/eco/base2_metal1_*.toml``
-``make metal1-copy``             The patched copy of base revision 2 in
+                                 ``flow/eco/base3_metal1_*.toml``
+``make metal1-copy``             The patched copy of base revision 3 in
                                  ``build/eco/metal1``
 ``make metal1-synth``            The patched RTL synthesized at metal revision 1
                                  with each base configuration's settings
@@ -794,13 +795,12 @@ of the patched copy. The hand-off views of each metal revision are in
 ``views/metal1``, ``views/east_metal1``, ``views/1ghz_metal1`` and
 ``views/4lane_metal1``, and each abstract equals its base configuration's pin
 for pin. The GDS, netlist and parasitics are those of
-``build/eco/base2/build/FOLDER/results/asap7/ctb/eco_metal1``, where FOLDER is
+``build/eco/base3/build/FOLDER/results/asap7/ctb/eco_metal1``, where FOLDER is
 ``flow``, ``east``, ``1ghz`` or ``4lane``.
 
 A ``REVISION`` bit net that the change rewires stays on M1 to M3: where the
 router takes it above M3, the routing session routes it again with M4 and V3
-closed over its cells. In the second revision and the grade it did so for bit
-0's net.
+closed over its cells. In base revision 3 no bit net needed it.
 
 
 13. Base revision 2
@@ -834,26 +834,47 @@ side may capture it         core reset until the second transfer after it
                             (section 9)
 ==========================  ====================================================
 
-The timing models carry the reset arcs of section 2.2, and the clock figures
-of section 4 are those of the new layouts. The other figures that the top
-sees are listed below against release 1.4, from runs r23 and r17. Power and
-the drop rest on the typical-only SRAM views and are estimates.
+The timing models carry the reset arcs of section 2.2.
+
+
+14. Base revision 3
+===================
+
+Base revision 3 repairs one more fault of the set hand-over, which every
+configuration of base revision 2 has, and every layout is built again from
+its RTL with the floorplan, pins, constraints and settings of base revision
+2. ``REVISION`` reads 0x00000300. Outline, macro places, pins, pin order,
+supply pins, modes, port budgets and abstracts are unchanged.
+
+==========================  ====================================================
+Fault of base revision 2    Base revision 3
+==========================  ====================================================
+A picture that follows a    Records that the lane discards after an error
+CTU in error on the lane    belong to the CTU before, so the picture takes the
+of its row 0 can be walked  set committed before its own first record
+with the set pending at a   (interface specification, section 8)
+discarded record
+==========================  ====================================================
+
+The clock figures of section 4 are those of the new layouts. The other
+figures that the top sees are listed below against release 1.4, from runs
+r27 and r17. Power and the drop rest on the typical-only SRAM views and are
+estimates.
 
 ==========================  ====================  ====================  ====================  ====================
 Item                        First revision        Second revision       1 GHz grade           Four lanes
 ==========================  ====================  ====================  ====================  ====================
 Power, workload, TT, 1.4    34.66 mW              34.68 mW              37.48 mW              40.93 mW
-Power, workload, TT         34.67 mW              34.81 mW              37.48 mW              40.98 mW
-IR drop, worst rail         0.79%                 0.80%                 0.87%                 0.65%
+Power, workload, TT         34.62 mW              34.73 mW              37.50 mW              40.94 mW
+IR drop, worst rail         0.81%                 0.81%                 0.98%                 0.68%
 Setup at SS, 1.4            +108.7 ps             +130.3 ps             +81.0 ps              +92.6 ps
-Setup at SS                 +103.0 ps             +102.0 ps             +80.3 ps              +91.1 ps
-Hold at FF                  +15.1 ps              +8.7 ps               +13.9 ps              +15.1 ps
-Cells synthesized, placed   49,209, 56,399        49,209, 59,032        49,199, 57,207        64,728, 73,786
+Setup at SS                 +81.8 ps              +96.6 ps              +75.0 ps              +131.1 ps
+Hold at FF                  +12.8 ps              +11.5 ps              +14.6 ps              +13.7 ps
+Cells synthesized, placed   49,251, 56,490        49,251, 59,205        49,569, 57,468        65,028, 74,917
 ==========================  ====================  ====================  ====================  ====================
 
-Metal revision 1 of base revision 2 (``REVISION`` 0x00000201, section 12)
+Metal revision 1 of base revision 3 (``REVISION`` 0x00000301, section 12)
 is made from the spare cells of these layouts. Every ``REVISION`` bit net
 lies on M1 to M3 (``make eco-check``). A step after detailed routing routes a
 bit net that the router took above M3 again, under a blockage on M4 and V3
-over its cells, which in the 1 GHz grade moved the net of bit 2 and 9
-neighbouring nets.
+over its cells; no net of base revision 3 needed it.

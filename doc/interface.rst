@@ -598,7 +598,7 @@ Address  Name            Mode  Fields                        Reset value
                                [3] LFNST, [4] MTS
 0x04     COMMIT          RW    write: commit; read: [0]      0
                                committed, [1] refused
-0x06     REVISION        RO    [7:0] metal revision,         0x00000200
+0x06     REVISION        RO    [7:0] metal revision,         0x00000300
                                [15:8] base revision
 0x08     ERROR           W1C   [LANES-1:0] sticky errors     0
                                (RO at metal revision 0,
@@ -624,12 +624,12 @@ transfers old (16 ring cycles at the nominal clocks). CU_COUNT and
 BANK_CONFLICTS wrap.
 
 REVISION identifies the silicon. The base revision is fixed in the RTL and is
-2. The metal revision counts the metal-only changes made to a base revision,
+3. The metal revision counts the metal-only changes made to a base revision,
 and is 0 in a layout built from the RTL as it is. Each of its bits is driven by one of a
 pair of tie cells, one high and one low, both of which are kept in the layout,
 so that a metal-only change can set the bit by moving one connection. The
 metal revision is built from the define ``CTB_METAL_REV`` (0 when it is not
-set). Bits 31:16 read 0. Metal revision 1 (REVISION 0x00000201) makes ERROR
+set). Bits 31:16 read 0. Metal revision 1 (REVISION 0x00000301) makes ERROR
 write-one-to-clear (section 7.3).
 
 Software should compare the base revision first. A block that reads 0 there
@@ -639,15 +639,18 @@ revision 1 takes a picture's set when the lane of its row 0 starts the row,
 which can come before the picture's first record and miss a set committed in
 between (section 8). It also lets row 0 of a picture write back entries that
 a wider row further up has not yet read when a narrower picture lies between
-them (section 6.3, rule 2). Within one base revision, a higher metal revision
+them (section 6.3, rule 2). A block of base revision 2 takes a picture's set
+at a record that the lane of its row 0 discards after an error in the CTU
+before (section 3.3), so a picture that follows a CTU in error can miss a set
+committed before its first record. Within one base revision, a higher metal revision
 is a later metal-only change. A metal
 revision number names one change of function: the same change takes the same
 number in every configuration, and a different change takes the next number
 that no configuration of the same base revision has used, whatever its ID, so
 that no number names two changes. The first and second revisions, the 1 GHz
 grade and the four-lane derivative therefore all read metal revision 1 once
-ERROR is write-one-to-clear (REVISION 0x00000101 at base revision 1 and
-0x00000201 at base revision 2), and the next different change of a base
+ERROR is write-one-to-clear (REVISION 0x00000101 at base revision 1,
+0x00000201 at base revision 2 and 0x00000301 at base revision 3), and the next different change of a base
 revision, in any of them, takes metal revision 2. The number names the function, not the layout: two blocks
 of one ID, base revision and metal revision answer software alike, whatever
 their grade.
@@ -728,7 +731,9 @@ starts row 0 of a picture.
 
 The lane of row 0 of a picture takes the pending copy when the row's first
 record reaches it, which is after the port has accepted that record and
-before the picture's first bin is sent. The next lane starts its row only
+before the picture's first bin is sent. A record that the lane discards after
+an error (section 3.3) belongs to the CTU before and is no record of the
+picture. The next lane starts its row only
 after that, and every lane other than the one of row 0 takes its
 predecessor's copy when it starts a row. Every row of a picture is therefore
 walked with the same set, and no lane takes the set of a later picture.

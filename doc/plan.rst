@@ -1209,8 +1209,8 @@ travels with the configuration transfer.
   section says so. A request already in the held copy clears its bit at its
   take, or is overwritten by a new capture if the ring reset restarts the
   transfer.
-* ``REVISION`` reads metal revision 1 of its base revision (0x00000201 at base
-  revision 2).
+* ``REVISION`` reads metal revision 1 of its base revision (0x00000301 at base
+  revision 3).
 
 21.2 Where it is made
 ---------------------
@@ -1404,8 +1404,8 @@ unchanged: it already follows ``LANES``, so at four lanes it gives four
 request bits, four held copies and four clear terms, and ``ERROR`` bits 0 to
 3. A metal revision number names one change of function, and the same change
 takes the same number in every configuration, so both new metal revisions
-read ``REVISION`` as metal revision 1 of their base revision (0x00000201 at
-base revision 2). The interface specification's rule on
+read ``REVISION`` as metal revision 1 of their base revision (0x00000301 at
+base revision 3). The interface specification's rule on
 numbering (section 7.2) is restated so before any change file is written: a
 different change takes the next number that no configuration of the same base
 revision has used, whatever its ID, so the next one is metal revision 2
@@ -1660,3 +1660,40 @@ under a blockage on M4 and V3 over its cells, where every other net is held
 metal, so the markers between held nets and the blockage are counted apart
 and any other marker fails. Each result is recorded with its wiring, so that
 a rebuild from the committed change files must reproduce it.
+
+24. Base revision 3
+===================
+
+Base revision 3 repairs one more fault of the set hand-over, shared by every
+configuration of base revision 2, and rebuilds every layout from the repaired
+RTL with unchanged floorplan, pins, constraints, flow settings and spare-cell
+grid. ``REVISION`` reads base revision 3, and metal revision 1 is made again
+as a metal-only change of the new layouts.
+
+24.1 Discarded records
+----------------------
+
+After an error the lane discards records up to the next record with
+``ctu_start`` at 1 (interface specification, section 3.3). The walker pops
+such a record in any phase, so a lane that waits in SETUP for the first record
+of row 0 of the next picture can meet records of the CTU before. The row
+settles and SETUP ends only at a record that the walker does not drop, so the
+row takes the pending set at the picture's own first record. The scoreboard
+takes the set from the same strobe, and no other logic decides which record
+is a picture's first.
+
+24.2 Metal revision 1 of base revision 3
+----------------------------------------
+
+Metal revision 1 is made on the four layouts of base revision 3 as in section
+23.6. The starts are rebuilt from the commit of those layouts (230b37b) and
+held to new records, and the patch follows that commit. The terms of each
+description are found again in the new routed netlists by the signature of
+each net over flops, clock gates, macros and ports under random values
+(``scripts/eco_cones.py``). In the grade the address decode is one OR, as in
+the first revision, and the taken term has three drivers of one function.
+In the derivative the ring data inputs of lanes 1 and 2 reach their request
+flops, which are clocked behind the change's gate, through a spare delay cell
+each, since their hold at FF was -5.0 and -0.1 ps without it. The files of
+base revision 2's metal revision stay in the tree under their
+own names.

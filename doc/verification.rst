@@ -436,24 +436,24 @@ ring_reset       Three pictures. ring_rst_n falls 3.3 ns into a    Ports low in 
                  a frame offered throughout.
 ===============  ================================================  =====================================  ======
 
-The revision case ``ring_reset_base2_rev0`` carries ring_reset's script,
+The revision case ``ring_reset_base3_rev0`` carries ring_reset's script,
 records and bins with three frames added at its end: a write of 0xFFFFFFFF
 to REVISION (0x06), which must be acknowledged and change nothing, a read of
-REVISION that must return 0x00000200 (base revision 2, metal revision 0), and
+REVISION that must return 0x00000300 (base revision 3, metal revision 0), and
 a ring sync. The bench holds twelve runs, the most that sign-off allows, so
 the revision case takes ring_reset's run in the design files, and ring_reset
 itself still runs in CI. The reference model writes it for four lanes
-(``ring_reset_base2_rev0_4lane``) and for metal revision 1
-(``ring_reset_base2_rev1`` and ``_4lane``, read 0x00000201), which CI runs on
+(``ring_reset_base3_rev0_4lane``) and for metal revision 1
+(``ring_reset_base3_rev1`` and ``_4lane``, read 0x00000301), which CI runs on
 the RTL at ``CTB_METAL_REV`` = 1. The cases of base revision 1
 (``ring_reset_rev0``, ``ring_reset_rev0_4lane`` and ``ring_reset_rev1``,
 reads of 0x00000100 and 0x00000101) are kept for the layouts of releases 1.4
 and 1.5 and fail on this RTL at their REVISION read alone. Each case fails on
 RTL of another revision.
 
-The set hand-over of section 8 of the interface specification and rule 2 of
-its section 6.3 have a case each at three and four lanes. Neither is one of
-the twelve runs of the design files, and CI runs both on their own.
+The set hand-over of section 8 of the interface specification has two cases
+and rule 2 of its section 6.3 one, each at three and four lanes. None is one
+of the twelve runs of the design files, and CI runs them on their own.
 
 ===================  ==========================================  ======================================
 Run                  Traffic                                     Checks beyond section 2.2
@@ -476,12 +476,26 @@ wider_above          A picture 896 wide of LANES - 1 rows, a     The held row re
                      held at its first record of CTU 2 until     (the generator checks this)
                      the narrow row has completed and the third
                      picture's row 0 has passed CTU 1
+commit_after_error   A picture of one row a lane, 384 wide,      The second picture walked with the
+                     under set A, whose CTUs are a QT split      set committed before its first record
+                     and four 64x64 CUs. The first CU of the     and not with set A, which gives other
+                     last CTU of row 0 has chroma_mode 7, and    bins (the generator checks this), and
+                     lane 0's other three records of that CTU    one error on lane 0
+                     are held until every bin of the picture
+                     has left, then given to lane 0, which
+                     discards them. Set B (592x48) is then
+                     committed, and the second picture, on
+                     lane 0, is sent 40 ring cycles and 425
+                     cycles later
 ===================  ==========================================  ======================================
 
 On the RTL of base revision 1 commit_timing fails at its first set change
 (lane 1, bin 1) and wider_above at split_cu_flag of CTU 2 of the held row
 (context 7 for 6 at three lanes, 8 for 7 at four). Without the hold
-wider_above passes there.
+wider_above passes there. On the RTL of base revision 2 commit_after_error
+fails at the second picture's first bin at three and four lanes (lane 0, bin
+121: value 1 where 0 is expected), since the lane takes set A at the first
+discarded record.
 
 The write case ``errors_write_rev0`` carries the script, records and bins of
 errors with ones written to ERROR after each of its five segments, in turn
@@ -726,8 +740,8 @@ BANK_CONFLICTS, banks run segments     3, 54, 34              79, 93, 21
 The sign-off mutation check draws its own mutants at four lanes, since the
 design it reads is another. Line coverage is 100% and branch coverage
 99.75%, the saturation arm of the error total being the branch not reached.
-On the RTL of base revision 2, 26 of the 30 mutants over all modules are
-caught (bar 26), and 18 of the 20 in control logic (bar 14), in run r23. Two former survivors are caught by four-lane cases
+On the RTL of base revision 3, 26 of the 30 mutants over all modules are
+caught (bar 26), and 18 of the 20 in control logic (bar 14), in run r27. Two former survivors are caught by four-lane cases
 that the three-lane cases, being locked, do not have: the errors case sends
 its last segment's records 7 cycles apart, which puts a walker error and an
 MPM error into one cycle on every lane (mutant 12, lane 0's second error
@@ -764,8 +778,9 @@ Mutant        Change                                    Reason
 ============  ========================================  ==========================================
 
 The draw depends on the design, so the numbers differ from those of earlier
-releases. Neither commit_timing_4lane nor wider_above_4lane, which run beside
-the twelve runs, takes part in the mutation check.
+releases. None of commit_timing_4lane, wider_above_4lane and
+commit_after_error_4lane, which run beside the twelve runs, takes part in the
+mutation check.
 
 6.1 Lane rates of the four-lane workload
 ----------------------------------------
@@ -813,17 +828,18 @@ counted but not traced one by one.
 
 Metal revision 1 makes ERROR write-one-to-clear (*Coding-tree binarizer
 (ctb): interface specification*, section 7.3). It is built as a metal-only
-change on the routed layouts of base revision 2, so its RTL is kept as one
-patch on the commit of those layouts (f44e8c1) and not in the main RTL. The patch
-(``eco/metal1/ctb_metal1.patch``) also holds the model's ERROR register, the
+change on the routed layouts of base revision 3, so its RTL is kept as one
+patch on the commit of those layouts (230b37b) and not in the main RTL. The patch
+(``eco/metal1/ctb_metal1_base3.patch``) also holds the model's ERROR register, the
 generator's clear steps, their unit tests, the case ``errors_clear`` and the
 design file ``designs/ctb_metal1.json``, whose twelve runs take
-``errors_clear`` in place of ``errors`` and keep ``ring_reset_base2_rev1`` in
+``errors_clear`` in place of ``errors`` and keep ``ring_reset_base3_rev1`` in
 place of ``ring_reset``. Releases 1.5 and earlier built the same change as a
-patch on release 1.4 (commit 4fd068f); the figures of sections 7.1 to 7.6 up
-to run r22 are of that copy; those from run r25 on are of the copy of
-f44e8c1, whose RTL, model and cases equal those of the copy of 3a11a5b in
-runs r23 and r24. The targets of ``eco/metal1/metal1.mk`` are listed below.
+patch on release 1.4 (commit 4fd068f), and base revision 2 as
+``eco/metal1/ctb_metal1.patch`` on commit f44e8c1, which runs at commit
+d8b31cb. The figures of sections 7.1 to 7.6 up to run r22 are of the copy of
+release 1.4, those of runs r25 and r26 of the copy of f44e8c1, and those from
+run r27 on of the copy of 230b37b. The targets of ``eco/metal1/metal1.mk`` are listed below.
 Each works in a copy of the release commit in ``build/eco/metal1``, so the
 main RTL, the testbench and every released case stay as they are.
 
@@ -834,15 +850,15 @@ Target                      Checks
                             when the commit is not in the clone, when the patch does
                             not apply, when it changes the testbench or a released
                             case, or when a file of the three-lane copy differs from
-                            its digest in ``eco/metal1/copy_3lane_base2.sha256``.
+                            its digest in ``eco/metal1/copy_3lane_base3.sha256``.
 ``metal1-bench``            The copy's model tests, its cases of metal revision 1
                             against those that its model writes again, then the runs
                             and defines of its ``designs/ctb_metal1.json``
                             (``CTB_METAL_REV`` = 1). CI runs it.
-``metal1-released``         The 19 released three-lane cases at metal revision 1. All
-                            pass except ``ring_reset_base2_rev0``, which must fail
-                            with exactly its REVISION read (0x00000201 where it
-                            expects 0x00000200), ``errors_write_rev0``, which must
+``metal1-released``         The 20 released three-lane cases at metal revision 1. All
+                            pass except ``ring_reset_base3_rev0``, which must fail
+                            with exactly its REVISION read (0x00000301 where it
+                            expects 0x00000300), ``errors_write_rev0``, which must
                             fail at its 10 reads after ones were written, and the
                             revision cases of base revision 1, which fail at their
                             REVISION read as on the main RTL.
@@ -852,16 +868,16 @@ Target                      Checks
                             1. CI runs it.
 ``metal1-bench-4lane-all``  The twelve runs of ``designs/ctb_4lane_metal1.json`` at its
                             defines. ``make signoff`` runs it.
-``metal1-released-4lane``   The 17 released four-lane cases at metal revision 1 and
+``metal1-released-4lane``   The 18 released four-lane cases at metal revision 1 and
                             four lanes, judged as ``metal1-released`` judges the
-                            three-lane ones, ``ring_reset_base2_rev0_4lane`` and
+                            three-lane ones, ``ring_reset_base3_rev0_4lane`` and
                             ``ring_reset_rev0_4lane`` being the listed differences.
 ``metal1-unit``             The unit bench of section 7.5 on the copy's RTL at three
                             and at four lanes.
 ``metal1-mutants``          Each mutant patch of ``eco/metal1/mutants/`` applied to the
                             copy's RTL and judged by ``errors_clear`` at three lanes,
                             the unit bench at three and four lanes, and
-                            ``errors_clear_4lane`` and ``ring_reset_base2_rev1_4lane``
+                            ``errors_clear_4lane`` and ``ring_reset_base3_rev1_4lane``
                             at four lanes (``CTB_LANES`` = 4). A mutant is killed when
                             any of them fails. A survivor, a mutant that does not
                             apply or build, and a run without a verdict fail the
@@ -877,7 +893,7 @@ changed, an unlisted failure and a wrong message (each seen).
 
 The released ``errors`` run writes 0 to ERROR and passes at metal revision 1.
 The copy's four-state bench (``errors_clear``, ``errors`` and
-``ring_reset_base2_rev1``) and its reset check also pass. On the released RTL,
+``ring_reset_base3_rev1``) and its reset check also pass. On the released RTL,
 ``errors_clear`` fails at its first read that expects a clear.
 
 7.1 Model and bound

@@ -64,3 +64,7 @@ r24,first,49209,final,+103.0,0,+15.1,0,0,0,0,8373.8,51.8,261.4,29.2,24.4,0.79,PA
 r24,second,49209,final,+102.0,0,+8.7,0,3,0,0,8518.4,55.8,292.6,32.3,24.1,0.80,PASS (record)
 r24,1ghz,49199,final,+80.3,0,+13.9,0,0,0,0,8428.5,52.0,275.1,69.6,24.0,0.87,PASS (record)
 r24,4lane,64728,final,+91.1,0,+15.1,0,2,0,0,11009.3,53.1,300.7,27.0,23.6,0.65,PASS (record)
+r27,first,49251,final,+81.8,0,+12.8,0,0,0,0,8375.5,51.8,274.0,56.0,24.1,0.81,PASS (record)
+r27,second,49251,final,+96.6,0,+11.5,0,0,0,0,8530.1,55.9,291.7,31.0,25.4,0.81,PASS (record)
+r27,1ghz,49569,final,+75.0,0,+14.6,0,14,0,0,8435.3,52.1,279.2,70.4,24.8,0.98,PASS (record)
+r27,4lane,65028,final,+131.1,0,+13.7,0,1,0,0,11056.1,53.3,296.8,25.1,24.1,0.68,PASS (record)

@@ -15,20 +15,19 @@ chip that needs 500 CUs in 1000 cycles. Every configuration holds spare cells
 and a metal revision that software can read, and a flow stage makes
 metal-only changes on a released layout.
 
-The RTL is at base revision 2 (`REVISION` 0x00000200). It repairs three
-faults that every configuration of base revision 1 (releases 1.4 and 1.5)
-has: a picture now takes the set committed before its first record, row 0 of
-a picture after a narrower one waits for wider rows further up before it
-writes back, and the status copy for the ring is loaded only by a transfer
-(plan section 23). The four base configurations are laid out again from it,
-and `make signoff` passed as a whole, with SIGNOFF PASS in each whole run
-(run r24, commit f44e8c1). Metal revision 1 of base revision 2, in which
-software clears a lane's sticky error by writing 1 to its bit of `ERROR`, is
-laid out as a metal-only change of each of the four base layouts (run r25),
-and `make signoff` of commit e5d218a, which builds and judges all eight
-configurations, passed all 64 steps with SIGNOFF PASS in each whole run (run
-r26). Base revision 2 is not yet released, since its release runs are not
-made; the last release is 1.5 (see Releases and Open).
+The RTL is at base revision 3 (`REVISION` 0x00000300). Against base
+revision 1 (releases 1.4 and 1.5) a picture takes the set committed before
+its own first record, also when the lane has just discarded records after an
+error, row 0 of a picture after a narrower one waits for wider rows further
+up before it writes back, and the status copy for the ring is loaded only by
+a transfer (plan sections 23 and 24). The four base configurations are laid
+out from it, and metal revision 1, in which software clears a lane's sticky
+error by writing 1 to its bit of `ERROR`, is laid out as a metal-only change
+of each of them. Every whole sign-off run of the eight configurations ended
+in SIGNOFF PASS, and every own check passed (run r27: `make signoff` of
+commit 985795d, with three metal revisions' whole runs made again at commit
+f574dd1). Base revision 3 is not yet released, since its release
+runs are not made; the last release is 1.5 (see Releases and Open).
 
 | First revision, 185.76 x 133.92 um | Second revision, 174.61 x 133.92 um | 1 GHz grade, 185.76 x 133.92 um |
 | --- | --- | --- |
@@ -38,45 +37,43 @@ made; the last release is 1.5 (see Releases and Open).
 | --- |
 | ![Layout of the four-lane derivative](doc/ctb_4lane_layout.png) |
 
-The metal revisions of base revision 2 are its base layouts but for the
-wiring of 51 nets (73 at four lanes) on M2 to M7.
+The metal revisions of base revision 3 are its base layouts but for the
+wiring of 53 nets (50 in the second revision, 75 at four lanes) on M2 to M7.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured in each base configuration of base revision 2, from runs r23 and
-r24 (`make signoff` of commits 82711cb and f44e8c1, whose layouts differ only
-in the grade's REVISION bit 2 net and 9 nets beside it, with the same figures
-to the digits given). Figures marked (est.) rest on the
+measured in each base configuration of base revision 3, from run r27
+(`make signoff` of commit 985795d). Figures marked (est.) rest on the
 typical-only SRAM views and are estimates. Cell counts, utilization and
 power include the spare cells unless a row says otherwise, and the SLVT share
 leaves them out.
 
 | Target | Specification | First revision | Second revision | 1 GHz grade | Four lanes |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +103.0 SS, +262.2 TT, +338.0 FF | +102.0 SS, +259.0 TT, +339.1 FF | +80.3 SS, +193.4 TT, +240.2 FF | +91.1 SS, +246.4 TT, +331.2 FF |
-| Hold slack (ps), every corner | at least 0 | +38.5 SS, +24.2 TT, +15.1 FF | +33.7 SS, +18.3 TT, +8.7 FF | +40.0 SS, +23.9 TT, +13.9 FF | +43.2 SS, +25.8 TT, +15.1 FF |
-| Scan shift, slack (ps) | 100 MHz | setup +739.5 SS, hold +15.1 FF | setup +743.8 SS, hold +8.7 FF | setup +656.8 SS, hold +13.9 FF | setup +730.1 SS, hold +15.1 FF |
+| Core clock, setup slack (ps) | 850 MHz (1.176 ns); grade 1 GHz (1.000 ns) | +81.8 SS, +246.8 TT, +333.5 FF | +96.6 SS, +254.4 TT, +331.4 FF | +75.0 SS, +190.3 TT, +248.8 FF | +131.1 SS, +274.9 TT, +351.5 FF |
+| Hold slack (ps), every corner | at least 0 | +44.3 SS, +27.9 TT, +12.8 FF | +38.1 SS, +23.1 TT, +11.5 FF | +22.5 SS, +19.2 TT, +14.6 FF | +41.0 SS, +23.3 TT, +13.7 FF |
+| Scan shift, slack (ps) | 100 MHz | setup +690.5 SS, hold +12.8 FF | setup +726.8 SS, hold +11.5 FF | setup +679.6 SS, hold +14.6 FF | setup +737.4 SS, hold +13.7 FF |
 | Uncertainty | setup 35 ps, hold 8 ps | in both modes' SDC, sdc check passes | same | same | same |
-| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 14.6 ps | met, port-register skew 14.9 ps | met, port-register skew 22.6 ps | met, port-register skew 9.2 ps |
-| Clock insertion, every sink | at most 350 ps | 261.4 SS, 192.5 TT, 155.7 FF (ps) | 292.6 SS, 211.4 TT, 166.5 FF (ps) | 275.1 SS, 200.0 TT, 159.2 FF (ps) | 300.7 SS, 219.7 TT, 173.9 FF (ps) |
-| Clock skew, every sink | at most 80 ps | 29.2 SS, 21.7 TT, 20.5 FF (ps) | 32.3 SS, 22.8 TT, 18.6 FF (ps) | 69.6 SS, 52.1 TT, 44.0 FF (ps) | 27.0 SS, 19.9 TT, 18.5 FF (ps) |
-| SLVT share | at most 32% of cells | 1.47% (spares left out) | 2.19% | 3.57% | 2.23% |
+| Port budgets | CU 530 ps, bins 470 ps, ring 5 ns | met, port-register skew 14.8 ps | met, port-register skew 15.1 ps | met, port-register skew 23.2 ps | met, port-register skew 9.4 ps |
+| Clock insertion, every sink | at most 350 ps | 274.0 SS, 204.4 TT, 165.5 FF (ps) | 291.7 SS, 213.9 TT, 168.7 FF (ps) | 279.2 SS, 206.1 TT, 166.1 FF (ps) | 296.8 SS, 216.3 TT, 170.8 FF (ps) |
+| Clock skew, every sink | at most 80 ps | 56.0 SS, 46.5 TT, 41.7 FF (ps) | 31.0 SS, 24.2 TT, 20.5 FF (ps) | 70.4 SS, 53.6 TT, 45.3 FF (ps) | 25.1 SS, 17.1 TT, 13.6 FF (ps) |
+| SLVT share | at most 32% of cells | 1.16% (spares left out) | 4.15% | 2.18% | 4.46% |
 | Routing layers | signals M1 to M7, power M8 and M9 | routing check passes, top layer M7 | same | same | same |
-| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.61%, VSS 0.79% (est.) | VDD 0.62%, VSS 0.80% (est.) | VDD 0.79%, VSS 0.87% (est.) | VDD 0.63%, VSS 0.65% (est.) |
-| Utilization (own script) | 50% at the start; about 55% in the second | 50.7% placed, 51.8% final | 54.0% placed, 55.8% final | 50.7% placed, 52.0% final | 51.8% placed, 53.1% final |
+| Static IR drop | 2.5% a rail (block share 1.5%) | VDD 0.81%, VSS 0.79% (est.) | VDD 0.67%, VSS 0.81% (est.) | VDD 0.96%, VSS 0.98% (est.) | VDD 0.68%, VSS 0.67% (est.) |
+| Utilization (own script) | 50% at the start; about 55% in the second | 50.8% placed, 51.8% final | 54.1% placed, 55.9% final | 50.8% placed, 52.1% final | 51.8% placed, 53.3% final |
 | Outline | 1.4:1; east edge in by 6%; grade as the first; four lanes: aspect 1.38 to 1.42, final fill 48% to 56% | 185.76 x 133.92 um, goal passes | 174.61 x 133.92 um, goal passes | 185.76 x 133.92 um, goal passes | 203.904 x 146.88 um, aspect 1.40, goals pass |
 | Frozen netlist and pins | second revision: sizing and buffers only; kept edges identical; every pin as in release 1.1; four lanes: as its own pin table | 487 pins identical to release 1.1 | frozen check passes (logic, pin order); 487 pins identical to release 1.1 | 487 pins identical to the first revision and to release 1.1 | 602 pins identical to its committed pin table |
-| Size | about 48,000 cells | 49,209 cells synthesized, 56,399 placed | same netlist, 59,032 placed | 49,199 cells synthesized, 57,207 placed | 64,728 cells synthesized, 73,786 placed |
-| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.60% of area, 19.90 um | 1,672, 2.83%, 2.56%, 19.90 um | 1,672, 2.92%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.78%, 2.43%, 18.17 um |
-| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000200 (base 2, metal 0); 8 bit nets on M1 to M3 | same | 8 bit nets on M1 to M3, bit 2's routed again after detailed routing | 8 bit nets on M1 to M3 |
+| Size | about 48,000 cells | 49,251 cells synthesized, 56,490 placed | same netlist, 59,205 placed | 49,569 cells synthesized, 57,468 placed | 65,028 cells synthesized, 74,917 placed |
+| Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.60% of area, 19.90 um | 1,672, 2.82%, 2.56%, 19.90 um | 1,672, 2.91%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.74%, 2.42%, 18.17 um |
+| Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000300 (base 3, metal 0); 8 bit nets on M1 to M3 | same | same | same |
 | Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4), pictures at least 12 CTUs wide, whatever the records | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs |
 | Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 |
 | Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same |
-| Power on the workload | none set | 34.67 mW at TT (est.) | 34.81 mW at TT (est.) | 37.48 mW at TT (est.) | 40.98 mW at TT (est.) |
-| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.97 ps of flat timing, reset arcs included | built; models within 1.02 ps | built; models within 0.57 ps | built; models within 0.79 ps |
-| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,422, every class lower than in 1.3 | 3,432; scan links 2,357 against 1,972 (+19.5%, pending) | 1,137, every class within 10% | 1,583, every class within 10% |
+| Power on the workload | none set | 34.62 mW at TT (est.) | 34.73 mW at TT (est.) | 37.50 mW at TT (est.) | 40.94 mW at TT (est.) |
+| Hand-off views | GDS, LEF, Liberty, pin order | built; models within 0.58 ps of flat timing, reset arcs included | built; models within 0.61 ps | built; models within 0.88 ps | built; models within 1.01 ps |
+| Hold buffers (own script) | release 1.4: each class within 10% of release 1.3's | 1,404, every class lower than in 1.3 | 3,429; scan links 2,361 against 1,972 (+19.7%, pending) | 1,271; other endpoints 206 against 183 (+12.6%, pending) | 1,625; scan links 418 against 373 (+12.1%) and input ports 470 against 420 (+11.9%), pending |
 
 The insertion and skew come from the project's clock script
 (`make clock-check`, `make east-clock-check`, `make GRADE=1ghz clock-check`,
@@ -87,26 +84,26 @@ the bench runs the four-lane cases (`doc/verification.rst`, section 6).
 The spare figures are those of the routed layouts, and the hold buffers are
 counted by class with `make hold-classes`.
 
-### Base revision 2 against release 1.4
+### Base revision 3 against release 1.4
 
 The table compares each base configuration with release 1.4's, from the
-whole sign-off runs of r23 and r17, the clock script and the hold buffers by
+whole sign-off runs of r27 and r17, the clock script and the hold buffers by
 class. Power is sign-off's at TT on the workload, in mW.
 
-| Figure | First 1.4 | First 2 | Second 1.4 | Second 2 | Grade 1.4 | Grade 2 | Four lanes 1.4 | Four lanes 2 |
+| Figure | First 1.4 | First 3 | Second 1.4 | Second 3 | Grade 1.4 | Grade 3 | Four lanes 1.4 | Four lanes 3 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Power, total (est.) | 34.66 | 34.67 | 34.68 | 34.81 | 37.48 | 37.48 | 40.93 | 40.98 |
-| Setup at SS (ps) | +108.7 | +103.0 | +130.3 | +102.0 | +81.0 | +80.3 | +92.6 | +91.1 |
-| Hold at FF (ps) | +15.8 | +15.1 | +12.5 | +8.7 | +15.0 | +13.9 | +14.2 | +15.1 |
-| Core clock insertion, skew at SS (ps) | 261.5, 28.0 | 261.4, 29.2 | 267.6, 40.8 | 292.6, 32.3 | 277.9, 62.7 | 275.1, 69.6 | 272.5, 26.3 | 300.7, 27.0 |
-| Port-register skew (ps) | 12.4 | 14.6 | 15.9 | 14.9 | 19.0 | 22.6 | 9.2 | 9.2 |
-| Cells synthesized | 48,905 | 49,209 | 48,905 | 49,209 | 49,029 | 49,199 | 64,206 | 64,728 |
-| Cells placed | 56,511 | 56,399 | 58,671 | 59,032 | 57,178 | 57,207 | 73,024 | 73,786 |
-| Hold buffers, SRAM inputs | 640 | 774 | 802 | 737 | 572 | 400 | 746 | 823 |
-| Hold buffers, scan links | 255 | 308 | 2,361 | 2,357 | 332 | 394 | 420 | 396 |
-| Hold buffers, input ports | 263 | 267 | 410 | 247 | 380 | 241 | 376 | 308 |
-| Hold buffers, other | 74 | 73 | 74 | 91 | 109 | 102 | 53 | 56 |
-| Hold buffers, total | 1,232 | 1,422 | 3,647 | 3,432 | 1,393 | 1,137 | 1,595 | 1,583 |
+| Power, total (est.) | 34.66 | 34.62 | 34.68 | 34.73 | 37.48 | 37.50 | 40.93 | 40.94 |
+| Setup at SS (ps) | +108.7 | +81.8 | +130.3 | +96.6 | +81.0 | +75.0 | +92.6 | +131.1 |
+| Hold at FF (ps) | +15.8 | +12.8 | +12.5 | +11.5 | +15.0 | +14.6 | +14.2 | +13.7 |
+| Core clock insertion, skew at SS (ps) | 261.5, 28.0 | 274.0, 56.0 | 267.6, 40.8 | 291.7, 31.0 | 277.9, 62.7 | 279.2, 70.4 | 272.5, 26.3 | 296.8, 25.1 |
+| Port-register skew (ps) | 12.4 | 14.8 | 15.9 | 15.1 | 19.0 | 23.2 | 9.2 | 9.4 |
+| Cells synthesized | 48,905 | 49,251 | 48,905 | 49,251 | 49,029 | 49,569 | 64,206 | 65,028 |
+| Cells placed | 56,511 | 56,490 | 58,671 | 59,205 | 57,178 | 57,468 | 73,024 | 74,917 |
+| Hold buffers, SRAM inputs | 640 | 634 | 802 | 631 | 572 | 375 | 746 | 681 |
+| Hold buffers, scan links | 255 | 302 | 2,361 | 2,361 | 332 | 406 | 420 | 418 |
+| Hold buffers, input ports | 263 | 374 | 410 | 375 | 380 | 284 | 376 | 470 |
+| Hold buffers, other | 74 | 94 | 74 | 62 | 109 | 206 | 53 | 56 |
+| Hold buffers, total | 1,232 | 1,404 | 3,647 | 3,429 | 1,393 | 1,271 | 1,595 | 1,625 |
 
 The comparisons of releases 1.4 with 1.3 and of the metal revisions with
 release 1.4 are in runs r17, r19 and r21.
@@ -250,12 +247,27 @@ Closed:
   held to a record with its wiring, from two agreeing builds, and a wire
   added on M4 fails it (run r25). `make signoff` of e5d218a passed all 64
   steps, with SIGNOFF PASS in all eight whole runs (run r26).
+* Base revision 3 (plan section 24). A record that the lane discards after
+  an error no longer settles row 0 of the next picture, so a picture that
+  follows a CTU in error takes the set committed before its own first
+  record. The case `commit_after_error` (and `_4lane`) fails on base
+  revision 2 at the second picture's first bin and passes on base revision
+  3 (`doc/verification.rst`, section 3.3), and the model writes every other
+  case again unchanged. The four base configurations were laid out again,
+  and metal revision 1 was made again on their routed layouts, with the
+  terms of each description found again in the new netlists by
+  `scripts/eco_cones.py`. The change takes 21 spares in each three-lane
+  configuration and 33 at four lanes, where the ring data inputs of lanes 1
+  and 2 reach their request bits through spare delay cells for hold at FF,
+  and `make metal1-paths` fails on a negative slack. The stage routed 53,
+  50, 53 and 75 nets on M2 to M7 with no marker. Every whole run of the
+  eight configurations ended in SIGNOFF PASS (run r27).
 
 Open:
 
-* Base revision 2 is not released: its release runs are not made and no
-  release names it. The hold slack of the metal revisions is +6.1 ps at
-  four lanes and +8.7 ps in the grade (run r26).
+* Base revision 3 is not released: its release runs are not made and no
+  release names it. The lowest hold slack of the eight configurations is
+  +6.5 ps, in the grade's metal revision (run r27).
 * Timing, power and IR drop through the SRAMs rest on typical-only views and
   are estimates. Sign-off adds the specification's 1.5 and 1.8 mW a macro to
   the views' own macro power, so the drop is counted against more macro power
@@ -265,31 +277,38 @@ Open:
 * Four mutants survive every three-lane run (20, 21, 91 and 102), and six at
   four lanes (20, 21, 23, 24, 95, 103), of which mutant 103 is not analysed
   (`doc/verification.rst`, sections 5.1 and 6). The cases of the set
-  hand-over and of rule 2 run beside the twelve runs and take no part in the
-  mutation check. The sign-off bench runs without assertions, so a mutant on
+  hand-over (`commit_timing`, `commit_after_error`) and of rule 2 run
+  beside the twelve runs and take no part in the mutation check. The sign-off bench runs without assertions, so a mutant on
   an SRAM clock gate's enable would be proved equivalent or survive there;
   the four-state bench of CI holds the gates.
 * The timing models leave out the crossing bounds between `clk` and
   `ring_clk`, which name an end point. No port arc rests on them.
-* The second revision's scan-link hold buffers (2,357 against 1,972 in
-  release 1.3, +19.5%) stay over the 10% that release 1.4 set, since it keeps
-  the first stitch and its frozen check allows no rewiring of scan inputs
-  (`signoff/pending`). Its hold slack at FF is +8.7 ps. Every other class of
-  every configuration is within 10% of release 1.3's.
-* The grade's skew over every sink is 69.6 ps at SS, within the 80 ps limit,
-  since its SRAM clock gates are fed two buffers above their leaf.
+* The second revision's scan-link hold buffers (2,361 against 1,972 in
+  release 1.3, +19.7%) stay over the 10% that release 1.4 set, since it keeps
+  the first stitch and its frozen check allows no rewiring of scan inputs.
+  In the layouts of base revision 3 the grade's hold buffers on other
+  endpoints (206 against 183, +12.6%) and the derivative's on scan links (418
+  against 373, +12.1%) and input ports (470 against 420, +11.9%, nearly all
+  on `cu_data`) are over that bar too; their cause is not analysed. Each
+  stands in `signoff/pending`. Every other class of every configuration is
+  within 10% of release 1.3's.
+* The grade's skew over every sink is 70.4 ps at SS, within the 80 ps limit,
+  since its SRAM clock gates are fed two buffers above their leaf. The first
+  revision's is 56.0 ps at SS (29.2 ps at base revision 2), and its setup
+  slack at SS +81.8 ps (+103.0 ps); both are within their limits and the
+  cause is not analysed.
 * At four lanes the errors case's alignment of two errors in one cycle rests
   on a gap found in simulation.
 * The metal revisions of base revision 1 (release 1.5, and the grade and the
-  derivative of run r21) lack the repairs of base revision 2, and are not
-  delivered again.
-* In the metal revisions of base revision 2 the farthest site from a whole
-  spare cluster is 31.94 um (32.37 um at four lanes), over the 20 um of
+  derivative of run r21) and every layout of base revision 2 lack the repair
+  of base revision 3, and are not delivered again.
+* In the metal revisions of base revision 3 the farthest site from a whole
+  spare cluster is 31.94 um (32.91 um at four lanes), over the 20 um of
   the base layouts, since the change uses spares of clusters near its
   terms. Their whole runs, from the root of the patched copy under
   `build/`, have no lock beside them.
 * Global routing ended with M6 edges over their adjusted capacity by one
-  track each: 3 in the second revision and 2 in the derivative (run r23).
+  track each: 14 in the grade and 1 in the derivative (run r27).
   Detailed routing is clean in every configuration.
 * After power-up the first transfer carries the status copy's undefined
   power-up state, so the read-only counters are undefined until the second
@@ -305,9 +324,10 @@ their check against flat timing, and the whole sign-off run
 (`signoff/ctb.toml`, `signoff/ctb_east.toml`, `signoff/ctb_1ghz.toml`,
 `signoff/ctb_4lane.toml`). It also holds every revision bit's net to M1 to
 M3, runs the four-state reset check and every pin comparison, and runs the
-cases of the set hand-over and of rule 2 at three and four lanes and the
-revision case at metal revision 1, which no design file runs. For metal
-revision 1 it rebuilds base revision 2 in a checkout of commit f44e8c1 and
+cases of the set hand-over (`commit_timing`, `commit_after_error`) and of
+rule 2 at three and four lanes and the revision case at metal revision 1,
+which no design file runs. For metal
+revision 1 it rebuilds base revision 3 in a checkout of commit 230b37b and
 holds each start to its record, compares the committed change files with
 what their generator writes, makes each change and holds its result to its
 record, and runs the patched copy's synthesis, bench, released runs, mutants
@@ -319,8 +339,14 @@ off. `SIGNOFF_ARGS=--record` or `--release` go to every sign-off run. Each
 whole run takes `WHOLE_RUN_CORES` cores (5 unless set) and prints its peak
 memory. At most two go side by side and never two four-lane runs together;
 started together on every core, three three-lane runs ran out of memory (run
-r13). The machine should run nothing else meanwhile. Run r24 gives the time
+r13). The machine should run nothing else meanwhile. Run r27 gives the time
 and peak memory of `make signoff` from a clean clone.
+
+The files of base revision 2's metal revision (`eco/metal1/ctb_metal1.patch`,
+`copy_3lane_base2.sha256`, `logic.txt`, `logic_1ghz.txt`, `logic_4lane.txt`,
+`first.txt`, `second.txt`, `1ghz.txt`, `4lane.txt` and
+`flow/eco/base2_*.toml`) stay in the tree outside the build and CI, and run
+at commit d8b31cb.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off. Synthesis, layout, simulation and equivalence run on the tools that
@@ -328,19 +354,21 @@ sign-off. Synthesis, layout, simulation and equivalence run on the tools that
 
 ## Releases
 
-Base revision 2 is not yet released. Its four base configurations passed
-`make signoff` from a clean clone of commit f44e8c1 beside the lock as a
-whole, 41 of 41 steps in 102 minutes with SIGNOFF PASS in every whole run
-(run r24), after run r23 of 82711cb had failed the revision-net check alone.
-Metal revision 1 of its four configurations was laid out in run r25, and
-`make signoff` of commit e5d218a beside the lock passed all 64 steps in 275
-minutes with all eight configurations (run r26). The release waits for the
-release runs. A CI dry run of f44e8c1 from a clean clone with an empty HOME
-passed all 23 steps in 19 minutes on 6 cores (`STEP_CORES=6`) beside
-`make signoff`. The candidate of release 1.6 (commit 24122aa,
-runs r21 and r22), which added metal revision 1 of the grade and the
-derivative on base revision 1, was never named, since base revision 2
-replaces the layouts that it changed.
+Base revision 3 is not yet released. `make signoff` of commit 985795d from a
+clean clone beside the lock, which builds and judges its four base
+configurations and their metal revision 1, passed 61 of its 64 steps in 110
+minutes. The three failures were metal revisions' whole runs whose crossing
+entries named base revision 2's spare flops; commit f574dd1 names base
+revision 3's, and the three runs, made again in the same clone, ended in
+SIGNOFF PASS like the other five (run r27). The release waits for the
+release runs. A CI dry run of f574dd1 from a clean clone with an empty HOME
+passed all 23 steps in 550 s on 8 cores (`STEP_CORES=8`) beside the last
+whole run. The commits after f574dd1 add the run record, the sign-off rows
+and the documents, and change no source of a build. Base revision 2 (commits f44e8c1 for its
+base layouts and e5d218a with its metal revisions, runs r23 to r26) was never
+released; base revision 3 replaces all eight of its layouts. The candidate of
+release 1.6 (commit 24122aa, runs r21 and r22), which added metal revision 1
+of the grade and the derivative on base revision 1, was never named either.
 
 Release 1.5 is commit d2ef79d (d2ef79d5869d6cc1d37fd2e547fbfc7e07b7193b).
 It adds metal revision 1 of the first and second revisions, a metal-only change of release 1.4's routed
