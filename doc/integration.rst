@@ -702,7 +702,7 @@ frozen check.
 ====================
 
 Metal revision 1 makes ``ERROR`` write-one-to-clear. It is a metal-only
-change of base revision 3's routed layouts (section 13) made from their spare
+change of base revision 3's routed layouts (section 14) made from their spare
 cells, with the same cells in the same places, the same pins, outline and pin
 order, and M8, M9, V7 and V8 as in base revision 3. It is made on all four
 configurations: the first and second revisions, the 1 GHz grade and the

@@ -43,7 +43,9 @@ ID reset value              0x43544203    0x43544204
 Per-lane registers          0x10 to 0x12  0x10 to 0x13
                             0x18 to 0x1A  0x18 to 0x1B
 Throughput (CUs/kcycle)     at least 375  at least 500
-for pictures at least       12 CTUs wide  12 CTUs wide
+                            while no      while no
+                            lane waits    lane waits
+                            (section 10)  (section 10)
 First bin after a record    at most 10    at most 10
 ==========================  ============  ============
 
@@ -789,13 +791,16 @@ transfer.
 10. Throughput and latency
 ==========================
 
-The block takes at least 375 CUs every 1000 cycles at three lanes and 500 at
-four for pictures at least 12 CTUs wide, in steady state, whatever the
-records. Rule 1 of section 6.3 serializes the rows of narrower pictures, so
-their rate depends on the records. The project's workload has records of 60%
-split density on pictures 4096 samples high. The table lists the workload's
-figures in CUs per 1000 cycles, measured from the first record to the last
-bin.
+A lane walks one node a cycle and sends up to four bins a cycle, so it
+finishes a CU in at most 8 cycles, or 125 CUs every 1000 cycles, while it has
+records, its bins are taken and it waits for no other lane (rules 1 and 4 of
+section 6.3). The block therefore takes 375 CUs every 1000 cycles at three
+lanes and 500 at four while no lane waits. Rule 1 makes a lane wait where the
+row above has more work up to the same column, so the block's rate depends on
+how the work is spread over the picture. The project's workload has records of
+60% split density on pictures 4096 samples high. The table lists the
+workload's figures in CUs per 1000 cycles, measured from the first record to
+the last bin.
 
 ======================  =====  =====  =====  =====  =====  =====  =====
 Picture width in CTUs   1      2      3      4      5      6      8
@@ -804,11 +809,10 @@ Three lanes             252    368    420    446    447    552    646
 Four lanes              252    372    433    452    450    575    688
 ======================  =====  =====  =====  =====  =====  =====  =====
 
-A lane walks one node a cycle and sends up to four bins a cycle, so it
-finishes a CU in at most 8 cycles. A CTU costs its bank one write for every g
-columns (section 6.2), which the lane's other above store hides. Below row 0
-of a picture it also costs one read for each column in which a node on its top
-edge starts, and the line buffer sees no other accesses.
+A CTU costs its bank one write for every g columns (section 6.2), which the
+lane's other above store hides. Below row 0 of a picture it also costs one
+read for each column in which a node on its top edge starts, and the line
+buffer sees no other accesses.
 
 The first bin of a record reaches the bin port at most 10 cycles after the
 cycle in which the record is accepted, counted from the clock edge that

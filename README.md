@@ -67,7 +67,7 @@ leaves them out.
 | Size | about 48,000 cells | 49,251 cells synthesized, 56,490 placed | same netlist, 59,205 placed | 49,569 cells synthesized, 57,468 placed | 65,028 cells synthesized, 74,917 placed |
 | Spare cells (own script) | at least 1% of placed cells, at most 3% of cell area, every site within 20 um of a whole cluster | 1,672 in 88 clusters, 2.96% of cells, 2.60% of area, 19.90 um | 1,672, 2.82%, 2.56%, 19.90 um | 1,672, 2.91%, 2.59%, 19.90 um | 2,052 in 108 clusters, 2.74%, 2.42%, 18.17 um |
 | Metal revision | REVISION readable by software; each metal bit changed in M1 to M3 alone | REVISION 0x00000300 (base 3, metal 0); 8 bit nets on M1 to M3 | same | same | same |
-| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4), pictures at least 12 CTUs wide, whatever the records | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs |
+| Throughput | 125 CUs per 1000 cycles a lane (375 at 3 lanes, 500 at 4) while no lane waits for another | 807 (269, 270, 269 a lane); 969 on one-CU CTUs | same RTL and bench | same RTL and bench | 1,047 (269, 268, 269, 238); 1,292 on one-CU CTUs |
 | Latency, record to first bin | at most 10 cycles | 8 | same | same | 8 |
 | Macros | 8 banks, 1 queue a lane (12 at 4 lanes) | 8 banks, 3 queues, each clock pin gated by its access | same, in the same places | same, in the same places | 8 banks, 4 queues, each clock pin gated by its access |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS passes | same | same | same |
